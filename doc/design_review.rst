@@ -1,0 +1,177 @@
+PLAICE-LWE design review
+========================
+
+The plan was reviewed before design work by reviewers who were given only the requirements and the plan, and a second
+set of cases was found later by reading the plan and the requirements. Each row below is a failing case that was shown
+on the plan, the fix that the design carries, and the test or run that covers it. Bench runs are named by their
+plusargs (``+test=NAME``) and are described in the plan, section "Testbench".
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-1
+     - The tile reload cannot overlap the superblock that reads it, so a superblock of single-candidate blocks averages
+       356 cycles a candidate.
+     - serious
+     - The next block's intake and first solve overlap the last warp, the tile loads in row order, and each warp
+       starts once the rows that it reads are in. Reads take priority over load writes.
+     - ``+test=workload`` (``candidate_cycles``), ``+test=worst`` (``worst_candidate_cycles``)
+   * - DR-2
+     - With the core alone in reset, AXI accepted coefficient writes and BIST starts and lost them.
+     - serious
+     - The AXI readies are low while either domain is in reset or entering it.
+     - ``+test=reset_core``
+   * - DR-3
+     - A ready driven from the reset pin fell inside the neighbor's sampling window, and one driven from the
+       synchronizer rose before the units left reset.
+     - serious
+     - Every ready is a register, cleared one edge after the assertion and set one edge after the last reset stage.
+     - ``+test=reset_core``, ``+test=reset_both``, sign-off crossings check
+   * - DR-4
+     - A core reset in the middle of a tile left every later tile out of step.
+     - serious
+     - ``*_last`` framing, a drop to the next last beat after a core reset, and the block tag in the result.
+     - ``+test=reset_core``
+   * - DR-5
+     - Coefficient writes collided with filter reads of the single-port copies.
+     - serious
+     - A 64-bit staging register commits to every copy at once while the estimator is idle, and writes while it is
+       busy get SLVERR.
+     - ``+test=collide``
+   * - DR-6
+     - Reads past the tile's edge wrapped to the other side.
+     - serious
+     - Positions are clamped to the tile's edge pixels in the span read.
+     - ``+test=edges``
+   * - DR-7
+     - An empty subset passed as a valid model.
+     - serious
+     - The last sample is never removed, a zero determinant is rejected, and the result has a valid bit.
+     - ``+test=degenerate``
+   * - DR-8
+     - Three lanes give no throughput, and the sizing rule could trade throughput for an estimate.
+     - serious
+     - ``LANES`` takes 1, 2 or 4 and elaboration refuses 3. The planned size follows the first synthesis.
+     - elaboration check, first synthesis count in ``runs/``
+   * - DR-9
+     - The macros were derated at 5% although their Liberty view is typical only.
+     - serious
+     - 10% derate on the macros in every mode and in the macro margin check.
+     - sign-off sdc check
+   * - DR-10
+     - Lanes beside the banks, and channels of 1.56 um at some macros.
+     - minor
+     - Lanes under the banks, eight channels of about 5 um.
+     - floorplan script and its check
+   * - DR-11
+     - Case analysis fixed the collar select in both modes, so its path was timed in neither.
+     - minor
+     - ``func`` leaves it free, and it changes only while ``ce_in`` is low.
+     - ``func`` timing report
+   * - DR-12
+     - BIST could start in mid-traffic.
+     - minor
+     - BIST starts only when idle, a refused start is flagged, and intake waits for new coefficients, tile and source.
+     - ``+test=bist``
+   * - DR-13
+     - Core pulses could fall between AXI edges, and AXI strobes were seen twice by the core.
+     - minor
+     - Requests and answers between the domains use toggles.
+     - ``+test=collide``, ``+test=reset_both``
+   * - DR-14
+     - The outside divider's skew landed on every crossing's hold check.
+     - minor
+     - 20 ps of extra uncertainty between the two clocks.
+     - sign-off timing
+   * - DR-15
+     - The core reset synchronizer was 190 um from its pin.
+     - minor
+     - The synchronizer is placed at ``rst_core_n``.
+     - floorplan script
+   * - DR-16
+     - A register behind a closed clock gate missed its synchronous reset.
+     - minor
+     - The gate opens while its local reset is active.
+     - four-state reset simulation
+   * - DR-17
+     - An AXI output with logic from an AXI input has no time left.
+     - minor
+     - Every AXI output comes from a register.
+     - sign-off timing
+   * - DR-18
+     - ``s_axi_bvalid``, ``s_axi_rvalid`` and ``res_valid`` stayed high into reset.
+     - minor
+     - Valid outputs are low in reset.
+     - ``+test=reset_core``, ``+test=reset_axi``
+   * - DR-19
+     - Feeding every M9 strap hides the chip's part of the drop.
+     - minor
+     - The 3% is the block's share, measured from its M9 pins.
+     - sign-off ir
+   * - DR-20
+     - BIST start over AXI was missing.
+     - minor
+     - ``CTRL.bist_start`` or the ``bist_start`` pin.
+     - ``+test=bist``
+   * - DR-21
+     - A block skipped upstream left the superblock waiting for its sixteenth block.
+     - minor
+     - The header carries a last-block flag.
+     - ``+test=short``
+   * - DR-22
+     - Two lanes reading one shared span need one bank at two addresses.
+     - minor
+     - Each lane reads its own span, and the lanes are staggered.
+     - ``+test=shear``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-23
+     - After a core reset alone, the drop to the next last beat paired blocks with the wrong tile and source block for
+       good, because the pixel streams carried no superblock identity.
+     - serious
+     - Every header, tile and source block carries its superblock number, and whatever is older than the newest of the
+       three stream heads is discarded, so the streams realign on the first superblock that all three hold in full.
+     - ``+test=reset_core``
+   * - DR-24
+     - BIST accepted between two blocks of a superblock overwrote a tile and a prefetched source block that are never
+       sent again.
+     - serious
+     - BIST starts only when no superblock is unfinished and no tile or source block is held or loading, checked after
+       the north readies have been closed for two cycles.
+     - ``+test=bist``
+   * - DR-25
+     - The first block of a superblock could read tile rows that were not loaded yet.
+     - serious
+     - Each warp waits until every row that its model reads has been written.
+     - ``+test=edges``, ``+test=worst``
+   * - DR-26
+     - AXI accepted a write on the edge at which the core units entered reset, one core cycle after the first stage.
+     - serious
+     - The core units enter reset four edges after the assertion, after the AXI domain has closed its readies and the
+       core has served any access already taken.
+     - ``+test=reset_both``
+   * - DR-27
+     - Edge detection merged the strobes of two AXI writes on consecutive AXI edges.
+     - serious
+     - Each access reaches the core as a toggle with its address and data held until the core answers.
+     - ``+test=collide``
