@@ -1,0 +1,2031 @@
+// PLAICE-LWE top-level testbench
+
+module plaice_lwe_tb;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_CONFIG      = 12'h004;
+  localparam logic [11:0] ADDR_CTRL        = 12'h008;
+  localparam logic [11:0] ADDR_STATUS      = 12'h00C;
+  localparam logic [11:0] ADDR_THRESH      = 12'h010;
+  localparam logic [11:0] ADDR_COEF_INDEX  = 12'h020;
+  localparam logic [11:0] ADDR_COEF_LO     = 12'h024;
+  localparam logic [11:0] ADDR_COEF_HI     = 12'h028;
+  localparam logic [11:0] ADDR_BIST_FAIL   = 12'h030;
+  localparam logic [11:0] ADDR_BIST_CYCLES = 12'h034;
+  localparam logic [11:0] ADDR_RESULTS     = 12'h040;
+
+  localparam logic [31:0] ID_VALUE = 32'h4C57_0100;
+  localparam logic [1:0]  OKAY     = 2'b00;
+  localparam logic [1:0]  SLVERR   = 2'b10;
+
+  // STATUS fields
+  localparam int COEF_READY    = 0;
+  localparam int BUSY          = 1;
+  localparam int TILE_VALID    = 2;
+  localparam int SOURCE_VALID  = 3;
+  localparam int BIST_RUNNING  = 4;
+  localparam int BIST_DONE     = 5;
+  localparam int BIST_FAILED   = 6;
+  localparam int BIST_REFUSED  = 7;
+  localparam int SB_DROP       = 8;
+  localparam int COEF_REFUSED  = 9;
+  localparam int FRAMING_ERROR = 10;
+  localparam logic [31:0] STICKY_FLAGS = 32'h0000_0780;
+
+  // Vector storage
+  localparam int SMP_DEPTH     = 8192;
+  localparam int REF_DEPTH     = 8 * 1025;
+  localparam int SRC_DEPTH     = 8 * 257;
+  localparam int RES_DEPTH     = 2048;
+  localparam int SB_DEPTH      = 8;
+  localparam int PHASES        = 193;
+  localparam int BIST_MIN      = 2560;
+  localparam int BIST_MAX      = 3000;
+  localparam int AXI_TIMEOUT   = 6000;
+  localparam int STALL_LIMIT   = 60000;
+  localparam int RESYNC_WINDOW = 5 * 16;
+
+  // Ports
+  logic         clk_core = 1'b0;
+  logic         rst_core_n = 1'b1;
+  logic         smp_valid = 1'b0;
+  logic         smp_ready;
+  logic         smp_last = 1'b0;
+  logic [63:0]  smp_data = '0;
+  logic         ref_valid = 1'b0;
+  logic         ref_ready;
+  logic         ref_last = 1'b0;
+  logic [127:0] ref_data = '0;
+  logic         src_valid = 1'b0;
+  logic         src_ready;
+  logic         src_last = 1'b0;
+  logic [127:0] src_data = '0;
+  logic         res_valid;
+  logic         res_ready = 1'b0;
+  logic [255:0] res_data;
+  logic         clk_axi = 1'b0;
+  logic         rst_axi_n = 1'b1;
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic [2:0]   s_axi_awprot = '0;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  logic [2:0]   s_axi_arprot = '0;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+  logic         bist_start = 1'b0;
+  logic         bist_done;
+  logic         bist_fail;
+
+  plaice_lwe dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .smp_valid     (smp_valid),
+    .smp_ready     (smp_ready),
+    .smp_last      (smp_last),
+    .smp_data      (smp_data),
+    .ref_valid     (ref_valid),
+    .ref_ready     (ref_ready),
+    .ref_last      (ref_last),
+    .ref_data      (ref_data),
+    .src_valid     (src_valid),
+    .src_ready     (src_ready),
+    .src_last      (src_last),
+    .src_data      (src_data),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_data      (res_data),
+    .clk_axi       (clk_axi),
+    .rst_axi_n     (rst_axi_n),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .bist_start    (bist_start),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail)
+  );
+
+  // Run state
+  string    test_name = "";
+  real      period_ns = 0.943;
+  real      high_ns = 0.471;
+  real      low_ns = 0.472;
+  real      drive_ns = 0.118;
+  realtime  core_edge_time = 0;
+  realtime  axi_edge_time = 0;
+  int       cycle = 0;
+  int       progress_cycle = 0;
+  int       cycle_limit = 400000;
+  int       errors = 0;
+  bit       reported [0:31] = '{default: 1'b0};
+  bit       trace_axi = 1'b0;
+  bit       axi_phase = 1'b0;
+
+  // Vectors
+  logic [64:0]  smp_mem [0:SMP_DEPTH-1];
+  logic [128:0] ref_mem [0:REF_DEPTH-1];
+  logic [128:0] src_mem [0:SRC_DEPTH-1];
+  logic [255:0] res_mem [0:RES_DEPTH-1];
+  logic [63:0]  coef_mem [0:PHASES-1];
+  logic [31:0]  len_mem [0:3];
+  logic [7:0]   cfg_mem [0:0];
+  bit           smp_header [0:SMP_DEPTH-1];
+  bit           ref_header [0:REF_DEPTH-1];
+  bit           src_header [0:SRC_DEPTH-1];
+  int           smp_sb_start [0:SB_DEPTH];
+  int           ref_sb_start [0:SB_DEPTH];
+  int           src_sb_start [0:SB_DEPTH];
+  int           res_sb_start [0:SB_DEPTH];
+  int           smp_count = 0;
+  int           ref_count = 0;
+  int           src_count = 0;
+  int           res_count = 0;
+  int           sb_count = 0;
+  logic [7:0]   first_sb = '0;
+  logic [7:0]   thresh_value = '0;
+  string        scenario_files [6] = '{".len.hex", ".cfg.hex", ".smp.hex", ".ref.hex", ".src.hex", ".res.hex"};
+
+  // Stream drivers
+  int           smp_next = 0;
+  int           smp_limit = 0;
+  int           smp_taken = 0;
+  int           smp_packet_pos = 0;
+  int           smp_gap_pct = 0;
+  bit           smp_from_inject = 1'b0;
+  int           smp_inject_at = -1;
+  logic [64:0]  smp_inject [$];
+  int           ref_next = 0;
+  int           ref_limit = 0;
+  int           ref_taken = 0;
+  int           ref_packet_pos = 0;
+  int           ref_gap_pct = 0;
+  bit           ref_from_inject = 1'b0;
+  int           ref_inject_at = -1;
+  logic [128:0] ref_inject [$];
+  int           src_next = 0;
+  int           src_limit = 0;
+  int           src_taken = 0;
+  int           src_packet_pos = 0;
+  int           src_gap_pct = 0;
+  bit           src_from_inject = 1'b0;
+  int           src_inject_at = -1;
+  logic [128:0] src_inject [$];
+
+  // Result checker
+  int           res_ready_pct = 100;
+  bit           res_hold = 1'b0;
+  int           expect_next = 0;
+  int           expect_limit = 0;
+  bit           result_resync = 1'b0;
+  int           results_skipped = 0;
+  int           results_since_reset = 0;
+  int           results_after_resync = 0;
+  int           candidate_sum = 0;
+  int           first_sample_cycle = -1;
+  int           last_result_cycle = 0;
+  bit           res_hold_check = 1'b0;
+  logic [255:0] res_hold_data = '0;
+
+  // Reset tracking
+  bit           checks_on = 1'b0;
+  bit           core_reset_seen = 1'b0;
+  bit           axi_reset_seen = 1'b0;
+  int           core_reset_edges = 0;
+  int           core_release_edges = 1000;
+  int           axi_reset_edges = 0;
+  int           axi_release_edges = 1000;
+  int           core_reset_count = 0;
+  int           axi_reset_count = 0;
+
+  // AXI master state
+  bit           axi_write_busy = 1'b0;
+  bit           axi_read_busy = 1'b0;
+  bit           axi_skew = 1'b1;
+  bit           axi_slow_ready = 1'b1;
+  int           write_start_cycle = 0;
+  int           write_response_cycle = 0;
+  int           write_outstanding = 0;
+  int           read_outstanding = 0;
+  logic         both_waiting_1 = 1'b0;
+  logic         both_waiting_2 = 1'b0;
+  logic         awready_last = 1'b0;
+  bit           background_writes = 1'b0;
+  bit           background_reads = 1'b0;
+  int           background_active = 0;
+  int           coef_phase = 0;
+  int           write_starts = 0;
+
+  // BIST tracking
+  bit           bist_window = 1'b0;
+  bit           bist_static = 1'b0;
+  logic         bist_static_done = 1'b0;
+  logic         bist_static_fail = 1'b0;
+  logic         bist_done_prev = 1'b0;
+  int           bist_done_rises = 0;
+  int           bist_done_cycle = 0;
+
+  // ------------------------------------------------------------------
+  // Reporting
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR at %0t ps (core cycle %0d, run %s): %s", $realtime, cycle, test_name, text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %0d errors, stopping", errors);
+      $finish;
+    end
+  endfunction
+
+  // Stop the run. The caller blocks here, because $finish takes effect only at the end of the time step.
+  task automatic stop_run(string text);
+    fail(text);
+    $display("BENCH FAIL");
+    $finish;
+    forever
+      @(posedge clk_core);
+  endtask
+
+  // Report a monitor fault once, so that the run goes on to check results
+  function automatic void fail_once(int id, string text);
+    if (!reported[id]) begin
+      reported[id] = 1'b1;
+      fail({text, " (reported once)"});
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks
+
+  // Generate both clocks from one process so that every AXI edge falls exactly on a core edge
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    period_ps = int'(period_ns * 1000.0);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    // Drive inputs an eighth of a period after each edge, because registers behind clock gates and netlist
+    // clock buffers sample one delta later and would otherwise take the new value
+    drive_ns = real'(period_ps / 8) / 1000.0;
+    forever begin
+      #(low_ns);
+      cycle++;
+      core_edge_time = $realtime;
+      axi_phase = !axi_phase;
+      if (axi_phase)
+        axi_edge_time = $realtime;
+      clk_core = 1'b1;
+      clk_axi = axi_phase;
+      #(high_ns);
+      clk_core = 1'b0;
+    end
+  end
+
+  // Stop a run that hangs or stops making progress
+  always @(posedge clk_core) begin
+    if (cycle > cycle_limit) begin
+      stop_run($sformatf("watchdog: run exceeded %0d core cycles", cycle_limit));
+    end
+    if (cycle - progress_cycle > STALL_LIMIT) begin
+      stop_run($sformatf("watchdog: no beat, result or AXI response for %0d core cycles", STALL_LIMIT));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Vectors
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  // Load one scenario and index its packets by superblock
+  task automatic load_scenario(string name);
+    string base;
+    string missing;
+    int packet_sb;
+    int local_sb;
+    base = {"tests/cases/", name};
+    missing = "";
+    foreach (scenario_files[i])
+      if (!file_exists({base, scenario_files[i]}))
+        missing = {missing, " ", base, scenario_files[i]};
+    if (!file_exists("tests/cases/coef.hex"))
+      missing = {missing, " tests/cases/coef.hex"};
+    if (missing != "") begin
+      stop_run({"missing vector files:", missing});
+    end
+
+    $readmemh({base, ".len.hex"}, len_mem);
+    $readmemh({base, ".cfg.hex"}, cfg_mem);
+    $readmemh("tests/cases/coef.hex", coef_mem);
+    smp_count = int'(len_mem[0]);
+    ref_count = int'(len_mem[1]);
+    src_count = int'(len_mem[2]);
+    res_count = int'(len_mem[3]);
+    thresh_value = cfg_mem[0];
+    if (smp_count < 1 || smp_count > SMP_DEPTH || ref_count < 1025 || ref_count > REF_DEPTH ||
+        src_count < 257 || src_count > SRC_DEPTH || res_count < 1 || res_count > RES_DEPTH) begin
+      stop_run($sformatf("%s.len.hex gives counts %0d %0d %0d %0d outside the bench's storage", base,
+                     smp_count, ref_count, src_count, res_count));
+    end
+    $readmemh({base, ".smp.hex"}, smp_mem, 0, smp_count - 1);
+    $readmemh({base, ".ref.hex"}, ref_mem, 0, ref_count - 1);
+    $readmemh({base, ".src.hex"}, src_mem, 0, src_count - 1);
+    $readmemh({base, ".res.hex"}, res_mem, 0, res_count - 1);
+
+    // Mark headers and check packet lengths
+    sb_count = ref_count / 1025;
+    if (ref_count % 1025 != 0 || src_count != 257 * sb_count || sb_count > SB_DEPTH)
+      fail($sformatf("%s: %0d reference and %0d source beats do not make whole superblocks", name, ref_count, src_count));
+    for (int i = 0; i < ref_count; i++) begin
+      ref_header[i] = (i % 1025 == 0);
+      if (ref_mem[i][128] !== (i % 1025 == 1024))
+        fail($sformatf("%s.ref.hex beat %0d has a misplaced last bit", name, i));
+    end
+    for (int i = 0; i < src_count; i++) begin
+      src_header[i] = (i % 257 == 0);
+      if (src_mem[i][128] !== (i % 257 == 256))
+        fail($sformatf("%s.src.hex beat %0d has a misplaced last bit", name, i));
+    end
+    for (int i = 0; i < smp_count; i++)
+      smp_header[i] = (i == 0) || smp_mem[i - 1][64];
+    if (smp_mem[smp_count - 1][64] !== 1'b1)
+      fail($sformatf("%s.smp.hex does not end on a last beat", name));
+
+    // Index superblocks
+    first_sb = ref_mem[0][7:0];
+    for (int s = 0; s < sb_count; s++) begin
+      ref_sb_start[s] = s * 1025;
+      src_sb_start[s] = s * 257;
+      if (ref_mem[s * 1025][7:0] !== first_sb + 8'(s) || src_mem[s * 257][7:0] !== first_sb + 8'(s))
+        fail($sformatf("%s: superblock numbers of the tile and source packets are not consecutive", name));
+    end
+    for (int s = 0; s <= sb_count; s++) begin
+      smp_sb_start[s] = smp_count;
+      res_sb_start[s] = res_count;
+    end
+    for (int i = smp_count - 1; i >= 0; i--)
+      if (smp_header[i]) begin
+        packet_sb = int'(8'(smp_mem[i][51:44] - first_sb));
+        if (packet_sb >= sb_count)
+          fail($sformatf("%s.smp.hex beat %0d names superblock %0d, outside the tiles", name, i, smp_mem[i][51:44]));
+        else
+          smp_sb_start[packet_sb] = i;
+      end
+    for (int i = res_count - 1; i >= 0; i--) begin
+      local_sb = int'(8'(res_mem[i][243:236] - first_sb));
+      if (local_sb < sb_count)
+        res_sb_start[local_sb] = i;
+    end
+    for (int s = sb_count - 1; s >= 0; s--) begin
+      if (smp_sb_start[s] > smp_sb_start[s + 1])
+        smp_sb_start[s] = smp_sb_start[s + 1];
+      if (res_sb_start[s] > res_sb_start[s + 1])
+        res_sb_start[s] = res_sb_start[s + 1];
+    end
+    ref_sb_start[sb_count] = ref_count;
+    src_sb_start[sb_count] = src_count;
+    note($sformatf("scenario %s: %0d superblocks, %0d sample beats, %0d results, THRESH %0d",
+                   name, sb_count, smp_count, res_count, thresh_value));
+  endtask
+
+  // Vectors repeat with superblock numbers advanced by one pass each time
+  function automatic logic [7:0] pass_offset(int index, int count);
+    return 8'((index / count) * sb_count);
+  endfunction
+
+  function automatic logic [64:0] smp_beat(int index);
+    logic [64:0] beat;
+    beat = smp_mem[index % smp_count];
+    if (smp_header[index % smp_count])
+      beat[51:44] = beat[51:44] + pass_offset(index, smp_count);
+    return beat;
+  endfunction
+
+  function automatic logic [128:0] ref_beat(int index);
+    logic [128:0] beat;
+    beat = ref_mem[index % ref_count];
+    if (ref_header[index % ref_count])
+      beat[7:0] = beat[7:0] + pass_offset(index, ref_count);
+    return beat;
+  endfunction
+
+  function automatic logic [128:0] src_beat(int index);
+    logic [128:0] beat;
+    beat = src_mem[index % src_count];
+    if (src_header[index % src_count])
+      beat[7:0] = beat[7:0] + pass_offset(index, src_count);
+    return beat;
+  endfunction
+
+  function automatic logic [255:0] expected_result(int index);
+    logic [255:0] result;
+    result = res_mem[index % res_count];
+    result[243:236] = result[243:236] + pass_offset(index, res_count);
+    return result;
+  endfunction
+
+  // Stream positions of superblock s of the repeated vectors
+  function automatic int smp_start(int s);
+    return (s / sb_count) * smp_count + smp_sb_start[s % sb_count];
+  endfunction
+
+  function automatic int ref_start(int s);
+    return (s / sb_count) * ref_count + ref_sb_start[s % sb_count];
+  endfunction
+
+  function automatic int src_start(int s);
+    return (s / sb_count) * src_count + src_sb_start[s % sb_count];
+  endfunction
+
+  function automatic int res_start(int s);
+    return (s / sb_count) * res_count + res_sb_start[s % sb_count];
+  endfunction
+
+  function automatic int smp_superblock(int index);
+    int header;
+    header = index % smp_count;
+    while (!smp_header[header])
+      header--;
+    return (index / smp_count) * sb_count + int'(8'(smp_mem[header][51:44] - first_sb));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // North stream drivers
+
+  // Drive the sample stream as the motion-search neighbor, which is never reset by this block
+  always @(posedge clk_core) begin
+    if (smp_valid && smp_ready) begin
+      smp_taken++;
+      progress_cycle = cycle;
+      if (first_sample_cycle < 0 && !smp_from_inject)
+        first_sample_cycle = cycle;
+      smp_packet_pos = smp_last ? 0 : smp_packet_pos + 1;
+      if (smp_from_inject)
+        void'(smp_inject.pop_front());
+      else
+        smp_next++;
+    end
+    if (!smp_valid || smp_ready) begin
+      if (smp_inject.size() > 0 && smp_next == smp_inject_at) begin
+        smp_from_inject = 1'b1;
+        smp_valid <= #(drive_ns) 1'b1;
+        {smp_last, smp_data} <= #(drive_ns) smp_inject[0];
+      end else if (smp_next < smp_limit && $urandom_range(99) >= smp_gap_pct) begin
+        smp_from_inject = 1'b0;
+        smp_valid <= #(drive_ns) 1'b1;
+        {smp_last, smp_data} <= #(drive_ns) smp_beat(smp_next);
+      end else begin
+        smp_valid <= #(drive_ns) 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (ref_valid && ref_ready) begin
+      ref_taken++;
+      progress_cycle = cycle;
+      ref_packet_pos = ref_last ? 0 : ref_packet_pos + 1;
+      if (ref_from_inject)
+        void'(ref_inject.pop_front());
+      else
+        ref_next++;
+    end
+    if (!ref_valid || ref_ready) begin
+      if (ref_inject.size() > 0 && ref_next == ref_inject_at) begin
+        ref_from_inject = 1'b1;
+        ref_valid <= #(drive_ns) 1'b1;
+        {ref_last, ref_data} <= #(drive_ns) ref_inject[0];
+      end else if (ref_next < ref_limit && $urandom_range(99) >= ref_gap_pct) begin
+        ref_from_inject = 1'b0;
+        ref_valid <= #(drive_ns) 1'b1;
+        {ref_last, ref_data} <= #(drive_ns) ref_beat(ref_next);
+      end else begin
+        ref_valid <= #(drive_ns) 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (src_valid && src_ready) begin
+      src_taken++;
+      progress_cycle = cycle;
+      src_packet_pos = src_last ? 0 : src_packet_pos + 1;
+      if (src_from_inject)
+        void'(src_inject.pop_front());
+      else
+        src_next++;
+    end
+    if (!src_valid || src_ready) begin
+      if (src_inject.size() > 0 && src_next == src_inject_at) begin
+        src_from_inject = 1'b1;
+        src_valid <= #(drive_ns) 1'b1;
+        {src_last, src_data} <= #(drive_ns) src_inject[0];
+      end else if (src_next < src_limit && $urandom_range(99) >= src_gap_pct) begin
+        src_from_inject = 1'b0;
+        src_valid <= #(drive_ns) 1'b1;
+        {src_last, src_data} <= #(drive_ns) src_beat(src_next);
+      end else begin
+        src_valid <= #(drive_ns) 1'b0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Result checker
+
+  function automatic string result_fields(logic [255:0] seen, logic [255:0] expected);
+    string text;
+    text = "";
+    for (int k = 0; k < 6; k++)
+      if (seen[32 * k +: 32] !== expected[32 * k +: 32])
+        text = {text, $sformatf(" p%0d %0d/%0d", k, $signed(expected[32 * k +: 32]), $signed(seen[32 * k +: 32]))};
+    if (seen[207:192] !== expected[207:192])
+      text = {text, $sformatf(" cost %0d/%0d", expected[207:192], seen[207:192])};
+    if (seen[215:208] !== expected[215:208])
+      text = {text, $sformatf(" mask %02h/%02h", expected[215:208], seen[215:208])};
+    if (seen[219:216] !== expected[219:216])
+      text = {text, $sformatf(" candidates %0d/%0d", expected[219:216], seen[219:216])};
+    if (seen[243:220] !== expected[243:220])
+      text = {text, $sformatf(" sb.tag.blk %h/%h", expected[243:220], seen[243:220])};
+    if (seen[255:244] !== expected[255:244])
+      text = {text, $sformatf(" inliers.last_block.valid %h/%h", expected[255:244], seen[255:244])};
+    return text;
+  endfunction
+
+  task automatic take_result(logic [255:0] seen);
+    logic [255:0] expected;
+    int found;
+
+    // After a core reset, find the first block that survived the realignment
+    if (result_resync) begin
+      found = -1;
+      for (int i = expect_next; i < expect_limit && i < expect_next + RESYNC_WINDOW; i++) begin
+        expected = expected_result(i);
+        if (expected[243:220] == seen[243:220]) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("res_data after core reset names sb %0d tag %0h blk %0d, which matches no expected block",
+                       seen[243:236], seen[235:224], seen[223:220]));
+        return;
+      end
+      results_skipped += found - expect_next;
+      note($sformatf("results resume at sb %0d blk %0d after %0d dropped blocks", seen[243:236], seen[223:220],
+                     found - expect_next));
+      expect_next = found;
+      result_resync = 1'b0;
+      results_after_resync = 0;
+    end
+
+    if (expect_next >= expect_limit) begin
+      fail($sformatf("unexpected result: res_data sb %0d tag %0h blk %0d", seen[243:236], seen[235:224], seen[223:220]));
+      return;
+    end
+    expected = expected_result(expect_next);
+    if (seen !== expected)
+      fail($sformatf("result %0d (sb %0d blk %0d) differs, expected/seen:%s", expect_next, expected[243:236],
+                     expected[223:220], result_fields(seen, expected)));
+    expect_next++;
+    results_since_reset++;
+    results_after_resync++;
+    candidate_sum += int'(seen[219:216]);
+    last_result_cycle = cycle;
+    progress_cycle = cycle;
+  endtask
+
+  // Take results as the mode-decision neighbor, and check that a waiting result holds still
+  always @(posedge clk_core) begin
+    if (res_hold_check && rst_core_n && core_release_edges > 8) begin
+      if (!res_valid)
+        fail_once(8, "res_valid fell before res_ready took the result");
+      else if (res_data !== res_hold_data)
+        fail_once(9, "res_data changed while it waited for res_ready");
+    end
+    if (checks_on && res_valid && res_ready)
+      take_result(res_data);
+    res_hold_check = checks_on && res_valid && !res_ready && rst_core_n;
+    res_hold_data = res_data;
+    res_ready <= #(drive_ns) !res_hold && ($urandom_range(99) < res_ready_pct);
+  end
+
+  // ------------------------------------------------------------------
+  // Reset assertions
+
+  always @(negedge rst_core_n) begin
+    core_reset_edges = 0;
+    core_reset_seen = 1'b1;
+  end
+
+  always @(posedge rst_core_n) core_release_edges = 0;
+
+  always @(negedge rst_axi_n) begin
+    axi_reset_edges = 0;
+    axi_reset_seen = 1'b1;
+  end
+
+  always @(posedge rst_axi_n) axi_release_edges = 0;
+
+  // Readies fall one core edge after the assertion and stay low until the units leave reset
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      if (core_reset_edges >= 1)
+        assert (!smp_ready && !ref_ready && !src_ready)
+        else fail_once(10, $sformatf("north ready high %0d core edges into core reset (smp %b ref %b src %b)",
+                            core_reset_edges + 1, smp_ready, ref_ready, src_ready));
+      if (core_reset_edges >= 5)
+        assert (!res_valid)
+        else fail_once(11, $sformatf("res_valid high %0d core edges into core reset", core_reset_edges + 1));
+      core_reset_edges++;
+    end else begin
+      if (core_reset_seen && core_release_edges < 3)
+        assert (!smp_ready && !ref_ready && !src_ready && !res_valid)
+        else fail_once(12, "north ready or res_valid high before the core reset synchronizer released");
+      if (core_release_edges < 1000)
+        core_release_edges++;
+    end
+    if (!rst_axi_n && axi_reset_edges >= 3)
+      assert (!smp_ready)
+      else fail_once(13, "smp_ready high while the AXI domain is in reset");
+    if (rst_axi_n && axi_reset_seen && axi_release_edges < 2)
+      assert (!smp_ready)
+      else fail_once(14, "smp_ready high before the AXI reset synchronizer released");
+    if (bist_window)
+      assert (!smp_ready && !ref_ready && !src_ready)
+      else fail_once(15, "north ready high while BIST runs");
+  end
+
+  // AXI readies fall at the next AXI edge of either reset, and AXI valids fall once the AXI units are in reset
+  always @(posedge clk_axi) begin
+    if (!rst_axi_n) begin
+      if (axi_reset_edges >= 1)
+        assert (!s_axi_awready && !s_axi_wready && !s_axi_arready)
+        else fail_once(16, "AXI ready high in AXI reset");
+      if (axi_reset_edges >= 3)
+        assert (!s_axi_bvalid && !s_axi_rvalid)
+        else fail_once(17, "s_axi_bvalid or s_axi_rvalid high in AXI reset");
+      axi_reset_edges++;
+    end else begin
+      if (axi_reset_seen && axi_release_edges < 2)
+        assert (!s_axi_awready && !s_axi_wready && !s_axi_arready && !s_axi_bvalid && !s_axi_rvalid)
+        else fail_once(18, "AXI ready or valid high before the AXI reset synchronizer released");
+      if (axi_release_edges < 1000)
+        axi_release_edges++;
+    end
+    if (!rst_core_n && core_reset_edges >= 5)
+      assert (!s_axi_awready && !s_axi_wready && !s_axi_arready)
+      else fail_once(19, "AXI ready high while the core domain is in reset");
+    if (rst_core_n && core_reset_seen && core_release_edges < 3)
+      assert (!s_axi_awready && !s_axi_wready && !s_axi_arready)
+      else fail_once(20, "AXI ready high before the core reset synchronizer released");
+  end
+
+  // Outputs come from registers, so they change only on their own clock edge
+  always @(smp_ready or ref_ready or src_ready or res_valid or res_data or bist_done or bist_fail)
+    if (checks_on && $realtime != core_edge_time)
+      fail_once(21, "a core-domain output changed between core clock edges");
+
+  always @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_bresp or s_axi_rvalid or
+           s_axi_rdata or s_axi_rresp)
+    if (checks_on && $realtime != axi_edge_time)
+      fail_once(22, "an AXI output changed between AXI clock edges");
+
+  // ------------------------------------------------------------------
+  // AXI protocol monitor
+
+  // Print every AXI edge with +trace_axi
+  always @(posedge clk_axi)
+    if (trace_axi)
+      $display("[%0d] axi aw %b%b w %b%b b %b%b %b ar %b%b r %b%b %b data %h", cycle, s_axi_awvalid, s_axi_awready,
+               s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready, s_axi_bresp, s_axi_arvalid, s_axi_arready,
+               s_axi_rvalid, s_axi_rready, s_axi_rresp, s_axi_rdata);
+
+  always @(posedge clk_axi) begin
+    if (!rst_axi_n) begin
+      write_outstanding = 0;
+      read_outstanding = 0;
+      awready_last = 1'b0;
+      both_waiting_1 = 1'b0;
+      both_waiting_2 = 1'b0;
+    end else if (checks_on) begin
+      if (s_axi_awready !== s_axi_wready)
+        fail_once(0, $sformatf("s_axi_awready %b and s_axi_wready %b differ", s_axi_awready, s_axi_wready));
+      if (s_axi_awready && awready_last)
+        fail_once(1, "s_axi_awready high on two AXI edges in a row, expected one cycle");
+      else if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid))
+        fail_once(2, $sformatf("s_axi_awready high with s_axi_awvalid %b, s_axi_wvalid %b", s_axi_awvalid,
+                               s_axi_wvalid));
+      if (((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready)) &&
+          (write_outstanding > 0 || read_outstanding > 0))
+        fail_once(3, "access taken before the previous response was accepted");
+      if (s_axi_awvalid && s_axi_awready && s_axi_arvalid && s_axi_arready)
+        fail_once(4, "write and read taken in the same cycle");
+      if (s_axi_arvalid && s_axi_arready && both_waiting_1 && both_waiting_2)
+        fail_once(5, "read taken ahead of a waiting write");
+      if (s_axi_bvalid && write_outstanding == 0)
+        fail_once(6, "s_axi_bvalid with no write outstanding");
+      if (s_axi_rvalid && read_outstanding == 0)
+        fail_once(7, "s_axi_rvalid with no read outstanding");
+      if (s_axi_awvalid && s_axi_awready)
+        write_outstanding++;
+      if (s_axi_arvalid && s_axi_arready)
+        read_outstanding++;
+      if (s_axi_bvalid && s_axi_bready)
+        write_outstanding--;
+      if (s_axi_rvalid && s_axi_rready)
+        read_outstanding--;
+      awready_last = s_axi_awready;
+      both_waiting_2 = both_waiting_1;
+      both_waiting_1 = s_axi_awvalid && s_axi_wvalid && s_axi_arvalid && !s_axi_awready && !s_axi_arready;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // BIST pin monitor
+
+  always @(posedge clk_core) begin
+    if (bist_static && (bist_done !== bist_static_done || bist_fail !== bist_static_fail))
+      fail($sformatf("bist_done/bist_fail changed to %b/%b after the run ended", bist_done, bist_fail));
+    if (checks_on && bist_done && !bist_done_prev) begin
+      bist_done_rises++;
+      bist_done_cycle = cycle;
+      progress_cycle = cycle;
+    end
+    bist_done_prev = bist_done;
+  end
+
+  // ------------------------------------------------------------------
+  // AXI master
+
+  // Sample the slave's outputs in an always block and wake the master after it. A task resumed by the clock
+  // itself can run after registers behind a clock gate have updated, and would see the next cycle's values.
+  event        axi_sampled;
+  realtime     axi_sample_time = -1;
+  logic        awready_seen = 1'b0;
+  logic        wready_seen = 1'b0;
+  logic        bvalid_seen = 1'b0;
+  logic [1:0]  bresp_seen = '0;
+  logic        arready_seen = 1'b0;
+  logic        rvalid_seen = 1'b0;
+  logic [31:0] rdata_seen = '0;
+  logic [1:0]  rresp_seen = '0;
+
+  always @(posedge clk_axi) begin
+    awready_seen = s_axi_awready;
+    wready_seen = s_axi_wready;
+    bvalid_seen = s_axi_bvalid;
+    bresp_seen = s_axi_bresp;
+    arready_seen = s_axi_arready;
+    rvalid_seen = s_axi_rvalid;
+    rdata_seen = s_axi_rdata;
+    rresp_seen = s_axi_rresp;
+    axi_sample_time = $realtime;
+    ->axi_sampled;
+  end
+
+  task automatic axi_align();
+    if ($realtime != axi_sample_time)
+      @(axi_sampled);
+  endtask
+
+  // Write one register. An AXI reset abandons the access, as the master's own reset would.
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp, output bit completed);
+    int waited;
+    int skew;
+    bit address_done;
+    bit data_done;
+    completed = 1'b0;
+    resp = 2'bxx;
+    while (axi_write_busy)
+      @(axi_sampled);
+    axi_write_busy = 1'b1;
+    axi_align();
+    while (!rst_axi_n)
+      @(axi_sampled);
+
+    skew = axi_skew ? $urandom_range(3) : 0;
+    s_axi_awaddr <= #(drive_ns) addr;
+    s_axi_awprot <= #(drive_ns) 3'($urandom);
+    s_axi_wdata <= #(drive_ns) data;
+    s_axi_wstrb <= #(drive_ns) strb;
+    s_axi_awvalid <= #(drive_ns) (skew != 2);
+    s_axi_wvalid <= #(drive_ns) (skew != 1);
+    write_start_cycle = cycle;
+    write_starts++;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    while (!(address_done && data_done)) begin
+      @(axi_sampled);
+      if (!rst_axi_n) begin
+        axi_write_busy = 1'b0;
+        return;
+      end
+      if (s_axi_awvalid && awready_seen) begin
+        address_done = 1'b1;
+        s_axi_awvalid <= #(drive_ns) 1'b0;
+      end else if (!address_done) begin
+        s_axi_awvalid <= #(drive_ns) 1'b1;
+      end
+      if (s_axi_wvalid && wready_seen) begin
+        data_done = 1'b1;
+        s_axi_wvalid <= #(drive_ns) 1'b0;
+      end else if (!data_done) begin
+        s_axi_wvalid <= #(drive_ns) 1'b1;
+      end
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("write to 0x%03h not taken in %0d AXI cycles", addr, AXI_TIMEOUT));
+        s_axi_awvalid <= #(drive_ns) 1'b0;
+        s_axi_wvalid <= #(drive_ns) 1'b0;
+        axi_write_busy = 1'b0;
+        return;
+      end
+    end
+
+    s_axi_bready <= #(drive_ns) !(axi_slow_ready && $urandom_range(3) == 0);
+    waited = 0;
+    forever begin
+      @(axi_sampled);
+      if (!rst_axi_n) begin
+        s_axi_bready <= #(drive_ns) 1'b0;
+        axi_write_busy = 1'b0;
+        return;
+      end
+      if (bvalid_seen && s_axi_bready)
+        break;
+      s_axi_bready <= #(drive_ns) 1'b1;
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("write to 0x%03h got no response in %0d AXI cycles", addr, AXI_TIMEOUT));
+        s_axi_bready <= #(drive_ns) 1'b0;
+        axi_write_busy = 1'b0;
+        return;
+      end
+    end
+    resp = bresp_seen;
+    completed = 1'b1;
+    s_axi_bready <= #(drive_ns) 1'b0;
+    write_response_cycle = cycle;
+    progress_cycle = cycle;
+    axi_write_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          output bit completed);
+    int waited;
+    completed = 1'b0;
+    resp = 2'bxx;
+    data = 'x;
+    while (axi_read_busy)
+      @(axi_sampled);
+    axi_read_busy = 1'b1;
+    axi_align();
+    while (!rst_axi_n)
+      @(axi_sampled);
+
+    s_axi_araddr <= #(drive_ns) addr;
+    s_axi_arprot <= #(drive_ns) 3'($urandom);
+    s_axi_arvalid <= #(drive_ns) 1'b1;
+    waited = 0;
+    forever begin
+      @(axi_sampled);
+      if (!rst_axi_n) begin
+        axi_read_busy = 1'b0;
+        return;
+      end
+      if (s_axi_arvalid && arready_seen)
+        break;
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("read of 0x%03h not taken in %0d AXI cycles", addr, AXI_TIMEOUT));
+        s_axi_arvalid <= #(drive_ns) 1'b0;
+        axi_read_busy = 1'b0;
+        return;
+      end
+    end
+    s_axi_arvalid <= #(drive_ns) 1'b0;
+
+    s_axi_rready <= #(drive_ns) !(axi_slow_ready && $urandom_range(3) == 0);
+    waited = 0;
+    forever begin
+      @(axi_sampled);
+      if (!rst_axi_n) begin
+        s_axi_rready <= #(drive_ns) 1'b0;
+        axi_read_busy = 1'b0;
+        return;
+      end
+      if (rvalid_seen && s_axi_rready)
+        break;
+      s_axi_rready <= #(drive_ns) 1'b1;
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("read of 0x%03h got no response in %0d AXI cycles", addr, AXI_TIMEOUT));
+        s_axi_rready <= #(drive_ns) 1'b0;
+        axi_read_busy = 1'b0;
+        return;
+      end
+    end
+    data = rdata_seen;
+    resp = rresp_seen;
+    completed = 1'b1;
+    s_axi_rready <= #(drive_ns) 1'b0;
+    progress_cycle = cycle;
+    axi_read_busy = 1'b0;
+  endtask
+
+  task automatic write_reg(logic [11:0] addr, logic [31:0] data, logic [1:0] expected_resp = OKAY,
+                           logic [3:0] strb = 4'hF);
+    logic [1:0] resp;
+    bit completed;
+    axi_write(addr, data, strb, resp, completed);
+    if (!completed)
+      fail($sformatf("write of 0x%08h to 0x%03h was lost", data, addr));
+    else if (resp !== expected_resp)
+      fail($sformatf("write of 0x%08h to 0x%03h: s_axi_bresp expected %b, seen %b", data, addr, expected_resp, resp));
+  endtask
+
+  task automatic read_reg(logic [11:0] addr, output logic [31:0] data, input logic [1:0] expected_resp = OKAY);
+    logic [1:0] resp;
+    bit completed;
+    axi_read(addr, data, resp, completed);
+    if (!completed)
+      fail($sformatf("read of 0x%03h was lost", addr));
+    else if (resp !== expected_resp)
+      fail($sformatf("read of 0x%03h: s_axi_rresp expected %b, seen %b", addr, expected_resp, resp));
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF,
+                            logic [1:0] expected_resp = OKAY);
+    logic [31:0] data;
+    read_reg(addr, data, expected_resp);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("read of 0x%03h: s_axi_rdata expected 0x%08h (mask 0x%08h), seen 0x%08h", addr, expected, mask, data));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_reg(ADDR_STATUS, status);
+  endtask
+
+  task automatic expect_status_bit(int bit_index, logic value, string name);
+    logic [31:0] status;
+    read_status(status);
+    if (status[bit_index] !== value)
+      fail($sformatf("STATUS.%s expected %b, seen %b (STATUS 0x%03h)", name, value, status[bit_index], status));
+  endtask
+
+  // Load every coefficient phase with back-to-back writes, starting again if a core reset cuts in
+  task automatic load_coefficients();
+    int reset_mark;
+    bit done;
+    done = 1'b0;
+    while (!done) begin
+      reset_mark = core_reset_count;
+      write_reg(ADDR_COEF_INDEX, 32'd0);
+      for (coef_phase = 0; coef_phase < PHASES && reset_mark == core_reset_count; coef_phase++) begin
+        write_reg(ADDR_COEF_LO, coef_mem[coef_phase][31:0]);
+        write_reg(ADDR_COEF_HI, coef_mem[coef_phase][63:32]);
+      end
+      done = (reset_mark == core_reset_count) && rst_core_n;
+      if (!done) begin
+        wait (rst_core_n);
+        note("core reset during the coefficient load, loading again");
+      end
+    end
+  endtask
+
+  task automatic configure();
+    write_reg(ADDR_THRESH, 32'(thresh_value));
+    expect_reg(ADDR_THRESH, 32'(thresh_value), 32'hFF);
+    load_coefficients();
+    expect_reg(ADDR_COEF_INDEX, 32'd193, 32'hFF);
+    expect_status_bit(COEF_READY, 1'b1, "coef_ready");
+    note("THRESH and coefficients loaded");
+  endtask
+
+  function automatic bit config_consistent(logic [31:0] data);
+    return (data[3:0] == 4'd1 || data[3:0] == 4'd2 || data[3:0] == 4'd4) && data[12:8] == 5'd12 + 5'(2 * data[3:0]);
+  endfunction
+
+  // Background accesses that keep both AXI channels busy during a reset
+  task automatic background_write_loop();
+    logic [1:0] resp;
+    bit completed;
+    background_active++;
+    while (background_writes) begin
+      axi_write(ADDR_THRESH, 32'(thresh_value), 4'hF, resp, completed);
+      if (completed && resp !== OKAY)
+        fail($sformatf("THRESH write: s_axi_bresp %b", resp));
+      if (!completed && rst_axi_n)
+        fail("THRESH write lost while the AXI domain was not in reset");
+    end
+    background_active--;
+  endtask
+
+  task automatic background_read_loop();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit completed;
+    int pick;
+    background_active++;
+    while (background_reads) begin
+      pick = $urandom_range(2);
+      case (pick)
+        0: begin
+          axi_read(ADDR_ID, data, resp, completed);
+          if (completed && (resp !== OKAY || data !== ID_VALUE))
+            fail($sformatf("ID read gave 0x%08h, response %b", data, resp));
+        end
+        1: begin
+          axi_read(ADDR_CONFIG, data, resp, completed);
+          if (completed && (resp !== OKAY || !config_consistent(data)))
+            fail($sformatf("CONFIG read gave 0x%08h, response %b", data, resp));
+        end
+        default: begin
+          axi_read(ADDR_THRESH, data, resp, completed);
+          if (completed && (resp !== OKAY || (data[7:0] !== thresh_value && data[7:0] !== 8'd16)))
+            fail($sformatf("THRESH read gave 0x%08h, response %b", data, resp));
+        end
+      endcase
+      if (!completed && rst_axi_n)
+        fail("read lost while the AXI domain was not in reset");
+    end
+    background_active--;
+  endtask
+
+  task automatic start_background(bit writes, bit reads);
+    background_writes = writes;
+    background_reads = reads;
+    if (writes)
+      fork
+        background_write_loop();
+      join_none
+    if (reads)
+      fork
+        background_read_loop();
+      join_none
+  endtask
+
+  task automatic stop_background();
+    background_writes = 1'b0;
+    background_reads = 1'b0;
+    wait (background_active == 0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  task automatic quarter_after_core_edge();
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic assert_core_reset();
+    rst_core_n = 1'b0;
+    core_reset_count++;
+    res_hold_check = 1'b0;
+    bist_static = 1'b0;
+    bist_window = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    rst_core_n = 1'b1;
+    results_since_reset = 0;
+    result_resync = 1'b1;
+  endtask
+
+  // Reset the AXI side of the bench with the block, since the master shares that reset
+  task automatic assert_axi_reset();
+    rst_axi_n = 1'b0;
+    axi_reset_count++;
+    s_axi_awvalid <= #(drive_ns) 1'b0;
+    s_axi_wvalid <= #(drive_ns) 1'b0;
+    s_axi_arvalid <= #(drive_ns) 1'b0;
+    s_axi_bready <= #(drive_ns) 1'b0;
+    s_axi_rready <= #(drive_ns) 1'b0;
+  endtask
+
+  task automatic release_axi_reset();
+    rst_axi_n = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    quarter_after_core_edge();
+    assert_core_reset();
+    repeat (cycles)
+      @(posedge clk_core);
+    #(period_ns / 4.0);
+    release_core_reset();
+  endtask
+
+  task automatic pulse_axi_reset(int axi_cycles);
+    quarter_after_core_edge();
+    assert_axi_reset();
+    repeat (2 * axi_cycles)
+      @(posedge clk_core);
+    #(period_ns / 4.0);
+    release_axi_reset();
+  endtask
+
+  // Assert both resets with core_delay core cycles between the two assertions (negative: AXI first)
+  task automatic pulse_both_resets(int core_cycles, int axi_cycles, int core_delay);
+    fork
+      begin
+        if (core_delay > 0)
+          repeat (core_delay)
+            @(posedge clk_core);
+        pulse_core_reset(core_cycles);
+      end
+      begin
+        if (core_delay < 0)
+          repeat (-core_delay)
+            @(posedge clk_core);
+        pulse_axi_reset(axi_cycles);
+      end
+    join
+  endtask
+
+  // Wait until the AXI slave answers again after a reset
+  task automatic wait_axi_open();
+    expect_reg(ADDR_ID, ID_VALUE);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Stream control
+
+  task automatic set_stream_end(int end_sb);
+    smp_limit = smp_start(end_sb);
+    ref_limit = ref_start(end_sb);
+    src_limit = src_start(end_sb);
+    expect_limit = res_start(end_sb);
+  endtask
+
+  task automatic set_gaps(int gap_pct, int ready_pct);
+    smp_gap_pct = gap_pct;
+    ref_gap_pct = gap_pct;
+    src_gap_pct = gap_pct;
+    res_ready_pct = ready_pct;
+  endtask
+
+  task automatic wait_results(int target, string what);
+    int last_count;
+    int last_change;
+    last_count = expect_next;
+    last_change = cycle;
+    while (expect_next < target || result_resync) begin
+      @(posedge clk_core);
+      if (expect_next != last_count) begin
+        last_count = expect_next;
+        last_change = cycle;
+        if (expect_next % 16 == 0)
+          note($sformatf("%0d results checked", expect_next));
+      end
+      if (cycle - last_change > STALL_LIMIT / 2) begin
+        stop_run($sformatf("%s: results stopped at %0d of %0d (res_valid %b, smp/ref/src ready %b%b%b)", what,
+                       expect_next, target, res_valid, smp_ready, ref_ready, src_ready));
+      end
+    end
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      repeat (20)
+        @(posedge clk_core);
+      read_status(status);
+      tries++;
+    end while (status[BUSY] && tries < 50);
+    if (status[BUSY])
+      fail($sformatf("STATUS.busy still set after every result was taken (STATUS 0x%03h)", status));
+  endtask
+
+  task automatic expect_results_register();
+    expect_reg(ADDR_RESULTS, 32'(results_since_reset), 32'hFFFF);
+  endtask
+
+  task automatic expect_clean_end(logic [31:0] sticky_expected = 32'h0);
+    logic [31:0] status;
+    wait_idle();
+    expect_results_register();
+    read_status(status);
+    if ((status & (STICKY_FLAGS | 32'h71)) !== (sticky_expected | 32'h1))
+      fail($sformatf("STATUS at the end expected flags 0x%03h with coef_ready, seen 0x%03h", sticky_expected, status));
+  endtask
+
+  task automatic check_after_reset();
+    logic [31:0] data;
+    expect_reg(ADDR_ID, ID_VALUE);
+    read_reg(ADDR_CONFIG, data);
+    if (!config_consistent(data))
+      fail($sformatf("CONFIG 0x%08h: LANES must be 1, 2 or 4 with 12 + 2 * LANES macros", data));
+    expect_reg(ADDR_THRESH, 32'd16, 32'hFF);
+    expect_reg(ADDR_STATUS, 32'h0, 32'h7FF);
+    expect_reg(ADDR_RESULTS, 32'h0, 32'hFFFF);
+    expect_reg(ADDR_BIST_FAIL, 32'h0);
+    expect_reg(ADDR_BIST_CYCLES, 32'h0, 32'hFFFF);
+    expect_reg(ADDR_CTRL, 32'h0);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("bist_done/bist_fail %b/%b after reset", bist_done, bist_fail));
+  endtask
+
+  // Bring the block out of its first reset from whatever state the simulator gave it
+  task automatic begin_run(int core_cycles, int axi_cycles);
+    repeat (3)
+      @(posedge clk_core);
+    pulse_both_resets(core_cycles, axi_cycles, 0);
+    checks_on = 1'b1;
+    progress_cycle = cycle;
+    queue_flush_beats();
+    wait_axi_open();
+    note("out of reset");
+  endtask
+
+  // Lead each stream with a one-beat packet for the block to discard as it resynchronizes after a core reset.
+  // Without it the first real packet of each stream would be discarded.
+  task automatic queue_flush_beats();
+    smp_inject.push_back({1'b1, 64'h0});
+    smp_inject_at = smp_next;
+    ref_inject.push_back({1'b1, 128'h0});
+    ref_inject_at = ref_next;
+    src_inject.push_back({1'b1, 128'h0});
+    src_inject_at = src_next;
+  endtask
+
+  function automatic int ceil_div(int numerator, int denominator);
+    return (numerator + denominator - 1) / denominator;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  // Sustained workload: every result against the model, the candidate rate and the lane count
+  task automatic test_throughput(string name, string figure);
+    logic [31:0] config_word;
+    int cycles;
+    load_scenario(name);
+    begin_run(16, 8);
+    check_after_reset();
+    configure();
+    read_reg(ADDR_CONFIG, config_word);
+
+    first_sample_cycle = -1;
+    candidate_sum = 0;
+    axi_slow_ready = 1'b0;
+    set_gaps(0, 94);
+    set_stream_end(sb_count);
+    note("streams open, north valids held high");
+    wait_results(expect_limit, "throughput");
+    cycles = last_result_cycle - first_sample_cycle;
+    note($sformatf("%0d results, %0d candidates in %0d core cycles", expect_next, candidate_sum, cycles));
+    if (candidate_sum == 0)
+      fail("no candidates were counted");
+    else
+      $display("FIGURE %s %0d", figure, ceil_div(cycles, candidate_sum));
+    if (figure == "candidate_cycles")
+      $display("FIGURE lanes %0d", config_word[3:0]);
+    expect_clean_end();
+  endtask
+
+  // A vector scenario with random gaps on every stream and random backpressure, checked result by result
+  task automatic test_scenario(string name);
+    load_scenario(name);
+    begin_run(16, 8);
+    check_after_reset();
+    configure();
+    set_gaps(25, 70);
+    set_stream_end(sb_count);
+    note("streams open with random gaps and backpressure");
+    wait_results(expect_limit, name);
+    expect_clean_end();
+  endtask
+
+  // Offer a second THRESH write while the first response waits; the slave must hold it until then
+  task automatic pipelined_writes();
+    int waited;
+    bit second_taken;
+    logic [1:0] first_resp;
+    logic [1:0] second_resp;
+    while (axi_write_busy)
+      @(axi_sampled);
+    axi_write_busy = 1'b1;
+    axi_align();
+    s_axi_awaddr <= #(drive_ns) ADDR_THRESH;
+    s_axi_wdata <= #(drive_ns) 32'h44;
+    s_axi_wstrb <= #(drive_ns) 4'hF;
+    s_axi_awvalid <= #(drive_ns) 1'b1;
+    s_axi_wvalid <= #(drive_ns) 1'b1;
+    waited = 0;
+    do begin
+      @(axi_sampled);
+      waited++;
+    end while (!(s_axi_awvalid && awready_seen) && waited < AXI_TIMEOUT);
+    s_axi_wdata <= #(drive_ns) 32'h55;
+
+    // Hold the first response back for a few cycles with the second write offered
+    second_taken = 1'b0;
+    repeat (6) begin
+      @(axi_sampled);
+      if (s_axi_awvalid && awready_seen && !second_taken) begin
+        second_taken = 1'b1;
+        s_axi_awvalid <= #(drive_ns) 1'b0;
+        s_axi_wvalid <= #(drive_ns) 1'b0;
+      end
+    end
+    s_axi_bready <= #(drive_ns) 1'b1;
+    waited = 0;
+    do begin
+      @(axi_sampled);
+      waited++;
+      if (s_axi_awvalid && awready_seen && !second_taken) begin
+        second_taken = 1'b1;
+        s_axi_awvalid <= #(drive_ns) 1'b0;
+        s_axi_wvalid <= #(drive_ns) 1'b0;
+      end
+    end while (!(bvalid_seen && s_axi_bready) && waited < AXI_TIMEOUT);
+    first_resp = bresp_seen;
+
+    // Take the second write and its response
+    waited = 0;
+    while (!second_taken && waited < AXI_TIMEOUT) begin
+      @(axi_sampled);
+      waited++;
+      if (s_axi_awvalid && awready_seen) begin
+        second_taken = 1'b1;
+        s_axi_awvalid <= #(drive_ns) 1'b0;
+        s_axi_wvalid <= #(drive_ns) 1'b0;
+      end
+    end
+    waited = 0;
+    do begin
+      @(axi_sampled);
+      waited++;
+    end while (!(bvalid_seen && s_axi_bready) && waited < AXI_TIMEOUT);
+    second_resp = bresp_seen;
+    s_axi_bready <= #(drive_ns) 1'b0;
+    axi_write_busy = 1'b0;
+    if (waited >= AXI_TIMEOUT || first_resp !== OKAY || second_resp !== OKAY)
+      fail($sformatf("pipelined THRESH writes: responses %b/%b", first_resp, second_resp));
+    expect_reg(ADDR_THRESH, 32'h55, 32'hFF);
+  endtask
+
+  // Collisions: unmapped and partial accesses, a read and a write to one register, refused coefficient
+  // writes during the estimation, framing errors and a stale superblock on the north streams
+  task automatic test_collide();
+    logic [31:0] data;
+    logic [31:0] index_before;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    bit write_done;
+    bit read_done;
+    logic [31:0] stall_status;
+
+    load_scenario("workload");
+    begin_run(16, 8);
+    check_after_reset();
+
+    // Refuse unmapped addresses and partial strobes
+    expect_reg(12'h014, 32'h0, 32'hFFFF_FFFF, SLVERR);
+    expect_reg(12'h03C, 32'h0, 32'hFFFF_FFFF, SLVERR);
+    expect_reg(12'h044, 32'h0, 32'hFFFF_FFFF, SLVERR);
+    expect_reg(12'hFFC, 32'h0, 32'hFFFF_FFFF, SLVERR);
+    write_reg(12'h018, 32'h1234_5678, SLVERR);
+    write_reg(12'h7F0, 32'h1234_5678, SLVERR);
+    write_reg(ADDR_THRESH, 32'hA5, SLVERR, 4'b0001);
+    write_reg(ADDR_THRESH, 32'h5A, SLVERR, 4'b1110);
+    write_reg(ADDR_THRESH, 32'h33, SLVERR, 4'b0000);
+    expect_reg(ADDR_THRESH, 32'd16, 32'hFF);
+    note("unmapped addresses and partial strobes refused");
+
+    // Refuse a phase above 192
+    read_reg(ADDR_COEF_INDEX, index_before);
+    write_reg(ADDR_COEF_INDEX, 32'd193, SLVERR);
+    expect_reg(ADDR_COEF_INDEX, index_before, 32'hFF);
+    expect_status_bit(COEF_REFUSED, 1'b1, "coef_refused");
+    write_reg(ADDR_CTRL, 32'h2);
+    expect_reg(ADDR_STATUS, 32'h0, 32'h7FF);
+
+    // Read and write one register at once: the write goes first
+    axi_skew = 1'b0;
+    fork
+      axi_write(ADDR_THRESH, 32'h3C, 4'hF, write_resp, write_done);
+      axi_read(ADDR_THRESH, data, read_resp, read_done);
+    join
+    if (!write_done || !read_done || write_resp !== OKAY || read_resp !== OKAY || data[7:0] !== 8'h3C)
+      fail($sformatf("THRESH write and read together: read 0x%08h, responses %b/%b", data, write_resp, read_resp));
+    fork
+      axi_write(ADDR_COEF_INDEX, 32'h21, 4'hF, write_resp, write_done);
+      axi_read(ADDR_COEF_INDEX, data, read_resp, read_done);
+    join
+    if (!write_done || !read_done || write_resp !== OKAY || read_resp !== OKAY || data[7:0] !== 8'h21)
+      fail($sformatf("COEF_INDEX write and read together: read 0x%08h, responses %b/%b", data, write_resp, read_resp));
+    axi_skew = 1'b1;
+    note("write taken ahead of a read to the same register");
+    pipelined_writes();
+    note("second write held until the first response was accepted");
+
+    // Load coefficients with COEF_LO and COEF_HI on consecutive AXI edges
+    axi_skew = 1'b0;
+    axi_slow_ready = 1'b0;
+    configure();
+    axi_skew = 1'b1;
+    axi_slow_ready = 1'b1;
+
+    // Queue a short tile, a long source packet and a block of an older superblock ahead of the vectors
+    ref_inject.push_back({1'b0, 120'h0, first_sb});
+    for (int k = 1; k <= 100; k++)
+      ref_inject.push_back({k == 100, {16{8'(k)}}});
+    ref_inject_at = 0;
+    src_inject.push_back({1'b0, 120'h0, first_sb});
+    for (int k = 1; k <= 300; k++)
+      src_inject.push_back({k == 300, {16{8'(3 * k)}}});
+    src_inject_at = 0;
+    smp_inject.push_back({1'b0, 7'h0, 1'b0, 4'd0, 8'(first_sb - 8'd1), 12'hFFF, 16'sd8, 16'sd8});
+    smp_inject.push_back({1'b0, 16'sd64, 16'sd64, 16'sd64, 16'sd64});
+    smp_inject.push_back({1'b1, 16'sd72, 16'sd64, 16'sd64, 16'sd64});
+    smp_inject_at = 0;
+    set_gaps(10, 85);
+    set_stream_end(sb_count);
+    note("streams open after a short tile, a long source packet and a stale block");
+
+    // Refuse coefficient writes in the middle of a block
+    wait_results(5, "collide");
+    @(posedge clk_core iff (res_valid && res_ready && res_data[223:220] != 4'd15));
+    write_reg(ADDR_COEF_INDEX, 32'd7, SLVERR);
+    write_reg(ADDR_COEF_LO, 32'hDEAD_BEEF, SLVERR);
+    write_reg(ADDR_COEF_HI, 32'h0BAD_F00D, SLVERR);
+    expect_status_bit(COEF_REFUSED, 1'b1, "coef_refused");
+    expect_reg(ADDR_COEF_INDEX, 32'd193, 32'hFF);
+    note("coefficient writes refused while the estimator runs");
+
+    // Hold the result port so that the estimator stalls with a block held, then try again
+    res_hold = 1'b1;
+    wait (res_valid);
+    repeat (200)
+      @(posedge clk_core);
+    read_status(stall_status);
+    if (!stall_status[BUSY])
+      fail($sformatf("STATUS.busy clear while a result waits and blocks are queued (STATUS 0x%03h)", stall_status));
+    write_reg(ADDR_COEF_HI, 32'h0BAD_F00D, SLVERR);
+    axi_skew = 1'b0;
+    fork
+      axi_write(ADDR_THRESH, 32'(thresh_value), 4'hF, write_resp, write_done);
+      axi_read(ADDR_THRESH, data, read_resp, read_done);
+    join
+    axi_skew = 1'b1;
+    if (!write_done || !read_done || data[7:0] !== thresh_value)
+      fail($sformatf("THRESH write and read together during traffic: read 0x%08h", data));
+    res_hold = 1'b0;
+    note("coefficient write refused while backpressure holds a result");
+
+    wait_results(expect_limit, "collide");
+    expect_clean_end((32'(1) << SB_DROP) | (32'(1) << COEF_REFUSED) | (32'(1) << FRAMING_ERROR));
+    write_reg(ADDR_CTRL, 32'h2);
+    expect_reg(ADDR_STATUS, 32'h0, STICKY_FLAGS);
+    if (smp_inject.size() != 0 || ref_inject.size() != 0 || src_inject.size() != 0)
+      fail("injected beats were not all taken");
+    note("framing_error, sb_drop and coef_refused set and cleared");
+  endtask
+
+  // Wait for bist_done after a start at start_cycle and check the pins, STATUS and the BIST registers
+  task automatic finish_bist(int start_cycle, logic [31:0] fail_mask, output int cycles);
+    logic [31:0] status;
+    logic [31:0] counted;
+    int rises;
+    rises = bist_done_rises;
+    while (bist_done_rises == rises && cycle - start_cycle < BIST_MAX + 2000)
+      @(posedge clk_core);
+    bist_window = 1'b0;
+    if (bist_done_rises == rises) begin
+      fail($sformatf("bist_done did not rise within %0d core cycles", BIST_MAX + 2000));
+      cycles = 0;
+      return;
+    end
+    cycles = bist_done_cycle - start_cycle;
+    note($sformatf("bist_done after %0d core cycles, bist_fail %b", cycles, bist_fail));
+    if (cycles > BIST_MAX)
+      fail($sformatf("BIST took %0d core cycles, more than %0d", cycles, BIST_MAX));
+
+    @(posedge clk_core);
+    if (bist_fail !== (fail_mask != 0))
+      fail($sformatf("bist_fail expected %b, seen %b", fail_mask != 0, bist_fail));
+    bist_static_done = bist_done;
+    bist_static_fail = bist_fail;
+    bist_static = 1'b1;
+    expect_reg(ADDR_BIST_FAIL, fail_mask);
+    read_reg(ADDR_BIST_CYCLES, counted);
+    if (int'(counted[15:0]) < BIST_MIN || int'(counted[15:0]) > BIST_MAX || int'(counted[15:0]) > cycles + 16 ||
+        int'(counted[15:0]) + 16 < cycles)
+      fail($sformatf("BIST_CYCLES %0d against %0d measured at the pins", counted[15:0], cycles));
+    read_status(status);
+    if (!status[BIST_DONE] || status[BIST_FAILED] !== (fail_mask != 0) || status[BIST_RUNNING] ||
+        status[COEF_READY] || status[TILE_VALID] || status[SOURCE_VALID] || status[BUSY])
+      fail($sformatf("STATUS after BIST 0x%03h: expected bist_done, bist_fail %b, no coefficients, tile or source",
+                     status, fail_mask != 0));
+  endtask
+
+  // Check that sample intake stays closed after BIST until coefficients are loaded again
+  task automatic check_intake_closed(int wait_cycles);
+    int taken;
+    taken = smp_taken;
+    repeat (wait_cycles)
+      @(posedge clk_core);
+    if (smp_taken != taken || smp_ready)
+      fail("sample intake opened after BIST before coefficients were loaded");
+  endtask
+
+  // Rewind the drivers and the checker to replay the first superblock
+  task automatic replay_first_superblock();
+    smp_next = 0;
+    ref_next = 0;
+    src_next = 0;
+    smp_limit = 0;
+    ref_limit = 0;
+    src_limit = 0;
+    expect_next = 0;
+    expect_limit = res_start(1);
+  endtask
+
+  // BIST over AXI with one faulty macro: BIST_FAIL names exactly that macro, and afterwards the block takes no
+  // sample before new coefficients and estimates nothing without a new source block. The faulty bank corrupts
+  // every tile it holds, so this run checks no result against the model.
+  task automatic test_bist();
+    string fault;
+    logic [31:0] fail_mask;
+    int cycles;
+    int response_cycle;
+
+    // Map the faulty instance to BIST_FAIL bits, where gen_bank[0] to [3] also name the source macros
+    if (!$value$plusargs("sram_fault=%s", fault))
+      fault = "";
+    fail_mask = '0;
+    for (int i = 0; i < 8; i++)
+      if (fault == $sformatf("gen_bank[%0d]", i))
+        fail_mask = (i < 4) ? (32'h101 << i) : (32'h1 << i);
+    for (int i = 0; i < 8; i++)
+      if (fault == $sformatf("gen_copy[%0d]", i))
+        fail_mask = 32'h1000 << i;
+    if (fail_mask == 0)
+      stop_run({"the bist run needs +sram_fault=gen_bank[N] or gen_copy[N], given '", fault, "'"});
+    note($sformatf("fault in %s, BIST_FAIL expected 0x%04h", fault, fail_mask));
+
+    load_scenario("worst");
+    begin_run(16, 8);
+    check_after_reset();
+    configure();
+
+    // Run March C- from the control register
+    write_reg(ADDR_CTRL, 32'h1);
+    response_cycle = write_response_cycle;
+    repeat (6)
+      @(posedge clk_core);
+    bist_window = 1'b1;
+    expect_status_bit(BIST_RUNNING, 1'b1, "bist_running");
+    finish_bist(response_cycle, fail_mask, cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
+
+    // Offer the first superblock again: no sample is taken before new coefficients
+    replay_first_superblock();
+    smp_limit = smp_start(1);
+    check_intake_closed(1500);
+    load_coefficients();
+    expect_status_bit(COEF_READY, 1'b1, "coef_ready");
+
+    // Without a new source block nothing is estimated, whatever the macros hold
+    ref_limit = ref_start(1);
+    repeat (3000)
+      @(posedge clk_core);
+    if (expect_next != 0 || res_valid)
+      fail("a result appeared after BIST before a new source block was loaded");
+    expect_status_bit(SOURCE_VALID, 1'b0, "source_valid");
+    expect_reg(ADDR_BIST_FAIL, fail_mask);
+    note("no estimation after BIST without a new source block");
+  endtask
+
+  // BIST with no fault: a request during traffic and one during the run are refused and flagged, a start
+  // from the bist_start pin passes, then the block waits for coefficients and a new tile and estimates a
+  // replayed superblock correctly
+  task automatic test_bist_pin();
+    int cycles;
+    int start_cycle;
+    logic [31:0] status;
+
+    load_scenario("worst");
+    begin_run(16, 8);
+    check_after_reset();
+    configure();
+    set_gaps(10, 90);
+    set_stream_end(1);
+
+    // Refuse a start while blocks are in progress
+    wait_results(4, "bist_pin");
+    write_reg(ADDR_CTRL, 32'h1);
+    repeat (20)
+      @(posedge clk_core);
+    read_status(status);
+    if (!status[BIST_REFUSED] || status[BIST_RUNNING])
+      fail($sformatf("BIST start during traffic not refused (STATUS 0x%03h)", status));
+    wait_results(expect_limit, "bist_pin");
+    wait_idle();
+    if (bist_done_rises != 0)
+      fail("bist_done rose for a refused start");
+    write_reg(ADDR_CTRL, 32'h2);
+    expect_reg(ADDR_STATUS, 32'h0, STICKY_FLAGS);
+    note("start during traffic refused and flagged, results unchanged");
+
+    // Raise bist_start between clock edges and hold it, since only its rising edge counts
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    bist_start = 1'b1;
+    start_cycle = cycle;
+    repeat (8)
+      @(posedge clk_core);
+    bist_window = 1'b1;
+    expect_status_bit(BIST_RUNNING, 1'b1, "bist_running");
+    write_reg(ADDR_CTRL, 32'h1);
+    repeat (20)
+      @(posedge clk_core);
+    expect_status_bit(BIST_REFUSED, 1'b1, "bist_refused");
+    repeat (40)
+      @(posedge clk_core);
+    #(period_ns * 0.6);
+    bist_start = 1'b0;
+    finish_bist(start_cycle, 32'h0, cycles);
+    repeat (200)
+      @(posedge clk_core);
+    if (bist_done_rises != 1)
+      fail($sformatf("bist_done rose %0d times for one run", bist_done_rises));
+    note($sformatf("BIST from the pin passed in %0d core cycles, second request refused", cycles));
+
+    // Offer the first superblock again with its source, but hold the tile back
+    replay_first_superblock();
+    smp_limit = smp_start(1);
+    src_limit = src_start(1);
+    check_intake_closed(1500);
+    load_coefficients();
+    expect_status_bit(COEF_READY, 1'b1, "coef_ready");
+    repeat (3000)
+      @(posedge clk_core);
+    if (expect_next != 0 || res_valid)
+      fail("a result appeared after BIST before a new tile was loaded");
+    read_status(status);
+    if (status[TILE_VALID])
+      fail($sformatf("STATUS.tile_valid set after BIST with no tile loaded (STATUS 0x%03h)", status));
+
+    // Load the tile and check the replayed superblock
+    ref_limit = ref_start(1);
+    wait_results(expect_limit, "bist_pin");
+    wait_idle();
+    expect_results_register();
+    expect_reg(ADDR_BIST_FAIL, 32'h0);
+    note("replayed superblock correct after BIST");
+  endtask
+
+  // Wait until the drivers have stopped at their limits
+  task automatic wait_drivers_paused(bit with_samples, string what);
+    int waited;
+    waited = 0;
+    while (!((smp_next >= smp_limit || !with_samples) && ref_next >= ref_limit && src_next >= src_limit)) begin
+      @(posedge clk_core);
+      if (++waited > 40000) begin
+        stop_run($sformatf("%s: streams did not reach their stop points (smp %0d/%0d ref %0d/%0d src %0d/%0d)", what,
+                       smp_next, smp_limit, ref_next, ref_limit, src_next, src_limit));
+      end
+    end
+  endtask
+
+  // Core reset alone in mid-traffic: first during the coefficient load with the tile and source loads cut
+  // short, then with every stream inside a packet and both AXI channels busy. Readies and valids stay low
+  // in reset, THRESH survives, and the streams realign so that later results match the model.
+  task automatic test_reset_core();
+    int target_sb;
+    int smp_stop;
+    int end_sb;
+    logic [31:0] data;
+
+    load_scenario("worst");
+    begin_run(16, 8);
+    check_after_reset();
+    write_reg(ADDR_THRESH, 32'(thresh_value));
+    set_gaps(10, 90);
+    end_sb = 3 * sb_count;
+    set_stream_end(end_sb);
+
+    // Stop the tile and source streams inside packets while the coefficients load
+    ref_limit = ref_start(0) + 301;
+    src_limit = src_start(1) + 101;
+    fork
+      load_coefficients();
+      begin
+        wait_drivers_paused(1'b0, "first core reset");
+        wait (coef_phase >= 40);
+        start_background(1'b0, 1'b1);
+        @(posedge clk_axi iff (s_axi_awvalid || s_axi_wvalid || s_axi_bready));
+        note($sformatf("core reset with tile beat %0d, source beat %0d and a coefficient write in flight",
+                       ref_packet_pos, src_packet_pos));
+        quarter_after_core_edge();
+        assert_core_reset();
+        ref_limit = ref_start(end_sb);
+        src_limit = src_start(end_sb);
+        repeat (12)
+          @(posedge clk_core);
+        #(period_ns / 4.0);
+        release_core_reset();
+        stop_background();
+      end
+    join
+    expect_reg(ADDR_THRESH, 32'(thresh_value), 32'hFF);
+    expect_reg(ADDR_COEF_INDEX, 32'd193, 32'hFF);
+    wait_results(res_start(sb_count), "after the first core reset");
+    note($sformatf("%0d results after the first core reset", results_after_resync));
+
+    // Stop each stream inside a packet of the next superblock
+    target_sb = smp_superblock(smp_next) + 1;
+    smp_stop = smp_start(target_sb);
+    while (smp_stop + 1 < smp_limit && smp_beat(smp_stop)[64])
+      smp_stop++;
+    smp_limit = smp_stop + 1;
+    ref_limit = ref_start(target_sb) + 201;
+    src_limit = src_start(target_sb + 1) + 101;
+    wait_drivers_paused(1'b1, "second core reset");
+    if (smp_packet_pos == 0 || ref_packet_pos == 0 || src_packet_pos == 0)
+      fail($sformatf("streams not inside packets at the second core reset (%0d %0d %0d)", smp_packet_pos,
+                     ref_packet_pos, src_packet_pos));
+
+    // Reset with both AXI channels busy, and offer beats and accesses from the first cycle after it
+    start_background(1'b1, 1'b1);
+    repeat (3)
+      @(posedge clk_axi);
+    note($sformatf("core reset inside superblock %0d packets, AXI write and read in flight", target_sb));
+    quarter_after_core_edge();
+    assert_core_reset();
+    end_sb = target_sb + 3;
+    set_stream_end(end_sb);
+    repeat (12)
+      @(posedge clk_core);
+    #(period_ns / 4.0);
+    release_core_reset();
+    stop_background();
+    expect_reg(ADDR_THRESH, 32'(thresh_value), 32'hFF);
+    read_status(data);
+    if (data[COEF_READY] || data[BIST_DONE])
+      fail($sformatf("STATUS after core reset 0x%03h: coefficients or BIST result kept", data));
+    expect_results_register();
+    load_coefficients();
+    wait_results(expect_limit, "after the second core reset");
+    if (results_after_resync < 16)
+      fail($sformatf("only %0d results after realignment", results_after_resync));
+    note($sformatf("%0d blocks dropped over both resets, %0d results after the last", results_skipped,
+                   results_after_resync));
+    wait_idle();
+    expect_results_register();
+  endtask
+
+  // AXI reset alone in mid-traffic, during a read: the core keeps its state and goes on estimating,
+  // THRESH returns to 16 and sample intake waits for the AXI domain
+  task automatic test_reset_axi();
+    int results_before;
+    int smp_stop;
+    logic [31:0] data;
+
+    load_scenario("workload");
+    begin_run(16, 8);
+    check_after_reset();
+    configure();
+    set_gaps(10, 90);
+    set_stream_end(sb_count);
+    wait_results(20, "reset_axi");
+
+    // Stop the sample stream inside a block, so no sample meets the default THRESH
+    smp_stop = smp_next + 1;
+    while (smp_stop < smp_limit && !smp_header[smp_stop % smp_count])
+      smp_stop++;
+    while (smp_stop + 1 < smp_limit && smp_beat(smp_stop)[64])
+      smp_stop++;
+    smp_limit = smp_stop + 1;
+    wait (smp_next >= smp_limit);
+
+    start_background(1'b0, 1'b1);
+    @(posedge clk_axi iff s_axi_arvalid);
+    results_before = expect_next;
+    note($sformatf("AXI reset inside a block with a read in flight, %0d results so far", results_before));
+    quarter_after_core_edge();
+    assert_axi_reset();
+    background_reads = 1'b0;
+    repeat (12)
+      @(posedge clk_core);
+    #(period_ns / 4.0);
+    release_axi_reset();
+    stop_background();
+
+    // Read THRESH in the first AXI cycle after the reset
+    expect_reg(ADDR_THRESH, 32'd16, 32'hFF);
+    note($sformatf("%0d results taken while the AXI domain was reset", expect_next - results_before));
+    expect_status_bit(COEF_READY, 1'b1, "coef_ready");
+    write_reg(ADDR_THRESH, 32'(thresh_value));
+    if (thresh_value == 8'd16)
+      note("vectors use THRESH 16");
+
+    smp_limit = smp_start(sb_count);
+    wait_results(expect_limit, "after the AXI reset");
+    expect_clean_end();
+    read_reg(ADDR_RESULTS, data);
+    note($sformatf("RESULTS %0d after the AXI reset", data[15:0]));
+  endtask
+
+  // Assert the chosen resets at minimum length, offset core cycles after the next write starts
+  task automatic reset_during_write(int offset, bit core, bit axi);
+    int mark;
+    mark = write_starts;
+    wait (write_starts != mark);
+    repeat (offset)
+      @(posedge clk_core);
+    #(period_ns / 4.0);
+    if (core)
+      assert_core_reset();
+    if (axi)
+      assert_axi_reset();
+    repeat (8)
+      @(posedge clk_core);
+    #(period_ns / 4.0);
+    if (core)
+      release_core_reset();
+    if (axi)
+      release_axi_reset();
+  endtask
+
+  // Minimum-length resets: both together as the first reset, each alone, overlapping, and swept over every
+  // core cycle of a COEF_HI write. No access may be lost or answered wrongly, and a superblock is estimated last.
+  task automatic test_reset_both();
+    int access_cycles;
+    logic [1:0] resp;
+    bit completed;
+    logic [31:0] data;
+
+    load_scenario("worst");
+    begin_run(8, 4);
+    check_after_reset();
+    write_reg(ADDR_THRESH, 32'(thresh_value));
+
+    // Core alone, then an access in the first cycle after
+    pulse_core_reset(8);
+    expect_reg(ADDR_THRESH, 32'(thresh_value), 32'hFF);
+    expect_reg(ADDR_STATUS, 32'h0, 32'h7FF);
+
+    // AXI alone, then an access in the first cycle after
+    pulse_axi_reset(4);
+    expect_reg(ADDR_THRESH, 32'd16, 32'hFF);
+    write_reg(ADDR_THRESH, 32'(thresh_value));
+
+    // Overlapping in both orders
+    pulse_both_resets(8, 4, 3);
+    expect_reg(ADDR_THRESH, 32'd16, 32'hFF);
+    pulse_both_resets(8, 4, -5);
+    expect_reg(ADDR_THRESH, 32'd16, 32'hFF);
+    write_reg(ADDR_THRESH, 32'(thresh_value));
+    note("minimum-length resets alone and together");
+
+    // Time one COEF_HI write without a reset
+    axi_skew = 1'b0;
+    axi_slow_ready = 1'b0;
+    write_reg(ADDR_COEF_INDEX, 32'd100);
+    write_reg(ADDR_COEF_LO, coef_mem[100][31:0]);
+    write_reg(ADDR_COEF_HI, coef_mem[100][63:32]);
+    access_cycles = write_response_cycle - write_start_cycle;
+    expect_reg(ADDR_COEF_INDEX, 32'd101, 32'hFF);
+    note($sformatf("a COEF_HI write takes %0d core cycles", access_cycles));
+
+    // Sweep a core reset over the write: it completes with OKAY and the slave serves the next access
+    for (int offset = 0; offset <= access_cycles + 1; offset++) begin
+      write_reg(ADDR_COEF_INDEX, 32'(offset));
+      write_reg(ADDR_COEF_LO, coef_mem[offset][31:0]);
+      fork
+        begin
+          axi_write(ADDR_COEF_HI, coef_mem[offset][63:32], 4'hF, resp, completed);
+          if (!completed || resp !== OKAY)
+            fail($sformatf("COEF_HI write with a core reset %0d cycles in: completed %b, response %b", offset,
+                           completed, resp));
+        end
+        reset_during_write(offset, 1'b1, 1'b0);
+      join
+      write_reg(ADDR_COEF_INDEX, 32'(offset + 50));
+      expect_reg(ADDR_COEF_INDEX, 32'(offset + 50), 32'hFF);
+      expect_reg(ADDR_THRESH, 32'(thresh_value), 32'hFF);
+      expect_status_bit(COEF_READY, 1'b0, "coef_ready");
+    end
+    note("core reset swept over a COEF_HI write");
+
+    // Sweep an AXI reset, then both, over the write with the coefficients loaded
+    load_coefficients();
+    for (int both = 0; both < 2; both++)
+      for (int offset = 0; offset <= access_cycles + 1; offset++) begin
+        write_reg(ADDR_COEF_INDEX, 32'(offset + 60));
+        write_reg(ADDR_COEF_LO, coef_mem[offset + 60][31:0]);
+        fork
+          begin
+            axi_write(ADDR_COEF_HI, coef_mem[offset + 60][63:32], 4'hF, resp, completed);
+            if (completed && resp !== OKAY)
+              fail($sformatf("COEF_HI write with an AXI reset %0d cycles in: response %b", offset, resp));
+          end
+          reset_during_write(offset, both == 1, 1'b1);
+        join
+        expect_reg(ADDR_THRESH, 32'd16, 32'hFF);
+        write_reg(ADDR_THRESH, 32'(thresh_value));
+        expect_status_bit(COEF_READY, both == 0, "coef_ready");
+      end
+    load_coefficients();
+    axi_skew = 1'b1;
+    axi_slow_ready = 1'b1;
+    note("AXI reset and both resets swept over a COEF_HI write");
+
+    // Estimate a superblock after all of it
+    read_reg(ADDR_STATUS, data);
+    if (!data[COEF_READY])
+      fail($sformatf("STATUS.coef_ready clear before traffic (STATUS 0x%03h)", data));
+    result_resync = 1'b0;
+    results_since_reset = 0;
+    queue_flush_beats();
+    set_gaps(10, 90);
+    set_stream_end(1);
+    wait_results(expect_limit, "reset_both");
+    expect_clean_end();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run selection
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    trace_axi = $test$plusargs("trace_axi");
+    $display("[0] %s: period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload":   test_throughput("workload", "candidate_cycles");
+      "worst":      test_throughput("worst", "worst_candidate_cycles");
+      "bist":       test_bist();
+      "bist_pin":   test_bist_pin();
+      "reset_core": test_reset_core();
+      "reset_axi":  test_reset_axi();
+      "reset_both": test_reset_both();
+      "collide":    test_collide();
+      "edges":      test_scenario("edges");
+      "degenerate": test_scenario("degenerate");
+      "short":      test_scenario("short");
+      "shear":      test_scenario("shear");
+      default:      fail({"unknown test '", test_name, "'"});
+    endcase
+    repeat (10)
+      @(posedge clk_core);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
