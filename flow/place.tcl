@@ -1,0 +1,109 @@
+# Placement
+
+source [file dirname [info script]]/load_design.tcl
+file mkdir $build_dir/reports
+
+# Place once for wire length to learn where the flops lie
+global_placement -density $place_density
+save_stage 3_1_global_place
+
+# Stitch the chains along that placement
+source [file dirname [info script]]/scan_stitch.tcl
+global_connect
+save_stage 3_2_scan_stitch
+
+# Place again for timing with the chains in
+global_placement -timing_driven -density $place_density
+
+# Buffer every port, and test_mode by hand because its case analysis hides it from buffer_ports
+buffer_ports
+insert_buffer -net test_mode -buffer_cell BUFx2_ASAP7_75t_R -buffer_name test_mode_buffer -net_name test_mode_buffered
+estimate_parasitics -placement
+
+# Repair slews, loads and long wires, then setup at the slow corner
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+save_stage 3_place
+
+# Find the reference banks, the registers beyond the collars and the solver's registers
+set report $build_dir/reports/3_place.rpt
+set ref_bank_outputs {}
+foreach cell [get_cells -filter "ref_name == $macro_master" *] {
+  if {[string match u_ref_tile.* [plain_name [get_full_name $cell]]]} {
+    lappend ref_bank_outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+  }
+}
+set beyond_collars {}
+set solver_registers {}
+set sample_registers {}
+foreach cell [all_registers -cells] {
+  set name [plain_name [get_full_name $cell]]
+  if {![string match *.u_sram.* $name]} {
+    lappend beyond_collars $cell
+  }
+  if {[string match u_sample_select.*solver* $name]} {
+    lappend solver_registers $cell
+  } elseif {[string match u_sample_select.* $name]} {
+    lappend sample_registers $cell
+  }
+}
+if {![llength $solver_registers]} {
+  set solver_registers $sample_registers
+}
+
+# Append a line to the report
+proc note {text} {
+  global report
+  set channel [open $report a]
+  puts $channel $text
+  close $channel
+}
+
+# Write the summary
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+close [open $report w]
+note "Setup at the slow corner after placement and repair\n"
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_design_area >> $report
+
+# Count cells by threshold voltage
+set counts [dict create R 0 L 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavor]} {
+    dict incr counts $flavor
+  }
+}
+set cells [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+dict for {flavor count} $counts {
+  note [format "cells %-2s %6d %5.1f%%" $flavor $count [expr {100.0 * $count / $cells}]]
+}
+
+# Report the reference read path and the solver's worst stage, or say what is missing
+note "\nReference read path"
+if {[llength $ref_bank_outputs] && [llength $beyond_collars]} {
+  report_checks -path_delay max -through $ref_bank_outputs -to $beyond_collars \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+} else {
+  note "MISSING: no reference bank outputs or no registers beyond the collars"
+  puts "MISSING: reference read path"
+}
+note "\nSolver worst stage"
+if {[llength $solver_registers]} {
+  report_checks -path_delay max -to $solver_registers -format full_clock_expanded -digits 1 >> $report
+} else {
+  note "MISSING: no registers under u_sample_select"
+  puts "MISSING: solver registers"
+}
+
+note "\nWorst paths"
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 >> $report
+puts "wrote $report"

@@ -1,0 +1,95 @@
+# PLAICE-LWE sign-off configuration
+
+include = "signoff/plaice_lwe.limits.toml"
+design = "design.json"
+
+# The AXI clock is the core clock divided by two outside the block
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/plaice_lwe.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from the clk_core tree to the clk_axi tree"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "The AXI4-Lite slave ignores the byte offset of word-aligned addresses and the protection bits"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func", "bist"]
+reason = "Each reset is asserted asynchronously and released through the two-flop synchronizer of its own domain (u_core_reset, u_axi_reset)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["shift"]
+reason = "In scan shift, test_mode bypasses the reset synchronizers so that the tester drives both resets, which it holds steady while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "Asynchronous BIST start pin, taken through the two-flop synchronizer u_bist_sync"
+
+# The specification budgets the functional ports in func and bist and the scan
+# pins in shift. Keep the functional budgets on scan_clk in shift, time the scan
+# pins as core-clock ports in func and bist, and drive and load the clocks,
+# resets and static test pins like the other east pins, so that every port is
+# bounded in every mode.
+[[timing.port]]
+name = ["smp_*", "ref_*", "src_*", "res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["clk_core", "clk_axi", "rst_core_n", "rst_axi_n", "test_mode", "scan_en", "bist_start", "bist_done", "bist_fail"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
