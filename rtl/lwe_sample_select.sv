@@ -399,8 +399,10 @@ module lwe_sample_select (
       // Start on the closing edge itself, with the inlier bit that is being written
       first_wanted[k] = (slot_state[k] == SLOT_FULL || (stage_close && stage_slot == 1'(k))) && !first_done[k];
       mask_next[k] = slot_mask[k];
-      if (stage_sample && stage_slot == 1'(k)) begin
-        mask_next[k][stage_index] = stage_inlier;
+      for (int i = 0; i < 8; i++) begin
+        if (stage_sample && stage_slot == 1'(k) && stage_index == 3'(i)) begin
+          mask_next[k][i] = stage_inlier;
+        end
       end
     end
   end
@@ -617,20 +619,21 @@ module lwe_sample_select (
 
   // Slot and candidate control
   always_comb begin
+    // Index every slot by a constant, so that no tool sees a variable write
     for (int k = 0; k < 2; k++) begin
       slot_state_next[k] = slot_state[k];
-    end
-    if (allocate) begin
-      slot_state_next[write_slot] = SLOT_FILL;
-    end
-    if (stage_close) begin
-      slot_state_next[stage_slot] = SLOT_FULL;
-    end
-    if (block_finished) begin
-      slot_state_next[head] = SLOT_DONE;
-    end
-    if (block_released) begin
-      slot_state_next[head] = SLOT_FREE;
+      if (allocate && write_slot == 1'(k)) begin
+        slot_state_next[k] = SLOT_FILL;
+      end
+      if (stage_close && stage_slot == 1'(k)) begin
+        slot_state_next[k] = SLOT_FULL;
+      end
+      if (block_finished && head == 1'(k)) begin
+        slot_state_next[k] = SLOT_DONE;
+      end
+      if (block_released && head == 1'(k)) begin
+        slot_state_next[k] = SLOT_FREE;
+      end
     end
     head_next = head ^ block_released;
   end
@@ -652,11 +655,13 @@ module lwe_sample_select (
       end
       head <= head_next;
       blk_valid <= slot_state_next[head_next] == SLOT_DONE;
-      if (beat_header) begin
-        first_done[beat_slot] <= 1'b0;
-      end
-      if (solver_done && solve_first) begin
-        first_done[solve_slot] <= 1'b1;
+      for (int k = 0; k < 2; k++) begin
+        if (beat_header && beat_slot == 1'(k)) begin
+          first_done[k] <= 1'b0;
+        end
+        if (solver_done && solve_first && solve_slot == 1'(k)) begin
+          first_done[k] <= 1'b1;
+        end
       end
       if (cand_load) begin
         cand_valid <= 1'b1;
@@ -674,11 +679,15 @@ module lwe_sample_select (
         hold_valid <= 1'b0;
       end
     end
-    if (beat_header) begin
-      slot_mask[beat_slot] <= '0;
-    end
-    if (stage_sample) begin
-      slot_mask[stage_slot][stage_index] <= stage_inlier;
+    for (int k = 0; k < 2; k++) begin
+      if (beat_header && beat_slot == 1'(k)) begin
+        slot_mask[k] <= '0;
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (stage_sample && stage_slot == 1'(k) && stage_index == 3'(i)) begin
+          slot_mask[k][i] <= stage_inlier;
+        end
+      end
     end
   end
 

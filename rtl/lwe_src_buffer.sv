@@ -99,17 +99,19 @@ module lwe_src_buffer (
     fill_next = fill;
     if (state == INTAKE_HEADER && accept && !src_last) begin
       fill_next = buffer_full[0] | loading[0];
-      loading_next[fill_next] = 1'b1;
     end
-    if (complete) begin
-      loading_next[fill] = 1'b0;
-      full_next[fill] = 1'b1;
+
+    // Index each buffer by a constant, so that no tool sees a variable write
+    for (int k = 0; k < 2; k++) begin
+      if (state == INTAKE_HEADER && accept && !src_last && fill_next == 1'(k))
+        loading_next[k] = 1'b1;
+      if ((complete || broken) && fill == 1'(k))
+        loading_next[k] = 1'b0;
+      if (complete && fill == 1'(k))
+        full_next[k] = 1'b1;
+      if (release_oldest && oldest == 1'(k))
+        full_next[k] = 1'b0;
     end
-    if (broken) begin
-      loading_next[fill] = 1'b0;
-    end
-    if (release_oldest)
-      full_next[oldest] = 1'b0;
     if (flush) begin
       loading_next = 2'b00;
       full_next = 2'b00;
@@ -140,7 +142,10 @@ module lwe_src_buffer (
 
       // Keep the superblock number with its buffer
       if (state == INTAKE_HEADER && accept && !src_last) begin
-        buffer_sb[8*fill_next +: 8] <= src_data[7:0];
+        if (fill_next)
+          buffer_sb[15:8] <= src_data[7:0];
+        else
+          buffer_sb[7:0] <= src_data[7:0];
         beat <= 8'd0;
       end
       if (accept && state == INTAKE_PIXELS)
