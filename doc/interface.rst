@@ -240,7 +240,9 @@ operation the numbers agree and nothing is discarded. After a core reset they re
 first superblock that all three still hold in full, and a stream that already stands there loses nothing.
 
 After a core reset each north stream discards the beats up to and including its next ``*_last`` before it reads a
-header, because the neighbor may be in the middle of a packet.
+header, because the neighbor may be in the middle of a packet. This holds for the power-on reset too, so a neighbor
+that starts its streams at a packet boundary must lead each stream with one beat that has ``*_last`` set. That beat is
+discarded.
 
 Result stream
 ~~~~~~~~~~~~~
@@ -274,7 +276,7 @@ until ``res_ready`` takes it. Backpressure stops the estimation once one finishe
      - samples used by the best model (the first candidate's when none was valid)
    * - 219:216
      - ``candidates``
-     - candidates evaluated, 0 to 9 (15 stands for 9 and more is impossible)
+     - candidates evaluated, 1 to 9 (the first candidate counts even when its subset is empty)
    * - 223:220
      - ``blk``
      - block position, from the header
@@ -308,7 +310,8 @@ It serves one access at a time. A write is taken when both ``s_axi_awvalid`` and
 ``s_axi_arready``. When a write and a read are both waiting, the write is taken first. The response waits for its
 ready, and the next access is taken after the response has been accepted. A write with ``s_axi_wstrb`` other than
 ``4'b1111`` is refused with SLVERR and changes nothing. Every access to an unmapped address returns SLVERR, and a read
-of one returns 0.
+of one returns 0. A write to a read-only register returns OKAY and changes nothing, and a read of a write-only
+register returns 0 with OKAY. A sticky flag whose event comes in the same cycle as ``CTRL.clear_flags`` stays set.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -374,8 +377,9 @@ Coefficient writes
 ~~~~~~~~~~~~~~~~~~
 
 Writes to ``COEF_INDEX``, ``COEF_LO`` and ``COEF_HI`` while ``STATUS.busy`` or ``STATUS.bist_running`` is set are
-refused with SLVERR, change nothing and set ``STATUS.coef_refused``. A write to ``COEF_INDEX`` above 192 is refused
-the same way. While the estimator is idle, the committed word is written to every copy in the same cycle.
+refused with SLVERR, change nothing and set ``STATUS.coef_refused``. A write of a value above 192 to ``COEF_INDEX``,
+and a write to ``COEF_HI`` while ``COEF_INDEX`` is above 192 (after phase 192 has been committed), are refused the
+same way. While the estimator is idle, the committed word is written to every copy in the same cycle.
 
 Macro numbering
 ~~~~~~~~~~~~~~~

@@ -271,8 +271,9 @@ module lwe_axi_regs #(
     coef_refusal = 1'b0;
     case (request_addr)
       ADDR_ID, ADDR_CONFIG, ADDR_CTRL, ADDR_STATUS, ADDR_BIST_FAIL, ADDR_BIST_CYCLES, ADDR_RESULTS: ;
-      ADDR_COEF_INDEX: coef_refusal = coef_blocked | (request_wdata[7:0] > LAST_PHASE);
-      ADDR_COEF_LO, ADDR_COEF_HI: coef_refusal = coef_blocked;
+      ADDR_COEF_INDEX: coef_refusal = coef_blocked | (request_wdata > 32'(LAST_PHASE));
+      ADDR_COEF_LO: coef_refusal = coef_blocked;
+      ADDR_COEF_HI: coef_refusal = coef_blocked | (coef_index > LAST_PHASE);
       default: write_error = 1'b1;
     endcase
   end
