@@ -6,8 +6,8 @@ motion samples of the neighbors, fits an affine model to a subset of them, warps
 model, and scores the prediction by its SAD against the source block. It tries one subset after another, each chosen
 from the last cost, and returns the best model with its cost and subset mask. The block is built flat in ASAP7 and
 closes at 1.06 GHz at the SS corner (0.63 V, 100 C), with sixteen ``fakeram_256x64`` macros at two filter lanes.
-The requirements are given in the PLAICE-LWE requirements, and the ports and registers in the interface
-specification (``doc/interface.rst``).
+The requirements are given in the PLAICE-LWE requirements, and the ports and registers in the PLAICE-LWE
+interface specification.
 
 Estimation algorithm
 --------------------
@@ -259,3 +259,1949 @@ from ``stage_n[0] & stage_n[2]`` and its units reset from ``~stage_n[1]``. The c
 ``axi_open`` is low and aligns its side of the request toggle to the AXI side.
 
 ``lwe_clock_gate`` opens while its local reset is active, so every register behind it sees its synchronous reset.
+
+Front end and solver schedule
+-----------------------------
+
+``lwe_sample_select`` holds two block slots, the current block and the next one. Each slot keeps its header, its
+inlier mask and the LsProduct terms of up to eight samples. The terms are computed once at intake, so a candidate
+only has to add up the terms of its mask before ``lwe_ls_solver`` turns the sums into a model. The solver is a fixed
+19-step schedule over two shared multipliers. A candidate of the current block is offered 20 cycles after the cost
+that decides it, and the first candidate of a block 22 cycles after its last sample beat.
+
+Sample intake
+~~~~~~~~~~~~~
+
+``smp_ready`` is a register. It is high while ``intake_open`` is high and the stream is discarding, is inside a
+packet, or can open a packet in a free slot. A header beat takes the next slot in order, and the packet then fills
+that slot until ``smp_last``. Sample beats past the eighth are taken and dropped. After ``framing_resync`` every
+beat is dropped up to and including the next ``smp_last``. A beat taken in the same cycle as the pulse counts
+toward the discard. If the pulse comes while a packet is open, the packet is closed with the samples it already has.
+
+You can follow a sample through three registers:
+
+#. the beat register, which holds ``smp_data`` as taken,
+#. the product stage, which forms the outlier test and the seven products ``a * b >> 2`` with their linear parts,
+#. the term bank, which stores the seven terms (124 bits) and the sample's inlier bit in the slot.
+
+The slot is marked full in the same edge as the last term is written, and a header-only packet two edges after its
+header. The first job of a block can be started in that same edge, with the inlier bit that is being written.
+
+Candidate sequencing
+~~~~~~~~~~~~~~~~~~~~
+
+The first candidate of a block uses the inlier mask ``M``. When its cost returns, ``best`` takes ``M``, the model
+(or zero parameters if the model is not valid) and the cost (``0xFFFF`` if not valid). Each later cost replaces
+``best`` when its candidate has a valid model and a lower cost. The next candidate removes the lowest set bit of
+``best`` above the last removed index (from bit 0 after the first candidate), provided ``best`` still has two bits
+or more. Otherwise the block is done and
+``blk_valid`` offers its result. A block that receives ``cost_drop`` is freed at once, with no result.
+
+The solver takes jobs in this order of priority:
+
+#. the next candidate of the current block, started by the cost that decides it,
+#. the first candidate of the current block, once its slot is full,
+#. the first candidate of the next block, once its slot is full and the current block has issued its own.
+
+A first candidate of the next block is kept in a hold register until the current block has returned its result. It
+is then offered one cycle after ``blk_ready`` takes that result (or after ``cost_drop``), so it costs no solve
+time. A cost-started job aborts a first-candidate job still in the solver, and that job is run again when the
+solver is free. ``front_busy`` is high while either slot is in use.
+
+The result record is built in the best-model register, and the current slot stays in use until ``blk_ready``
+takes it. If you hold ``blk_ready`` low, the next block is still solved but not issued.
+
+Number ranges and widths
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The widths follow from the inlier ranges (``sx``, ``sy`` in -512 to 511, ``|dx - sx|`` and ``|dy - sy|`` at most
+255, at most eight samples). Samples that fail the outlier test never enter a sum, so their terms are computed
+from truncated fields and discarded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
+
+   * - value
+     - range
+     - width
+   * - ``sx``, ``sy`` (inliers)
+     - -512 to 511
+     - 10 bits signed
+   * - ``dx``, ``dy`` (inliers)
+     - -767 to 766
+     - 11 bits signed
+   * - terms of ``A00``, ``A11``
+     - 4 to 66,310
+     - 17 bits unsigned
+   * - term of ``A01``
+     - -65,405 to 66,306
+     - 18 bits signed
+   * - terms of ``Bx0`` to ``By1``
+     - -98,237 to 99,141
+     - 18 bits signed
+   * - ``A00``, ``A11``
+     - 0 to 530,480
+     - 20 bits unsigned
+   * - ``A01``, ``Bx0`` to ``By1``
+     - -793,128 to 793,128
+     - 21 bits signed
+   * - ``Det``
+     - 0 to 2^39 - 1
+     - 39 bits unsigned
+   * - numerator magnitudes ``|v|``
+     - below 8.5e11
+     - 40 bits unsigned
+   * - ``|v| * divFactor``
+     - below 2^54
+     - 55 bits unsigned
+   * - ``p2``, ``p5``
+     - 57,345 to 73,727
+     - 17 bits unsigned
+   * - ``p3``, ``p4``
+     - -8,191 to 8,191
+     - 14 bits signed
+   * - ``p0``, ``p1``
+     - -2^23 to 2^23 - 1
+     - 24 bits signed
+   * - ``alpha`` to ``delta`` in units of 64
+     - -160 to 160
+     - 9 bits signed
+   * - ``|p3 * p4| * divFactor`` (of ``p2``)
+     - below 2^40
+     - 41 bits unsigned
+
+``Det`` is positive for every nonempty subset, so it is carried without a sign. One sample alone gives a
+determinant of at least 15, and the cross terms between two samples are never negative. The ``Clip16`` steps of the
+shear are left out because the clamps on ``p2`` to ``p5`` already hold ``alpha0`` to ``delta0`` within 10,240.
+
+The rounding ``Round2(|v| * divFactor, divShift - 16)`` is done on magnitudes in two steps, with
+``n = FloorLog2(Det)``: ``T = (|v| * divFactor * 8) >> n``, then ``(T + 1) >> 1``, and the sign of ``v`` is applied
+after the clamp. This also covers ``n`` below 2, where ``divFactor`` is shifted left instead. The divisor table is
+built by a constant function from its formula, and one copy serves both look-ups (``Det`` in step 4, ``p2`` in
+step 10).
+
+Solver schedule
+~~~~~~~~~~~~~~~
+
+Step 0 is the cycle in which the subset sums stand in their register and ``start`` is high. You can read each
+value in the step after the one that forms it. Each multiplier takes a 21-bit signed operand pair, splits the second
+operand into three 7-bit parts in its first stage, and adds the three partial products in its second stage, so a
+product issued in step ``k`` is read in step ``k + 2``. ``M0`` and
+``M1`` are the two multipliers, and a pair difference is always ``M0 - M1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 45 30 18
+
+   * - step
+     - operation
+     - operands
+     - result width
+   * - 0
+     - issue the ``Det`` products
+     - ``A00 * A11``, ``A01 * A01``
+     - 42 bits
+   * - 1
+     - issue the ``p2`` numerator
+     - ``A11 * Bx0``, ``A01 * Bx1``
+     - 42 bits
+   * - 2
+     - issue the ``p4`` numerator, form ``Det``
+     - ``A11 * By0``, ``A01 * By1``
+     - 42, 39 bits
+   * - 3
+     - issue the ``p3`` numerator, form ``|v2|``, normalize ``Det``
+     - ``A00 * Bx1``, ``A01 * Bx0``
+     - 40, 9 + 6 bits
+   * - 4
+     - issue the ``p5`` numerator, form ``|v4|``, look up ``divFactor``
+     - ``A00 * By1``, ``A01 * By0``, ``f``
+     - 40, 15 bits
+   * - 5
+     - issue ``|v2| * divFactor`` in two 20-bit halves, form ``|v3|``
+     - ``|v2|``, ``divFactor``
+     - 35 bits each
+   * - 6
+     - issue ``|v4| * divFactor``, form ``|v5|``
+     - ``|v4|``, ``divFactor``
+     - 35 bits each
+   * - 7
+     - issue ``|v3| * divFactor``, join the ``p2`` halves
+     - ``|v3|``, ``divFactor``
+     - 55 bits
+   * - 8
+     - issue ``|v5| * divFactor``, join ``p4``, shift ``p2``
+     - ``|v5|``, ``divFactor``, ``n``
+     - 55, 19 + 1 bits
+   * - 9
+     - join ``p3``, shift ``p4``, round and clamp ``p2``
+     - 
+     - 17 bits
+   * - 10
+     - join ``p5``, shift ``p3``, round and clamp ``p4``, look up the ``p2`` factor, round ``alpha``
+     - ``p2``
+     - 14, 15, 9 bits
+   * - 11
+     - shift ``p5``, round and clamp ``p3``, issue two products
+     - ``midX * (p2 - 65536)``, ``|p4| * factor``
+     - 14 bits
+   * - 12
+     - round and clamp ``p5``, round ``beta``, issue two products
+     - ``|p3| * |p4|``, ``midY * p3``
+     - 17, 9 bits
+   * - 13
+     - round ``gamma0``, check ``alpha`` and ``beta``, issue two products
+     - ``midX * p4``, ``midY * (p5 - 65536)``
+     - 14 bits
+   * - 14
+     - issue ``|p3 * p4| * factor`` in two 13-bit halves, add the ``p0`` offset, round ``gamma``
+     - ``|p3 * p4|``, ``factor``
+     - 22, 9 bits
+   * - 15
+     - form ``p0`` and the ``p1`` offset
+     - ``mv_x``
+     - 24, 22 bits
+   * - 16
+     - form ``p1``, round ``|p3 * p4| * factor`` by 29 or 30 bits
+     - ``mv_y``
+     - 24, 12 bits
+   * - 17
+     - form ``delta0``
+     - ``p5``
+     - 15 bits
+   * - 18
+     - round ``delta``, form the validity, load the candidate register
+     - 
+     - 9 bits, 1 bit
+
+The events around the solver are fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - from
+     - cycles to ``cand_valid``
+   * - the edge that takes the last sample beat of a block (or its header, if it has no samples)
+     - 22
+   * - the edge that takes the ``cost_valid`` that decides a later candidate
+     - 20
+   * - the edge that frees the current block, for a held first candidate
+     - 1
+
+A first candidate waits longer only while the current block still has candidates out, or while a later candidate
+of the current block holds the solver.
+
+Clock gates
+~~~~~~~~~~~
+
+``lwe_clock_gate`` gates the beat register, the product stage, each of the 16 term-bank entries, the two slot
+headers, the subset sums, the hold register, the candidate register, the best model and the solver. The solver gate
+is open while a job is in progress or starting. Note that the port list of ``lwe_sample_select`` has no scan enable,
+so ``test_en`` of these gates is tied low. When you insert scan, you must connect it to ``scan_en``.
+
+Warp lane
+---------
+
+A warp lane (``lwe_warp_lane``) filters one 8x8 sub-block in 120 cycles. Its horizontal filter produces one value
+of ``H`` each cycle, row ``i1 = -7`` to ``7`` and within a row column ``i2 = -4`` to ``3``. Its vertical filter
+follows eight rows behind and produces one predicted pixel each cycle, so the vertical filter of one sub-block runs
+while the horizontal filter of the next one starts. Both filters read their own coefficient copy in
+``lwe_coef_store`` every cycle and take no multiplier for the phases, which are stepped by addition.
+
+Timing of a job
+~~~~~~~~~~~~~~~
+
+All cycles are counted from the cycle in which ``job_start`` is high (``t0``). Output ``n = 8 (i1 + 7) + (i2 + 4)``
+of the horizontal filter (0 to 119) passes the stages below, one cycle each. The span of row ``k = i1 + 7`` must
+arrive with ``span_valid`` at ``t0 + 1 + 8k``. The vertical filter handles output ``n`` from 56 on, which is the
+last row (``i1 + 7 = r + 7``) needed by predicted row ``r``, column ``i2 + 4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - stage
+     - cycle
+     - work
+   * - 0
+     - ``t0 + 1``
+     - The job fields were latched at the end of ``t0``. The first horizontal phase is computed from them.
+   * - 1
+     - ``t0 + 2 + n``
+     - ``coef_h_ce`` and ``coef_h_addr`` address the horizontal phase.
+   * - 2
+     - ``t0 + 3 + n``
+     - The horizontal coefficients and a nine-pixel window of the span are registered.
+   * - 3
+     - ``t0 + 4 + n``
+     - The eight tap products are registered.
+   * - 4
+     - ``t0 + 5 + n``
+     - The products are summed and rounded to ``H``. From ``n = 56`` on, ``coef_v_ce`` and ``coef_v_addr`` address
+       the vertical phase.
+   * - 5
+     - ``t0 + 6 + n``
+     - ``H`` is written to the row store. From ``n = 56`` on, the eight rows of the column and the vertical
+       coefficients are registered.
+   * - 6
+     - ``t0 + 7 + n``
+     - The eight vertical tap products are registered.
+   * - 7
+     - ``t0 + 8 + n``
+     - The products are summed, rounded and clipped, and the pixel is shifted into ``pred_pixels``.
+   * - 8
+     - ``t0 + 9 + n``
+     - After column 7, ``pred_valid`` is high for one cycle with ``pred_row``.
+
+The lane therefore has these fixed latencies, which do not depend on the job's fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - event
+     - cycle
+   * - ``busy`` rises
+     - ``t0 + 1``
+   * - ``coef_h_ce`` high
+     - ``t0 + 2`` to ``t0 + 121``
+   * - ``coef_v_ce`` high
+     - ``t0 + 61`` to ``t0 + 124``
+   * - ``pred_valid`` for row ``r``
+     - ``t0 + 72 + 8r``
+   * - last ``pred_valid`` (row 7)
+     - ``t0 + 128``
+   * - ``busy`` falls, if no job follows
+     - ``t0 + 129``
+
+The latency from ``job_start`` to the last ``pred_valid`` is 128 cycles. ``pred_pixels`` holds column ``c`` in bits
+``8c+7:8c`` only in the cycle where ``pred_valid`` is high, because the next row shifts in behind it.
+
+Jobs may start every 120 cycles or later. The horizontal filter is then busy in every cycle, because the last
+output of one job (stage 1 at ``t0 + 121``) is followed directly by the first output of the next one. A
+``job_start`` fewer than 120 cycles after the previous one cuts that job short, and an assertion in the lane flags
+it. The lane keeps the fields of the next job apart from those of the running vertical filter: ``job_start``
+latches them as pending values, and the vertical filter takes its own copy of ``gamma``, ``delta`` and ``sy4`` at
+its first output (``t0 + 60``), 60 cycles before the next job can overwrite them.
+
+Phases
+~~~~~~
+
+Because ``Round2(x, 10) + 64 = (x + 66048) >> 10``, each phase accumulator holds
+``sx4 + alpha * i2 + beta * i1 + 66048`` (or the vertical form with ``sy4``, ``gamma`` and ``delta``) and the
+coefficient address is its bits 17:10. A valid shear keeps that sum between 0 and 2^18 - 1, so the accumulators
+are 18 bits wide and wrap without error. A row starts from a second accumulator that adds ``beta`` (``delta``) once
+per row, and each column adds ``alpha`` (``gamma``). The horizontal filter starts at
+``sx4 + 66048 - 4 alpha - 7 beta`` and the vertical filter at ``sy4 + 66048 - 4 gamma - 4 delta``. The addresses
+come straight from these registers, so the macro inputs see no logic in the lane. The phases are only defined for
+a valid model, and the lane must not be given one whose shear fails the validity test.
+
+Span operand
+~~~~~~~~~~~~
+
+The 15-pixel span is latched in an operand register when ``span_valid`` is high, and then slides down by one pixel
+after each of columns 0 to 6. Column ``c`` filters pixels ``c`` to ``c + 7`` of the span. The window register
+holds nine pixels because the next span replaces the operand in the cycle that registers column 6, so column 7
+takes its window from the previous window shifted by one pixel.
+
+Row store
+~~~~~~~~~
+
+The vertical filter of row ``r`` reads column ``c`` of horizontal rows ``r`` to ``r + 7``, in the cycle in which
+row ``r + 7`` of that column is written. The row store therefore keeps only the seven rows before the current one.
+Each of the eight columns is a shift register of seven 16-bit values, shifted when the horizontal filter writes
+that column, and the vertical filter reads the selected column together with the new value. A row is read for the
+last time in the cycle in which its column shifts it out. The next job's horizontal rows then never replace a row
+that the vertical filter still needs, and no separate buffer per job is needed.
+
+Widths
+~~~~~~
+
+The lane is exact for any coefficient set, so the widths follow from signed 8-bit taps (-128 to 127) and 8-bit
+pixels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - value
+     - range
+     - width (signed)
+   * - horizontal tap product
+     - -32,640 to 32,385
+     - 17 bits
+   * - horizontal sum plus 4
+     - -261,116 to 259,084
+     - 19 bits
+   * - ``H``, after ``Round2(., 3)``
+     - -32,640 to 32,385
+     - 16 bits
+   * - vertical tap product
+     - -4,145,280 to 4,177,920
+     - 23 bits
+   * - vertical sum plus 1024
+     - -33,161,216 to 33,424,384
+     - 26 bits
+   * - after ``Round2(., 11)``, before ``Clip3``
+     - -16,192 to 16,320
+     - 15 bits
+
+Registers and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register bank with a natural enable sits behind its own ``lwe_clock_gate``, which opens during reset. Only
+the pipeline's valid bits and counters are reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - bank
+     - bits
+     - gate enable
+   * - job fields (pending)
+     - 104
+     - ``job_start``
+   * - vertical ``gamma`` and ``delta``
+     - 36
+     - first vertical output of a job
+   * - phase accumulators
+     - 72
+     - stage 0, stage 1 or stage 4 active
+   * - span operand
+     - 120
+     - ``span_valid`` or stage 2 active
+   * - horizontal taps, window, products, ``H``
+     - 288
+     - stage 2, 3 or 4 active
+   * - row store, one gate per column
+     - 8 x 112
+     - that column is written
+   * - vertical operands, taps, products, ``pred_pixels``, ``pred_row``
+     - 443
+     - stage 5 (vertical), 6 or 7 active
+
+The lane has no scan enable port, so the gates' ``test_en`` is tied low in the RTL, and scan insertion must
+connect the ``SE`` pin of each of these fourteen cells to ``scan_en``.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+``lwe_coef_store`` holds ``2 * LANES`` copies (``gen_copy[c].u_sram``, ``c = 2 * lane + direction``). A
+``coef_lo_we`` stages the low word. A ``coef_hi_we`` registers ``{coef_wdata, staged word}`` and ``coef_index``, and
+the next cycle writes that word to every copy at once. The register cuts the load bus, which comes from the far end
+of the block, away from the macro inputs. Reads pass ``rd_ce`` and ``rd_addr`` to each copy and return the word one
+cycle later. Writes are made only while the estimator is idle, and an assertion flags a commit that meets a read.
+The BIST broadcast goes to every copy, and ``bist_fail[c]`` is the fail flag of copy ``c``.
+
+Warp engine
+-----------
+
+The warp engine turns each solved candidate into a cost. ``lwe_loop_ctrl`` takes the candidates from
+``lwe_sample_select``, computes the four sub-block positions and starts one job per sub-block on the lanes.
+``lwe_ref_tile`` holds the reference tile and delivers one 15-pixel span a cycle to the lanes. ``lwe_src_buffer``
+holds two source blocks, and ``lwe_cost`` sums the SAD of the predicted rows and answers the front end in candidate
+order. ``lwe_cost`` also holds the result output register.
+
+Superblock alignment
+~~~~~~~~~~~~~~~~~~~~
+
+A block is compared when its first candidate is offered (``cand_first``). The loop control compares its ``cand_sb``
+with the tile's number, which is known from the tile header on, and with the number of the oldest complete source
+block. When the three agree, the candidate is taken at once, even while earlier blocks of the same superblock are
+still being warped. Later candidates of a block are taken without a comparison.
+
+When the numbers differ, the block waits until nothing of earlier blocks is in flight: no candidate in the position
+pipeline, no lane reading or filtering, no cost outstanding, and no last block of the tile's superblock waiting for
+its result. Every item that is older than the newest of the three is then discarded in one step:
+
+* an older block is taken and answered with ``cost_valid`` and ``cost_drop`` together (``cost`` is ``0xFFFF``)
+* an older tile is released, and a tile that is still loading drops the rest of its packet without a framing error
+* an older source block is released
+
+``sb_drop`` pulses once for the step, and the next comparison follows three cycles later, after the released state
+has settled. Older means that ``(b - a) mod 256`` lies in 1 to 127, as in the interface specification.
+
+In normal operation the tile and the oldest source are released when the result of the superblock's last block
+(``last_block`` set and ``sb`` equal to the tile's) enters the result register. A block of the next superblock that
+is offered before then waits, so no ``sb_drop`` is raised. If the last block never arrives, the first block of the
+next superblock discards the tile and source once the engine is empty, and ``sb_drop`` is set.
+
+Candidate loop
+~~~~~~~~~~~~~~
+
+A candidate whose model is not valid (``cand_model_ok`` low) is not warped. It is taken without waiting for the
+lanes and answered with ``0xFFFF`` when it reaches the head of the candidate order. A valid candidate is taken when
+the position pipeline is free, which is the case from the cycle after the previous candidate's last job has been
+launched.
+
+The position of sub-block ``j`` is ``dstX = p2 srcX + p3 srcY + p0`` (and ``dstY`` alike), computed from two
+18 x 8-bit products for sub-block 0 and steps of ``8 p2``, ``8 p3``, ``8 p4`` and ``8 p5``. The sums are 28 bits
+signed, and ``ix4`` and ``iy4`` are bits 25:16 (the parameter clamps keep them within -108 to 242). Sub-block ``j`` runs on
+lane ``j mod LANES`` in round ``j / LANES``. A job is launched when all of these hold:
+
+* the tile holds every row that the sub-block reads, ``Clip3(0, 127, iy4 - 7)`` to ``Clip3(0, 127, iy4 + 7)``
+* the lane's previous job was launched at least 120 cycles before
+* the cycle counter modulo 8 equals ``l * 8 / LANES`` for lane ``l``, so that the lanes' span reads never fall in one
+  cycle (when no lane is reading or filtering, the counter restarts at the launching lane)
+
+``job_start`` follows the launch by four cycles, and the span of row ``k`` arrives in cycle ``job_start + 1 + 8k``.
+The table gives one candidate inside a block at ``LANES`` = 2, as measured in simulation with all units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - event
+   * - 0
+     - candidate taken (``cand_valid`` and ``cand_ready``)
+   * - 1
+     - products ``p2 srcX``, ``p3 srcY``, ``p4 srcX``, ``p5 srcY`` registered
+   * - 2
+     - sub-block 0 position summed
+   * - 3
+     - four positions registered, sub-block 0 launched on lane 0
+   * - 5
+     - first span request registered
+   * - 7
+     - ``job_start`` on lane 0, sub-block 1 launched on lane 1
+   * - 8
+     - span of row 0 on lane 0, then every eighth cycle
+   * - 11
+     - ``job_start`` on lane 1
+   * - 123, 127
+     - sub-blocks 2 and 3 launched, 120 cycles after 0 and 1
+   * - 131
+     - last ``job_start`` of the candidate (lane 1)
+   * - 259
+     - last ``pred_valid`` (lane 1, row 7), 128 cycles after its ``job_start``
+   * - 267
+     - ``cost_valid``
+   * - 288
+     - next candidate of the block taken (the front end's 21 cycles from cost to candidate)
+
+The engine's part is 267 cycles from taking a candidate to its cost. The first candidate of the next block is
+usually offered while the last one is still being warped, and its sub-block 0 is launched 120 cycles after the
+previous launch on lane 0, so it costs about 240 cycles. ``lwe_cost`` reads the source word of a predicted row when
+``pred_valid`` arrives, so the engine needs no statement of the lane latency.
+
+Throughput
+~~~~~~~~~~
+
+The figures below count every cycle from the first stream beat after the coefficient load to the last result, tile
+and source loads included. They come from Verilator runs of the whole top with the vectors of ``tests/cases``, and
+every result matched the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - workload (250 candidates)
+     - worst (48 single-sample blocks)
+     - requirement
+   * - 1
+     - 516.7 cycles a candidate
+     - 528.3
+     - 560
+   * - 2
+     - 284.5
+     - 292.3
+     - 320
+   * - 4
+     - 169.2
+     - 178.3
+     - 200
+
+Span read
+~~~~~~~~~
+
+A tile word ``w`` (pixels ``8w`` to ``8w + 7``) of row ``y`` lies in bank ``w mod 8`` at address ``{y, w[3]}``. A
+span of 15 pixels from ``x0 = ix4 - 7`` touches at most three consecutive words once the columns are clamped, so a
+read uses three banks. The read takes four cycles from the loop control's request register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - step
+   * - R
+     - The request register holds the lane, the clamped row and ``x0``. The tile computes the window's first word
+       ``w0 = min(Clip3(0, 127, x0) >> 3, 13)``, the three banks and their addresses, and for each pixel ``m`` the byte
+       ``Clip3(0, 127, x0 + m) - 8 w0`` (0 to 23)
+   * - R+1
+     - bank inputs registered, and the selects decoded to one-hot (one bank of eight for each window word, and for
+       each pixel one word of three and one byte of eight)
+   * - R+2
+     - bank read data, the three-word rotation and the pixel select (AND-OR, no decoding)
+   * - R+3
+     - span register, ``span_valid`` on the requesting lane (``job_start + 1 + 8k``)
+
+The cycle R+2 path starts at the macro. With 943 ps, 30 ps of uncertainty, the 47 ps margin and a macro clock to
+output of 240 ps (218 ps typical with the 10% derate), 626 ps remain for the select logic, the wires from the banks
+and the setup. Synthesis of ``lwe_ref_tile`` alone with 130 ps of setup uncertainty (so 53 ps beyond the margin for
+wires) met this path with 2 ps to spare, through six cells after the macro. Placement has not been run, so the
+300 um wire from the far bank is not yet in that figure.
+
+Tile intake
+~~~~~~~~~~~
+
+Beats enter a two-entry buffer behind the registered ``ref_ready``. The header sets the tile's number. Pixel beat
+``k`` writes words ``2 (k mod 8)`` and ``2 (k mod 8) + 1`` of row ``k / 8`` into banks ``2 (k mod 4)`` and
+``2 (k mod 4) + 1`` at address ``{k / 8, bit 2 of k}``. A span read wins the banks, so a beat whose banks are read in
+the same cycle waits in the buffer, and ``ref_ready`` falls when the buffer is full. The row count rises after the
+eighth beat of each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - action
+   * - complete tile (``ref_last`` on pixel beat 1023)
+     - the tile is held and ``ref_ready`` stays low until it is released
+   * - ``ref_last`` early, or on the header
+     - tile cleared, ``framing_error`` pulse, next beat read as a header
+   * - no ``ref_last`` on pixel beat 1023
+     - tile cleared, ``framing_error`` pulse, beats dropped up to and including the next ``ref_last``
+   * - release during the load
+     - tile cleared, rest of the packet dropped without a flag
+   * - ``framing_resync`` after a core reset
+     - beats dropped up to and including the next ``ref_last``
+
+``ref_ready`` also stays low after a packet end until that beat has been processed, so a beat of the next tile is
+never taken while the current one is held. A tile intake that is only waiting for the first ``ref_last`` after a
+reset counts as idle for a BIST request.
+
+Source intake
+~~~~~~~~~~~~~
+
+Each source packet goes to a free buffer (buffer 0 first when both are free). Buffer ``b`` is macros ``2b`` and
+``2b + 1``, and pixel beat ``k`` writes its low word to macro ``2b`` and its high word to macro ``2b + 1`` at address
+``k``. A buffer holds its superblock number, and the buffer completed first is the oldest. The framing rules are
+those of the tile. ``src_ready`` stays high while a packet is open or a buffer is free, so the next superblock's
+source loads while the current one is read.
+
+For row ``r`` of sub-block ``j`` of block ``(bx, by)``, ``lwe_cost`` reads macro ``2b + (j mod 2)`` at address
+``{by, j / 2, r, bx}``. The predicted row is held for one cycle, and the source word arrives three cycles later. The
+eight absolute differences and the row sum are registered in the next two cycles, and the 32nd row closes the
+candidate's sum (at most 65,280). ``cost_valid`` follows the last ``pred_valid`` by eight cycles. Rows of two lanes
+that arrive together are served lowest lane first, which the launch phases normally make unnecessary.
+
+Result register
+~~~~~~~~~~~~~~~
+
+``res_data`` and ``res_valid`` are registers in ``lwe_cost``. A result is taken from ``blk_result`` when
+``blk_valid`` is high and the register is empty (``blk_ready = !res_valid``), and it is held until ``res_ready``
+takes it. At most one finished result waits in the register, and the front end holds the next one. ``result_sent``
+pulses in the cycle after each transfer on the result port and counts in ``RESULTS``. It is registered, so that
+``res_ready`` drives only the valid register.
+
+Limits
+~~~~~~
+
+These points were seen and not changed:
+
+* A tile found to have the wrong length after warps have started on its first rows has already given those blocks
+  their costs, and only ``framing_error`` shows it.
+* After every core reset, the power-on reset included, each north stream drops its first packet, as the interface
+  specification requires. When you drive the block from a testbench, send one short packet on each stream first.
+* ``lwe_warp_lane``, ``lwe_coef_store`` and ``lwe_sample_select`` have no test enable port, so ``scan_en`` reaches
+  only the clock gates of the warp engine.
+
+Registers, resets and memory BIST
+---------------------------------
+
+The register file is split between the two clock domains. ``lwe_axi_regs`` runs the AXI4-Lite slave and holds
+``THRESH`` in the AXI domain, and every other register sits in the core domain next to the logic it controls. An
+access to ``THRESH`` is answered in the AXI domain. Every other access is passed to the core domain and answered
+from there, so you see one slave with one response order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - register
+     - domain
+     - cleared by
+   * - ``THRESH``
+     - AXI
+     - AXI reset (to 16)
+   * - ``COEF_INDEX``, ``STATUS`` flags, ``RESULTS``
+     - core
+     - core reset
+   * - ``STATUS.coef_ready``
+     - core
+     - core reset and the start of a BIST run
+   * - ``ID``, ``CONFIG``
+     - none
+     - constants
+   * - ``BIST_FAIL``, ``BIST_CYCLES``, ``bist_done``, ``bist_fail``
+     - core (``lwe_mbist`` and the collars)
+     - core reset, and the start of the next run
+
+Core accesses
+~~~~~~~~~~~~~
+
+The slave takes one access at a time. It raises ``s_axi_awready`` and ``s_axi_wready`` (or ``s_axi_arready``) for
+one AXI cycle only when it is idle and both ``axi_open`` and ``core_open`` are high, and it takes the next access only
+after the response has been accepted. On the edge that takes a core access, the AXI side loads the address, the write
+data, the write flag and the strobe check into registers and inverts its request toggle. These registers stay
+unchanged until the next access.
+
+The core side compares the request toggle with its own acknowledge toggle on every core edge. A difference means
+that a request is waiting, and the core serves it on the first core edge after the AXI edge that raised it. On that
+edge it performs the write or selects the read value, loads the answer (read data and error flag) into core
+registers and copies the request toggle into the acknowledge toggle. The AXI side sees the two toggles equal on its
+next edge and raises ``s_axi_bvalid`` or ``s_axi_rvalid`` with the answer. A core write is therefore answered one AXI
+cycle after it is taken. Both crossings are ordinary synchronous paths of one core period, because the core always
+serves on the core edge between two AXI edges.
+
+Two accesses on consecutive AXI edges cannot merge, because each one inverts the toggle once and waits for its own
+acknowledgement. A strobe or a level would have been lost between AXI edges or seen twice by the core.
+
+The acknowledge toggle follows the request toggle on every core edge, also when nothing is served. The core serves a
+request only while ``axi_open`` is high and ``core_rst`` is low. At any other time the toggles are simply made equal,
+so a request raised before a reset is not served after it.
+
+The core side resolves requests that meet on one resource as follows:
+
+* A sticky flag whose event arrives in the same cycle as a ``CTRL.clear_flags`` write stays set.
+* A ``COEF_HI`` commit that is served in the cycle in which a BIST run starts is reported with OKAY, but the run
+  clears ``STATUS.coef_ready`` and overwrites the copies. You must load the coefficients again after every run.
+* ``COEF_INDEX`` steps one cycle after each ``COEF_HI`` commit, because the coefficient store writes at the old index.
+  After phase 192 it reads 193. A further ``COEF_HI`` write is not refused and commits at 193 and above, which the
+  filters never read. ``COEF_INDEX`` wraps at 256.
+* A write with ``s_axi_wstrb`` other than ``4'hF`` returns SLVERR and sets no flag. Bits 31:8 of a ``COEF_INDEX``
+  write are ignored, and only bits 7:0 are compared with 192.
+* A write to a read-only register (``ID``, ``CONFIG``, ``STATUS``, ``BIST_FAIL``, ``BIST_CYCLES``, ``RESULTS``) is
+  ignored and returns OKAY. A read of ``CTRL``, ``COEF_LO`` or ``COEF_HI`` returns 0 with OKAY.
+
+Resets
+~~~~~~
+
+Each reset pin enters ``lwe_reset_sync``, whose first two flops clear asynchronously and release on the second
+edge. The release then runs through plain registers. ``lwe_axi_regs`` turns these stages into the open levels and
+the unit resets of both domains, all of them registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - signal
+     - next value
+     - use
+   * - ``core_open``
+     - ``core_stage_n[0] & core_stage_n[4]``
+     - north readies, and the AXI readies
+   * - ``core_rst``
+     - ``~core_stage_n[3]``
+     - synchronous reset of every core unit
+   * - ``axi_open``
+     - ``axi_stage_n[0] & axi_stage_n[2]``
+     - AXI readies, sample intake, and service of core requests
+   * - AXI unit reset
+     - ``~axi_stage_n[1]``
+     - AXI slave state and ``THRESH``
+
+The response valids are cleared from ``axi_stage_n[0]`` directly, so they fall on the first AXI edge after the
+assertion, together with the readies.
+
+The tables count edges of the domain's own clock. Edge 1 is the first edge after the pin falls, and edge R+1 is the
+first edge after it rises again.
+
+.. list-table:: Core reset
+   :header-rows: 1
+   :widths: 14 86
+
+   * - core edge
+     - event
+   * - 1
+     - ``core_open`` falls. The AXI readies are low from the next AXI edge on, which is core edge 2 or 3.
+   * - 4
+     - ``core_rst`` rises. Units act on it from edge 5. A core access that the AXI side took is served by edge 4.
+   * - R+2
+     - the synchronizer releases ``core_stage_n[0]``
+   * - R+6
+     - ``core_rst`` falls, and the units run normally from edge R+7
+   * - R+7
+     - ``core_open`` rises, and the readies can rise on the following edge
+
+.. list-table:: AXI reset
+   :header-rows: 1
+   :widths: 14 86
+
+   * - AXI edge
+     - event
+   * - 1
+     - ``axi_open``, the readies and the response valids fall
+   * - 2
+     - the AXI unit reset rises, and ``THRESH`` is 16 after edge 3
+   * - R+2
+     - the synchronizer releases ``axi_stage_n[0]``
+   * - R+4
+     - the AXI unit reset falls
+   * - R+5
+     - ``axi_open`` rises, and the readies can rise on the following edge
+
+The four core edges before ``core_rst`` are what lets an access that was already taken finish normally. A ready is
+raised on an AXI edge only if ``core_open`` was high just before that edge. In the worst case the core reset is
+asserted just after the preceding core edge, so that edge is core edge 1. The access is taken on the next AXI edge
+(core edge 3) and served on core edge 4, where ``core_rst`` was still low before the edge. Its response comes from
+the AXI domain one core cycle later, whatever the core does.
+
+``rst_core_n`` must be held low for at least 8 core cycles and ``rst_axi_n`` for at least 4 AXI cycles. At these
+lengths ``core_rst`` is high for at least 10 core edges and the AXI unit reset for at least 6 AXI edges, and each
+domain sees the other's open level low on at least one of its own edges. That is enough to clear every register of
+``lwe_axi_regs``, ``lwe_mbist`` and the collars, which take a single reset edge.
+
+A reset of one domain alone leaves the other running. During a core reset, AXI accesses wait with the readies low,
+and ``THRESH`` keeps its value. During an AXI reset, the core keeps its coefficients and status, and a core access
+that the AXI side took just before the assertion is either served once or dropped. Its response
+is lost with the rest of the AXI state. The two resets can be asserted and released in any order and overlap in any
+way. Each domain then follows its own table.
+
+Memory BIST
+~~~~~~~~~~~
+
+A run is requested by a ``CTRL.bist_start`` write (the one-cycle ``bist_request`` from ``lwe_axi_regs``) or by a
+rising edge of ``bist_start`` after ``u_bist_sync``. A pin that is already high when a core reset ends does not start
+a run. ``lwe_mbist`` raises ``hold`` on the next edge, which closes the north readies. After two cycles it samples
+``all_idle``. If the estimator and the loads are idle, the run starts on that edge. Otherwise ``refused`` is pulsed,
+``hold`` falls, and ``bist_done`` and ``bist_fail`` keep the result of the previous run. A second request during the
+two hold cycles joins the first. A request from the start edge up to and including the edge on which ``bist_done``
+rises is refused.
+
+The run applies March C- to all macros in parallel through the broadcast, one operation per core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 22 16
+
+   * - element
+     - order
+     - operations
+     - cycles
+   * - 0
+     - up
+     - w0
+     - 256
+   * - 1
+     - up
+     - r0, w1
+     - 512
+   * - 2
+     - up
+     - r1, w0
+     - 512
+   * - 3
+     - down
+     - r0, w1
+     - 512
+   * - 4
+     - down
+     - r1, w0
+     - 512
+   * - 5
+     - up
+     - r0
+     - 256
+
+The data are all-zero and all-one words, and ``bist_data`` gives the value of every bit. Every read has
+``bist_check`` set.
+
+An operation that ``lwe_mbist`` issues on edge t is registered by the collar on edge t+1 and reaches the macro in
+the cycle after that. The read word appears after edge t+2, and the collar compares all 64 bits with the expected
+value on edge t+3, setting its sticky ``bist_fail``. On the start edge ``lwe_mbist`` raises ``bist_sel`` with
+``bist_ce`` low, pulses ``bist_clear`` and ``coef_clear``, and clears ``bist_done``, ``bist_fail`` and the cycle
+count. The operations follow on the next 2,560 edges. The enable falls on the edge after the last operation and the
+select one edge later, so the collars switch their multiplexers only while their registered enable is low. A core
+reset during a run drops the enable first and the select one edge later for the same reason. The macros then hold
+March data, which the reset discards with the tile, sources and coefficients.
+
+.. list-table:: Run length in core edges after the start edge
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - event
+   * - 1 to 2,560
+     - March C- operations
+   * - 2,561
+     - ``bist_ce`` falls
+   * - 2,562
+     - ``bist_sel`` falls
+   * - 2,563
+     - the collars compare the last read
+   * - 2,564
+     - ``bist_done`` rises, ``bist_fail`` is loaded from the OR of the collars, ``flush`` is pulsed and ``hold`` falls
+
+``BIST_CYCLES`` reads 2,564, the edges from the start edge to the edge that raises ``bist_done``. From a
+``CTRL.bist_start`` write, the write is served one core edge after the AXI edge that took it, ``hold`` rises one edge
+later and the run starts two edges after that, so ``bist_done`` rises 2,568 core edges after the write is taken.
+That leaves 432 cycles against the specification's limit of 3,000. ``BIST_FAIL`` shows the collars' sticky bits
+directly, in the macro numbering of the interface specification, and they do not change between runs.
+
+Constraints and synthesis
+-------------------------
+
+The block is timed in three modes, and each mode has an SDC of its own in
+``constraints/`` (``func.sdc``, ``bist.sdc`` and ``shift.sdc``). A mode file
+creates the clocks, sets the case analysis and sources the shared files, which
+are arranged by clock (``clocks_core_axi.sdc``, ``clock_scan.sdc``) and by
+interface (``north_south.sdc``, ``axi.sdc``, ``scan.sdc``,
+``asynchronous.sdc``), together with ``port_loads.sdc`` and ``derates.sdc``.
+Times are in ps and loads in fF, the units of the ASAP7 libraries. Synthesis
+and the layout flow read ``func.sdc``.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``test_mode``
+     - ``scan_en``
+     - paths timed
+   * - ``func``
+     - ``core_clk``, ``axi_clk``
+     - 0
+     - 0
+     - every functional path, the BIST engine and the collar select included
+   * - ``bist``
+     - ``core_clk``, ``axi_clk``
+     - 0
+     - 0
+     - the same constraints as ``func``, for the March C- paths through the collars
+   * - ``shift``
+     - ``scan_clk`` on ``clk_core`` and ``clk_axi``
+     - 1
+     - 1
+     - the scan chains, with the lockup latches between the two clock trees
+
+The collar select is left free in ``func``, so the BIST paths are timed there
+as well as in ``bist``. The ``bist`` mode reads the ``func`` constraints, and it
+stands as a mode of its own because the specification's limits name it.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period (ps)
+     - setup uncertainty (ps)
+     - hold uncertainty (ps)
+   * - ``core_clk``
+     - ``clk_core``
+     - 943
+     - 30
+     - 8
+   * - ``axi_clk``
+     - ``clk_axi``
+     - 1886
+     - 30
+     - 8
+   * - between ``core_clk`` and ``axi_clk``
+     -
+     -
+     - 50
+     - 28
+   * - ``scan_clk``
+     - ``clk_core``, ``clk_axi``
+     - 10000
+     - 30
+     - 8
+
+The AXI period is written as exactly twice the core period. A period rounded
+on its own (1887 ps) makes the timer search a long common period and report
+false setup windows between the two clocks. The two clocks rise together at 0
+and are timed as one synchronous pair, so there is no exception between them,
+and the sign-off configuration lists them as related clocks. The 20 ps added to
+the uncertainty between them (30 + 20 for setup, 8 + 20 for hold) covers the
+skew of the divider outside the block at the two clock ports.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - clock
+     - input (ps)
+     - output (ps)
+     - load (fF)
+   * - ``smp_*``, ``ref_*``, ``src_*``, ``res_*``
+     - ``func``, ``bist``
+     - ``core_clk``
+     - 380
+     - 420
+     - 4
+   * - ``s_axi_*``
+     - ``func``, ``bist``
+     - ``axi_clk``
+     - 940
+     - 940
+     - 6
+   * - ``scan_in*``, ``scan_out*``
+     - ``shift``
+     - ``scan_clk``
+     - 4000
+     - 4000
+     - 10
+   * - ``smp_*``, ``ref_*``, ``src_*``, ``res_*``
+     - ``shift``
+     - ``scan_clk``
+     - 380
+     - 420
+     - 4
+   * - ``s_axi_*``
+     - ``shift``
+     - ``scan_clk``
+     - 940
+     - 940
+     - 6
+   * - ``scan_in*``, ``scan_out*``
+     - ``func``, ``bist``
+     - ``core_clk``
+     - 380
+     - 420
+     - 10
+   * - ``bist_done``, ``bist_fail``
+     - all
+     - none
+     -
+     -
+     - 10
+
+The minimum delay is 0 on every port, and every input, clocks included, is
+driven by ``BUFx4_ASAP7_75t_R``. The readies are budgeted like the other north
+and south ports. The first three rows are the specification's. The specification
+budgets the functional ports only in ``func`` and ``bist`` and the scan pins only
+in ``shift``, but every port must be bounded in every mode. The functional ports
+therefore keep their budgets on ``scan_clk`` in ``shift``, and the scan pins are
+timed as core-clock ports in ``func`` and ``bist``, where they still reach the
+first and last flop of each chain. These rows, and the driver and load of the
+clocks, resets and static test pins, are set in the project's sign-off
+configuration and not in the locked limits.
+
+Budgets count from the mean clock arrival at the registers. Each delay is set
+with the clock and reference pin that the sign-off helper's ``at_mean_arrival``
+returns (the clock alone before the clock tree is built). Because that search
+times the design, the mode files set every load and derate before the first
+budget. You must give each input exactly one ``-max`` and one ``-min`` input
+delay, since a delay with a reference pin can't be replaced or unset later.
+
+The AXI budgets leave 1886 - 940 - 940 - 30 = -24 ps for a path from an AXI
+input to an AXI output, so every AXI output must come straight from a register.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - objects
+     - reason
+   * - ``set_case_analysis 0``
+     - ``func``, ``bist``
+     - ``test_mode``
+     - keeps the reset synchronizers in the reset path
+   * - ``set_case_analysis 0``
+     - ``func``, ``bist``
+     - ``scan_en``
+     - holds the scan flops on their functional inputs
+   * - ``set_case_analysis 1``
+     - ``shift``
+     - ``test_mode``
+     - bypasses the reset synchronizers, so that the tester drives both resets
+   * - ``set_case_analysis 1``
+     - ``shift``
+     - ``scan_en``
+     - shifts every chain
+   * - ``set_max_delay 943 -ignore_clock_latency`` and ``set_false_path -hold``
+     - all
+     - from ``rst_core_n``, ``rst_axi_n``, ``bist_start``
+     - asynchronous inputs that enter through their own synchronizers. The wire
+       is bounded to one core period, and hold has no meaning for them.
+   * - ``set_max_delay 943 -ignore_clock_latency`` and ``set_false_path -hold``
+     - all
+     - to ``bist_done``, ``bist_fail``
+     - static once the test ends, and read by no clock outside the block
+
+The bound of 943 ps is the specification's maximum delay of 0.943 ns. There are
+no other exceptions: no false path between the two clocks or on the scan pins,
+and no multicycle path. ``test_mode`` is held by case analysis in every mode, so
+it needs no bound of its own.
+
+Derates
+~~~~~~~
+
+Every cell and net delay is derated by 5% early and late (0.95 and 1.05). The
+``fakeram_256x64`` instances get 10% on their cell delays (0.90 and 1.10) and a
+late derate of 1.10 on their timing checks, because their Liberty view is
+typical only. No early derate is set on the macros' checks, because it would
+lower their hold requirement. Every figure on a path into or out of a macro is
+therefore an estimate. Measure the 47 ps margin on functional macro paths with
+the same derates.
+
+Synthesis adds 5% to the late cell derate (1.10 in place of 1.05) as room for
+what placement and repair lose. The macros keep their own 10%.
+
+Synthesis
+~~~~~~~~~
+
+Synthesis reads the SS libraries in RVT and LVT and the macro's Liberty last.
+SLVT is not read, so the SLVT share is 0% against the limit of 35%. Every flop
+is a ``DFFHQNx1`` to ``DFFHQNx3``, each of which has a scan twin, and the
+asynchronous-clear ``DFFASRHQNx1`` is used only in the reset synchronizers,
+which stay out of the chains. ``DFFHQx4``, falling-edge flops, scan flops,
+latches and the cells that the platform bars are not used. The clock gates
+instantiated through ``lwe_clock_gate`` are kept, and no others are inferred.
+Every register keeps its RTL name and stored polarity, so that the sign-off
+checks and the scan swap can find it. The netlist
+``build/synth/plaice_lwe.v`` is flat, with the module path in every instance
+name (``u_ref_tile.gen_bank[3].u_sram.u_macro``), and
+``build/synth/cells_by_module.rpt`` holds the counts below.
+
+.. list-table:: Cells by module, 51,150 in all (RTL of the first full synthesis)
+   :header-rows: 1
+
+   * - module
+     - places
+     - cells
+     - registers
+   * - ``lwe_warp_lane``
+     - 2
+     - 18,583
+     - 4,032
+   * - ``lwe_sample_select``
+     - 1
+     - 9,215
+     - 3,098
+   * - ``lwe_ls_solver``
+     - 1
+     - 7,266
+     - 719
+   * - ``lwe_ref_tile``
+     - 1
+     - 5,068
+     - 894
+   * - ``lwe_loop_ctrl``
+     - 1
+     - 3,525
+     - 924
+   * - ``lwe_sram_256x64`` (16 macros included)
+     - 16
+     - 2,623
+     - 256
+   * - ``lwe_cost``
+     - 1
+     - 1,654
+     - 779
+   * - ``plaice_lwe``
+     - 1
+     - 1,023
+     - 1
+   * - ``lwe_src_buffer``
+     - 1
+     - 799
+     - 273
+   * - ``lwe_axi_regs``
+     - 1
+     - 711
+     - 199
+   * - ``lwe_coef_store``
+     - 1
+     - 313
+     - 105
+   * - ``lwe_mbist``
+     - 1
+     - 226
+     - 54
+   * - ``lwe_clock_gate``
+     - 65
+     - 124
+     - 0
+   * - ``lwe_reset_sync``, ``lwe_sync``
+     - 3
+     - 20
+     - 12
+
+At synthesis the worst setup path runs inside the solver, from
+``u_sample_select/u_solver/product[1][4]`` to
+``u_sample_select/u_solver/numerator_new[39]``, and meets 943 ps with 6 ps to
+spare by the estimate of the layout. The extra synthesis derate was judged by
+placement and repair on the same RTL, timed at SS with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - late cell derate at synthesis
+     - cells
+     - cell area (um2)
+     - worst setup slack after placement (ps)
+     - TNS (ps)
+   * - 1.05
+     - 49,759
+     - 18,473
+     - 19
+     - 0
+   * - 1.10
+     - 51,150
+     - 18,607
+     - 49
+     - 0
+
+Running and checking
+~~~~~~~~~~~~~~~~~~~~
+
+``make synth`` synthesizes, ``make place`` runs the layout flow through
+placement, ``make eqcheck`` proves the placed netlist equal to the RTL, and
+``make early`` runs the sign-off command's early check on the placed DEF (give
+``EARLY_INPUT=build/synth/plaice_lwe.v`` to check the synthesized netlist).
+``make bench`` runs the testbench checks and ``make ci`` runs all of these.
+Every stage reruns only when the content of its inputs changes.
+
+The equivalence job holds ``scan_en`` at 0, takes ``scan_out`` off both sides,
+lists both clocks and holds both resets for 16 cycles. An x of the RTL may take
+any value there, and glitches on clocks and resets are not looked for, which the
+sign-off crossing check covers instead.
+
+.. list-table:: Checks run on the RTL of the table above
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - early check: sdc, constrained, exceptions
+     - synthesized netlist
+     - 33, 26 and 3 items passed, partial verdict
+   * - early check: sdc, constrained, exceptions, placement
+     - placed DEF
+     - all items passed, partial verdict
+   * - equivalence with the RTL
+     - placed netlist (11,340 scan flops, 1 lockup latch)
+     - equivalent, in about 20 s
+   * - testbench (lock, design, bench)
+     - RTL
+     - 5 of 5 runs passed
+   * - sign-off equivalence with the synthesized netlist
+     - placed DEF
+     - 6 of 6 items passed, with ``scan_en`` and ``test_mode`` at 0
+   * - sign-off comparison with the RTL
+     - placed DEF
+     - 7 of 7 items passed, 1,098 of 35,541 points by 20,000 random cycles and not
+       by proof
+   * - sign-off structure
+     - placed DEF
+     - 7 of 7 items passed, with the lockup latch and the ignored AXI address and
+       protection bits listed
+   * - sign-off crossings
+     - placed DEF
+     - failed (6 of 7 items), see below
+
+The crossings check fails on both resets in ``func`` and ``bist``. The first
+output of each reset synchronizer (``stage_n[0]``) falls asynchronously when its
+reset is asserted, and it feeds the data inputs of ordinary registers: the
+release stage ``stage_n[1]``, the north readies, ``core_open``, ``axi_open``,
+the AXI readies and valids and ``u_axi_regs.axi_state``. The check accepts a
+raw reset only into a synchronizer chain whose stages feed nothing but the next
+flop. This is a property of the reset plan and not of the constraints, and it
+must be settled in the RTL (for example by taking those registers from a
+registered stage) or recorded as an open item.
+
+The full sign-off run, routing and the clock tree were not run, so neither the
+propagated-clock budgets nor hold have been checked.
+
+Floorplan, grid and placement
+-----------------------------
+
+The block is a long strip with the sixteen macros in one row along its north edge and the logic in the band
+below them and at both ends. ``make floorplan`` builds the outline, the macro row, the taps, the scan flops, the
+pins and the power grid from the synthesized netlist, and ``make place`` places, stitches the scan chains and
+repairs timing. Every stage writes a database and a DEF under ``build/flow/``. ``make layout_check`` holds the
+result to the rules below.
+
+Outline
+~~~~~~~
+
+``flow/floorplan.py`` sizes the core from the netlist. It adds the Liberty area of every standard cell, the area
+that the scan swap will add (each ``DFFHQNx*`` becomes the larger ``SDFHx*``) and the LEF area of the macros, and
+divides the sum by the starting utilization of 53%. The die, which is the core with a 0.54 um margin on each
+side, is then cut at 5:1. The core height is a multiple of two rows (0.54 um) and the width lies on the 0.054 um
+site grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells of the current netlist (Liberty)
+     - 7,401
+   * - scan swap of 11,185 flops
+     - 815
+   * - 16 macros of 16.72 x 42 um
+     - 11,236
+   * - sum
+     - 19,452
+   * - core at 53%, 430.16 x 85.32 um
+     - 36,702
+   * - die, 431.24 x 86.40 um
+     - 37,259
+
+The figure is recomputed from every netlist until RTL freeze. At freeze you write the core's width and height
+into ``frozen_core`` in ``flow/settings.tcl``, and the outline never changes after that.
+
+Macro row
+~~~~~~~~~
+
+The macros (16.72 x 42 um, pins on one long side on M4) stand in mirrored pairs, the west one in MY and the east
+one in R0, so that the pin sides of each pair face a shared channel. Pairs stand back to back 1.0 um apart, which
+the two 0.5 um halos fill. The row sits against the top of the core, with its bottom edge on the 0.048 um M4 track
+grid so that the macro pins land on tracks. The free width is split 52 to 48 between the west and east ends, which
+gives 60 um and 56 um on the current core.
+
+``flow/floorplan.py`` finds the macros in an instance list that ``flow/export_instances.tcl`` writes from the
+database, by the names below. It stops if a macro has no place in the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, west to east
+     - instances
+     - x on the 430.16 um core (um)
+     - logic below
+   * - none
+     -
+     - 0.5 to 60.7
+     - sample selector and solver, under the ``smp_`` pins
+   * - source
+     - ``u_src_buffer/gen_bank[0..3].u_sram/u_macro``
+     - 60.7 to 138.5
+     - cost unit and result packing, over the ``res_`` pins
+   * - lane 0 coefficients
+     - ``u_coef_store/gen_copy[0..1].u_sram/u_macro``
+     - 139.5 to 178.0
+     - lane 0
+   * - reference
+     - ``u_ref_tile/gen_bank[0..7].u_sram/u_macro``
+     - 179.0 to 335.6
+     - lanes, span read, alignment and clamp
+   * - lane 1 coefficients
+     - ``u_coef_store/gen_copy[2..3].u_sram/u_macro``
+     - 336.6 to 375.1
+     - lane 1
+   * - none
+     -
+     - 375.1 to 430.7
+     - AXI slave, registers, BIST engine
+
+Channels
+~~~~~~~~
+
+Each pin channel is 5.0 um wide (4.99 um after snapping to the site grid) and holds 4 um of rows once the halos are
+taken off. These rows carry the collars and the hold buffers of the macro inputs, whose pins reach the logic on M4.
+``tapcell`` cuts the rows around every macro with the 0.5 um halo and puts an end cap, which is a tap cell, at each
+end of every row segment, so the short rows in the channels are tapped too. Taps stand 25 um apart in the long
+rows. ``flow/floorplan.tcl`` adds a tap to any row segment that is still without one.
+
+Pins
+~~~~
+
+North and south pins are on M5 and M7, and east pins on M4 and M6. North pins above a macro reach the logic on M5
+and M7, which the macros leave free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span
+   * - ``smp_*``
+     - north
+     - west end, over the sample selector
+   * - ``src_*``
+     - north
+     - over the source macros
+   * - ``ref_*``
+     - north
+     - over the reference banks
+   * - ``res_*``
+     - south
+     - under the source macros, over the cost unit
+   * - ``clk_core``, ``rst_core_n``
+     - south
+     - center, 2 um apart
+   * - ``s_axi_*``, ``clk_axi``, ``rst_axi_n``, ``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``, ``bist_*``
+     - east
+     - whole edge
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, and over each macro to join its M4 supply pins
+     - 0.12
+     - 5.4 (2.7 over macros)
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - top straps, M9 being the supply pins
+     - 1.6
+     - 21.6
+
+The M8 and M9 straps start 5.4 um from the die origin, so that the chip's grid can continue them at the same
+pitch. Vias from M6 upwards are spread with a cut pitch of 0.078 um (M6 to M7) and 0.114 um (M7 to M8 and M8 to
+M9), because the default arrays break the rule deck's via spacing there. M8 and M9 are given the extraction
+rules' resistance by ``set_layer_rc``, since the kit's layer data leaves it at zero and the drop analysis stops on
+that.
+
+Scan chains
+~~~~~~~~~~~
+
+``flow/scan_swap.tcl`` replaces every ``DFFHQNx1`` to ``x3`` by ``SDFHx1`` to ``x3`` of the same threshold voltage
+after the floorplan, keeping the instance name. SE goes to ``scan_en`` and SI to the flop's own D until the chains
+are stitched. The reset synchronizers use ``DFFASRHQNx1``, which has no scan twin, and ``u_bist_sync`` is left
+out by name, so neither enters a chain.
+
+After a first global placement, ``flow/scan_stitch.tcl`` orders the scan flops along 20 um columns that snake up
+and down from west to east, the ``clk_core`` flops first and the ``clk_axi`` flops after them, and cuts the order
+into eight chains whose lengths differ by at most one flop. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. Note that ``SDFHx*`` has only QN, so every chain inverts at each flop. Where a chain passes from
+one clock tree to the other, a ``DLLx1`` lockup latch clocked by the launching flop is inserted. A flop that
+samples a port directly is never the last of a chain. Placement then runs again, timing-driven, with the chains in
+place.
+
+The flow reads the functional constraints with ``scan_en`` left free, so that ``scan_en`` gets a buffer tree and
+the shift paths are repaired along with the functional ones.
+
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
+
+Placement aims at a density of 0.62. After the second global placement every port gets a buffer
+(``buffer_ports``, and ``insert_buffer`` for ``test_mode``, whose case analysis hides it from ``buffer_ports``).
+Signals route on M2 to M7 and clocks on M4 to M7. M1 carries only the rails
+and the cell pins. Repairs run at the SS corner and never choose SLVT cells, because the specification caps them at
+35% of the cells and synthesis places them. ``build/flow/reports/3_place.rpt`` gives the worst setup slack and
+TNS with the scan flops, the clock gates, the derates and the uncertainty of the constraints, the reference read
+path from the bank macros to the first register beyond the collars, the worst stage of the solver and the cell
+count by threshold voltage. ``build/flow/placed.png`` shows the placed layout.
+
+The current RTL gave the figures below after placement, with ideal clocks and wires estimated from the placement.
+The macro figure is an estimate, because the macro's Liberty view is typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst setup slack at SS, ``func`` constraints
+     - +22.1 ps
+   * - total negative slack
+     - 0
+   * - reference read path, bank macro to the span register
+     - +153.5 ps
+   * - worst solver stage
+     - +22.1 ps
+   * - utilization at the floorplan, after repair
+     - 53.0%, 54.5%
+   * - SLVT cells
+     - 0%
+   * - scan chains
+     - 8 of 1,398 or 1,399 flops, 1 lockup latch
+
+Layout check
+~~~~~~~~~~~~
+
+``flow/check_layout.py`` reads the floorplan DEF and the placed DEF with the kit's LEF and prints one line for each
+check. It exits with 1 when a check fails or a file cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - outline
+     - die aspect within 5% of 5:1, long side east-west
+   * - utilization
+     - cells and macros over the core at the floorplan within 2 points of 53%, taps excluded
+   * - macro row
+     - 16 fixed macros, each top edge within 0.3 um of the core top, none overlapping
+   * - macro pairs
+     - west macro mirrored, pins facing a channel of 5.0 um within 0.5 um
+   * - keep-outs
+     - every macro has a 0.5 um halo, and no cell other than a tap lies in it
+   * - pins
+     - every signal pin on the edge of its prefix, ``clk_core`` and ``rst_core_n`` within 5% of the die width from
+       the center, signal pins on M7 or below, supply pins on M9
+   * - routing layers
+     - the flow's signal layers lie within M1 to M7
+   * - scan chains
+     - eight chains from ``scan_in[i]`` to ``scan_out[i]`` through buffers and lockup latches, lengths within 5%,
+       every scan flop in exactly one chain
+
+Testbench
+---------
+
+The self-checking testbench ``tb/plaice_lwe_tb.sv`` (module ``plaice_lwe_tb``) holds the block as ``dut`` with
+every port connected. It stands in for both neighbors and for the host. It drives the three north streams as the
+motion-search block would, takes results on the south edge as mode decision would, and is the AXI4-Lite master on
+the east edge. Every result is compared in all 256 bits with the reference model's vectors in ``tests/cases/``.
+The bench was written from the interface specification and this plan, not from the RTL.
+
+Clocks and stimulus
+~~~~~~~~~~~~~~~~~~~
+
+One process makes both clocks from ``+period_ns`` (0.943 at sign-off), so ``clk_axi`` rises exactly on every second
+rising edge of ``clk_core``. Inputs change an eighth of a period after each edge. Outputs are sampled in
+``always`` blocks at the edge, and the AXI master waits on an event raised by its sampler rather than on the clock.
+Both rules are needed because registers behind a clock gate, or behind netlist clock buffers, update one delta
+after the port's edge, and would otherwise see stimulus or be seen one cycle early.
+
+The north streams keep valid high until a beat is taken, and gaps are inserted only between beats. Resets are
+asserted and released a quarter period after an edge, and ``bist_start`` is raised between edges.
+
+Vectors
+~~~~~~~
+
+The bench reads the files written by ``model/gen_cases.py`` with ``$readmemh`` and fails at once if one is missing
+or malformed (a misplaced last bit, counts outside its storage, superblock numbers that are not consecutive).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - file
+     - use
+   * - ``coef.hex``
+     - the 193 coefficient words, written as ``COEF_LO`` and ``COEF_HI`` pairs
+   * - ``NAME.cfg.hex``
+     - ``THRESH`` for the scenario
+   * - ``NAME.len.hex``
+     - beat and result counts
+   * - ``NAME.smp.hex``, ``NAME.ref.hex``, ``NAME.src.hex``
+     - stream beats with the last bit on top
+   * - ``NAME.res.hex``
+     - expected ``res_data`` in order
+
+A run can repeat a scenario. Each repeat advances every superblock number (in the three headers and in the
+result's ``sb`` field) by the scenario's superblock count, so that a longer run needs no further files.
+
+After every core reset each north stream discards up to its next ``*_last``. When the bench resets the block with
+its streams at a packet boundary, it therefore leads each stream with a one-beat packet (last bit set) for the
+block to discard. After a reset in the middle of a packet it sends nothing extra, and the result checker
+resynchronizes: it skips expected results up to the first one whose ``sb``, ``tag`` and ``blk`` match, at most 80
+blocks ahead, and from there on requires every result in order.
+
+Runs
+~~~~
+
+The sign-off bench entry lists twelve runs. Each prints its progress and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 58 14
+
+   * - plusargs
+     - what the run checks
+     - figures
+   * - ``+test=workload``
+     - Programs ``THRESH`` and the coefficients, then feeds the workload with the north valids always high and
+       ``res_ready`` high 94% of the time. Every result, ``RESULTS`` and the final ``STATUS`` are checked. The
+       figure counts core cycles from the first sample beat taken to the last result taken, divided by the sum
+       of the results' ``candidates`` fields and rounded up. This run gives the activity for power.
+     - ``candidate_cycles``, ``lanes``
+   * - ``+test=worst``
+     - The single-sample superblocks back to back, measured the same way.
+     - ``worst_candidate_cycles``
+   * - ``+test=bist +sram_fault=gen_bank[5]``
+     - March C- started through ``CTRL.bist_start`` with reference bank 5 faulty. Checks ``bist_done``,
+       ``bist_fail``, ``BIST_FAIL`` (exactly bit 5), ``BIST_CYCLES`` (2,560 to 3,000 and within 16 cycles of the
+       pins), ``STATUS``, north readies low during the run, and static pins afterwards. Then no sample is taken
+       before new coefficients, and nothing is estimated while the source block is missing. The faulty bank
+       corrupts every tile, so no result is compared in this run.
+     - ``bist_cycles``
+   * - ``+test=bist_pin``
+     - With no fault: a ``CTRL.bist_start`` during traffic is refused and flagged and the results stay correct,
+       a start from the ``bist_start`` pin passes, and a second request during the run is refused with one
+       ``bist_done`` only. The first superblock is then replayed, with no sample taken before new coefficients
+       and no result before the tile is sent again, and its results are checked.
+     -
+   * - ``+test=reset_core``
+     - A core reset alone during the coefficient load, with the tile and source loads stopped inside packets and
+       a read in flight. A second one with all three streams inside packets and both AXI channels busy. Readies
+       and ``res_valid`` stay low in reset, beats and accesses are offered from the first cycle after it, every
+       access is answered correctly, ``THRESH`` survives, ``STATUS`` and ``RESULTS`` are cleared, the streams
+       realign and at least one full superblock of later results is correct.
+     -
+   * - ``+test=reset_axi``
+     - An AXI reset alone in mid-traffic with a read in flight. ``smp_ready`` stays low until the AXI domain is
+       out of reset, ``THRESH`` reads 16 in the first AXI cycle after it, the core keeps its coefficients and
+       blocks, and every result and the final ``RESULTS`` match with nothing lost. The sample stream is held
+       inside a block during the reset, so that no sample is taken with the default ``THRESH``.
+     -
+   * - ``+test=reset_both``
+     - Both resets at their minimum length (8 core cycles, 4 AXI cycles) as the first reset of the run, then each
+       alone and both overlapping in either order. A core reset, an AXI reset and both are each swept over every
+       core cycle of one ``COEF_HI`` write: a core reset never loses the write or its ``OKAY``, and the slave
+       serves the next access. A superblock is then estimated and checked.
+     -
+   * - ``+test=collide``
+     - Unmapped reads and writes and partial ``wstrb`` get SLVERR and change nothing, ``COEF_INDEX`` above 192 is
+       refused, a write and a read offered together to ``THRESH`` or ``COEF_INDEX`` return the written value, and
+       a second write offered before the first response is held until that response is accepted. Coefficients
+       are loaded with ``COEF_LO`` and ``COEF_HI`` on consecutive AXI edges. A short tile, a long source packet
+       and a block of an older superblock lead the streams. Coefficient writes in the middle of a block and while
+       backpressure holds a result get SLVERR, and every result is unchanged. ``framing_error``, ``sb_drop`` and
+       ``coef_refused`` are set at the end and cleared by ``CTRL.clear_flags``.
+     -
+   * - ``+test=edges``, ``+test=degenerate``, ``+test=short``, ``+test=shear``
+     - The named scenario with 25% random gaps on every stream and ``res_ready`` high 70% of the time, every
+       result, ``RESULTS`` and the final ``STATUS`` checked.
+     -
+
+Monitors
+~~~~~~~~
+
+These checks run through every run once the first reset has acted. A monitor reports its first failure only, so
+that the run goes on to check results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - monitor
+     - rule
+   * - north readies in core reset
+     - low from the second core edge after the assertion, and for three edges after the release
+   * - ``res_valid`` in core reset
+     - low from the sixth core edge after the assertion
+   * - AXI readies
+     - low from the second AXI edge of an AXI reset, from the sixth core edge of a core reset, and for two AXI
+       edges after either release
+   * - AXI valids in AXI reset
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` low from the fourth AXI edge
+   * - ``smp_ready`` in AXI reset
+     - low from the fourth AXI edge and for two AXI edges after the release
+   * - north readies during BIST
+     - low from six cycles after the start until ``bist_done``
+   * - registered outputs
+     - core outputs change only on core edges, AXI outputs only on AXI edges
+   * - write handshake
+     - ``s_axi_awready`` equals ``s_axi_wready``, is high for one cycle and only with both valids
+   * - one access at a time
+     - no address is taken while a response is outstanding, and no response comes without an access
+   * - write before read
+     - a read is not taken when a write and a read have both been waiting for two edges
+   * - held result
+     - a result waiting for ``res_ready`` keeps ``res_valid`` and ``res_data``
+   * - BIST pins
+     - ``bist_done`` and ``bist_fail`` do not change after a run until the next start or core reset
+
+Running it
+~~~~~~~~~~
+
+Build the bench from the project's root into a folder outside the repository, then run each entry from the root,
+because the vectors are read from ``tests/cases/``:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module plaice_lwe_tb \
+     -Mdir /var/cache/plaice_lwe/work/tb/obj rtl/*.sv tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv \
+     tb/plaice_lwe_tb.sv -o tbsim
+   /var/cache/plaice_lwe/work/tb/obj/tbsim +test=workload +period_ns=0.943
+
+A run prints ``[cycle] run: step`` lines as it goes. A failure prints ``ERROR at T ps (core cycle N, run R):``
+with the port or register, the expected value and the value seen; a differing result lists each differing field
+as expected/seen. ``+trace_axi`` prints every AXI edge. A run fails after 20 errors, when it exceeds its cycle
+limit, or when no beat, result or AXI response has been seen for 60,000 core cycles. An AXI access that gets no
+ready or no response within 6,000 AXI cycles is reported as lost.
+
+Results
+~~~~~~~
+
+On the RTL in ``rtl/`` when this section was written, all twelve runs pass, in about 4.2 s of simulation altogether
+(the build takes about four minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - value
+     - limit
+   * - ``candidate_cycles``
+     - ``+test=workload``
+     - 285
+     - 320 (80 + 480 / ``LANES``)
+   * - ``lanes``
+     - ``+test=workload``
+     - 2
+     -
+   * - ``worst_candidate_cycles``
+     - ``+test=worst``
+     - 293
+     -
+   * - ``bist_cycles``
+     - ``+test=bist +sram_fault=gen_bank[5]``
+     - 2,565
+     - 3,000
+
+The bench entry makes only reference bank 5 faulty. The ``bist`` run also takes ``gen_bank[N]`` (for N below 4
+it names a source macro as well) and ``gen_copy[N]``, and it passed by hand with ``gen_bank[2]``, ``gen_bank[7]``
+and ``gen_copy[3]``. The bench does not check ``scan_out``, which the layout's scan chains drive, and it holds the
+scan and test-mode pins at 0.
+
+Reference model and test vectors
+--------------------------------
+
+The reference model ``model/lwe_model.py`` computes, bit for bit, the result that the block returns for each
+block. It follows section "Estimation algorithm" above and the stream and result formats of the interface
+specification. It is written in Python 3.11 with the standard library only, and every value is an unbounded
+integer, so the model has no word widths of its own. ``model/gen_cases.py`` uses it to write the testbench vectors
+into ``tests/cases/``.
+
+Running the model
+~~~~~~~~~~~~~~~~~
+
+To check the model, run ``python3 model/lwe_model.py --selftest`` from the project root. It prints one line for
+each check and exits with a nonzero status when one fails. The checks compare the divisor table with entries of
+the AV1 table, check the coefficient set and the packing of every beat, and run a block without samples, an
+identity model on a flat tile and a strongly sheared model through the estimator.
+
+Unit tests import the model and call these functions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - function
+     - returns
+   * - ``DIV_LUT``, ``resolve_divisor(d)``
+     - the 257 table entries, and ``(divShift, divFactor)``
+   * - ``make_coefficients()``
+     - the test coefficient set, 193 lists of 8 signed taps
+   * - ``inliers(samples, thresh)``
+     - the inlier mask ``M`` of a list of ``(sx, sy, dx, dy)`` tuples
+   * - ``ls_sums(samples, mask)``
+     - ``A00``, ``A01``, ``A11``, ``Bx0``, ``Bx1``, ``By0``, ``By1`` in a dict
+   * - ``solve(samples, mask, blk, mv_x, mv_y)``
+     - ``det``, ``params`` (``p0`` to ``p5``), ``shear`` (``alpha`` to ``delta``) and ``valid`` in a dict
+   * - ``subblock_position(params, blk, j)``
+     - ``(ix4, sx4, iy4, sy4)`` of sub-block ``j``
+   * - ``span(tile, ix4, row)``
+     - the 15 clamped pixels of one ``span_data`` beat
+   * - ``horizontal_rows(tile, coef, params, shear, blk, j)``
+     - the 15 rows of 8 intermediate values ``H``
+   * - ``warp_subblock(tile, coef, params, shear, blk, j)``
+     - the 8 rows of 8 predicted pixels ``P``
+   * - ``sad(pred16x16, src, blk)``
+     - the cost of a 16x16 prediction against the 64x64 source block
+   * - ``estimate_block(header, samples, tile, src, coef, thresh)``
+     - the result dict and the list of candidates (``mask``, ``det``, ``params``, ``shear``, ``valid``, ``cost``)
+   * - ``pack_result``, ``pack_header``, ``pack_sample`` and their ``unpack_`` forms
+     - ``res_data`` and the sample stream beats as integers, and back
+   * - ``coefficient_word(taps)``
+     - the 64-bit word of one phase
+
+Tiles are lists of 128 rows of 128 pixels and source blocks lists of 64 rows of 64 pixels, indexed ``[y][x]``.
+Only the first eight samples of a list are used.
+
+Rules fixed by the model
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model settles the following points, and the RTL must behave the same way.
+
+* The first candidate of a block is counted even when its mask is empty, so ``candidates`` runs from 1 to 9.
+* A candidate with ``Det = 0`` carries zero parameters and shear. A result that is not valid carries zero
+  parameters, cost ``0xFFFF`` and the mask of the first candidate.
+* ``Det`` is at least 15 for every non-empty subset, because the constant terms of the sums make each sample's
+  matrix positive definite, and the determinant of a sum of such matrices is at least the sum of their determinants.
+  The smallest value comes from a single sample at ``(-5, -3)``. ``Det = 0`` is therefore exactly the empty subset,
+  collinear samples still give a model, ``Det`` and ``p2`` are never negative, and the scaled ``divShift`` is at
+  least 1, so the branch that shifts ``divFactor`` left is never taken.
+* With ``THRESH`` at most 255, ``Det`` is below ``2^39``, the products such as ``A11 * Bx0 - A01 * Bx1`` are
+  below ``2^40`` in magnitude, and their products with ``divFactor`` are below ``2^54``.
+* Taps of the test set lie in -9 to 127. Because phase 64 is ``0, 0, 0, 127, 1, 0, 0, 0``, a warp by a whole pixel
+  does not copy the tile, and only a flat area is predicted exactly.
+* With any coefficient set, ``H`` lies in -32640 to 32385 (16 bits signed) and the vertical sum needs 27 bits
+  signed. The model stops with an error if a phase leaves 0 to 192, which a valid model cannot cause.
+
+Test vectors
+~~~~~~~~~~~~
+
+To write the vectors, run ``python3 model/gen_cases.py`` from the project root. It runs in about 4 s with fixed
+seeds, so every run writes identical files. You can pass ``--only NAME ...`` to write some scenarios and
+``--out DIR`` to write them elsewhere. For each scenario it prints the number of superblocks, blocks, candidates,
+warped candidates, valid results and blocks that read past the tile edge.
+
+Tiles of consecutive superblocks are cut 64 pixels apart from one smooth random frame. Each block is given a true
+affine motion. Its samples follow that motion with up to 2/8 pixel of noise, and its part of the source block is
+the model's warp of the tile with that motion, plus noise of up to 2. Blocks come in raster order of ``blk``, the
+last block of each superblock has ``last_block`` set, and superblocks are numbered from 1 in every scenario. Tags
+start at ``0x100`` in ``workload`` and at ``0x200`` to ``0x600`` in the other scenarios, in the order of the table,
+and count up by one for each block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 10 46 8 8 8
+
+   * - scenario
+     - THRESH
+     - blocks
+     - content
+     - candidates
+     - warped
+     - valid
+   * - ``workload``
+     - 40
+     - 3 x 16
+     - 1 to 8 samples a block (4.7 on average), about 10% outliers, zoom and shear up to 8%
+     - 250
+     - 246
+     - 48
+   * - ``worst``
+     - 16
+     - 3 x 16
+     - one valid sample a block, so one candidate each
+     - 48
+     - 48
+     - 48
+   * - ``edges``
+     - 64
+     - 2 x 16
+     - motion of 32 to 60 pixels away from the center in the first superblock, and up to the clamp of ``p0``
+       and the extreme MV values in the second, so that reads leave the tile on every edge and at every corner
+     - 62
+     - 60
+     - 32
+   * - ``degenerate``
+     - 64
+     - 16
+     - the cases in the next table
+     - 68
+     - 56
+     - 13
+   * - ``short``
+     - 32
+     - 10 + 16
+     - ``last_block`` on the tenth block of the first superblock
+     - 74
+     - 72
+     - 25
+   * - ``shear``
+     - 96
+     - 16
+     - ``beta`` and ``gamma`` of about 4000 to 6000, so that side-by-side sub-blocks read different rows. Every odd
+       block has 9 to 12 sample beats, whose extra beats must be ignored. Reserved header bits and the upper bits
+       of the tile and source headers are set
+     - 116
+     - 116
+     - 16
+
+The six scenarios hold 618 candidates, of which 598 are warped, which is about 200,000 core cycles at 320 cycles
+a candidate.
+
+.. list-table:: Blocks of the degenerate scenario
+   :header-rows: 1
+   :widths: 10 90
+
+   * - ``blk``
+     - case
+   * - 0
+     - no samples (``smp_last`` on the header)
+   * - 1
+     - every sample an outlier: ``sx = 600``, ``sy = -513``, a distance of 100, and ``dx = -32768``
+   * - 2
+     - a single sample
+   * - 3
+     - five collinear samples
+   * - 4
+     - every subset gives an invalid shear, so the result is not valid and carries mask ``0x0F``
+   * - 5
+     - the first candidate has an invalid shear and a removal gives a valid model
+   * - 6
+     - eight inliers, one of them wrong, and removals are kept
+   * - 7
+     - samples at the limits: distance equal to THRESH and one above it, ``sx = -512``, ``sx = 511`` and
+       ``sy = 512``
+   * - 8
+     - zoom of 1.3 and 0.8, so that ``p2`` and ``p5`` are clamped
+   * - 9
+     - one sample repeated four times
+   * - 10 to 14
+     - ordinary blocks with three samples
+   * - 15
+     - a flat tile area, so every candidate has the same cost and no removal is kept
+
+File formats
+~~~~~~~~~~~~
+
+Every file starts with the line ``// Generated by model/gen_cases.py; do not edit``, which ``$readmemh`` skips.
+The other lines hold one hexadecimal item each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - file
+     - digits
+     - content
+   * - ``coef.hex``
+     - 16
+     - 193 coefficient words, tap ``k`` in bits ``8k+7:8k``
+   * - ``NAME.smp.hex``
+     - 17
+     - sample stream beats, ``smp_last`` in bit 64 and ``smp_data`` in bits 63:0
+   * - ``NAME.ref.hex``
+     - 33
+     - reference stream beats with their headers, ``ref_last`` in bit 128 and ``ref_data`` in bits 127:0
+   * - ``NAME.src.hex``
+     - 33
+     - source stream beats with their headers, in the same layout
+   * - ``NAME.res.hex``
+     - 64
+     - the expected ``res_data`` of each result, in order
+   * - ``NAME.len.hex``
+     - 8
+     - four counts: sample beats, reference beats, source beats and results
+   * - ``NAME.cfg.hex``
+     - 2
+     - the value to program into ``THRESH``
+
+Each stream file holds the superblocks in order, with the tile packet, the source packet and the block packets of
+each superblock in its own file, so you can feed the three streams independently.
+
+``NAME.trace.txt`` lists every block with its samples, every candidate with its mask, ``Det``, parameters, shear,
+validity and cost, the sub-block positions of each warped candidate, and the result. The testbench does not read
+it, and you can use it to find the first candidate at which the RTL departs from the model.

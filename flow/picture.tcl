@@ -10,7 +10,7 @@ foreach lef $cell_lefs {
 read_def $build_dir/3_place.def
 
 # Draw the cells, macros and pins without the grid's straps
-save_image -width 2400 \
+save_image -width 1200 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $build_dir/placed.png
 puts "wrote $build_dir/placed.png"

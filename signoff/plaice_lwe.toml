@@ -6,10 +6,14 @@ design = "design.json"
 # The AXI clock is the core clock divided by two outside the block
 related_clocks = [["core_clk", "axi_clk"]]
 
+# The layout that is judged; an earlier stage can be named with -D layout=...
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/synth/plaice_lwe.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
