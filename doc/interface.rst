@@ -32,7 +32,7 @@ All ports are synchronous to ``clk_core`` except the AXI4-Lite ports (``clk_axi`
      - in
      - 1
      - south
-     - core domain reset, active low, asynchronous assertion
+     - core domain reset, active low, asynchronous to both clocks
    * - ``smp_valid``, ``smp_ready``, ``smp_last``
      - in, out, in
      - 1
@@ -82,7 +82,7 @@ All ports are synchronous to ``clk_core`` except the AXI4-Lite ports (``clk_axi`
      - in
      - 1
      - east
-     - AXI domain reset, active low, asynchronous assertion
+     - AXI domain reset, active low, asynchronous to both clocks
    * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``, ``s_axi_awprot[2:0]``
      - 
      - 
@@ -112,7 +112,8 @@ All ports are synchronous to ``clk_core`` except the AXI4-Lite ports (``clk_axi`
      - in
      - 1
      - east
-     - scan test mode, 0 in functional use
+     - scan test mode, 0 in functional use. It selects the timing mode and drives no logic, because every
+       reset is synchronous and the tester drives the reset pins through their synchronizers.
    * - ``scan_en``
      - in
      - 1
@@ -410,7 +411,8 @@ Clocks and resets
 from the AXI domain to the core domain and their answers use toggles, one per access, so two accesses on consecutive
 AXI edges are never merged.
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain. ``rst_core_n`` must be
+Each reset pin is asynchronous. It is taken through a two-flop synchronizer in its own domain, for assertion and
+release alike, and the clock of its domain must run while it is low. ``rst_core_n`` must be
 held low for at least 8 core cycles and ``rst_axi_n`` for at least 4 AXI cycles. They may be asserted in any order
 and overlap in any way.
 
@@ -420,14 +422,14 @@ and overlap in any way.
    * - reset
      - effect
    * - core alone
-     - ``smp_ready``, ``ref_ready`` and ``src_ready`` fall one core edge after the assertion, and the AXI readies
-       fall at the next AXI edge. An AXI access already accepted completes with its normal response before the core
-       units enter reset, four core edges after the assertion. Coefficients, tile, source blocks, blocks in progress,
+     - ``smp_ready``, ``ref_ready`` and ``src_ready`` fall on the third core edge after the assertion, and the AXI
+       readies at the next AXI edge. An AXI access already accepted completes with its normal response before the
+       core units enter reset, on the seventh core edge after the assertion. Coefficients, tile, source blocks, blocks in progress,
        the result register, status and BIST results are cleared, and ``res_valid`` falls. AXI registers
        (``THRESH``) keep their values. Each north stream then discards up to its next ``*_last``.
    * - AXI alone
-     - the AXI readies and valids fall, ``THRESH`` returns to 16, and ``smp_ready`` stays low until the AXI domain is
-       out of reset. The core domain keeps its coefficients, tile, source blocks and blocks in progress.
+     - the AXI readies and valids fall on the third AXI edge after the assertion, ``THRESH`` returns to 16, and
+       ``smp_ready`` falls and stays low until the AXI domain is out of reset. The core domain keeps its coefficients, tile, source blocks and blocks in progress.
    * - both
      - as both rows above.
 

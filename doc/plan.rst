@@ -248,13 +248,14 @@ macro as ``u_macro``.
 Resets
 ~~~~~~
 
-``lwe_reset_sync`` holds the two-flop synchronizer, asserted asynchronously, followed by release stages
-``stage_n[STAGES-1:0]`` (``stage_n[0]`` is the synchronizer's output). The core domain has five stages. The north
-readies and the level ``core_open`` seen by the AXI domain are registers whose next value is
-``stage_n[0] & stage_n[4]``, so they fall one edge after the assertion and rise one edge after the units leave
-reset. The core units are reset by a register loaded with ``~stage_n[3]``, so they enter reset four edges after the
-assertion. By then the AXI domain has seen ``core_open`` fall at its next edge (at most two core edges), and an
-access that it took on that edge has been served by the core. The AXI domain has three stages, with ``axi_open``
+``lwe_reset_sync`` holds the two-flop synchronizer, followed by release stages ``stage_n[STAGES-1:0]``
+(``stage_n[0]`` is the synchronizer's output). The reset pin enters the first flop's data input and nothing else, so
+both assertion and release pass the synchronizer, and every register behind it has a synchronous reset. The core
+domain has five stages. The north readies and the level ``core_open`` seen by the AXI domain are registers whose next
+value is ``stage_n[0] & stage_n[4]``, so they fall three edges after the assertion and rise one edge after the units
+leave reset. The core units are reset by a register loaded with ``~stage_n[3]``, so they enter reset on the seventh
+edge after the assertion. By then the AXI domain has seen ``core_open`` fall at its next edge (at most two core edges
+later), and an access that it took on that edge has been served by the core. The AXI domain has three stages, with ``axi_open``
 from ``stage_n[0] & stage_n[2]`` and its units reset from ``~stage_n[1]``. The core takes no request while
 ``axi_open`` is low and aligns its side of the request toggle to the AXI side.
 
@@ -983,8 +984,10 @@ The core side resolves requests that meet on one resource as follows:
 Resets
 ~~~~~~
 
-Each reset pin enters ``lwe_reset_sync``, whose first two flops clear asynchronously and release on the second
-edge. The release then runs through plain registers. ``lwe_axi_regs`` turns these stages into the open levels and
+Each reset pin enters ``lwe_reset_sync``, whose first two flops take it to the domain's clock in both directions.
+The stages then run through plain registers. A pin that cleared the synchronizer flops asynchronously would reach
+the data inputs of every register fed from them, which the sign-off crossings check refuses, because those registers
+reset synchronously. ``lwe_axi_regs`` turns these stages into the open levels and
 the unit resets of both domains, all of them registers.
 
 .. list-table::
@@ -1007,7 +1010,7 @@ the unit resets of both domains, all of them registers.
      - ``~axi_stage_n[1]``
      - AXI slave state and ``THRESH``
 
-The response valids are cleared from ``axi_stage_n[0]`` directly, so they fall on the first AXI edge after the
+The response valids are cleared from ``axi_stage_n[0]`` directly, so they fall on the third AXI edge after the
 assertion, together with the readies.
 
 The tables count edges of the domain's own clock. Edge 1 is the first edge after the pin falls, and edge R+1 is the
@@ -1019,10 +1022,13 @@ first edge after it rises again.
 
    * - core edge
      - event
-   * - 1
-     - ``core_open`` falls. The AXI readies are low from the next AXI edge on, which is core edge 2 or 3.
-   * - 4
-     - ``core_rst`` rises. Units act on it from edge 5. A core access that the AXI side took is served by edge 4.
+   * - 2
+     - the synchronizer's output ``core_stage_n[0]`` falls
+   * - 3
+     - ``core_open`` and the north readies fall. The AXI readies are low from the next AXI edge on, which is core
+       edge 4 or 5.
+   * - 6
+     - ``core_rst`` rises. Units act on it from edge 7. A core access that the AXI side took is served by edge 6.
    * - R+2
      - the synchronizer releases ``core_stage_n[0]``
    * - R+6
@@ -1036,10 +1042,12 @@ first edge after it rises again.
 
    * - AXI edge
      - event
-   * - 1
-     - ``axi_open``, the readies and the response valids fall
    * - 2
-     - the AXI unit reset rises, and ``THRESH`` is 16 after edge 3
+     - the synchronizer's output ``axi_stage_n[0]`` falls
+   * - 3
+     - ``axi_open``, the readies and the response valids fall
+   * - 4
+     - the AXI unit reset rises, and ``THRESH`` is 16 after edge 5
    * - R+2
      - the synchronizer releases ``axi_stage_n[0]``
    * - R+4
@@ -1047,10 +1055,10 @@ first edge after it rises again.
    * - R+5
      - ``axi_open`` rises, and the readies can rise on the following edge
 
-The four core edges before ``core_rst`` are what lets an access that was already taken finish normally. A ready is
-raised on an AXI edge only if ``core_open`` was high just before that edge. In the worst case the core reset is
-asserted just after the preceding core edge, so that edge is core edge 1. The access is taken on the next AXI edge
-(core edge 3) and served on core edge 4, where ``core_rst`` was still low before the edge. Its response comes from
+The edges between ``core_open`` and ``core_rst`` are what lets an access that was already taken finish normally. A
+ready is raised on an AXI edge only if ``core_open`` was high just before that edge. In the worst case ``core_open``
+falls just after an AXI edge, on core edge 3. The access is taken on the next AXI edge (core edge 5) and served on
+core edge 6, where ``core_rst`` was still low before the edge. Its response comes from
 the AXI domain one core cycle later, whatever the core does.
 
 ``rst_core_n`` must be held low for at least 8 core cycles and ``rst_axi_n`` for at least 4 AXI cycles. At these
@@ -1317,7 +1325,7 @@ Exceptions
    * - ``set_case_analysis 0``
      - ``func``, ``bist``
      - ``test_mode``
-     - keeps the reset synchronizers in the reset path
+     - states the functional setting of the test pin, which drives no logic in the RTL
    * - ``set_case_analysis 0``
      - ``func``, ``bist``
      - ``scan_en``
@@ -1325,7 +1333,7 @@ Exceptions
    * - ``set_case_analysis 1``
      - ``shift``
      - ``test_mode``
-     - bypasses the reset synchronizers, so that the tester drives both resets
+     - states the scan setting of the test pin; the tester drives both resets through their synchronizers
    * - ``set_case_analysis 1``
      - ``shift``
      - ``scan_en``
@@ -1510,17 +1518,11 @@ sign-off crossing check covers instead.
        protection bits listed
    * - sign-off crossings
      - placed DEF
-     - failed (6 of 7 items), see below
+     - 7 of 7 items passed after the synchronizer change described below
 
-The crossings check fails on both resets in ``func`` and ``bist``. The first
-output of each reset synchronizer (``stage_n[0]``) falls asynchronously when its
-reset is asserted, and it feeds the data inputs of ordinary registers: the
-release stage ``stage_n[1]``, the north readies, ``core_open``, ``axi_open``,
-the AXI readies and valids and ``u_axi_regs.axi_state``. The check accepts a
-raw reset only into a synchronizer chain whose stages feed nothing but the next
-flop. This is a property of the reset plan and not of the constraints, and it
-must be settled in the RTL (for example by taking those registers from a
-registered stage) or recorded as an open item.
+The crossings check first failed on both resets in ``func`` and ``bist``, because the synchronizer flops cleared
+asynchronously and their output fed the data inputs of ordinary registers. The synchronizers now take the reset pin
+at a data input only, and the check passes on the placed layout.
 
 The full sign-off run, routing and the clock tree were not run, so neither the
 propagated-clock budgets nor hold have been checked.

@@ -5,22 +5,18 @@ module lwe_reset_sync #(
 ) (
   input  logic              clk,
   input  logic              arst_n,
-  input  logic              test_mode,
   output logic [STAGES-1:0] stage_n
 );
 
   logic [1:0] sync_n;
 
-  // Assert asynchronously, release on the second edge
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n)
-      sync_n <= 2'b00;
-    else
-      sync_n <= {sync_n[0], 1'b1};
+  // Take the reset pin through two flops in both directions. The pin reaches
+  // nothing else, because every register behind it has a synchronous reset.
+  always_ff @(posedge clk) begin
+    sync_n <= {sync_n[0], arst_n};
   end
 
-  // Bypass the synchronizer in test mode
-  assign stage_n[0] = test_mode ? arst_n : sync_n[1];
+  assign stage_n[0] = sync_n[1];
 
   // Delay the release in plain registers
   for (genvar k = 1; k < STAGES; k++) begin : gen_stage

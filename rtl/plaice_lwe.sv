@@ -187,14 +187,12 @@ module plaice_lwe #(
   lwe_reset_sync #(.STAGES(5)) u_core_reset (
     .clk       (clk_core),
     .arst_n    (rst_core_n),
-    .test_mode (test_mode),
     .stage_n   (core_stage_n)
   );
 
   lwe_reset_sync #(.STAGES(3)) u_axi_reset (
     .clk       (clk_axi),
     .arst_n    (rst_axi_n),
-    .test_mode (test_mode),
     .stage_n   (axi_stage_n)
   );
 

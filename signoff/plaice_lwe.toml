@@ -44,20 +44,14 @@ reason = "Lockup latches where a scan chain passes from the clk_core tree to the
 
 [[allow]]
 what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
-reason = "The AXI4-Lite slave ignores the byte offset of word-aligned addresses and the protection bits"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "test_mode"]
+reason = "The AXI4-Lite slave ignores the byte offset of word-aligned addresses and the protection bits. test_mode selects the scan modes' timing by case analysis alone: every reset is synchronous and reaches its units from its pin through the synchronizer, so no logic depends on it"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n"]
 modes = ["func", "bist"]
-reason = "Each reset is asserted asynchronously and released through the two-flop synchronizer of its own domain (u_core_reset, u_axi_reset)"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_axi_n"]
-modes = ["shift"]
-reason = "In scan shift, test_mode bypasses the reset synchronizers so that the tester drives both resets, which it holds steady while shifting"
+reason = "Each reset pin is taken through the two-flop synchronizer of its own domain (u_core_reset, u_axi_reset), for assertion and release alike"
 
 [[crossing]]
 scheme = "synchroniser"
