@@ -13,7 +13,7 @@ SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/plaice_lwe.v
 FLOW_BUILD := build/flow
 
-.PHONY: all synth floorplan place eqcheck early bench ci signoff content_check
+.PHONY: all synth floorplan place eqcheck early bench ci signoff content_check constraint_check
 
 all: place
 
@@ -75,3 +75,14 @@ FINAL_GDS ?= $(FLOW_BUILD)/final.gds
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+# Every endpoint of the placed design is constrained, and every name in the
+# constraints matches an object
+constraint_check: place
+	@echo "layout: constraint_check.tcl"
+	@FLOW_INPUT_DB=$(abspath $(FLOW_BUILD))/3_place.odb $(PNR) $(PNR_FLAGS) flow/constraint_check.tcl \
+	  > $(FLOW_BUILD)/constraint_check.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/constraint_check.log; echo "constraint check failed, log in $(FLOW_BUILD)/constraint_check.log"; exit 1; }
+	@if grep -E "STA-0366|not found" $(FLOW_BUILD)/constraint_check.log; then \
+	  echo "constraint check: FAIL, a name in the constraints matches nothing"; exit 1; fi
+	@tail -1 $(FLOW_BUILD)/constraint_check.log

@@ -4,7 +4,7 @@ set constraints_dir [file dirname [info script]]
 
 source $constraints_dir/clocks_core_axi.sdc
 
-# Keep the reset synchronizers in the reset path
+# State the functional setting of the test pin
 set_case_analysis 0 [get_ports test_mode]
 
 # Hold the scan flops on their functional inputs

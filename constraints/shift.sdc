@@ -4,7 +4,7 @@ set constraints_dir [file dirname [info script]]
 
 source $constraints_dir/clock_scan.sdc
 
-# Bypass the reset synchronizers so that the tester drives the resets
+# State the scan setting of the test pin
 set_case_analysis 1 [get_ports test_mode]
 
 # Shift every chain
