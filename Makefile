@@ -47,6 +47,9 @@ floorplan place:
 	@exit 1
 endif
 
+# Project checks of the targets that sign-off does not measure
+include scripts/checks.mk
+
 # Equivalence of the last placed netlist and the RTL
 FLOW_LAST_DB ?= $(FLOW_BUILD)/3_place.odb
 
@@ -74,7 +77,8 @@ FINAL_DEF ?= $(FLOW_BUILD)/final.def
 FINAL_GDS ?= $(FLOW_BUILD)/final.gds
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Every endpoint of the placed design is constrained, and every name in the
 # constraints matches an object

@@ -1,0 +1,67 @@
+# Project checks
+
+CHECK_PYTHON ?= python3
+CHECKS_BUILD ?= build/checks
+CHECKS_THREADS ?= 4
+CHECK_LAYOUT_TOOL = $(PNR) $(PNR_FLAGS)
+
+CHECK_LAYOUT_DIR ?= build/flow
+CHECK_DEF ?= $(CHECK_LAYOUT_DIR)/final.def
+CHECK_FLOORPLAN_DEF ?= $(CHECK_LAYOUT_DIR)/2_floorplan.def
+CHECK_PLACED_DEF ?= $(CHECK_LAYOUT_DIR)/3_place.def
+CHECK_SIGNOFF_DIR ?= build/signoff/plaice_lwe
+
+# Parasitics of CHECK_DEF: the sign-off run's extraction, or 'estimate' for a
+# layout that sign-off has not extracted (placed, or with its clock trees)
+CHECK_PARASITICS ?= $(CHECK_SIGNOFF_DIR)/parasitics
+
+# Flops that stay out of the chains
+CHECK_UNCHAINED ?= u_bist_sync.*
+
+CHECKS := scan_shift reset_xcheck macro_margin slvt_share chain_lengths utilization candidate_rate clock_slew
+
+.PHONY: checks checks-selftest $(addprefix check-,$(CHECKS))
+
+# Run every check, even after a failure, and fail at the end
+checks:
+	@failed=0; \
+	for check in $(CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory check-$$check || failed=$$((failed + 1)); \
+	done; \
+	echo "checks: $$(($(words $(CHECKS)) - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-scan_shift:
+	$(CHECK_PYTHON) scripts/scan_shift.py --def $(CHECK_DEF) --build $(CHECKS_BUILD)/scan_shift \
+	  --sim "$(SIM) $(SIM_FLAGS)" --layout-tool "$(CHECK_LAYOUT_TOOL)" --threads $(CHECKS_THREADS)
+
+check-reset_xcheck:
+	$(CHECK_PYTHON) scripts/reset_xcheck.py --sim "$(SIM) $(SIM_FLAGS)" --build $(CHECKS_BUILD)/reset_xcheck \
+	  --threads $(CHECKS_THREADS)
+
+check-macro_margin:
+	$(CHECK_PYTHON) scripts/macro_margin.py --def $(CHECK_DEF) --parasitics $(CHECK_PARASITICS) \
+	  --sdc constraints/func.sdc --build $(CHECKS_BUILD)/macro_margin --layout-tool "$(CHECK_LAYOUT_TOOL)"
+
+check-slvt_share:
+	$(CHECK_PYTHON) scripts/slvt_share.py --def $(CHECK_DEF)
+
+check-chain_lengths:
+	$(CHECK_PYTHON) scripts/chain_lengths.py --def $(CHECK_DEF) --unchained $(foreach pattern,$(CHECK_UNCHAINED),'$(pattern)')
+
+check-utilization:
+	$(CHECK_PYTHON) scripts/utilization.py --floorplan $(CHECK_FLOORPLAN_DEF) --def $(CHECK_DEF)
+
+check-candidate_rate:
+	$(CHECK_PYTHON) scripts/candidate_rate.py --logs '$(CHECK_SIGNOFF_DIR)/bench/run.*.log'
+
+check-clock_slew:
+	$(CHECK_PYTHON) scripts/clock_slew.py --constraints constraints --def $(CHECK_DEF) \
+	  --parasitics $(CHECK_PARASITICS) --build $(CHECKS_BUILD)/clock_slew --layout-tool "$(CHECK_LAYOUT_TOOL)"
+
+# Run each check on a damaged or missing input and expect it to fail
+checks-selftest:
+	$(CHECK_PYTHON) scripts/selftest.py --build $(CHECKS_BUILD)/selftest --placed $(CHECK_PLACED_DEF) \
+	  --floorplan $(CHECK_FLOORPLAN_DEF) --constraints constraints --bench $(CHECK_SIGNOFF_DIR)/bench \
+	  --sim "$(SIM) $(SIM_FLAGS)" --layout-tool "$(CHECK_LAYOUT_TOOL)" --threads $(CHECKS_THREADS)
