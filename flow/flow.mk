@@ -4,6 +4,7 @@
 PNR ?= $(error PNR is not set: include tools/tools.mk first)
 PNR_FLAGS ?=
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 PYTHON ?= python3
 
 SYNTH_NETLIST ?= build/synth/plaice_lwe.v
@@ -20,11 +21,20 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) $(TOOL_FILES)
   floorplan.tcl scan_swap.tcl pins.tcl pdn.tcl)
 PLACE_INPUTS := $(FLOW_BUILD)/floorplan.sum \
   $(addprefix $(FLOW_SCRIPTS)/,place.tcl scan_stitch.tcl)
+CTS_INPUTS := $(FLOW_BUILD)/place.sum $(addprefix $(FLOW_SCRIPTS)/,load_stage.tcl cts.tcl)
+ROUTE_INPUTS := $(FLOW_BUILD)/cts.sum $(FLOW_SCRIPTS)/route.tcl
+FINAL_INPUTS := $(FLOW_BUILD)/route.sum $(FLOW_SCRIPTS)/finish.tcl
+VIEWS_INPUTS := $(FLOW_BUILD)/final.sum $(addprefix $(FLOW_SCRIPTS)/,views.tcl views.sdc)
+VIEWS_BUILD := $(dir $(FLOW_BUILD))views
 
-.PHONY: floorplan place layout_check flow_force
+.PHONY: floorplan place cts route final views layout_check flow_force
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/placed.png
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/routed.png
+final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+views: $(VIEWS_BUILD)/plaice_lwe.lef
 
 # Rewrite a stamp only when the content of its inputs changes
 define content_stamp
@@ -47,6 +57,18 @@ $(FLOW_BUILD)/floorplan.sum: $(FLOORPLAN_INPUTS) flow_force
 $(FLOW_BUILD)/place.sum: $(PLACE_INPUTS) flow_force
 	$(content_stamp)
 
+$(FLOW_BUILD)/cts.sum: $(CTS_INPUTS) flow_force
+	$(content_stamp)
+
+$(FLOW_BUILD)/route.sum: $(ROUTE_INPUTS) flow_force
+	$(content_stamp)
+
+$(FLOW_BUILD)/final.sum: $(FINAL_INPUTS) flow_force
+	$(content_stamp)
+
+$(FLOW_BUILD)/views.sum: $(VIEWS_INPUTS) flow_force
+	$(content_stamp)
+
 # Export the instances, plan the floorplan and build it stage by stage
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.sum
 	$(call run_layout_step,export_instances,,1_export)
@@ -63,10 +85,49 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.sum $(FLOW_BUILD)/2_floorplan.odb
 	$(call run_layout_step,place,2_floorplan,3_place)
 	@grep -h "^chain\|^stitched\|^worst\|^tns\|^Design area\|^MISSING" $(FLOW_BUILD)/3_place.log
 
-# Draw the placed layout
+# Build the clock trees and repair at both corners
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.sum $(FLOW_BUILD)/3_place.odb
+	$(call run_layout_step,cts,3_place,4_cts)
+	@grep -h "^disconnected\|^corner\|^clock\|^scan_en" $(FLOW_BUILD)/4_cts.log
+
+# Route, repair and fill
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.sum $(FLOW_BUILD)/4_cts.odb
+	$(call run_layout_step,route,4_cts,5_route)
+	@grep -h "^overflow\|^global\|^routed\|^corner\|^filled" $(FLOW_BUILD)/5_route.log
+
+# Write the final database, netlist and parasitics
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.sum $(FLOW_BUILD)/5_route.odb
+	$(call run_layout_step,finish,5_route,6_finish)
+	@grep -h "^wrote\|^corner" $(FLOW_BUILD)/6_finish.log
+
+# Stream the GDS from the final DEF
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_SCRIPTS)/stream_gds.py
+	$(KLAYOUT) -zz -r $(FLOW_SCRIPTS)/stream_gds.py -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ > $(FLOW_BUILD)/6_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/6_gds.log; echo "streaming failed, log in $(FLOW_BUILD)/6_gds.log"; exit 1; }
+	@tail -3 $(FLOW_BUILD)/6_gds.log
+
+# Write the block's abstract and one timing view per corner, each in a session of its own
+$(VIEWS_BUILD)/plaice_lwe.lef: $(FLOW_BUILD)/views.sum $(FLOW_BUILD)/final.def
+	@mkdir -p $(VIEWS_BUILD)
+	@for corner in SS TT FF; do \
+	  echo "layout: views.tcl at $$corner"; \
+	  VIEW_CORNER=$$corner VIEWS_BUILD=$(abspath $(VIEWS_BUILD)) FLOW_INPUT_DB=$(FLOW_BUILD)/final.odb \
+	    $(PNR) $(PNR_FLAGS) $(FLOW_SCRIPTS)/views.tcl > $(FLOW_BUILD)/7_views_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/7_views_$$corner.log; echo "views.tcl failed at $$corner"; exit 1; }; \
+	done
+	@grep -h "^wrote" $(FLOW_BUILD)/7_views_*.log
+
+# Draw the placed and the routed layout
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/3_place.odb $(FLOW_SCRIPTS)/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl \
+	FLOW_PICTURE=placed FLOW_PICTURE_DEF=3_place QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl \
 	  > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/5_route.odb $(FLOW_SCRIPTS)/picture.tcl
+	FLOW_PICTURE=routed FLOW_PICTURE_DEF=5_route QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl \
+	  > $(FLOW_BUILD)/routed_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }
 
 # Hold the layout to the floorplan and scan targets
 layout_check: $(FLOW_BUILD)/3_place.odb

@@ -42,6 +42,17 @@ set vertical_pin_layers {M5 M7}
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_threads 8
+# Leave the global router every track. At the platform's 0.25 it overflowed in the
+# gcell row along the north edge above the reference channels, where the detailed
+# router still found free tracks and finished without a violation.
+set routing_adjustment 0.0
+set route_setup_margin 5
+set route_iterations 64
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Power grid
 set rail_pitch 0.54
@@ -60,3 +71,13 @@ set lockup_cell DLLx1_ASAP7_75t_R
 # Placement
 set place_density 0.62
 set setup_margin 0.0
+
+# Clock trees
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_slew 40
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step 20
+set cts_setup_margin 5
+set hold_margin 15
