@@ -32,8 +32,8 @@ set west_end_share 0.52
 set macro_master fakeram_256x64
 set tap_distance 25
 
-# Give the core's width and height here at RTL freeze, after which the outline never changes
-set frozen_core {}
+# Hold the core at its size at RTL freeze: a 5:1 die at 53% of the scan-inserted cells and the macros
+set frozen_core {431.46 85.86}
 
 # Pins
 set horizontal_pin_layers {M4 M6}
