@@ -76,7 +76,7 @@ ci: bench place layout_check eqcheck early
 FINAL_DEF ?= $(FLOW_BUILD)/final.def
 FINAL_GDS ?= $(FLOW_BUILD)/final.gds
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
