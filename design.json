@@ -58,15 +58,15 @@
       "+test=workload",
       "+test=worst",
       "+test=bist +sram_fault=gen_bank[5]",
+      "+test=bist +sram_fault=u_macro",
       "+test=bist_pin",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=collide",
-      "+test=edges",
+      "+test=edges +next=short",
       "+test=degenerate",
-      "+test=short",
-      "+test=shear"
+      "+test=shear +next=taps"
     ],
     "timescale": "1ns/1ps"
   },

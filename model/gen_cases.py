@@ -190,7 +190,20 @@ def scenario_edges(coef):
                                    rng.choice((-1, 1)) * rng.randint(384, 512)))
         blocks.append(new_block(blk, mv_x, mv_y, [valid_single_sample(rng, blk, thresh)]))
     second = finish_superblock(rng, 2, tiles[1], blocks, coef)
-    return thresh, [first, second]
+
+    # Start spans at every column and row from 8 left of the tile to 8 right of it
+    rng = random.Random(3304)
+    tile = tiles_from_frame(smooth_frame(rng, 128, 128), 1)[0]
+    blocks = []
+    for blk in range(16):
+        origin_x, origin_y = model.block_origin(blk)
+        target = -8 + blk if blk < 8 else 112 + blk
+        mv_x = 8 * (target - origin_x - 4) + 4
+        mv_y = 8 * (target - origin_y - 4) + 4
+        samples = [(sx, sy, sx, sy) for sx, sy in rng.sample(NEIGHBORS[:8], 3)]
+        blocks.append(new_block(blk, mv_x, mv_y, samples))
+    third = finish_superblock(rng, 3, tile, blocks, coef)
+    return thresh, [first, second, third]
 
 
 def bad_then_good(rng, blk, thresh):
@@ -302,12 +315,61 @@ def scenario_shear(coef):
         else:
             samples = make_samples(rng, matrix, rng.randint(4, 5), thresh, noise=1, scale=1.4)
         blocks.append(new_block(blk, rng.randint(-96, 96), rng.randint(-96, 96), samples, matrix))
-    return thresh, [finish_superblock(rng, 1, tile, blocks, coef, header_extra=0x5A5A)]
+    first = finish_superblock(rng, 1, tile, blocks, coef, header_extra=0x5A5A)
+
+    # Put the first candidate of each block right at a shear limit
+    rng = random.Random(6607)
+    limits = [("alpha_beta", total) for total in (1023, 1024, 1022, 1025, 1020, 1027, 1018, 1029, 1021, 1026)]
+    limits += [("gamma_delta", total) for total in (255, 256, 254, 257, 253, 258)]
+    blocks = []
+    for blk, (pair, total) in enumerate(limits):
+        samples = boundary_samples(rng, blk, pair, total)
+        blocks.append(new_block(blk, rng.randint(-32, 32), rng.randint(-32, 32), samples))
+    second = finish_superblock(rng, 2, tile, blocks, coef)
+    return thresh, [first, second]
+
+
+def shear_sums(shear):
+    alpha, beta, gamma, delta = [abs(value) >> 6 for value in shear]
+    return dict(alpha_beta=4 * alpha + 7 * beta, gamma_delta=gamma + delta)
+
+
+# Draw exact samples until the full set lands on the given sum. The alpha and beta sums 1018 to 1022 and
+# 1025 to 1029 come within 7 of the limit with |beta| / 64 even below it and odd above it.
+def boundary_samples(rng, blk, pair, total):
+    while True:
+        if pair == "alpha_beta":
+            shear_x = rng.choice((-1, 1)) * rng.uniform(0.07, 0.125)
+            matrix = ((1 + rng.uniform(-0.13, 0.13), shear_x), (rng.uniform(-0.02, 0.02), 1 + rng.uniform(-0.02, 0.02)))
+        else:
+            matrix = ((1 + rng.uniform(-0.02, 0.02), rng.uniform(-0.02, 0.02)),
+                      (rng.choice((-1, 1)) * rng.uniform(0.05, 0.13), 1 + rng.uniform(-0.13, 0.13)))
+        samples = [affine_sample(rng, matrix, sx, sy, 0) for sx, sy in rng.sample(NEIGHBORS[:8], 4)]
+        inlier_mask = model.inliers(samples, 96)
+        if inlier_mask != 0xF:
+            continue
+        sums = shear_sums(model.solve(samples, inlier_mask, blk, 0, 0)["shear"])
+        if sums[pair] == total:
+            return samples
+
+
+def scenario_taps(coef):
+    rng = random.Random(7707)
+    thresh = 48
+    taps = [[rng.randint(-128, 127) for _ in range(model.TAPS)] for _ in range(model.PHASES)]
+    tile = tiles_from_frame(smooth_frame(rng, 128, 128, grid=4, noise=8), 1)[0]
+    blocks = []
+    for blk in range(16):
+        matrix = random_matrix(rng, 0.04, 0.04)
+        samples = make_samples(rng, matrix, rng.randint(2, 6), thresh, outlier_rate=0.1)
+        blocks.append(new_block(blk, rng.randint(-120, 120), rng.randint(-120, 120), samples, matrix))
+    return thresh, [finish_superblock(rng, 1, tile, blocks, taps)], taps
 
 
 SCENARIOS = [("workload", scenario_workload, 0x100), ("worst", scenario_worst, 0x200),
              ("edges", scenario_edges, 0x300), ("degenerate", scenario_degenerate, 0x400),
-             ("short", scenario_short, 0x500), ("shear", scenario_shear, 0x600)]
+             ("short", scenario_short, 0x500), ("shear", scenario_shear, 0x600),
+             ("taps", scenario_taps, 0x700)]
 
 
 # Checks on the special blocks
@@ -336,6 +398,22 @@ def check_degenerate(results, candidate_lists):
     for blk, rule in expect:
         if not rule(results[blk], candidate_lists[blk]):
             raise AssertionError("degenerate block %d does not show its case" % blk)
+
+
+def check_edges(candidate_lists, superblocks):
+    starts = set()
+    index = 0
+    for sb in superblocks:
+        for block in sb["blocks"]:
+            for cand in candidate_lists[index]:
+                if cand["valid"]:
+                    for j in range(4):
+                        ix4, _, iy4, _ = model.subblock_position(cand["params"], block["blk"], j)
+                        starts.update((ix4 - 7, iy4 - 7))
+            index += 1
+    missing = [start for start in list(range(-15, 1)) + list(range(113, 129)) if start not in starts]
+    if missing:
+        raise AssertionError("edges: no warped span starts at %s" % missing)
 
 
 # Output files
@@ -370,7 +448,13 @@ def trace_block(lines, header, samples, result, candidates):
 
 def run_scenario(name, build, tag_base, coef, out_dir):
     start = time.time()
-    thresh, superblocks = build(coef)
+    built = build(coef)
+    thresh, superblocks = built[:2]
+
+    # Write a scenario's own coefficient set beside it
+    if len(built) > 2:
+        coef = built[2]
+        write_hex(out_dir / (name + ".coef.hex"), ["%016x" % model.coefficient_word(taps) for taps in coef])
     smp_lines = []
     ref_lines = []
     src_lines = []
@@ -418,6 +502,8 @@ def run_scenario(name, build, tag_base, coef, out_dir):
 
     if name == "degenerate":
         check_degenerate(results, candidate_lists)
+    if name == "edges":
+        check_edges(candidate_lists, superblocks)
 
     # Write the scenario files
     write_hex(out_dir / (name + ".smp.hex"), smp_lines)

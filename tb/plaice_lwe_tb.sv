@@ -150,6 +150,7 @@ module plaice_lwe_tb;
   realtime  core_edge_time = 0;
   realtime  axi_edge_time = 0;
   int       cycle = 0;
+  int       axi_cycle = 0;
   int       progress_cycle = 0;
   int       cycle_limit = 400000;
   int       errors = 0;
@@ -178,6 +179,7 @@ module plaice_lwe_tb;
   int           res_count = 0;
   int           sb_count = 0;
   logic [7:0]   first_sb = '0;
+  logic [7:0]   sb_shift = '0;
   logic [7:0]   thresh_value = '0;
   string        scenario_files [6] = '{".len.hex", ".cfg.hex", ".smp.hex", ".ref.hex", ".src.hex", ".res.hex"};
 
@@ -218,6 +220,7 @@ module plaice_lwe_tb;
   int           results_after_resync = 0;
   int           candidate_sum = 0;
   int           first_sample_cycle = -1;
+  int           block_end_cycle = -1;
   int           last_result_cycle = 0;
   bit           res_hold_check = 1'b0;
   logic [255:0] res_hold_data = '0;
@@ -226,10 +229,10 @@ module plaice_lwe_tb;
   bit           checks_on = 1'b0;
   bit           core_reset_seen = 1'b0;
   bit           axi_reset_seen = 1'b0;
-  int           core_reset_edges = 0;
-  int           core_release_edges = 1000;
-  int           axi_reset_edges = 0;
-  int           axi_release_edges = 1000;
+  int           core_assert_cycle = 0;
+  int           core_release_cycle = -1000;
+  int           axi_assert_edge = 0;
+  int           axi_release_edge = -1000;
   int           core_reset_count = 0;
   int           axi_reset_count = 0;
 
@@ -240,6 +243,7 @@ module plaice_lwe_tb;
   bit           axi_slow_ready = 1'b1;
   int           write_start_cycle = 0;
   int           write_response_cycle = 0;
+  int           write_taken_cycle = 0;
   int           write_outstanding = 0;
   int           read_outstanding = 0;
   logic         both_waiting_1 = 1'b0;
@@ -312,8 +316,10 @@ module plaice_lwe_tb;
       cycle++;
       core_edge_time = $realtime;
       axi_phase = !axi_phase;
-      if (axi_phase)
+      if (axi_phase) begin
+        axi_cycle++;
         axi_edge_time = $realtime;
+      end
       clk_core = 1'b1;
       clk_axi = axi_phase;
       #(high_ns);
@@ -347,6 +353,7 @@ module plaice_lwe_tb;
   task automatic load_scenario(string name);
     string base;
     string missing;
+    string coef_file;
     int packet_sb;
     int local_sb;
     base = {"tests/cases/", name};
@@ -354,15 +361,16 @@ module plaice_lwe_tb;
     foreach (scenario_files[i])
       if (!file_exists({base, scenario_files[i]}))
         missing = {missing, " ", base, scenario_files[i]};
-    if (!file_exists("tests/cases/coef.hex"))
-      missing = {missing, " tests/cases/coef.hex"};
+    coef_file = file_exists({base, ".coef.hex"}) ? {base, ".coef.hex"} : "tests/cases/coef.hex";
+    if (!file_exists(coef_file))
+      missing = {missing, " ", coef_file};
     if (missing != "") begin
       stop_run({"missing vector files:", missing});
     end
 
     $readmemh({base, ".len.hex"}, len_mem);
     $readmemh({base, ".cfg.hex"}, cfg_mem);
-    $readmemh("tests/cases/coef.hex", coef_mem);
+    $readmemh(coef_file, coef_mem);
     smp_count = int'(len_mem[0]);
     ref_count = int'(len_mem[1]);
     src_count = int'(len_mem[2]);
@@ -430,13 +438,13 @@ module plaice_lwe_tb;
     end
     ref_sb_start[sb_count] = ref_count;
     src_sb_start[sb_count] = src_count;
-    note($sformatf("scenario %s: %0d superblocks, %0d sample beats, %0d results, THRESH %0d",
-                   name, sb_count, smp_count, res_count, thresh_value));
+    note($sformatf("scenario %s: %0d superblocks, %0d sample beats, %0d results, THRESH %0d, coefficients %s",
+                   name, sb_count, smp_count, res_count, thresh_value, coef_file));
   endtask
 
   // Vectors repeat with superblock numbers advanced by one pass each time
   function automatic logic [7:0] pass_offset(int index, int count);
-    return 8'((index / count) * sb_count);
+    return 8'((index / count) * sb_count) + sb_shift;
   endfunction
 
   function automatic logic [64:0] smp_beat(int index);
@@ -505,6 +513,8 @@ module plaice_lwe_tb;
       progress_cycle = cycle;
       if (first_sample_cycle < 0 && !smp_from_inject)
         first_sample_cycle = cycle;
+      if (smp_last && !smp_from_inject)
+        block_end_cycle = cycle;
       smp_packet_pos = smp_last ? 0 : smp_packet_pos + 1;
       if (smp_from_inject)
         void'(smp_inject.pop_front());
@@ -643,7 +653,7 @@ module plaice_lwe_tb;
 
   // Take results as the mode-decision neighbor, and check that a waiting result holds still
   always @(posedge clk_core) begin
-    if (res_hold_check && rst_core_n && core_release_edges > 8) begin
+    if (res_hold_check && rst_core_n && cycle - core_release_cycle > 8) begin
       if (!res_valid)
         fail_once(8, "res_valid fell before res_ready took the result");
       else if (res_data !== res_hold_data)
@@ -656,75 +666,70 @@ module plaice_lwe_tb;
     res_ready <= #(drive_ns) !res_hold && ($urandom_range(99) < res_ready_pct);
   end
 
-  // ------------------------------------------------------------------
-  // Reset assertions
+  // Reset monitors
 
+  // Stamp each reset pin change with the last edge of its domain, so that edge N after it has index N
   always @(negedge rst_core_n) begin
-    core_reset_edges = 0;
+    core_assert_cycle = cycle;
     core_reset_seen = 1'b1;
   end
 
-  always @(posedge rst_core_n) core_release_edges = 0;
+  always @(posedge rst_core_n) core_release_cycle = cycle;
 
   always @(negedge rst_axi_n) begin
-    axi_reset_edges = 0;
+    axi_assert_edge = axi_cycle;
     axi_reset_seen = 1'b1;
   end
 
-  always @(posedge rst_axi_n) axi_release_edges = 0;
+  always @(posedge rst_axi_n) axi_release_edge = axi_cycle;
 
-  // Readies fall one core edge after the assertion and stay low until the units leave reset
+  // North readies follow core_open: low after core edge 3 of a core reset and up to edge R+6 after its
+  // release. res_valid is low after edge 7. An AXI reset holds smp_ready low from AXI edge 4 up to AXI edge
+  // R+5. Each check looks at the value that the previous core edge left.
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      if (core_reset_edges >= 1)
-        assert (!smp_ready && !ref_ready && !src_ready)
-        else fail_once(10, $sformatf("north ready high %0d core edges into core reset (smp %b ref %b src %b)",
-                            core_reset_edges + 1, smp_ready, ref_ready, src_ready));
-      if (core_reset_edges >= 5)
-        assert (!res_valid)
-        else fail_once(11, $sformatf("res_valid high %0d core edges into core reset", core_reset_edges + 1));
-      core_reset_edges++;
-    end else begin
-      if (core_reset_seen && core_release_edges < 3)
-        assert (!smp_ready && !ref_ready && !src_ready && !res_valid)
-        else fail_once(12, "north ready or res_valid high before the core reset synchronizer released");
-      if (core_release_edges < 1000)
-        core_release_edges++;
-    end
-    if (!rst_axi_n && axi_reset_edges >= 3)
+    int core_edge;
+    int release_edge;
+    int axi_edge;
+    int axi_release;
+    core_edge = cycle - core_assert_cycle;
+    release_edge = cycle - core_release_cycle;
+    axi_edge = axi_cycle - axi_assert_edge - (axi_phase ? 1 : 0);
+    axi_release = axi_cycle - axi_release_edge;
+    if ((!rst_core_n && core_edge > 3) || (rst_core_n && core_reset_seen && release_edge <= 7))
+      assert (!smp_ready && !ref_ready && !src_ready)
+      else fail_once(10, $sformatf("north ready high after core edge %0d of a core reset (smp %b ref %b src %b)",
+                                   rst_core_n ? release_edge - 1 : core_edge - 1, smp_ready, ref_ready, src_ready));
+    if ((!rst_core_n && core_edge > 7) || (rst_core_n && core_reset_seen && release_edge <= 8))
+      assert (!res_valid)
+      else fail_once(11, $sformatf("res_valid high after core edge %0d of a core reset",
+                                   rst_core_n ? release_edge - 1 : core_edge - 1));
+    if ((!rst_axi_n && axi_edge >= 4) || (rst_axi_n && axi_reset_seen && axi_release <= 5))
       assert (!smp_ready)
-      else fail_once(13, "smp_ready high while the AXI domain is in reset");
-    if (rst_axi_n && axi_reset_seen && axi_release_edges < 2)
-      assert (!smp_ready)
-      else fail_once(14, "smp_ready high before the AXI reset synchronizer released");
+      else fail_once(13, "smp_ready high between AXI edge 4 of an AXI reset and AXI edge R+5 after its release");
     if (bist_window)
       assert (!smp_ready && !ref_ready && !src_ready)
       else fail_once(15, "north ready high while BIST runs");
   end
 
-  // AXI readies fall at the next AXI edge of either reset, and AXI valids fall once the AXI units are in reset
+  // AXI readies and valids are low after AXI edge 3 of an AXI reset and up to AXI edge R+5. A core reset
+  // closes the AXI readies from the first AXI edge after core edge 3 up to core edge R+7.
   always @(posedge clk_axi) begin
-    if (!rst_axi_n) begin
-      if (axi_reset_edges >= 1)
-        assert (!s_axi_awready && !s_axi_wready && !s_axi_arready)
-        else fail_once(16, "AXI ready high in AXI reset");
-      if (axi_reset_edges >= 3)
-        assert (!s_axi_bvalid && !s_axi_rvalid)
-        else fail_once(17, "s_axi_bvalid or s_axi_rvalid high in AXI reset");
-      axi_reset_edges++;
-    end else begin
-      if (axi_reset_seen && axi_release_edges < 2)
-        assert (!s_axi_awready && !s_axi_wready && !s_axi_arready && !s_axi_bvalid && !s_axi_rvalid)
-        else fail_once(18, "AXI ready or valid high before the AXI reset synchronizer released");
-      if (axi_release_edges < 1000)
-        axi_release_edges++;
-    end
-    if (!rst_core_n && core_reset_edges >= 5)
+    int axi_edge;
+    int axi_release;
+    int core_edge;
+    int release_edge;
+    axi_edge = axi_cycle - axi_assert_edge;
+    axi_release = axi_cycle - axi_release_edge;
+    core_edge = cycle - core_assert_cycle;
+    release_edge = cycle - core_release_cycle;
+    if ((!rst_axi_n && axi_edge > 3) || (rst_axi_n && axi_reset_seen && axi_release <= 6))
+      assert (!s_axi_awready && !s_axi_wready && !s_axi_arready && !s_axi_bvalid && !s_axi_rvalid)
+      else fail_once(16, $sformatf("AXI ready or valid high after AXI edge %0d of an AXI reset",
+                                   rst_axi_n ? axi_release - 1 : axi_edge - 1));
+    if ((!rst_core_n && core_edge >= 6) || (rst_core_n && core_reset_seen && release_edge <= 9))
       assert (!s_axi_awready && !s_axi_wready && !s_axi_arready)
-      else fail_once(19, "AXI ready high while the core domain is in reset");
-    if (rst_core_n && core_reset_seen && core_release_edges < 3)
-      assert (!s_axi_awready && !s_axi_wready && !s_axi_arready)
-      else fail_once(20, "AXI ready high before the core reset synchronizer released");
+      else fail_once(19, $sformatf("AXI ready high %0d core edges after a core reset %s", rst_core_n ? release_edge :
+                                   core_edge, rst_core_n ? "ended" : "began"));
   end
 
   // Outputs come from registers, so they change only on their own clock edge
@@ -871,6 +876,7 @@ module plaice_lwe_tb;
       end
       if (s_axi_awvalid && awready_seen) begin
         address_done = 1'b1;
+        write_taken_cycle = cycle;
         s_axi_awvalid <= #(drive_ns) 1'b0;
       end else if (!address_done) begin
         s_axi_awvalid <= #(drive_ns) 1'b1;
@@ -1275,13 +1281,14 @@ module plaice_lwe_tb;
   endtask
 
   // Bring the block out of its first reset from whatever state the simulator gave it
-  task automatic begin_run(int core_cycles, int axi_cycles);
+  task automatic begin_run(int core_cycles, int axi_cycles, bit flush = 1'b1);
     repeat (3)
       @(posedge clk_core);
     pulse_both_resets(core_cycles, axi_cycles, 0);
     checks_on = 1'b1;
     progress_cycle = cycle;
-    queue_flush_beats();
+    if (flush)
+      queue_flush_beats();
     wait_axi_open();
     note("out of reset");
   endtask
@@ -1327,13 +1334,70 @@ module plaice_lwe_tb;
       fail("no candidates were counted");
     else
       $display("FIGURE %s %0d", figure, ceil_div(cycles, candidate_sum));
+
+    // Hold the rate to 80 + 480 / LANES cycles a candidate
+    if (config_word[3:0] != 0 && ceil_div(cycles, candidate_sum) > 80 + 480 / int'(config_word[3:0]))
+      fail($sformatf("%0d cycles a candidate, above the limit of %0d at %0d lanes", ceil_div(cycles, candidate_sum),
+                     80 + 480 / int'(config_word[3:0]), config_word[3:0]));
     if (figure == "candidate_cycles")
       $display("FIGURE lanes %0d", config_word[3:0]);
     expect_clean_end();
+    if (name == "worst")
+      check_isolated_latency();
   endtask
 
-  // A vector scenario with random gaps on every stream and random backpressure, checked result by result
+  // Replay the first superblock one block at a time into an idle engine, ending each block on a different
+  // cycle modulo 8. The launch phase restarts when no lane is busy, so every block of one candidate must
+  // take the same number of cycles from its last sample beat to its result.
+  task automatic check_isolated_latency();
+    int index;
+    int last;
+    int taken;
+    int latency;
+    int first_latency;
+
+    set_gaps(0, 100);
+    ref_limit = ref_start(sb_count + 1);
+    src_limit = src_start(sb_count + 1);
+    expect_limit = res_start(sb_count + 1);
+    wait_drivers_paused(1'b0, "isolated blocks");
+    repeat (40)
+      @(posedge clk_core);
+
+    first_latency = -1;
+    index = smp_start(sb_count);
+    for (int block = 0; index < smp_start(sb_count + 1); block++) begin
+      last = index;
+      while (!smp_beat(last)[64])
+        last++;
+
+      // Hold the last beat back for a few cycles
+      smp_limit = last;
+      wait (smp_next >= last);
+      repeat (8 + block % 8)
+        @(posedge clk_core);
+      taken = expect_next;
+      smp_limit = last + 1;
+      wait (expect_next > taken);
+      latency = last_result_cycle - block_end_cycle;
+      if (first_latency < 0)
+        first_latency = latency;
+      else if (latency != first_latency)
+        fail($sformatf("block %0d took %0d cycles from its last sample beat to its result, block 0 took %0d",
+                       block, latency, first_latency));
+      index = last + 1;
+      repeat (20)
+        @(posedge clk_core);
+    end
+    note($sformatf("isolated single-candidate blocks take %0d cycles from the last sample beat to the result",
+                   first_latency));
+    expect_clean_end();
+  endtask
+
+  // A vector scenario with random gaps on every stream and random backpressure, checked result by result.
+  // +next=NAME then runs a second scenario without a reset, with its own THRESH and coefficients.
   task automatic test_scenario(string name);
+    string next_name;
     load_scenario(name);
     begin_run(16, 8);
     check_after_reset();
@@ -1341,6 +1405,33 @@ module plaice_lwe_tb;
     set_gaps(25, 70);
     set_stream_end(sb_count);
     note("streams open with random gaps and backpressure");
+    wait_results(expect_limit, name);
+    expect_clean_end();
+    if ($value$plusargs("next=%s", next_name))
+      continue_with(next_name);
+  endtask
+
+  // Follow the finished scenario with another one, numbering its superblocks on from the last
+  task automatic continue_with(string name);
+    logic [7:0] next_sb;
+    next_sb = first_sb + sb_shift + 8'(sb_count);
+
+    // Stop the drivers before rewinding them, so that no block starts before the coefficients are written
+    smp_limit = 0;
+    ref_limit = 0;
+    src_limit = 0;
+    expect_limit = 0;
+    load_scenario(name);
+    sb_shift = next_sb - first_sb;
+    smp_next = 0;
+    ref_next = 0;
+    src_next = 0;
+    expect_next = 0;
+
+    // Reprogram THRESH and the coefficients while the estimator is idle
+    configure();
+    set_stream_end(sb_count);
+    note($sformatf("scenario %s follows from superblock %0d", name, next_sb));
     wait_results(expect_limit, name);
     expect_clean_end();
   endtask
@@ -1424,6 +1515,11 @@ module plaice_lwe_tb;
     bit write_done;
     bit read_done;
     logic [31:0] stall_status;
+    logic [31:0] config_before;
+    logic [31:0] status_before;
+    logic [31:0] large_index [5] = '{32'd193, 32'd255, 32'h0000_0105, 32'h8000_0000, 32'hFFFF_FF00};
+    logic [7:0] stale_sb;
+    int tries;
 
     load_scenario("workload");
     begin_run(16, 8);
@@ -1442,13 +1538,40 @@ module plaice_lwe_tb;
     expect_reg(ADDR_THRESH, 32'd16, 32'hFF);
     note("unmapped addresses and partial strobes refused");
 
-    // Refuse a phase above 192
+    // Ignore writes to read-only registers
+    read_reg(ADDR_CONFIG, config_before);
+    read_status(status_before);
+    write_reg(ADDR_ID, 32'h0);
+    write_reg(ADDR_CONFIG, ~config_before);
+    write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_reg(ADDR_BIST_FAIL, 32'hFFFF_FFFF);
+    write_reg(ADDR_BIST_CYCLES, 32'h0000_0ABC);
+    write_reg(ADDR_RESULTS, 32'h0000_1234);
+    expect_reg(ADDR_ID, ID_VALUE);
+    expect_reg(ADDR_CONFIG, config_before);
+    expect_reg(ADDR_STATUS, status_before);
+    expect_reg(ADDR_BIST_FAIL, 32'h0);
+    expect_reg(ADDR_BIST_CYCLES, 32'h0, 32'hFFFF);
+    expect_reg(ADDR_RESULTS, 32'h0, 32'hFFFF);
+    note("writes to read-only registers answered OKAY and ignored");
+
+    // Read write-only registers as 0, also with a word staged in COEF_LO
+    write_reg(ADDR_COEF_LO, 32'h1234_5678);
+    expect_reg(ADDR_CTRL, 32'h0);
+    expect_reg(ADDR_COEF_LO, 32'h0);
+    expect_reg(ADDR_COEF_HI, 32'h0);
+    note("write-only registers read as 0 with OKAY");
+
+    // Refuse phases above 192, judged on all 32 bits
     read_reg(ADDR_COEF_INDEX, index_before);
-    write_reg(ADDR_COEF_INDEX, 32'd193, SLVERR);
-    expect_reg(ADDR_COEF_INDEX, index_before, 32'hFF);
+    foreach (large_index[i]) begin
+      write_reg(ADDR_COEF_INDEX, large_index[i], SLVERR);
+      expect_reg(ADDR_COEF_INDEX, index_before, 32'hFF);
+    end
     expect_status_bit(COEF_REFUSED, 1'b1, "coef_refused");
     write_reg(ADDR_CTRL, 32'h2);
     expect_reg(ADDR_STATUS, 32'h0, 32'h7FF);
+    note("COEF_INDEX values above 192 refused");
 
     // Read and write one register at once: the write goes first
     axi_skew = 1'b0;
@@ -1475,6 +1598,16 @@ module plaice_lwe_tb;
     configure();
     axi_skew = 1'b1;
     axi_slow_ready = 1'b1;
+
+    // Refuse COEF_HI once phase 192 is committed, while COEF_LO still stages
+    write_reg(ADDR_COEF_LO, coef_mem[0][31:0]);
+    write_reg(ADDR_COEF_HI, coef_mem[0][63:32], SLVERR);
+    expect_reg(ADDR_COEF_INDEX, 32'd193, 32'hFF);
+    read_status(status_before);
+    if (!status_before[COEF_REFUSED] || !status_before[COEF_READY])
+      fail($sformatf("STATUS 0x%03h after COEF_HI at phase 193: expected coef_refused and coef_ready", status_before));
+    write_reg(ADDR_CTRL, 32'h2);
+    note("COEF_HI past phase 192 refused");
 
     // Queue a short tile, a long source packet and a block of an older superblock ahead of the vectors
     ref_inject.push_back({1'b0, 120'h0, first_sb});
@@ -1530,6 +1663,41 @@ module plaice_lwe_tb;
     if (smp_inject.size() != 0 || ref_inject.size() != 0 || src_inject.size() != 0)
       fail("injected beats were not all taken");
     note("framing_error, sb_drop and coef_refused set and cleared");
+
+    // Start a tile of an older superblock and stop it inside its packet
+    stale_sb = first_sb + 8'(sb_count) - 8'd1;
+    ref_inject.push_back({1'b0, 120'h0, stale_sb});
+    for (int k = 1; k <= 300; k++)
+      ref_inject.push_back({1'b0, {16{8'(k)}}});
+    ref_inject_at = ref_next;
+    while (ref_inject.size() != 0)
+      @(posedge clk_core);
+
+    // Offer the next superblock's blocks and source, so that the first block discards the loading tile
+    smp_limit = smp_start(sb_count + 1);
+    src_limit = src_start(sb_count + 1);
+    expect_limit = res_start(sb_count + 1);
+    tries = 0;
+    do begin
+      repeat (50)
+        @(posedge clk_core);
+      read_status(stall_status);
+      tries++;
+    end while (!stall_status[SB_DROP] && tries < 100);
+    if (!stall_status[SB_DROP] || stall_status[TILE_VALID] || stall_status[FRAMING_ERROR])
+      fail($sformatf("STATUS 0x%03h after a block met a loading tile of superblock %0d: expected sb_drop alone",
+                     stall_status, stale_sb));
+
+    // Finish the stale packet at its proper length, then send the real tile
+    for (int k = 301; k <= 1024; k++)
+      ref_inject.push_back({k == 1024, {16{8'(k)}}});
+    ref_inject_at = ref_next;
+    ref_limit = ref_start(sb_count + 1);
+    wait_results(expect_limit, "collide after a stale tile");
+    expect_clean_end(32'(1) << SB_DROP);
+    if (ref_inject.size() != 0)
+      fail("the rest of the stale tile packet was not taken");
+    note($sformatf("tile of superblock %0d released while loading, rest of its packet dropped", stale_sb));
   endtask
 
   // Wait for bist_done after a start at start_cycle and check the pins, STATUS and the BIST registers
@@ -1591,19 +1759,30 @@ module plaice_lwe_tb;
     expect_limit = res_start(1);
   endtask
 
-  // BIST over AXI with one faulty macro: BIST_FAIL names exactly that macro, and afterwards the block takes no
-  // sample before new coefficients and estimates nothing without a new source block. The faulty bank corrupts
+  // BIST over AXI with faulty macros: BIST_FAIL names exactly those macros, and afterwards the block takes no
+  // sample before new coefficients and estimates nothing without a new source block. A faulty bank corrupts
   // every tile it holds, so this run checks no result against the model.
   task automatic test_bist();
     string fault;
     logic [31:0] fail_mask;
+    logic [31:0] config_word;
+    logic [31:0] counted;
     int cycles;
     int response_cycle;
+    int taken_cycle;
 
-    // Map the faulty instance to BIST_FAIL bits, where gen_bank[0] to [3] also name the source macros
+    load_scenario("worst");
+    begin_run(16, 8, 1'b0);
+    check_after_reset();
+    read_reg(ADDR_CONFIG, config_word);
+
+    // Map the faulty instances to BIST_FAIL bits. u_macro names every macro, and gen_bank[0] to [3] also
+    // name the source macros.
     if (!$value$plusargs("sram_fault=%s", fault))
       fault = "";
     fail_mask = '0;
+    if (fault == "u_macro")
+      fail_mask = (32'h1 << config_word[12:8]) - 32'h1;
     for (int i = 0; i < 8; i++)
       if (fault == $sformatf("gen_bank[%0d]", i))
         fail_mask = (i < 4) ? (32'h101 << i) : (32'h1 << i);
@@ -1611,16 +1790,14 @@ module plaice_lwe_tb;
       if (fault == $sformatf("gen_copy[%0d]", i))
         fail_mask = 32'h1000 << i;
     if (fail_mask == 0)
-      stop_run({"the bist run needs +sram_fault=gen_bank[N] or gen_copy[N], given '", fault, "'"});
+      stop_run({"the bist run needs +sram_fault=u_macro, gen_bank[N] or gen_copy[N], given '", fault, "'"});
     note($sformatf("fault in %s, BIST_FAIL expected 0x%04h", fault, fail_mask));
-
-    load_scenario("worst");
-    begin_run(16, 8);
-    check_after_reset();
     configure();
 
-    // Run March C- from the control register
+    // Run March C- from the control register. No beat has been offered since the reset, so the streams
+    // count as idle while they wait for their first last bit.
     write_reg(ADDR_CTRL, 32'h1);
+    taken_cycle = write_taken_cycle;
     response_cycle = write_response_cycle;
     repeat (6)
       @(posedge clk_core);
@@ -1629,7 +1806,18 @@ module plaice_lwe_tb;
     finish_bist(response_cycle, fail_mask, cycles);
     $display("FIGURE bist_cycles %0d", cycles);
 
+    // Check the run length from the AXI edge that took the write: served one core edge later, hold on the
+    // next, two hold cycles, then 2,564 edges from the start edge to bist_done. The monitor stamps the first
+    // edge that samples bist_done high, which is one edge after the edge that raised it.
+    if (bist_done_cycle - 1 - taken_cycle != 2568)
+      fail($sformatf("bist_done rose %0d core edges after the CTRL write was taken, expected 2568",
+                     bist_done_cycle - 1 - taken_cycle));
+    read_reg(ADDR_BIST_CYCLES, counted);
+    if (counted[15:0] !== 16'd2564)
+      fail($sformatf("BIST_CYCLES %0d, expected 2564", counted[15:0]));
+
     // Offer the first superblock again: no sample is taken before new coefficients
+    queue_flush_beats();
     replay_first_superblock();
     smp_limit = smp_start(1);
     check_intake_closed(1500);
@@ -1677,6 +1865,12 @@ module plaice_lwe_tb;
     write_reg(ADDR_CTRL, 32'h2);
     expect_reg(ADDR_STATUS, 32'h0, STICKY_FLAGS);
     note("start during traffic refused and flagged, results unchanged");
+
+    // Refuse starts while a tile or source packet is open, and while a long one is being discarded
+    expect_refused_inside_packet(1'b1);
+    expect_refused_inside_packet(1'b0);
+    write_reg(ADDR_CTRL, 32'h2);
+    expect_reg(ADDR_STATUS, 32'h0, STICKY_FLAGS);
 
     // Raise bist_start between clock edges and hold it, since only its rising edge counts
     @(posedge clk_core);
@@ -1726,6 +1920,78 @@ module plaice_lwe_tb;
     note("replayed superblock correct after BIST");
   endtask
 
+  // Request BIST over AXI and check that it is refused, with no run and no bist_done
+  task automatic expect_bist_refused(string where);
+    logic [31:0] status;
+    int rises;
+    rises = bist_done_rises;
+    write_reg(ADDR_CTRL, 32'h2);
+    write_reg(ADDR_CTRL, 32'h1);
+    repeat (20)
+      @(posedge clk_core);
+    read_status(status);
+    if (!status[BIST_REFUSED] || status[BIST_RUNNING] || bist_done_rises != rises)
+      fail($sformatf("BIST start %s not refused (STATUS 0x%03h)", where, status));
+  endtask
+
+  // Send a tile (or source) packet that runs 8 beats long, asking for BIST inside it and while the block
+  // discards its extra beats, then end it and check framing_error
+  task automatic expect_refused_inside_packet(bit tile);
+    logic [31:0] status;
+    bit framing_seen;
+    int pixels;
+    pixels = tile ? 1024 : 256;
+    if (tile) begin
+      ref_inject.push_back({1'b0, 120'h0, first_sb});
+      for (int k = 1; k <= 100; k++)
+        ref_inject.push_back({1'b0, {16{8'(k)}}});
+      ref_inject_at = ref_next;
+      while (ref_inject.size() != 0)
+        @(posedge clk_core);
+    end else begin
+      src_inject.push_back({1'b0, 120'h0, first_sb});
+      for (int k = 1; k <= 100; k++)
+        src_inject.push_back({1'b0, {16{8'(k)}}});
+      src_inject_at = src_next;
+      while (src_inject.size() != 0)
+        @(posedge clk_core);
+    end
+    repeat (10)
+      @(posedge clk_core);
+    expect_bist_refused(tile ? "inside a tile packet" : "inside a source packet");
+
+    // Run past the last pixel beat and ask again while the extra beats are discarded
+    for (int k = 101; k <= pixels + 8; k++)
+      if (tile)
+        ref_inject.push_back({1'b0, {16{8'(k)}}});
+      else
+        src_inject.push_back({1'b0, {16{8'(k)}}});
+    while (ref_inject.size() != 0 || src_inject.size() != 0)
+      @(posedge clk_core);
+    repeat (10)
+      @(posedge clk_core);
+    read_status(status);
+    framing_seen = status[FRAMING_ERROR];
+    expect_bist_refused(tile ? "while a long tile packet is discarded" : "while a long source packet is discarded");
+
+    // End the packet
+    if (tile)
+      ref_inject.push_back({1'b1, 128'h0});
+    else
+      src_inject.push_back({1'b1, 128'h0});
+    while (ref_inject.size() != 0 || src_inject.size() != 0)
+      @(posedge clk_core);
+    repeat (10)
+      @(posedge clk_core);
+
+    // The flag may be raised at the missing last bit or at the late one, and the refusal check clears it
+    read_status(status);
+    if (!framing_seen && !status[FRAMING_ERROR])
+      fail($sformatf("STATUS.framing_error never set by a %s packet 8 beats long (STATUS 0x%03h)",
+                     tile ? "tile" : "source", status));
+    note($sformatf("BIST refused inside a %s packet and during its discard", tile ? "tile" : "source"));
+  endtask
+
   // Wait until the drivers have stopped at their limits
   task automatic wait_drivers_paused(bit with_samples, string what);
     int waited;
@@ -1740,8 +2006,9 @@ module plaice_lwe_tb;
   endtask
 
   // Core reset alone in mid-traffic: first during the coefficient load with the tile and source loads cut
-  // short, then with every stream inside a packet and both AXI channels busy. Readies and valids stay low
-  // in reset, THRESH survives, and the streams realign so that later results match the model.
+  // short, then with every stream inside a packet and both AXI channels busy, then twice during a warp.
+  // Readies and valids stay low in reset, THRESH survives, and the streams realign so that later results
+  // match the model.
   task automatic test_reset_core();
     int target_sb;
     int smp_stop;
@@ -1817,7 +2084,25 @@ module plaice_lwe_tb;
       fail($sformatf("STATUS after core reset 0x%03h: coefficients or BIST result kept", data));
     expect_results_register();
     load_coefficients();
-    wait_results(expect_limit, "after the second core reset");
+
+    // Reset twice more while candidates are out for warp, with every stream running
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_results(expect_next + 3, "before a core reset during the warp");
+      @(posedge clk_core iff (res_valid && res_ready));
+      repeat (80 + 100 * pass)
+        @(posedge clk_core);
+      note($sformatf("core reset %0d core cycles after a result, with the next candidate in the warp", 80 + 100 * pass));
+      quarter_after_core_edge();
+      assert_core_reset();
+      end_sb += 2;
+      set_stream_end(end_sb);
+      repeat (12)
+        @(posedge clk_core);
+      #(period_ns / 4.0);
+      release_core_reset();
+      load_coefficients();
+    end
+    wait_results(expect_limit, "after the last core reset");
     if (results_after_resync < 16)
       fail($sformatf("only %0d results after realignment", results_after_resync));
     note($sformatf("%0d blocks dropped over both resets, %0d results after the last", results_skipped,
