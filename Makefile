@@ -13,7 +13,7 @@ SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/plaice_lwe.v
 FLOW_BUILD := build/flow
 
-.PHONY: all synth floorplan place eqcheck early bench ci signoff content_check constraint_check
+.PHONY: all synth floorplan place eqcheck early bench ci signoff content_check constraint_check rebuilt
 
 all: place
 
@@ -61,16 +61,20 @@ eqcheck: place
 EARLY_INPUT ?= $(FLOW_BUILD)/3_place.def
 
 early: $(if $(filter %.v,$(EARLY_INPUT)),$(SYNTH_NETLIST),place)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --early $(EARLY_INPUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --early $(EARLY_INPUT) --out build/signoff/early
 
 # Testbench on the RTL, with mutants once they join BENCH_CHECKS
 BENCH_CHECKS ?= lock,design,bench
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --only $(BENCH_CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --only $(BENCH_CHECKS) --out build/signoff/bench
+
+# Hand-off views of this build against the committed ones
+rebuilt: handoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --only rebuilt --out build/signoff/rebuilt
 
 # Continuous integration
-ci: bench place layout_check eqcheck early
+ci: bench place constraint_check layout_check eqcheck early rebuilt
 
 # Full sign-off from a clean checkout
 FINAL_DEF ?= $(FLOW_BUILD)/final.def
