@@ -13,7 +13,7 @@ SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/plaice_lwe.v
 FLOW_BUILD := build/flow
 
-.PHONY: all synth floorplan place eqcheck early bench ci signoff content_check constraint_check rebuilt
+.PHONY: all synth floorplan place eqcheck early bench ci signoff content_check constraint_check rebuilt eqcheck_final
 
 all: place
 
@@ -80,8 +80,13 @@ ci: bench place constraint_check layout_check eqcheck early rebuilt
 FINAL_DEF ?= $(FLOW_BUILD)/final.def
 FINAL_GDS ?= $(FLOW_BUILD)/final.gds
 
+# Equivalence of the routed netlist and the RTL
+eqcheck_final: $(FINAL_DEF)
+	$(EQUIV_RUN) $(FLOW_BUILD)/final.odb $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/stages build/eqcheck_final
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
+	  $(MAKE) --no-print-directory eqcheck_final || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Every endpoint of the placed design is constrained, and every name in the
