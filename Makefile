@@ -13,7 +13,7 @@ SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/plaice_lwe.v
 FLOW_BUILD := build/flow
 
-.PHONY: all synth floorplan place eqcheck early bench ci signoff content_check constraint_check rebuilt eqcheck_final
+.PHONY: all synth floorplan place equiv early bench ci signoff content_check constraint_check rebuilt equiv_final
 
 all: place
 
@@ -53,8 +53,8 @@ include scripts/checks.mk
 # Equivalence of the last placed netlist and the RTL
 FLOW_LAST_DB ?= $(FLOW_BUILD)/3_place.odb
 
-eqcheck: place
-	$(EQUIV_RUN) $(FLOW_LAST_DB) $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/stages build/eqcheck
+equiv: place
+	$(EQUIV_RUN) $(FLOW_LAST_DB) $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/stages build/equiv
 
 # Constraints and taps before routing, on the placed DEF or, given
 # EARLY_INPUT=build/synth/plaice_lwe.v, on the synthesized netlist
@@ -74,19 +74,19 @@ rebuilt: handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --only rebuilt --out build/signoff/rebuilt
 
 # Continuous integration
-ci: bench place constraint_check layout_check eqcheck early rebuilt
+ci: bench place constraint_check layout_check equiv early rebuilt
 
 # Full sign-off from a clean checkout
 FINAL_DEF ?= $(FLOW_BUILD)/final.def
 FINAL_GDS ?= $(FLOW_BUILD)/final.gds
 
 # Equivalence of the routed netlist and the RTL
-eqcheck_final: $(FINAL_DEF)
-	$(EQUIV_RUN) $(FLOW_BUILD)/final.odb $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/stages build/eqcheck_final
+equiv_final: $(FINAL_DEF)
+	$(EQUIV_RUN) $(FLOW_BUILD)/final.odb $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/stages build/equiv_final
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory eqcheck_final || status=1; \
+	  $(MAKE) --no-print-directory equiv_final || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Every endpoint of the placed design is constrained, and every name in the
