@@ -126,12 +126,12 @@ First review
      - A block skipped upstream left the superblock waiting for its sixteenth block.
      - minor
      - The header carries a last-block flag.
-     - ``+test=short``
+     - ``+test=edges +next=short``
    * - DR-22
      - Two lanes reading one shared span need one bank at two addresses.
      - minor
      - Each lane reads its own span, and the lanes are staggered.
-     - ``+test=shear``
+     - ``+test=shear +next=taps``
 
 Second review
 -------------
@@ -163,12 +163,12 @@ Second review
      - The first block of a superblock could read tile rows that were not loaded yet.
      - serious
      - Each warp waits until every row that its model reads has been written.
-     - ``+test=edges``, ``+test=worst``
+     - ``+test=edges +next=short``, ``+test=worst``
    * - DR-26
      - AXI accepted a write on the edge at which the core units entered reset, one core cycle after the first stage.
      - serious
-     - The core units enter reset four edges after the assertion, after the AXI domain has closed its readies and the
-       core has served any access already taken.
+     - The core units enter reset on the seventh core edge after the assertion, after the AXI domain has closed its
+       readies and the core has served any access already taken.
      - ``+test=reset_both``
    * - DR-27
      - Edge detection merged the strobes of two AXI writes on consecutive AXI edges.

@@ -1373,8 +1373,7 @@ Synthesis
 Synthesis reads the SS libraries in RVT and LVT and the macro's Liberty last.
 SLVT is not read, so the SLVT share is 0% against the limit of 35%. Every flop
 is a ``DFFHQNx1`` to ``DFFHQNx3``, each of which has a scan twin, and the
-asynchronous-clear ``DFFASRHQNx1`` is used only in the reset synchronizers,
-which stay out of the chains. ``DFFHQx4``, falling-edge flops, scan flops,
+``bist_start`` synchronizer stays out of the chains. ``DFFHQx4``, falling-edge flops, scan flops,
 latches and the cells that the platform bars are not used. The clock gates
 instantiated through ``lwe_clock_gate`` are kept, and no others are inferred.
 Every register keeps its RTL name and stored polarity, so that the sign-off
@@ -1383,7 +1382,7 @@ checks and the scan swap can find it. The netlist
 name (``u_ref_tile.gen_bank[3].u_sram.u_macro``), and
 ``build/synth/cells_by_module.rpt`` holds the counts below.
 
-.. list-table:: Cells by module, 51,150 in all (RTL of the first full synthesis)
+.. list-table:: Cells by module, 50,818 in all (frozen RTL)
    :header-rows: 1
 
    * - module
@@ -1392,35 +1391,35 @@ name (``u_ref_tile.gen_bank[3].u_sram.u_macro``), and
      - registers
    * - ``lwe_warp_lane``
      - 2
-     - 18,583
+     - 18,453
      - 4,032
    * - ``lwe_sample_select``
      - 1
-     - 9,215
+     - 9,217
      - 3,098
    * - ``lwe_ls_solver``
      - 1
-     - 7,266
-     - 719
+     - 7,064
+     - 714
    * - ``lwe_ref_tile``
      - 1
-     - 5,068
+     - 5,077
      - 894
    * - ``lwe_loop_ctrl``
      - 1
-     - 3,525
+     - 3,471
      - 924
    * - ``lwe_sram_256x64`` (16 macros included)
      - 16
-     - 2,623
+     - 2,613
      - 256
    * - ``lwe_cost``
      - 1
-     - 1,654
+     - 1,671
      - 779
    * - ``plaice_lwe``
      - 1
-     - 1,023
+     - 1,028
      - 1
    * - ``lwe_src_buffer``
      - 1
@@ -1428,30 +1427,27 @@ name (``u_ref_tile.gen_bank[3].u_sram.u_macro``), and
      - 273
    * - ``lwe_axi_regs``
      - 1
-     - 711
+     - 732
      - 199
    * - ``lwe_coef_store``
      - 1
-     - 313
+     - 316
      - 105
    * - ``lwe_mbist``
      - 1
-     - 226
+     - 228
      - 54
    * - ``lwe_clock_gate``
      - 65
-     - 124
+     - 129
      - 0
    * - ``lwe_reset_sync``, ``lwe_sync``
      - 3
      - 20
      - 12
 
-At synthesis the worst setup path runs inside the solver, from
-``u_sample_select/u_solver/product[1][4]`` to
-``u_sample_select/u_solver/numerator_new[39]``, and meets 943 ps with 6 ps to
-spare by the estimate of the layout. The extra synthesis derate was judged by
-placement and repair on the same RTL, timed at SS with ideal clocks:
+The extra synthesis derate was judged on the RTL of the first full synthesis by
+placement and repair, timed at SS with ideal clocks:
 
 .. list-table::
    :header-rows: 1
@@ -1475,57 +1471,43 @@ placement and repair on the same RTL, timed at SS with ideal clocks:
 Running and checking
 ~~~~~~~~~~~~~~~~~~~~
 
-``make synth`` synthesizes, ``make place`` runs the layout flow through
-placement, ``make eqcheck`` proves the placed netlist equal to the RTL, and
-``make early`` runs the sign-off command's early check on the placed DEF (give
-``EARLY_INPUT=build/synth/plaice_lwe.v`` to check the synthesized netlist).
-``make bench`` runs the testbench checks and ``make ci`` runs all of these.
-Every stage reruns only when the content of its inputs changes.
+Every stage reruns only when the content of its inputs changes, and each writes its results under ``build/``.
 
-The equivalence job holds ``scan_en`` at 0, takes ``scan_out`` off both sides,
-lists both clocks and holds both resets for 16 cycles. An x of the RTL may take
-any value there, and glitches on clocks and resets are not looked for, which the
-sign-off crossing check covers instead.
-
-.. list-table:: Checks run on the RTL of the table above
+.. list-table::
    :header-rows: 1
 
-   * - check
-     - input
-     - result
-   * - early check: sdc, constrained, exceptions
-     - synthesized netlist
-     - 33, 26 and 3 items passed, partial verdict
-   * - early check: sdc, constrained, exceptions, placement
-     - placed DEF
-     - all items passed, partial verdict
-   * - equivalence with the RTL
-     - placed netlist (11,340 scan flops, 1 lockup latch)
-     - equivalent, in about 20 s
-   * - testbench (lock, design, bench)
-     - RTL
-     - 5 of 5 runs passed
-   * - sign-off equivalence with the synthesized netlist
-     - placed DEF
-     - 6 of 6 items passed, with ``scan_en`` and ``test_mode`` at 0
-   * - sign-off comparison with the RTL
-     - placed DEF
-     - 7 of 7 items passed, 1,098 of 35,541 points by 20,000 random cycles and not
-       by proof
-   * - sign-off structure
-     - placed DEF
-     - 7 of 7 items passed, with the lockup latch and the ignored AXI address and
-       protection bits listed
-   * - sign-off crossings
-     - placed DEF
-     - 7 of 7 items passed after the synchronizer change described below
+   * - command
+     - what it does
+   * - ``make synth``
+     - synthesizes the RTL into ``build/synth/plaice_lwe.v``
+   * - ``make place``
+     - runs the layout flow through placement, scan stitching and repair
+   * - ``make constraint_check``
+     - fails on an endpoint of the placed design that no constraint bounds, and on a constraint name that matches
+       nothing
+   * - ``make equiv``
+     - proves the placed netlist equal to the RTL
+   * - ``make early``
+     - runs the sign-off command's early check on the placed DEF (``EARLY_INPUT=build/synth/plaice_lwe.v`` checks
+       the synthesized netlist)
+   * - ``make layout_check``
+     - holds the floorplan and the placed layout to the rules of the layout check below
+   * - ``make cts``, ``make route``, ``make final``, ``make handoff``
+     - build the clock trees, route, write the GDS and the final views, and copy the hand-off views
+   * - ``make bench``
+     - runs the testbench checks of the sign-off command (``BENCH_CHECKS`` picks them)
+   * - ``make signoff``
+     - builds everything from a clean checkout, runs the whole sign-off and then the project checks
+   * - ``make ci``
+     - runs what CI runs
+
+The equivalence job holds ``scan_en`` at 0, takes ``scan_out`` off both sides, lists both clocks and holds both
+resets for 16 cycles. An x of the RTL may take any value there, and glitches on clocks and resets are not looked
+for, which the sign-off crossing check covers instead.
 
 The crossings check first failed on both resets in ``func`` and ``bist``, because the synchronizer flops cleared
-asynchronously and their output fed the data inputs of ordinary registers. The synchronizers now take the reset pin
-at a data input only, and the check passes on the placed layout.
-
-The full sign-off run, routing and the clock tree were not run, so neither the
-propagated-clock budgets nor hold have been checked.
+asynchronously and their output fed the data inputs of ordinary registers. Each reset pin is now taken through a
+plain two-flop synchronizer of its own domain for assertion and release alike, and the check passes.
 
 Floorplan, grid and placement
 -----------------------------
@@ -1550,21 +1532,22 @@ site grid.
 
    * - item
      - area (um2)
-   * - standard cells of the current netlist (Liberty)
-     - 7,401
-   * - scan swap of 11,185 flops
-     - 815
+   * - standard cells of the frozen netlist (Liberty)
+     - 7,573
+   * - scan swap of 11,339 flops
+     - 827
    * - 16 macros of 16.72 x 42 um
      - 11,236
    * - sum
-     - 19,452
-   * - core at 53%, 430.16 x 85.32 um
-     - 36,702
-   * - die, 431.24 x 86.40 um
-     - 37,259
+     - 19,635
+   * - core at 53%, 431.46 x 85.86 um
+     - 37,045
+   * - die, 432.54 x 86.94 um
+     - 37,605
 
-The figure is recomputed from every netlist until RTL freeze. At freeze you write the core's width and height
-into ``frozen_core`` in ``flow/settings.tcl``, and the outline never changes after that.
+The outline was recomputed from every netlist until RTL freeze. It is now frozen: ``frozen_core`` in
+``flow/settings.tcl`` holds the core at 431.46 x 85.86 um, the size in the table, and the outline no longer follows
+the netlist.
 
 Macro row
 ~~~~~~~~~
@@ -1718,8 +1701,8 @@ TNS with the scan flops, the clock gates, the derates and the uncertainty of the
 path from the bank macros to the first register beyond the collars, the worst stage of the solver and the cell
 count by threshold voltage. ``build/flow/placed.png`` shows the placed layout.
 
-The current RTL gave the figures below after placement, with ideal clocks and wires estimated from the placement.
-The macro figure is an estimate, because the macro's Liberty view is typical only.
+The frozen RTL gave the figures below after placement (run r02), with ideal clocks and wires estimated from the
+placement. The macro figure is an estimate, because the macro's Liberty view is typical only.
 
 .. list-table::
    :header-rows: 1
@@ -1727,19 +1710,19 @@ The macro figure is an estimate, because the macro's Liberty view is typical onl
    * - figure
      - value
    * - worst setup slack at SS, ``func`` constraints
-     - +22.1 ps
+     - +34.8 ps
    * - total negative slack
      - 0
    * - reference read path, bank macro to the span register
-     - +153.5 ps
+     - +166.4 ps
    * - worst solver stage
-     - +22.1 ps
+     - +34.8 ps
    * - utilization at the floorplan, after repair
-     - 53.0%, 54.5%
+     - 53.0%, 54%
    * - SLVT cells
      - 0%
    * - scan chains
-     - 8 of 1,398 or 1,399 flops, 1 lockup latch
+     - 8 of 1,417 or 1,418 flops, 1 lockup latch
 
 Layout check
 ~~~~~~~~~~~~
@@ -1771,132 +1754,280 @@ check. It exits with 1 when a check fails or a file cannot be read.
      - eight chains from ``scan_in[i]`` to ``scan_out[i]`` through buffers and lockup latches, lengths within 5%,
        every scan flop in exactly one chain
 
-Testbench
----------
+Clock trees and routing
+-----------------------
 
-The self-checking testbench ``tb/plaice_lwe_tb.sv`` (module ``plaice_lwe_tb``) holds the block as ``dut`` with
-every port connected. It stands in for both neighbors and for the host. It drives the three north streams as the
-motion-search block would, takes results on the south edge as mode decision would, and is the AXI4-Lite master on
-the east edge. Every result is compared in all 256 bits with the reference model's vectors in ``tests/cases/``.
-The bench was written from the interface specification and this plan, not from the RTL.
+``make cts`` builds the clock trees on the placed database, ``make route`` routes it, ``make final`` writes the
+final database, netlist, parasitics and GDS, and ``make handoff`` writes the block's abstract and timing views.
+Each stage saves a database and a DEF under ``build/flow/`` and reports the slack at SS and FF.
 
-Clocks and stimulus
-~~~~~~~~~~~~~~~~~~~
+Clock trees
+~~~~~~~~~~~
 
-One process makes both clocks from ``+period_ns`` (0.943 at sign-off), so ``clk_axi`` rises exactly on every second
-rising edge of ``clk_core``. Inputs change an eighth of a period after each edge. Outputs are sampled in
-``always`` blocks at the edge, and the AXI master waits on an event raised by its sampler rather than on the clock.
-Both rules are needed because registers behind a clock gate, or behind netlist clock buffers, update one delta
-after the port's edge, and would otherwise see stimulus or be seen one cycle early.
+Both trees are built in one step from ``BUFx4`` to ``BUFx12f`` LVT buffers under a ``BUFx16f`` root, aiming at a
+clock slew of 40 ps, well inside the 60 ps that sign-off allows. Clock wires are estimated on M5, whose resistance
+is about a third of the platform's default clock estimate. The macros' clock pins are taken off ``clk_core``
+before the tree is built, because the tree builder would otherwise give them a tree of their own that arrives
+earlier than the registers'. Each macro then hangs on the net above the leaf of the nearest ungated core register,
+through a ``BUFx12f`` of its own, since one macro clock pin loads a leaf as much as about 50 flops.
 
-The north streams keep valid high until a beat is taken, and gaps are inserted only between beats. Resets are
-asserted and released a quarter period after an edge, and ``bist_start`` is raised between edges.
+Every AXI-to-core path is timed as a synchronous crossing, so the two trees must arrive together. The AXI tree is
+far smaller, and its root is delayed by ``BUFx4`` cells until its mean arrival at SS lies within half a buffer of
+the core tree's. ``scan_clk`` uses the same trees in ``shift``, and the one chain that passes from one tree to the
+other does so through a lockup latch.
 
-Vectors
+The constraints are read again once the tree exists, because the port budgets follow the tree's mean arrival.
+Setup is then repaired with a 5 ps margin and hold at both corners with a 15 ps margin.
+
+Routing
 ~~~~~~~
 
-The bench reads the files written by ``model/gen_cases.py`` with ``$readmemh`` and fails at once if one is missing
-or malformed (a misplaced last bit, counts outside its storage, superblock numbers that are not consecutive).
+Signals route on M2 to M7 and clocks on M4 to M7. M1 holds only the rails and the cell pins, and M8 and M9 only the
+power grid. The global router gets every track (no layer adjustment), because at the platform's adjustment of 0.25
+it overflowed along the north edge above the reference channels while the detailed router found room there. The
+stage stops on any global overflow. Timing and design rules are repaired on the global routes, the rows are filled
+with decap and filler cells, and the detailed router runs for at most 64 iterations. The kit states no antenna
+rules, so an antenna violation stops the stage as a sign that the technology LEF changed.
+
+Final views
+~~~~~~~~~~~
+
+The final stage extracts the parasitics with the platform's rules. The kit has one set of rules, so the SS, TT and
+FF SPEF files hold the same values. KLayout streams the GDS from the final DEF with the kit's cell layouts. The
+macro has no layout in the kit and stays an empty cell of its LEF size, which the sign-off DRC and LVS take as its
+LEF pins.
+
+Each timing view is written in a session with only its own corner loaded, from ``flow/views.sdc``, the functional
+constraints without the ports' driving cells. With several corners loaded, the fast view would get the slow
+corner's clock-to-output, and the driving cell would be counted into every arc. ``views/`` holds the committed
+copies of the LEF abstract and the three Liberty views, and the sign-off ``rebuilt`` check compares them with
+every new build.
+
+Results
+~~~~~~~
+
+The figures below are from the flow's own reports on the frozen RTL and outline (run r02). Sign-off's own
+figures are in the sign-off section.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
 
-   * - file
-     - use
-   * - ``coef.hex``
-     - the 193 coefficient words, written as ``COEF_LO`` and ``COEF_HI`` pairs
-   * - ``NAME.cfg.hex``
-     - ``THRESH`` for the scenario
-   * - ``NAME.len.hex``
-     - beat and result counts
-   * - ``NAME.smp.hex``, ``NAME.ref.hex``, ``NAME.src.hex``
-     - stream beats with the last bit on top
-   * - ``NAME.res.hex``
-     - expected ``res_data`` in order
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - other
+   * - placement, ideal clocks
+     - +34.8
+     -
+     - 54% of the core
+   * - clock trees
+     - +25.4
+     - +15.0
+     - ``clk_core`` 282.6 ps and ``clk_axi`` 279.2 ps mean insertion at SS, 9 delay buffers on the AXI root
+   * - global route, after repair
+     - +26.9
+     - +15.0
+     - no overflow, tightest gcell 119% of what detailed routing can fill
+   * - detailed route, extracted
+     - +35.0
+     - +10.2
+     - 0 violations after 7 iterations, 585,682 um of global wire
 
-A run can repeat a scenario. Each repeat advances every superblock number (in the three headers and in the
-result's ``sb`` field) by the scenario's superblock count, so that a longer run needs no further files.
+Sign-off and RTL freeze
+-----------------------
 
-After every core reset each north stream discards up to its next ``*_last``. When the bench resets the block with
-its streams at a packet boundary, it therefore leads each stream with a one-beat packet (last bit set) for the
-block to discard. After a reset in the middle of a packet it sends nothing extra, and the result checker
-resynchronizes: it skips expected results up to the first one whose ``sb``, ``tag`` and ``blk`` match, at most 80
-blocks ahead, and from there on requires every result in order.
+``make signoff`` builds the block from a clean checkout to the GDS and the hand-off views, runs the sign-off
+command on the whole configuration, proves the routed netlist equal to the RTL and runs the project checks below.
+Only a sign-off run that ends in ``SIGNOFF PASS`` signs the block off, and every item that it fails and that is
+accepted for now stands in ``signoff/pending`` with its figure and reason. The sign-off run also holds its main
+figures within 2% of ``runs/signoff.csv``, which ``signoff run ... --record`` writes after a change that moves them.
+
+The first full pass (run r02) ended in ``SIGNOFF PASS`` with every check passed, and ``signoff/pending`` holds no
+row. The record of that run gives its figures.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit d50917b, the RTL of run r02. The runs of the first full pass called for no RTL
+change. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and its commit
+message must give it. The outline was frozen at the same time (see "Outline").
+
+Project checks
+~~~~~~~~~~~~~~
+
+The sign-off command does not measure every target of the specification, so the
+project keeps short checks of its own in ``scripts/``. ``make checks`` runs all
+of them on the routed layout (``build/flow/final.def``) and on the output of
+the last sign-off run (``build/signoff/plaice_lwe``), and ``make signoff`` runs
+them after the sign-off command. Each check prints its progress and ends with
+one line that starts with ``PASS`` or ``FAIL`` and names the layout or logs that
+it judged. ``make checks`` goes on after a failure and fails at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it measures
+     - limit
+   * - ``scan_shift``
+     - The netlist written from the layout is simulated in four states from an
+       unknown start, with ``test_mode`` and ``scan_en`` high, while a random
+       pattern is shifted through all eight chains. The delay and polarity
+       from each ``scan_in[i]`` to ``scan_out[i]`` are compared with the chain
+       traced in the DEF.
+     - exactly one matching delay on each chain, equal to its traced length
+   * - ``reset_xcheck``
+     - A four-state RTL simulation from an unknown start asserts both resets
+       for their minimum length, then writes ``THRESH`` and reads ``ID`` over
+       AXI4-Lite. Every ready, valid and response output, ``bist_done``,
+       ``bist_fail`` and ``scan_out`` is sampled before each core edge for 600
+       cycles.
+     - no unknown control output, and both accesses answered
+   * - ``macro_margin``
+     - Setup slack at SS in ``func`` on every path into a macro data pin and
+       out of a macro, with the extracted parasitics of the sign-off run and
+       propagated clocks. Paths that exist only with the collar switched to
+       BIST are left out. The constraints must carry the 10% late derate on
+       the macros.
+     - 47 ps on every path (an estimate, because the macro's Liberty is
+       typical only)
+   * - ``slvt_share``
+     - Instances of each threshold voltage among the logic cells of the
+       layout. Taps, fillers and decaps are not counted.
+     - SLVT at most 35% of cells
+   * - ``chain_lengths``
+     - Each chain is traced from ``scan_in[i]`` through ``SI`` pins, buffers,
+       inverters and lockup latches to ``scan_out[i]``.
+     - lengths within 5% of the shortest, every scan flop in exactly one chain,
+       and no flop outside the chains but the ``bist_start`` synchronizer
+   * - ``utilization``
+     - Cell and macro area over the core area at the floorplan, and the die
+       and core of the layout against the floorplan's.
+     - 53% within 1 point at the floorplan, and the same outline
+   * - ``candidate_rate``
+     - ``FIGURE worst_candidate_cycles`` and ``FIGURE lanes`` from the bench
+       logs of the sign-off run. The run must end with ``BENCH PASS``, and its
+       sources must be those of the checkout.
+     - 80 + 480 / ``LANES`` cycles, 320 at two lanes
+   * - ``clock_slew``
+     - Where an SDC of ``constraints/`` sets ``set_max_transition
+       -clock_path``, the slew at every pin of the clock network (buffers,
+       clock gates and clock pins) in every mode at SS, TT and FF, with the
+       sign-off run's parasitics for that corner.
+     - the SDC's limit. With no such line the check reports that it is not
+       needed.
+
+A check fails when it cannot run. A missing layout, log or SPEF, a SPEF older
+than its layout, bench logs of older sources, a line that cannot be read, a
+crash and a time-out all end in ``FAIL``.
+
+Before routing you can run the checks on another layout. Give
+``CHECK_DEF=build/flow/3_place.def CHECK_PARASITICS=estimate`` to time the
+placed layout with parasitics estimated from the placement and ideal clocks,
+and ``CHECK_SIGNOFF_DIR`` to read the bench logs of another sign-off run.
+
+``make checks-selftest`` shows that each check can fail. It damages a copy of
+the placed layout, the floorplan, the constraints, the RTL or the bench logs
+(one flop's ``SE`` moved to ``bist_start``, 100 flops taken out of a chain,
+every RVT cell made SLVT, two macros removed, the die widened, both periods
+shortened by 15%, the reset of ``bist_done`` removed, the worst-case figure
+raised to 333, a 60 ps clock slew limit added), and it gives some checks a
+missing file, a garbled line or a time-out. It passes only when every check
+fails on its bad input with the expected reason.
+
+Testbench
+---------
+
+The self-checking testbench ``tb/plaice_lwe_tb.sv`` (module ``plaice_lwe_tb``) holds the block as ``dut`` and
+stands in for both neighbors and for the host. It drives the three north streams as the motion-search block
+would, takes results on the south edge as mode decision would, and is the AXI4-Lite master on the east edge.
+Every result is compared in all 256 bits with the vectors that ``model/gen_cases.py`` writes into
+``tests/cases/``. The bench was written from the interface specification and this plan, not from the RTL.
+
+One process makes both clocks from ``+period_ns``, so ``clk_axi`` rises exactly on every second rising edge of
+``clk_core``. Inputs change an eighth of a period after an edge, and outputs are sampled in ``always`` blocks at
+the edge, because registers behind a clock gate update one delta after the port's edge. A monitor therefore
+stamps an output change on the first edge that samples it, one edge after the edge that made it. Resets are
+asserted and released a quarter period after an edge, and ``bist_start`` is raised between edges.
+
+A run can follow its scenario with a second one given by ``+next=NAME``. The second scenario continues the
+superblock numbering without a reset. The bench stops every stream first, waits until ``STATUS.busy`` is clear,
+and then writes the new ``THRESH`` and coefficient set, because coefficient writes while the estimator holds a
+block are refused with SLVERR. A scenario with a file ``NAME.coef.hex`` uses its own coefficients, and the
+others use ``coef.hex``.
 
 Runs
 ~~~~
 
-The sign-off bench entry lists twelve runs. Each prints its progress and ends with ``BENCH PASS`` or
-``BENCH FAIL``.
+The sign-off bench entry lists twelve runs. Each prints ``[cycle] run: step`` lines as it goes and ends with
+``BENCH PASS`` or ``BENCH FAIL``. A run stops after 20 errors, past 400,000 core cycles, or when no beat, result
+or AXI response has been seen for 60,000 core cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 58 14
+   :widths: 30 70
 
    * - plusargs
      - what the run checks
-     - figures
    * - ``+test=workload``
-     - Programs ``THRESH`` and the coefficients, then feeds the workload with the north valids always high and
-       ``res_ready`` high 94% of the time. Every result, ``RESULTS`` and the final ``STATUS`` are checked. The
-       figure counts core cycles from the first sample beat taken to the last result taken, divided by the sum
-       of the results' ``candidates`` fields and rounded up. This run gives the activity for power.
-     - ``candidate_cycles``, ``lanes``
+     - The workload with the north valids always high and ``res_ready`` high 94% of the time. Every result,
+       ``RESULTS`` and the final ``STATUS`` are checked, and the candidate rate must be within
+       80 + 480 / ``LANES`` cycles. Prints ``candidate_cycles`` and ``lanes``, and gives the activity for power.
    * - ``+test=worst``
-     - The single-sample superblocks back to back, measured the same way.
-     - ``worst_candidate_cycles``
+     - The single-sample superblocks back to back, measured the same way (``worst_candidate_cycles``). The first
+       superblock is then replayed one block at a time into an idle engine, each block ending on a different
+       cycle modulo 8. Every block must take the same number of cycles from its last sample beat to its result,
+       because the launch phase restarts when no lane is busy.
    * - ``+test=bist +sram_fault=gen_bank[5]``
-     - March C- started through ``CTRL.bist_start`` with reference bank 5 faulty. Checks ``bist_done``,
-       ``bist_fail``, ``BIST_FAIL`` (exactly bit 5), ``BIST_CYCLES`` (2,560 to 3,000 and within 16 cycles of the
-       pins), ``STATUS``, north readies low during the run, and static pins afterwards. Then no sample is taken
-       before new coefficients, and nothing is estimated while the source block is missing. The faulty bank
-       corrupts every tile, so no result is compared in this run.
-     - ``bist_cycles``
+     - March C- from ``CTRL.bist_start`` with reference bank 5 faulty. ``BIST_FAIL`` is exactly bit 5,
+       ``BIST_CYCLES`` reads 2,564, ``bist_done`` rises 2,568 core edges after the AXI edge that took the write,
+       ``STATUS`` shows no coefficients, tile or source, and the north readies stay low during the run. No
+       sample is then taken before new coefficients, and nothing is estimated without a new source block.
+       Prints ``bist_cycles``.
+   * - ``+test=bist +sram_fault=u_macro``
+     - The same with every macro faulty, so ``BIST_FAIL`` has one bit for each macro of ``CONFIG``.
    * - ``+test=bist_pin``
-     - With no fault: a ``CTRL.bist_start`` during traffic is refused and flagged and the results stay correct,
-       a start from the ``bist_start`` pin passes, and a second request during the run is refused with one
-       ``bist_done`` only. The first superblock is then replayed, with no sample taken before new coefficients
-       and no result before the tile is sent again, and its results are checked.
-     -
+     - With no fault: a start during traffic is refused and flagged and the results stay correct. Starts inside
+       an open tile packet, inside an open source packet, and while the rest of an overlong packet is discarded
+       are refused, and each overlong packet sets ``framing_error``. A start from the ``bist_start`` pin passes,
+       a second request during the run is refused, and ``bist_done`` rises once. The first superblock is
+       replayed and checked after new coefficients and a new tile.
    * - ``+test=reset_core``
-     - A core reset alone during the coefficient load, with the tile and source loads stopped inside packets and
-       a read in flight. A second one with all three streams inside packets and both AXI channels busy. Readies
-       and ``res_valid`` stay low in reset, beats and accesses are offered from the first cycle after it, every
-       access is answered correctly, ``THRESH`` survives, ``STATUS`` and ``RESULTS`` are cleared, the streams
-       realign and at least one full superblock of later results is correct.
-     -
+     - Core resets alone: during the coefficient load with the tile and source stopped inside packets, with all
+       three streams inside packets and both AXI channels busy, and twice while a candidate is in the warp.
+       ``THRESH`` survives, ``STATUS`` and ``RESULTS`` are cleared, and the streams realign so that at least one
+       full superblock of later results is correct.
    * - ``+test=reset_axi``
-     - An AXI reset alone in mid-traffic with a read in flight. ``smp_ready`` stays low until the AXI domain is
-       out of reset, ``THRESH`` reads 16 in the first AXI cycle after it, the core keeps its coefficients and
-       blocks, and every result and the final ``RESULTS`` match with nothing lost. The sample stream is held
-       inside a block during the reset, so that no sample is taken with the default ``THRESH``.
-     -
-   * - ``+test=reset_both``
-     - Both resets at their minimum length (8 core cycles, 4 AXI cycles) as the first reset of the run, then each
-       alone and both overlapping in either order. A core reset, an AXI reset and both are each swept over every
-       core cycle of one ``COEF_HI`` write: a core reset never loses the write or its ``OKAY``, and the slave
-       serves the next access. A superblock is then estimated and checked.
-     -
+     - An AXI reset alone in mid-traffic with a read in flight. ``THRESH`` reads 16 in the first AXI cycle after
+       it, and the core keeps its coefficients and blocks with no result lost.
+   * - ``+test=reset_both +verilator+rand+reset+2``
+     - From a random start state, both resets at their minimum length (8 core cycles, 4 AXI cycles), each alone,
+       and both overlapping in either order. A core reset, an AXI reset and both are each swept over every core
+       cycle of one ``COEF_HI`` write. A superblock is then estimated and checked.
    * - ``+test=collide``
-     - Unmapped reads and writes and partial ``wstrb`` get SLVERR and change nothing, ``COEF_INDEX`` above 192 is
-       refused, a write and a read offered together to ``THRESH`` or ``COEF_INDEX`` return the written value, and
-       a second write offered before the first response is held until that response is accepted. Coefficients
-       are loaded with ``COEF_LO`` and ``COEF_HI`` on consecutive AXI edges. A short tile, a long source packet
-       and a block of an older superblock lead the streams. Coefficient writes in the middle of a block and while
-       backpressure holds a result get SLVERR, and every result is unchanged. ``framing_error``, ``sb_drop`` and
-       ``coef_refused`` are set at the end and cleared by ``CTRL.clear_flags``.
-     -
-   * - ``+test=edges``, ``+test=degenerate``, ``+test=short``, ``+test=shear``
-     - The named scenario with 25% random gaps on every stream and ``res_ready`` high 70% of the time, every
-       result, ``RESULTS`` and the final ``STATUS`` checked.
-     -
+     - Unmapped accesses and partial strobes get SLVERR, writes to read-only registers are ignored, write-only
+       registers read 0, and ``COEF_INDEX`` above 192 and ``COEF_HI`` past phase 192 are refused. A write and a
+       read offered together, and a second write offered before the first response, are ordered as specified.
+       A short tile, a long source packet and a stale block lead the streams, and coefficient writes during a
+       block and under backpressure are refused. A tile of an older superblock is then stopped inside its packet.
+       The next superblock's first block must discard it with ``sb_drop`` alone and no ``framing_error``, and that
+       superblock's results must match.
+   * - ``+test=edges +next=short``
+     - The largest motions at every tile edge, and warped spans that start at every position from 15 pixels
+       outside each edge of the tile up to the edge. Then a superblock of 10 blocks that ends on ``last_block``,
+       and a full one. Every stream has 25% gaps, and ``res_ready`` is high 70% of the time.
+   * - ``+test=degenerate``
+     - A block with no samples, all samples outliers, one sample, collinear and repeated samples, samples at
+       the range limits, clamped parameters and equal costs, with the same gaps.
+   * - ``+test=shear +next=taps``
+     - Sheared models, and first candidates within 7 of both shear limits on either side, followed by a
+       superblock filtered with a random coefficient set of its own.
 
 Monitors
 ~~~~~~~~
 
-These checks run through every run once the first reset has acted. A monitor reports its first failure only, so
-that the run goes on to check results.
+These checks run through every run once the first reset has acted. Each reports its first failure only, so that
+the run goes on to check results. Edge N counts from the last edge of the domain before the pin changed.
 
 .. list-table::
    :header-rows: 1
@@ -1904,68 +2035,45 @@ that the run goes on to check results.
 
    * - monitor
      - rule
-   * - north readies in core reset
-     - low from the second core edge after the assertion, and for three edges after the release
-   * - ``res_valid`` in core reset
-     - low from the sixth core edge after the assertion
-   * - AXI readies
-     - low from the second AXI edge of an AXI reset, from the sixth core edge of a core reset, and for two AXI
-       edges after either release
-   * - AXI valids in AXI reset
-     - ``s_axi_bvalid`` and ``s_axi_rvalid`` low from the fourth AXI edge
-   * - ``smp_ready`` in AXI reset
-     - low from the fourth AXI edge and for two AXI edges after the release
-   * - north readies during BIST
-     - low from six cycles after the start until ``bist_done``
+   * - north readies, core reset
+     - low from core edge 3 after the assertion up to edge 6 after the release
+   * - ``res_valid``, core reset
+     - low from core edge 7 after the assertion up to edge 7 after the release
+   * - ``smp_ready``, AXI reset
+     - low from AXI edge 4 after the assertion up to AXI edge 5 after the release
+   * - AXI readies and valids, AXI reset
+     - low from AXI edge 3 after the assertion up to AXI edge 5 after the release
+   * - AXI readies, core reset
+     - low at every AXI edge from core edge 6 after the assertion up to core edge 9 after the release
+   * - north readies, BIST
+     - low from six cycles after the request until ``bist_done``
    * - registered outputs
      - core outputs change only on core edges, AXI outputs only on AXI edges
-   * - write handshake
-     - ``s_axi_awready`` equals ``s_axi_wready``, is high for one cycle and only with both valids
-   * - one access at a time
-     - no address is taken while a response is outstanding, and no response comes without an access
-   * - write before read
-     - a read is not taken when a write and a read have both been waiting for two edges
+   * - AXI handshakes
+     - ``s_axi_awready`` equals ``s_axi_wready`` and is high for one cycle with both valids, one access at a
+       time, and a waiting write goes before a waiting read
    * - held result
      - a result waiting for ``res_ready`` keeps ``res_valid`` and ``res_data``
    * - BIST pins
      - ``bist_done`` and ``bist_fail`` do not change after a run until the next start or core reset
 
-Running it
-~~~~~~~~~~
-
-Build the bench from the project's root into a folder outside the repository, then run each entry from the root,
-because the vectors are read from ``tests/cases/``:
-
-.. code-block:: sh
-
-   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module plaice_lwe_tb \
-     -Mdir /var/cache/plaice_lwe/work/tb/obj rtl/*.sv tb/fakeram_256x64.sv tb/ICGx1_ASAP7_75t_R.sv \
-     tb/plaice_lwe_tb.sv -o tbsim
-   /var/cache/plaice_lwe/work/tb/obj/tbsim +test=workload +period_ns=0.943
-
-A run prints ``[cycle] run: step`` lines as it goes. A failure prints ``ERROR at T ps (core cycle N, run R):``
-with the port or register, the expected value and the value seen; a differing result lists each differing field
-as expected/seen. ``+trace_axi`` prints every AXI edge. A run fails after 20 errors, when it exceeds its cycle
-limit, or when no beat, result or AXI response has been seen for 60,000 core cycles. An AXI access that gets no
-ready or no response within 6,000 AXI cycles is reported as lost.
-
 Results
 ~~~~~~~
 
-On the RTL in ``rtl/`` when this section was written, all twelve runs pass, in about 4.2 s of simulation altogether
-(the build takes about four minutes).
+These figures come from ``signoff run signoff/plaice_lwe.toml --only lock,design,bench,coverage,mutants -j 4``
+on the RTL in ``rtl/``. All twelve runs pass in about 3.7 s of simulation altogether.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run
+     - run or check
      - value
      - limit
    * - ``candidate_cycles``
      - ``+test=workload``
      - 285
-     - 320 (80 + 480 / ``LANES``)
+     - 320
    * - ``lanes``
      - ``+test=workload``
      - 2
@@ -1978,11 +2086,39 @@ On the RTL in ``rtl/`` when this section was written, all twelve runs pass, in a
      - ``+test=bist +sram_fault=gen_bank[5]``
      - 2,565
      - 3,000
+   * - lines covered
+     - coverage
+     - 99.6% (1,335 of 1,341)
+     - 90%
+   * - branches covered
+     - coverage
+     - 98.9% (555 of 561)
+     - 90%
+   * - mutants caught, all modules
+     - mutants
+     - 29 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - mutants
+     - 19 of 20
+     - 14 of 20
 
-The bench entry makes only reference bank 5 faulty. The ``bist`` run also takes ``gen_bank[N]`` (for N below 4
-it names a source macro as well) and ``gen_copy[N]``, and it passed by hand with ``gen_bank[2]``, ``gen_bank[7]``
-and ``gen_copy[3]``. The bench does not check ``scan_out``, which the layout's scan chains drive, and it holds the
-scan and test-mode pins at 0.
+``bist_cycles`` counts core cycles from the response to the ``CTRL`` write to the first edge that samples
+``bist_done`` high. Coverage needs no exclusion. The points that are not reached are the default arms of two
+state decoders, the AXI side waiting for a core answer (the core always answers within one AXI cycle at the
+stated clock ratio), a tile release while the tile intake is between packets, and a third job queued on one lane
+in ``lwe_cost``. The last cannot occur, because a lane's jobs start at least 120 cycles apart and each one ends
+within about 130 cycles.
+
+Two mutants survive, and neither can change an output:
+
+* ``bist_data_q`` inverted in the collar of reference bank 2. The collar then writes and expects the complement
+  of every March C- pattern, so every fault that the test finds is still found. The only lasting difference is
+  that the bank holds all ones after the run instead of all zeros, and the tile is always loaded again before
+  any of its rows is read.
+* ``count == 2'd2`` stuck at 1 in the job tag queue of lane 0 in ``lwe_cost``. It also loads ``second`` when the
+  queue holds at most one job, where ``second`` is not read before it is written again. The case that the
+  condition decides, a third job on one lane, cannot occur.
 
 Reference model and test vectors
 --------------------------------

@@ -89,7 +89,7 @@ has +189.4 ps (estimate, with the macro's 218 ps clock-to-output derated to 239.
 (``sum_by1`` to a multiplier's partial product) has +53.1 ps. Eight scan chains of 1,417 and 1,418 flops were
 stitched by location, with one lockup latch where chain 7 passes from the core clock tree to the AXI tree.
 
-The placed netlist was proved equal to the RTL (``make eqcheck``, with ``scan_en`` held at 0), the early sign-off
+The placed netlist was proved equal to the RTL (``make equiv``, with ``scan_en`` held at 0), the early sign-off
 run passed its lock, placement, exceptions, constrained and sdc checks, and the floorplan check passed every item.
 
 Not checked in this run: clock trees, hold, routing, IR drop and the sign-off run as a whole.

@@ -30,3 +30,17 @@ not judged and shows as a dash. Figures that rest on the typical-only macro view
      - 51,150 synthesized
      - 20,141 placed, 54%
      - ``r01_first_placement.rst``
+   * - r02
+     - d50917b
+     - routed, GDS, views, whole sign-off: ``SIGNOFF PASS``
+     - +43.0 (sign-off), +35.0 (flow)
+     - 0
+     - +10.3 at FF
+     - 0
+     - 0
+     - 50,818 synthesized, 61,854 routed
+     - 9,436 in cells, 55.8% with the macros
+     - ``r02_first_full_pass.rst``
+
+``signoff.csv`` is written by ``signoff run signoff/plaice_lwe.toml --record`` and holds the main figures of the
+last recorded run (r02), which every later sign-off run is held to within 2%.
