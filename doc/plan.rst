@@ -844,8 +844,9 @@ read uses three banks. The read takes four cycles from the loop control's reques
 The cycle R+2 path starts at the macro. With 943 ps, 30 ps of uncertainty, the 47 ps margin and a macro clock to
 output of 240 ps (218 ps typical with the 10% derate), 626 ps remain for the select logic, the wires from the banks
 and the setup. Synthesis of ``lwe_ref_tile`` alone with 130 ps of setup uncertainty (so 53 ps beyond the margin for
-wires) met this path with 2 ps to spare, through six cells after the macro. Placement has not been run, so the
-300 um wire from the far bank is not yet in that figure.
+wires) met this path with 2 ps to spare, through six cells after the macro. In the routed block of run r02, with
+the wire from the far bank, the worst path out of a macro has 132.7 ps of setup slack at SS against the 47 ps that
+the margin asks for, by the project's macro margin check.
 
 Tile intake
 ~~~~~~~~~~~

@@ -104,6 +104,12 @@ signal nets; 458,849 um of signal wire; the DRC deck clean in the 80 windows tha
 branches 98.93% covered; mutants 29 of 30 (all) and 19 of 20 (control) caught. ``runs/r02_signoff.txt`` and
 ``runs/r02_checks.txt`` hold excerpts of both reports.
 
+``make signoff`` on a clean clone of commit f155c76 rebuilt everything from synthesis and repeated the run in 43
+minutes: ``SIGNOFF PASS``, the record check held all 20 figures to ``runs/signoff.csv``, the routed netlist was
+proved equal to the RTL, and the eight project checks passed with the same figures. The layout is the same at a
+fixed thread count (the final DEF of the frozen-outline rebuild had the same digest as before). ``make
+checks-selftest`` caught 20 of 20 damaged inputs.
+
 A first whole run on the same layout, while the testbench was being changed for the new reset timing, failed
 coverage and gatesim on five runs whose checks were wrong (a BIST end counted one edge late, a framing flag
 cleared by the testbench itself, and coefficient writes issued while the block was busy) and record, since
