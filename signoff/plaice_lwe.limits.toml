@@ -85,3 +85,8 @@ max = 0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 3000
+
+# Outline fixed at RTL freeze: 432.54 x 86.94 um die, 5:1 from 53% utilization; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 37605.1
