@@ -175,3 +175,57 @@ Second review
      - serious
      - Each access reaches the core as a toggle with its address and data held until the core answers.
      - ``+test=collide``
+
+Test-mode bypass review
+-----------------------
+
+The test-mode bypass at the macros changed the test architecture after the RTL freeze, so the changed plan and the
+requirements were given to one reviewer who had no part in it before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-28
+     - ``test_mode`` now drives about 1,000 pins across the macro row, but its case analysis hid it from the flow's
+       port buffering and repair, so one hand-placed BUFx2 (92 fF limit) would drive some 370 fF, and the bypass
+       paths would see no hold repair before sign-off.
+     - high
+     - The flow frees ``test_mode`` as it frees ``scan_en`` (load, clock tree and later stages), the hand-placed
+       buffer is gone, and the constraint check still holds it at 0.
+     - run r03, sign-off ``electrical`` and ``slack`` in every mode
+   * - DR-29
+     - The exceptions table and the unread-input allowance still said that ``test_mode`` drives no logic, which would
+       have hidden an unconnected bypass, and nothing said how test mode is left, so the macros could take random
+       accesses from a scanned state.
+     - medium
+     - ``test_mode`` left the unread-input allowance and the exceptions give the new reasons. The interface
+       specification states that ``test_mode`` changes only with the clocks stopped and gives the exit sequence
+       through both resets.
+     - ``+test=bypass`` (leaves test mode by the stated sequence and runs a functional case)
+   * - DR-30
+     - A BIST run requested in test mode compared bypass words, whose bit 8 is the complement of the expected data,
+       and its outcome was not specified.
+     - low
+     - The outcome is specified: every collar fails, ``BIST_FAIL`` is all ones and ``bist_fail`` is high. Requests
+       stay enabled in test mode, so that the request logic is observed in capture.
+     - ``+test=bypass``
+   * - DR-31
+     - ``lwe_coef_store`` had no scan enable and none of the three memory units had ``test_mode``, so the plan's
+       wrapper ports could not be connected as written.
+     - low
+     - The three units pass ``test_mode`` to their wrappers. The bypass clock gate takes ``test_mode`` as its enable
+       and ties its test enable low, since ``test_mode`` is high in every shift cycle.
+     - ``make equiv``, the capture test (``check-scan_capture``)
+   * - DR-32
+     - The plan gave neither the cost of the bypass nor its effect on the reference read path, where one AND-OR gate
+       costs 40 to 55 ps at SS.
+     - low
+     - The plan gives both from run r03 (cells, chains, utilization, read-path slack) and names a fallback that keeps
+       the read path at its old depth.
+     - ``check-macro_margin`` on run r03

@@ -112,8 +112,8 @@ All ports are synchronous to ``clk_core`` except the AXI4-Lite ports (``clk_axi`
      - in
      - 1
      - east
-     - scan test mode, 0 in functional use. It selects the timing mode and drives no logic, because every
-       reset is synchronous and the tester drives the reset pins through their synchronizers.
+     - scan test mode, 0 in functional use and in BIST. While it is high every macro is idle and its read data
+       comes from a scan-loadable bypass register (see "Scan test").
    * - ``scan_en``
      - in
      - 1
@@ -403,6 +403,29 @@ During a run ``STATUS.bist_running`` is set and the north readies stay low. At i
 at most 3,000 core cycles. March C- leaves every macro holding its last pattern, so the run clears
 ``STATUS.coef_ready``, the tile and both source blocks: sample intake then waits for new coefficients, and no block
 is estimated before a new tile and source block have been loaded.
+
+Scan test
+---------
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, on the core and AXI clock pins, which both
+carry the scan clock during test. ``scan_en`` high shifts every chain by one flop on each rising edge, and a chain
+inverts its data at every flop. ``test_mode`` must be high from the first shift cycle to the last capture cycle,
+and it may change only while the clocks are stopped.
+
+While ``test_mode`` is high, no macro is read or written. Each macro wrapper instead holds a 64-bit bypass word
+that it captures on every rising edge from the request in front of its macro: write data XOR the address on bits 0
+to 7, write data XOR the chip enable request on bit 8, write data XOR the write enable on bit 9, and write data on
+bits 10 to 63. The read data and the BIST compare of that wrapper take the bypass word in place of the macro's
+output. The bypass words are part of the chains, so a capture cycle (``scan_en`` low) loads each of them from the
+request that the scanned state presents, and loads every register that reads a macro from a bypass word.
+``bist_start`` and ``CTRL.bist_start`` keep their function in test mode. A BIST run then compares bypass words,
+whose bit 8 is the complement of the expected data on every read, so it ends with every bit of ``BIST_FAIL`` set and
+``bist_fail`` high. Such a run says nothing about the macros.
+
+To leave test mode, stop the clocks, lower ``scan_en``, start the clocks and hold both resets for at least their
+minimum lengths (see "Clocks and resets") with ``test_mode`` still high, stop the clocks again, lower ``test_mode``,
+and release the resets. Until ``test_mode`` falls the macros stay idle, and the resets clear whatever state the last
+pattern left.
 
 Clocks and resets
 -----------------

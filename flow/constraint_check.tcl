@@ -2,8 +2,8 @@
 
 source [file dirname [info script]]/load_design.tcl
 
-# Hold scan_en as the mode's constraints do, which the flow frees for repair
-set_case_analysis 0 [get_ports scan_en]
+# Hold scan_en and test_mode as the mode's constraints do, which the flow frees for repair
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
 # Report every endpoint that no clock or budget reaches

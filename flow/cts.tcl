@@ -104,7 +104,7 @@ puts [format "clock trees balanced with %d buffers at the AXI root, %.1f ps apar
 # Read the constraints again, since the port budgets follow the built tree
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners

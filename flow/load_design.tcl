@@ -34,8 +34,9 @@ set_dont_use $dont_use
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Free scan_en, so that it gets a buffer tree and the shift paths are repaired too
-unset_case_analysis [get_ports scan_en]
+# Free scan_en and test_mode, so that both get buffer trees and the shift and
+# bypass paths are repaired too
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Limit the routing layers once tracks exist
 if {$from_db} {

@@ -49,9 +49,10 @@ set_dont_use $dont_use
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Free scan_en, so that the shift paths stay repaired
+# Free scan_en and test_mode, so that the shift and bypass paths stay repaired.
+# A script that times one mode as sign-off does sets free_scan_en to 0.
 if {![info exists free_scan_en] || $free_scan_en} {
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -15,9 +15,8 @@ save_stage 3_2_scan_stitch
 # Place again for timing with the chains in
 global_placement -timing_driven -density $place_density
 
-# Buffer every port, and test_mode by hand because its case analysis hides it from buffer_ports
+# Buffer every port
 buffer_ports
-insert_buffer -net test_mode -buffer_cell BUFx2_ASAP7_75t_R -buffer_name test_mode_buffer -net_name test_mode_buffered
 estimate_parasitics -placement
 
 # Repair slews, loads and long wires, then setup at the slow corner

@@ -5,6 +5,7 @@ module lwe_coef_store #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    test_mode,
   input  logic                    coef_lo_we,
   input  logic                    coef_hi_we,
   input  logic [31:0]             coef_wdata,
@@ -58,6 +59,7 @@ module lwe_coef_store #(
     lwe_sram_256x64 u_sram (
       .clk        (clk),
       .rst        (rst),
+      .test_mode  (test_mode),
       .ce         (commit_valid | rd_ce[c]),
       .we         (commit_valid),
       .addr       (commit_valid ? commit_index : rd_addr[8*c +: 8]),

@@ -6,6 +6,7 @@ module lwe_ref_tile #(
   input  logic               clk,
   input  logic               rst,
   input  logic               test_en,
+  input  logic               test_mode,
   input  logic               load_open,
   input  logic               framing_resync,
   input  logic               flush,
@@ -382,6 +383,7 @@ module lwe_ref_tile #(
     lwe_sram_256x64 u_sram (
       .clk        (clk),
       .rst        (rst),
+      .test_mode  (test_mode),
       .ce         (bank_ce[i]),
       .we         (bank_we[i]),
       .addr       (bank_addr[8*i +: 8]),

@@ -3,6 +3,7 @@
 module lwe_sram_256x64 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -26,11 +27,14 @@ module lwe_sram_256x64 (
   logic        bist_check_q;
   logic        compare_pending;
   logic        expected;
+  logic        ce_request;
   logic        macro_ce;
   logic        macro_we;
   logic [7:0]  macro_addr;
   logic [63:0] macro_wdata;
   logic [63:0] macro_rdata;
+  logic        bypass_clk;
+  logic [63:0] bypass_q;
 
   // Register the BIST broadcast
   always_ff @(posedge clk) begin
@@ -45,17 +49,20 @@ module lwe_sram_256x64 (
   // Select functional or BIST inputs
   always_comb begin
     if (sel_q) begin
-      macro_ce = bist_ce_q;
+      ce_request = bist_ce_q;
       macro_we = bist_we_q;
       macro_addr = bist_addr_q;
       macro_wdata = {64{bist_data_q}};
     end else begin
-      macro_ce = ce;
+      ce_request = ce;
       macro_we = we;
       macro_addr = addr;
       macro_wdata = wdata;
     end
   end
+
+  // Hold the macro idle in scan test
+  assign macro_ce = ce_request & ~test_mode;
 
   fakeram_256x64 u_macro (
     .rd_out  (macro_rdata),
@@ -66,7 +73,22 @@ module lwe_sram_256x64 (
     .ce_in   (macro_ce)
   );
 
-  assign rdata = macro_rdata;
+  // Capture each request in the bypass word during scan test. Every macro input
+  // reaches one bypass flop, through at most one XOR.
+  lwe_clock_gate u_bypass_gate (
+    .clk     (clk),
+    .en      (test_mode),
+    .test_en (1'b0),
+    .rst     (rst),
+    .gclk    (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_q <= macro_wdata ^ {54'd0, macro_we, ce_request, macro_addr};
+  end
+
+  // Read the bypass word in place of the macro in scan test
+  assign rdata = test_mode ? bypass_q : macro_rdata;
 
   // Mark a checked read for the compare
   always_ff @(posedge clk) begin
@@ -78,7 +100,7 @@ module lwe_sram_256x64 (
   always_ff @(posedge clk) begin
     if (rst || bist_clear)
       bist_fail <= 1'b0;
-    else if (compare_pending && macro_rdata != {64{expected}})
+    else if (compare_pending && rdata != {64{expected}})
       bist_fail <= 1'b1;
   end
 

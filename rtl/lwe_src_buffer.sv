@@ -4,6 +4,7 @@ module lwe_src_buffer (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_en,
+  input  logic         test_mode,
   input  logic         load_open,
   input  logic         framing_resync,
   input  logic         flush,
@@ -212,6 +213,7 @@ module lwe_src_buffer (
     lwe_sram_256x64 u_sram (
       .clk        (clk),
       .rst        (rst),
+      .test_mode  (test_mode),
       .ce         (macro_ce[i]),
       .we         (macro_we[i]),
       .addr       (macro_addr[8*i +: 8]),

@@ -376,6 +376,7 @@ module plaice_lwe #(
   lwe_ref_tile #(.LANES(LANES)) u_ref_tile (
     .clk            (clk_core),
     .rst            (core_rst),
+    .test_mode      (test_mode),
     .test_en        (scan_en),
     .load_open      (stream_open),
     .framing_resync (framing_resync),
@@ -438,6 +439,7 @@ module plaice_lwe #(
   lwe_coef_store #(.LANES(LANES)) u_coef_store (
     .clk        (clk_core),
     .rst        (core_rst),
+    .test_mode  (test_mode),
     .coef_lo_we (coef_lo_we),
     .coef_hi_we (coef_hi_we),
     .coef_wdata (coef_wdata),
@@ -459,6 +461,7 @@ module plaice_lwe #(
   lwe_src_buffer u_src_buffer (
     .clk            (clk_core),
     .rst            (core_rst),
+    .test_mode      (test_mode),
     .test_en        (scan_en),
     .load_open      (stream_open),
     .framing_resync (framing_resync),

@@ -54,8 +54,8 @@ reason = "Lockup latches where a scan chain passes from the clk_core tree to the
 
 [[allow]]
 what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "test_mode"]
-reason = "The AXI4-Lite slave ignores the byte offset of word-aligned addresses and the protection bits. test_mode selects the scan modes' timing by case analysis alone: every reset is synchronous and reaches its units from its pin through the synchronizer, so no logic depends on it"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "The AXI4-Lite slave ignores the byte offset of word-aligned addresses and the protection bits"
 
 [[crossing]]
 scheme = "reset"
