@@ -18,9 +18,12 @@ CHECK_PARASITICS ?= $(CHECK_SIGNOFF_DIR)/parasitics
 # Flops that stay out of the chains
 CHECK_UNCHAINED ?= u_bist_sync.*
 
-CHECKS := scan_shift reset_xcheck macro_margin slvt_share chain_lengths utilization candidate_rate clock_slew
+CHECKS := scan_shift scan_capture reset_xcheck macro_margin slvt_share chain_lengths utilization candidate_rate clock_slew
 
-.PHONY: checks checks-selftest $(addprefix check-,$(CHECKS))
+# Layout of the wrapper copy whose read data stays on the macro in test mode
+CAPTURE_BAD_BUILD ?= build/capture_bad
+
+.PHONY: checks checks-selftest capture-selftest $(addprefix check-,$(CHECKS))
 
 # Run every check, even after a failure, and fail at the end
 checks:
@@ -34,6 +37,10 @@ checks:
 
 check-scan_shift:
 	$(CHECK_PYTHON) scripts/scan_shift.py --def $(CHECK_DEF) --build $(CHECKS_BUILD)/scan_shift \
+	  --sim "$(SIM) $(SIM_FLAGS)" --layout-tool "$(CHECK_LAYOUT_TOOL)" --threads $(CHECKS_THREADS)
+
+check-scan_capture:
+	$(CHECK_PYTHON) scripts/scan_capture.py --def $(CHECK_DEF) --build $(CHECKS_BUILD)/scan_capture \
 	  --sim "$(SIM) $(SIM_FLAGS)" --layout-tool "$(CHECK_LAYOUT_TOOL)" --threads $(CHECKS_THREADS)
 
 check-reset_xcheck:
@@ -64,4 +71,9 @@ check-clock_slew:
 checks-selftest:
 	$(CHECK_PYTHON) scripts/selftest.py --build $(CHECKS_BUILD)/selftest --placed $(CHECK_PLACED_DEF) \
 	  --floorplan $(CHECK_FLOORPLAN_DEF) --constraints constraints --bench $(CHECK_SIGNOFF_DIR)/bench \
-	  --sim "$(SIM) $(SIM_FLAGS)" --layout-tool "$(CHECK_LAYOUT_TOOL)" --threads $(CHECKS_THREADS)
+	  --sim "$(SIM) $(SIM_FLAGS)" --layout-tool "$(CHECK_LAYOUT_TOOL)" --threads $(CHECKS_THREADS) \
+	  --capture-build $(CAPTURE_BAD_BUILD) $(if $(SELFTEST_ONLY),--only $(SELFTEST_ONLY))
+
+# Only the scan capture cases, which synthesize and place the damaged wrapper
+capture-selftest:
+	$(MAKE) --no-print-directory checks-selftest SELFTEST_ONLY=scan_capture

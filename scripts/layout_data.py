@@ -191,6 +191,7 @@ def trace_chains(layout, chains):
         if net is None:
             raise CheckError(f"{layout.path}: port {port} is missing")
         flops, latches, inverted = [], [], 0
+        parities = []
         visited = set()
         end = None
         while end is None:
@@ -210,8 +211,11 @@ def trace_chains(layout, chains):
             if output is None:
                 raise CheckError(f"chain {chain}: {name} has no output net")
             (flops if kind == "flop" else latches).append(name)
+            if kind == "flop":
+                parities.append(inverted)
             net = output
-        results.append({"chain": chain, "flops": flops, "latches": latches, "inverted": inverted, "end": end})
+        results.append({"chain": chain, "flops": flops, "latches": latches, "inverted": inverted, "end": end,
+                        "parities": parities})
     return results
 
 

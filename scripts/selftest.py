@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import json
 import os
 import re
 import shlex
@@ -163,6 +164,80 @@ def damage_reset(out_dir):
     return out_dir
 
 
+def hold_bypass_select(out_dir):
+    # Take the wrapper's read data from the macro in test mode too
+    wrapper = os.path.join(ROOT, "rtl", "lwe_sram_256x64.sv")
+    text = read(wrapper)
+    macro_output = re.search(r"\.rd_out\s*\(\s*(\w+)\s*\)", text)
+    if not macro_output:
+        raise CheckError(f"no rd_out connection in {wrapper}")
+    source = macro_output.group(1)
+    assignment = r"(?<![\w.])rdata\s*=(?!=)\s*([^;]+);"
+    assignments = re.findall(assignment, text)
+    if not any(value.strip() != source for value in assignments):
+        raise CheckError(f"{wrapper} has no assignment of rdata other than {source}")
+    text = re.sub(assignment, f"rdata = {source};", text)
+    return write(os.path.join(out_dir, "lwe_sram_256x64.sv"), text)
+
+
+def place_copy(folder, wrapper, threads):
+    # Synthesize and place the RTL with the damaged wrapper in a build of its own
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        files = json.load(handle)["files"]
+    original = "rtl/lwe_sram_256x64.sv"
+    if original not in files:
+        raise CheckError(f"{original} is not in the design's file list")
+    rtl = [wrapper if name == original else name for name in files]
+    log_path = os.path.join(folder, "place.log")
+    arguments = ["make", "--no-print-directory", "place", f"SYNTH_DIR={folder}/synth", f"FLOW_BUILD={folder}/flow",
+                 "RTL=" + " ".join(rtl), f"SYNTH_THREADS={threads}", f"PNR_THREADS={threads}"]
+    print(f"selftest scan_capture: placing the damaged RTL, log in {log_path}", flush=True)
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(arguments, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=3600)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"placing the damaged RTL timed out, log in {log_path}")
+    if result.returncode != 0:
+        raise CheckError(f"placing the damaged RTL failed, log in {log_path}")
+    layout = os.path.join(folder, "flow", "3_place.def")
+    if not os.path.isfile(layout):
+        raise CheckError(f"{layout} was not written")
+    return layout
+
+
+def bypass_flops(placed, wrapper_index):
+    # List the bypass flops of one wrapper by bit
+    wrappers = {}
+    for name, master in Layout(placed, nets=False).components.items():
+        match = re.match(r"^(.+)\.bypass_q(?:_reg)?\\?\[(\d+)\\?\](?:\$\S*)?$", name)
+        if match and master.startswith("SDFH"):
+            wrappers.setdefault(match.group(1), {})[int(match.group(2))] = name
+    if len(wrappers) <= wrapper_index:
+        raise CheckError(f"{placed} holds bypass flops in {len(wrappers)} wrappers")
+    wrapper = sorted(wrappers)[wrapper_index]
+    return wrapper, wrappers[wrapper]
+
+
+def damage_bypass_data(placed, out):
+    # Feed bits 10 to 63 of one bypass word from the data of bit 10
+    wrapper, flops = bypass_flops(placed, 0)
+    if sorted(flops) != list(range(64)):
+        raise CheckError(f"{wrapper} has {len(flops)} bypass flops")
+    text = read(placed)
+    for bit in range(11, 64):
+        text = move_connection(text, f"( {flops[bit]} D )", f"( {flops[10]} D )")
+    return write(out, text), wrapper
+
+
+def enable_in_shift(placed, out):
+    # Drive one macro's chip enable from scan_en
+    macros = sorted(name for name, master in Layout(placed, nets=False).components.items()
+                    if master == "fakeram_256x64")
+    if not macros:
+        raise CheckError(f"no macro in {placed}")
+    return write(out, move_connection(read(placed), f"( {macros[0]} ce_in )", "( PIN scan_en )")), macros[0]
+
+
 def truncate(path, out):
     # Cut the layout short in its nets
     text = read(path)
@@ -201,6 +276,7 @@ def main():
     parser.add_argument("--sim", required=True)
     parser.add_argument("--layout-tool", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--capture-build", required=True, help="build folder of the damaged wrapper's layout")
     parser.add_argument("--only", nargs="+")
     args = parser.parse_args()
 
@@ -224,6 +300,26 @@ def main():
                           [*python, script("scan_shift"), "--def", layout, *common], "does not repeat scan_in"))
             cases.append(("scan_shift", "missing layout",
                           [*python, script("scan_shift"), "--def", absent + ".def", *common], "is missing"))
+        if case("scan_capture"):
+            folder = os.path.join(build, "scan_capture")
+            common = ["--build", folder, "--sim", args.sim, *tool, "--threads", str(args.threads)]
+            capture_build = os.path.abspath(args.capture_build)
+            wrapper = hold_bypass_select(os.path.join(capture_build, "rtl"))
+            print(f"selftest scan_capture: read data of {wrapper} held at the macro", flush=True)
+            layout = place_copy(capture_build, wrapper, args.threads)
+            cases.append(("scan_capture", "bypass multiplexer held at the macro",
+                          [*python, script("scan_capture"), "--def", layout, *common], "unknown after the capture"))
+            layout, macro = enable_in_shift(args.placed, os.path.join(folder, "enabled.def"))
+            print(f"selftest scan_capture: ce_in of {macro} moved onto scan_en", flush=True)
+            cases.append(("scan_capture", "one macro enabled by scan_en",
+                          [*python, script("scan_capture"), "--def", layout, *common], "not idle at every edge"))
+            layout, wrapper = damage_bypass_data(args.placed, os.path.join(folder, "folded.def"))
+            print(f"selftest scan_capture: bits 10 to 63 of {wrapper}.bypass_q fed from bit 10", flush=True)
+            cases.append(("scan_capture", "bypass word fed from one data bit",
+                          [*python, script("scan_capture"), "--def", layout, *common],
+                          "^(?!.*unknown after).*without the expected bypass word"))
+            cases.append(("scan_capture", "missing layout",
+                          [*python, script("scan_capture"), "--def", absent + ".def", *common], "is missing"))
         if case("reset_xcheck"):
             folder = os.path.join(build, "reset_xcheck")
             rtl = damage_reset(os.path.join(folder, "rtl"))
