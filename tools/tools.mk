@@ -11,6 +11,10 @@ PNR := laypnr
 PNR_THREADS ?= 4
 PNR_FLAGS := -exit -no_init -no_splash -threads $(PNR_THREADS)
 
+# The ECO stage's hold repair pads only the endpoints below the margin, where
+# the plain repair pads 1,688 cells for 71 endpoints on the r02 layout
+export FLOW_ECO_HOLD_OPTIONS := -hold_missed_only
+
 # Simulation
 SIM := poppy
 SIM_FLAGS := sim
