@@ -218,7 +218,7 @@ def check_settings(checker, settings):
                    "utilization, aspect ratio, channel width and chain count as targeted")
 
 
-def check_floorplan(checker, design, masters):
+def check_floorplan(checker, design, masters, settings):
     die = design["die"]
     width = die[2] - die[0]
     height = die[3] - die[1]
@@ -243,9 +243,19 @@ def check_floorplan(checker, design, masters):
             continue
         cell_area += master["size"][0] * master["size"][1]
     utilization = cell_area / core_area
-    checker.report("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"{100 * utilization:.1f}% of a {core_area:.0f} um2 core at the floorplan "
-                   f"(target {100 * TARGET_UTILIZATION:.0f}%)")
+
+    # Hold a frozen outline to its size, inside which utilization may rise; size a new one at the target
+    frozen = settings.get("frozen_core", "").strip("{}").split()
+    if frozen:
+        width, height = (float(value) for value in frozen)
+        held = abs(core[2] - core[0] - width) < 0.005 and abs(core[3] - core[1] - height) < 0.005
+        checker.report("utilization", held,
+                       f"{100 * utilization:.1f}% of the {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core "
+                       f"at the floorplan, the core frozen at {width:.2f} x {height:.2f} um")
+    else:
+        checker.report("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                       f"{100 * utilization:.1f}% of a {core_area:.0f} um2 core at the floorplan "
+                       f"(target {100 * TARGET_UTILIZATION:.0f}%)")
     return core
 
 
@@ -466,7 +476,7 @@ def main():
         print(f"reading {args.floorplan}")
         floorplan = read_def(args.floorplan)
         check_settings(checker, settings)
-        core = check_floorplan(checker, floorplan, masters)
+        core = check_floorplan(checker, floorplan, masters, settings)
         print(f"reading {args.placed}")
         placed = read_def(args.placed)
         keepouts = check_macros(checker, placed, masters, settings, core)

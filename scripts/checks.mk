@@ -57,8 +57,12 @@ check-slvt_share:
 check-chain_lengths:
 	$(CHECK_PYTHON) scripts/chain_lengths.py --def $(CHECK_DEF) --unchained $(foreach pattern,$(CHECK_UNCHAINED),'$(pattern)')
 
+# Core size frozen at RTL freeze, from the layout settings
+FROZEN_CORE := $(shell sed -n 's/^set frozen_core {\(.*\)}/\1/p' flow/settings.tcl)
+
 check-utilization:
-	$(CHECK_PYTHON) scripts/utilization.py --floorplan $(CHECK_FLOORPLAN_DEF) --def $(CHECK_DEF)
+	$(CHECK_PYTHON) scripts/utilization.py --floorplan $(CHECK_FLOORPLAN_DEF) --def $(CHECK_DEF) \
+	  $(if $(FROZEN_CORE),--frozen-core "$(FROZEN_CORE)")
 
 check-candidate_rate:
 	$(CHECK_PYTHON) scripts/candidate_rate.py --logs '$(CHECK_SIGNOFF_DIR)/bench/run.*.log'

@@ -367,6 +367,9 @@ def main():
             cases.append(("utilization", "die widened after the floorplan",
                           [*python, script("utilization"), "--floorplan", args.floorplan, "--def", layout],
                           "differs from the floorplan"))
+            cases.append(("utilization", "core not of the frozen size",
+                          [*python, script("utilization"), "--floorplan", args.floorplan, "--def", args.placed,
+                           "--frozen-core", "431.00 85.86"], "not the frozen"))
         if case("candidate_rate"):
             folder = os.path.join(build, "candidate_rate")
             logs = damage_figure(args.bench, os.path.join(folder, "raised"))

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="layout to compare with the floorplan")
     parser.add_argument("--target", type=float, default=53.0)
     parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--frozen-core", help="width and height of the frozen core in um; the target then no longer applies")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(kit_lefs())
@@ -55,13 +56,21 @@ def main():
     if layout.die != start.die or layout.core_box() != start.core_box():
         misses.append(f"the die or core of {args.def_path} differs from the floorplan's "
                       f"({layout.die} against {start.die})")
-    if abs(floorplan - args.target) > args.tolerance:
-        misses.append(f"floorplan utilization {floorplan:.2f}% is not within {args.tolerance:.0f} point of "
-                      f"{args.target:.0f}%")
+    # Hold a frozen core to its size, or size a new one at the target
+    if args.frozen_core:
+        width, height = (float(value) for value in args.frozen_core.split())
+        x0, y0, x1, y1 = start.core_box()
+        if abs(x1 - x0 - width) > 0.005 or abs(y1 - y0 - height) > 0.005:
+            misses.append(f"the core is {x1 - x0:.2f} x {y1 - y0:.2f} um, not the frozen {width:.2f} x {height:.2f} um")
+        rule = f"core frozen at {width:.2f} x {height:.2f} um"
+    else:
+        if abs(floorplan - args.target) > args.tolerance:
+            misses.append(f"floorplan utilization {floorplan:.2f}% is not within {args.tolerance:.0f} point of "
+                          f"{args.target:.0f}%")
+        rule = f"target {args.target:.0f} +/- {args.tolerance:.0f}"
     if misses:
         raise CheckError("; ".join(misses) + f" (layout {final:.2f}%)")
-    return (f"floorplan {floorplan:.2f}% (target {args.target:.0f} +/- {args.tolerance:.0f}), "
-            f"{final:.2f}% in {args.def_path} on the same outline")
+    return f"floorplan {floorplan:.2f}% ({rule}), {final:.2f}% in {args.def_path} on the same outline"
 
 
 if __name__ == "__main__":
