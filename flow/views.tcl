@@ -15,8 +15,14 @@ file mkdir $views_dir
 write_timing_model -library_name plaice_lwe_$view_corner -cell_name plaice_lwe $views_dir/plaice_lwe_$view_corner.lib
 puts "wrote $views_dir/plaice_lwe_$view_corner.lib"
 
-# Write the abstract once, with the slow view
+# Write the abstract and the routed netlists once, with the slow view
 if {$view_corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/plaice_lwe.lef
   puts "wrote $views_dir/plaice_lwe.lef"
+
+  # Leave the taps, fillers and decaps out of the logic netlist, and keep them
+  # in the one with supply pins
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views_dir/plaice_lwe.v
+  write_verilog -include_pwr_gnd $views_dir/plaice_lwe_pg.v
+  puts "wrote $views_dir/plaice_lwe.v and plaice_lwe_pg.v"
 }

@@ -27,8 +27,9 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Hand-off views: the block's abstract and one timing view per corner, committed
-# for the integrator and written again by every build
+# Hand-off views: the block's abstract, one timing view per corner and one
+# constraint file per mode, committed for the integrator and written again by
+# every build
 [[rebuilt]]
 committed = "views/*.lef"
 built = "build/handoff/*.lef"
@@ -36,6 +37,10 @@ built = "build/handoff/*.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/handoff/*.sdc"
 
 [[macro]]
 name = "fakeram_256x64"
