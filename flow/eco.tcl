@@ -1,12 +1,22 @@
 # Post-route ECO
 
 set stage_start [clock milliseconds]
+
+# Time one mode a round. The shift round holds scan_en and test_mode as its
+# constraints do, since its port budgets on the scan clock differ from func's.
+set eco_mode [expr {[info exists ::env(FLOW_ECO_MODE)] ? $::env(FLOW_ECO_MODE) : "func"}]
+set eco_stage 5_eco_$eco_mode
+if {$eco_mode ne "func"} {
+  set stage_sdc [file dirname [info script]]/../constraints/$eco_mode.sdc
+  set free_scan_en 0
+}
+
 set ::clock_tree_built 1
 source [file dirname [info script]]/load_stage.tcl
 set_propagated_clock [all_clocks]
 set_thread_count $route_threads
 file mkdir $build_dir/reports
-set report $build_dir/reports/5_eco.rpt
+set report $build_dir/reports/$eco_stage.rpt
 close [open $report w]
 set block [ord::get_db_block]
 
@@ -103,10 +113,10 @@ proc net_snapshot {} {
 }
 
 # Check and time the routed database
-set routing_before [check_routing $build_dir/reports/5_eco_drc_before.rpt]
-read_extraction 5_eco_before
+set routing_before [check_routing $build_dir/reports/${eco_stage}_drc_before.rpt]
+read_extraction ${eco_stage}_before
 set before [dict merge [timing_figures] $routing_before]
-note_corner_timing "routed, before the ECO"
+note_corner_timing "$eco_mode, before the ECO"
 
 # Decide whether anything misses the margins
 set setup_misses 0
@@ -221,8 +231,8 @@ if {$setup_misses + $hold_misses + $rule_misses == 0} {
   # Route the changed nets in detail. A pin of a net that was not touched can
   # lose its access next to a new cell (DRT-1231): destroy that net's wire too
   # and route again.
-  set drc_report $build_dir/reports/5_eco_route_drc.rpt
-  set route_log $build_dir/5_eco_route.log
+  set drc_report $build_dir/reports/${eco_stage}_route_drc.rpt
+  set route_log $build_dir/${eco_stage}_route.log
   for {set attempt 1} {1} {incr attempt} {
     file delete $drc_report $route_log
     log_begin $route_log
@@ -268,17 +278,17 @@ if {$setup_misses + $hold_misses + $rule_misses == 0} {
   }
 
   # Check antennas
-  set antennas [check_antennas -report_file $build_dir/reports/5_eco_antenna.rpt]
+  set antennas [check_antennas -report_file $build_dir/reports/${eco_stage}_antenna.rpt]
   puts "antenna violations after the ECO: $antennas"
   if {$antennas > 0} {
-    error "$antennas antenna violations, see $build_dir/reports/5_eco_antenna.rpt"
+    error "$antennas antenna violations, see $build_dir/reports/${eco_stage}_antenna.rpt"
   }
 
   # Check and time the new routing
-  set routing_after [check_routing $build_dir/reports/5_eco_drc.rpt]
-  read_extraction 5_eco
+  set routing_after [check_routing $build_dir/reports/${eco_stage}_drc.rpt]
+  read_extraction $eco_stage
   set after [dict merge [timing_figures] $routing_after]
-  note_corner_timing "after the ECO"
+  note_corner_timing "$eco_mode, after the ECO"
 }
 
 # Write the table
@@ -292,10 +302,10 @@ dict for {label count} $changes {
 puts $table
 note $table
 
-save_stage 5_eco
+save_stage $eco_stage
 report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -digits 1 >> $report
 report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack -digits 1 >> $report
 
 set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]
-puts [format "ECO stage took %.0f s" $seconds]
+puts [format "ECO stage took %.0f s in %s" $seconds $eco_mode]
 note [format "ECO stage took %.0f s" $seconds]

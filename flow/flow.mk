@@ -25,7 +25,7 @@ PLACE_INPUTS := $(FLOW_BUILD)/floorplan.sum \
   $(addprefix $(FLOW_SCRIPTS)/,place.tcl scan_stitch.tcl)
 CTS_INPUTS := $(FLOW_BUILD)/place.sum $(addprefix $(FLOW_SCRIPTS)/,load_stage.tcl cts.tcl)
 ROUTE_INPUTS := $(FLOW_BUILD)/cts.sum $(FLOW_SCRIPTS)/route.tcl
-ECO_INPUTS := $(FLOW_BUILD)/route.sum $(FLOW_SCRIPTS)/eco.tcl
+ECO_INPUTS := $(FLOW_BUILD)/route.sum $(FLOW_SCRIPTS)/eco.tcl $(wildcard constraints/*.sdc)
 FINAL_INPUTS := $(FLOW_BUILD)/eco.sum $(FLOW_SCRIPTS)/finish.tcl
 VIEWS_INPUTS := $(FLOW_BUILD)/final.sum $(addprefix $(FLOW_SCRIPTS)/,views.tcl views.sdc)
 VIEWS_BUILD := $(dir $(FLOW_BUILD))views
@@ -42,7 +42,7 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/units.png
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/routed.png
-eco: $(FLOW_BUILD)/5_eco.odb
+eco: $(FLOW_BUILD)/5_eco_shift.odb
 final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 views: $(VIEWS_BUILD)/plaice_lwe.lef
 handoff: $(addprefix $(HANDOFF_BUILD)/,plaice_lwe.lef plaice_lwe.gds plaice_lwe.v \
@@ -55,10 +55,11 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
-# Run one layout script on the database of the stage before, and show its log's end if it fails
+# Run one layout script on the database of the stage before, with any
+# environment settings in the fourth argument, and show its log's end if it fails
 define run_layout_step
-	@echo "layout: $(1).tcl"
-	@$(if $(2),FLOW_INPUT_DB=$(FLOW_BUILD)/$(2).odb) $(PNR) $(PNR_FLAGS) $(FLOW_SCRIPTS)/$(1).tcl \
+	@echo "layout: $(1).tcl $(4)"
+	@$(4) $(if $(2),FLOW_INPUT_DB=$(FLOW_BUILD)/$(2).odb) $(PNR) $(PNR_FLAGS) $(FLOW_SCRIPTS)/$(1).tcl \
 	  > $(FLOW_BUILD)/$(3).log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(3).log; echo "$(1).tcl failed, log in $(FLOW_BUILD)/$(3).log"; exit 1; }
 endef
@@ -110,14 +111,18 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.sum $(FLOW_BUILD)/4_cts.odb
 	$(call run_layout_step,route,4_cts,5_route)
 	@grep -h "^overflow\|^global\|^routed\|^corner\|^filled" $(FLOW_BUILD)/5_route.log
 
-# Repair late timing misses on the routed database
-$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.sum $(FLOW_BUILD)/5_route.odb
-	$(call run_layout_step,eco,5_route,5_eco)
-	@grep -h "^nothing\|^repairing\|^rerouted\|^routing check\|^corner\|^ECO stage" $(FLOW_BUILD)/5_eco.log
+# Repair late timing misses on the routed database, in func and then in shift
+$(FLOW_BUILD)/5_eco_func.odb: $(FLOW_BUILD)/eco.sum $(FLOW_BUILD)/5_route.odb
+	$(call run_layout_step,eco,5_route,5_eco_func)
+	@grep -h "^nothing\|^repairing\|^rerouted\|^routing check\|^corner\|^ECO stage" $(FLOW_BUILD)/5_eco_func.log
+
+$(FLOW_BUILD)/5_eco_shift.odb: $(FLOW_BUILD)/eco.sum $(FLOW_BUILD)/5_eco_func.odb
+	$(call run_layout_step,eco,5_eco_func,5_eco_shift,FLOW_ECO_MODE=shift)
+	@grep -h "^nothing\|^repairing\|^rerouted\|^routing check\|^corner\|^ECO stage" $(FLOW_BUILD)/5_eco_shift.log
 
 # Write the final database, netlist and parasitics
-$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.sum $(FLOW_BUILD)/5_eco.odb
-	$(call run_layout_step,finish,5_eco,6_finish)
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.sum $(FLOW_BUILD)/5_eco_shift.odb
+	$(call run_layout_step,finish,5_eco_shift,6_finish)
 	@grep -h "^wrote\|^corner" $(FLOW_BUILD)/6_finish.log
 
 # Stream the GDS from the final DEF

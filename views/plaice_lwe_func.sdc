@@ -83,7 +83,7 @@ set_output_delay -clock core_clk -min [expr {0 - [lindex $core_clk_arrival 1]}] 
 
 # Mean arrival of axi_clk at the registers in ps, late for -max and early for
 # -min, added to the input delays and taken off the output delays
-set axi_clk_arrival [dict get {SS {293.8 257.5} TT {218.0 191.6} FF {173.6 153.0}} $::plaice_lwe_corner]
+set axi_clk_arrival [dict get {SS {293.8 257.6} TT {218.0 191.6} FF {173.6 153.0}} $::plaice_lwe_corner]
 
 set_input_delay -clock axi_clk -max [expr {940 + [lindex $axi_clk_arrival 0]}] [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready}]
 set_input_delay -clock axi_clk -min [expr {0 + [lindex $axi_clk_arrival 1]}] [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready}]
