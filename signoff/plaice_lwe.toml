@@ -42,6 +42,14 @@ built = "build/handoff/*.lib"
 committed = "views/*.sdc"
 built = "build/handoff/*.sdc"
 
+# Scan test-mode runs, in a bench of their own because their checkers are bound
+# into the macro models and wrappers
+[[extra_bench]]
+top = "plaice_lwe_bypass_tb"
+files = ["tb/fakeram_256x64.sv", "tb/ICGx1_ASAP7_75t_R.sv", "tb/plaice_lwe_tb.sv", "tb/plaice_lwe_bypass_tb.sv"]
+plusargs = ["+test=bypass", "+test=bist_test_mode"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]

@@ -224,6 +224,7 @@ module plaice_lwe_tb;
   int           last_result_cycle = 0;
   bit           res_hold_check = 1'b0;
   logic [255:0] res_hold_data = '0;
+  int           test_mode_results = 0;
 
   // Reset tracking
   bit           checks_on = 1'b0;
@@ -651,7 +652,7 @@ module plaice_lwe_tb;
     progress_cycle = cycle;
   endtask
 
-  // Take results as the mode-decision neighbor, and check that a waiting result holds still
+  // Take results as the mode-decision neighbor, unchecked in test mode, and check that a waiting result holds still
   always @(posedge clk_core) begin
     if (res_hold_check && rst_core_n && cycle - core_release_cycle > 8) begin
       if (!res_valid)
@@ -659,8 +660,12 @@ module plaice_lwe_tb;
       else if (res_data !== res_hold_data)
         fail_once(9, "res_data changed while it waited for res_ready");
     end
-    if (checks_on && res_valid && res_ready)
+    if (checks_on && res_valid && res_ready && test_mode) begin
+      test_mode_results++;
+      progress_cycle = cycle;
+    end else if (checks_on && res_valid && res_ready) begin
       take_result(res_data);
+    end
     res_hold_check = checks_on && res_valid && !res_ready && rst_core_n;
     res_hold_data = res_data;
     res_ready <= #(drive_ns) !res_hold && ($urandom_range(99) < res_ready_pct);
@@ -2281,6 +2286,125 @@ module plaice_lwe_tb;
     expect_clean_end();
   endtask
 
+  // Raise test_mode between core edges, with scan_en low, so that the clocks give capture cycles
+  task automatic enter_test_mode();
+    quarter_after_core_edge();
+    test_mode = 1'b1;
+    note("test_mode raised");
+  endtask
+
+  // Leave test mode: both resets held for their minimum lengths with test_mode high, then test_mode lowered,
+  // then both resets released
+  task automatic leave_test_mode();
+    quarter_after_core_edge();
+    assert_core_reset();
+    assert_axi_reset();
+    repeat (8)
+      @(posedge clk_core);
+    #(period_ns / 4.0);
+    test_mode = 1'b0;
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+    release_core_reset();
+    release_axi_reset();
+    note("test_mode lowered inside both resets");
+  endtask
+
+  // Test mode from reset: coefficients, tiles, source blocks and samples make every unit request its macros.
+  // The monitor of plaice_lwe_bypass_tb checks each request, and the results are taken unchecked. After test
+  // mode the same scenario must be estimated correctly.
+  task automatic test_bypass();
+    int waited;
+    load_scenario("short");
+    begin_run(16, 8);
+    check_after_reset();
+    enter_test_mode();
+
+    // Drive every stream and the coefficient load in test mode
+    write_reg(ADDR_THRESH, 32'(thresh_value));
+    load_coefficients();
+    set_gaps(10, 90);
+    smp_limit = smp_start(sb_count);
+    ref_limit = ref_start(sb_count);
+    src_limit = src_start(sb_count);
+    wait_drivers_paused(1'b1, "bypass");
+    note($sformatf("all %0d sample, %0d tile and %0d source beats taken in test mode", smp_next, ref_next, src_next));
+
+    // Let the estimator finish every block on bypass words
+    waited = 0;
+    while (test_mode_results < res_count && waited < STALL_LIMIT / 2) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (test_mode_results != res_count)
+      fail($sformatf("%0d of %0d blocks returned a result in test mode", test_mode_results, res_count));
+    else
+      note($sformatf("%0d results taken unchecked in test mode", test_mode_results));
+
+    // Leave test mode and replay the scenario from its start
+    smp_limit = 0;
+    ref_limit = 0;
+    src_limit = 0;
+    leave_test_mode();
+    smp_next = 0;
+    ref_next = 0;
+    src_next = 0;
+    expect_next = 0;
+    queue_flush_beats();
+    wait_axi_open();
+    check_after_reset();
+    configure();
+    set_gaps(25, 70);
+    set_stream_end(sb_count);
+    note("scenario replayed after test mode");
+    wait_results(expect_limit, "after test mode");
+    expect_clean_end();
+  endtask
+
+  // BIST requested in test mode compares bypass words, so every macro fails. After test mode a run passes.
+  task automatic test_bist_test_mode();
+    logic [31:0] config_word;
+    logic [31:0] counted;
+    int cycles;
+    int response_cycle;
+
+    load_scenario("worst");
+    begin_run(16, 8, 1'b0);
+    check_after_reset();
+    read_reg(ADDR_CONFIG, config_word);
+    enter_test_mode();
+
+    // Run March C- on the bypass words
+    write_reg(ADDR_CTRL, 32'h1);
+    response_cycle = write_response_cycle;
+    repeat (6)
+      @(posedge clk_core);
+    bist_window = 1'b1;
+    finish_bist(response_cycle, (32'h1 << config_word[12:8]) - 32'h1, cycles);
+    read_reg(ADDR_BIST_CYCLES, counted);
+    if (counted[15:0] !== 16'd2564)
+      fail($sformatf("BIST_CYCLES %0d in test mode, expected 2564", counted[15:0]));
+    if (bist_done !== 1'b1 || bist_fail !== 1'b1)
+      fail($sformatf("bist_done/bist_fail %b/%b after BIST in test mode, expected 1/1", bist_done, bist_fail));
+    note("BIST in test mode failed every macro");
+
+    // Leave test mode, then run March C- on the macros from the pin
+    leave_test_mode();
+    wait_axi_open();
+    check_after_reset();
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    bist_start = 1'b1;
+    response_cycle = cycle;
+    repeat (8)
+      @(posedge clk_core);
+    bist_window = 1'b1;
+    #(period_ns * 0.3);
+    bist_start = 1'b0;
+    finish_bist(response_cycle, 32'h0, cycles);
+    note("BIST after test mode passed");
+  endtask
+
   // ------------------------------------------------------------------
   // Run selection
 
@@ -2290,19 +2414,21 @@ module plaice_lwe_tb;
     trace_axi = $test$plusargs("trace_axi");
     $display("[0] %s: period %0.3f ns", test_name, period_ns);
     case (test_name)
-      "workload":   test_throughput("workload", "candidate_cycles");
-      "worst":      test_throughput("worst", "worst_candidate_cycles");
-      "bist":       test_bist();
-      "bist_pin":   test_bist_pin();
-      "reset_core": test_reset_core();
-      "reset_axi":  test_reset_axi();
-      "reset_both": test_reset_both();
-      "collide":    test_collide();
-      "edges":      test_scenario("edges");
-      "degenerate": test_scenario("degenerate");
-      "short":      test_scenario("short");
-      "shear":      test_scenario("shear");
-      default:      fail({"unknown test '", test_name, "'"});
+      "workload":       test_throughput("workload", "candidate_cycles");
+      "worst":          test_throughput("worst", "worst_candidate_cycles");
+      "bist":           test_bist();
+      "bist_pin":       test_bist_pin();
+      "reset_core":     test_reset_core();
+      "reset_axi":      test_reset_axi();
+      "reset_both":     test_reset_both();
+      "collide":        test_collide();
+      "edges":          test_scenario("edges");
+      "degenerate":     test_scenario("degenerate");
+      "short":          test_scenario("short");
+      "shear":          test_scenario("shear");
+      "bypass":         test_bypass();
+      "bist_test_mode": test_bist_test_mode();
+      default:          fail({"unknown test '", test_name, "'"});
     endcase
     repeat (10)
       @(posedge clk_core);
