@@ -150,7 +150,8 @@ Units
    * - ``lwe_mbist``
      - BIST start and idle check, March C- engine, per-macro status
    * - ``lwe_sram_256x64``
-     - macro wrapper with the BIST collar (input multiplexers, registered broadcast, read-data comparator)
+     - macro wrapper with the BIST collar (input multiplexers, registered broadcast, read-data comparator) and the
+       test-mode bypass register
    * - ``lwe_clock_gate``, ``lwe_reset_sync``, ``lwe_sync``
      - clock gate cell wrapper, reset synchronizer with its release stages, two-flop synchronizer
 
@@ -239,7 +240,8 @@ Memory BIST bus
 The collar registers the broadcast once before its input multiplexers, so an operation reaches the macro one cycle
 after ``lwe_mbist`` issues it, and compares the read data in the cycle after that. Every memory unit passes the
 broadcast in and returns its macros' fail bits, ``bist_fail`` of ``lwe_ref_tile`` being ``[7:0]``, of
-``lwe_src_buffer`` ``[3:0]`` and of ``lwe_coef_store`` ``[2*LANES-1:0]``.
+``lwe_src_buffer`` ``[3:0]`` and of ``lwe_coef_store`` ``[2*LANES-1:0]``. The same three units pass ``test_mode``
+from the top pin to every wrapper.
 
 Macro instances are named for the floorplan: ``u_ref_tile/gen_bank[i].u_sram``, ``u_src_buffer/gen_bank[i].u_sram``
 and ``u_coef_store/gen_copy[i].u_sram`` (copy ``2 * lane + direction``, direction 0 horizontal), each holding the
@@ -1154,6 +1156,56 @@ later and the run starts two edges after that, so ``bist_done`` rises 2,568 core
 That leaves 432 cycles against the specification's limit of 3,000. ``BIST_FAIL`` shows the collars' sticky bits
 directly, in the macro numbering of the interface specification, and they do not change between runs.
 
+Test mode at the macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Full scan needs every macro out of the way while the chains shift and capture. In scan shift and capture the
+macros' enables, addresses and data come from flops that are shifting, so without a bypass a macro would be read and
+written at random, its read data would be unknown to a pattern generator, and every register fed from it could not
+be controlled. The logic that drives the macro inputs would not be observed either.
+
+Each ``lwe_sram_256x64`` therefore takes ``test_mode`` and does the following while it is high:
+
+* The macro's chip enable is forced low after the BIST multiplexer, so no shift or capture cycle reads or writes a
+  macro. Address, write enable and write data still reach the macro pins, where they do nothing.
+* A 64-bit bypass register ``bypass_q`` captures on every core edge the word that the macro would have received,
+  folded with its controls: bits 0 to 7 are the write data XOR the address, bit 8 the write data XOR the chip
+  enable request (before it is forced low), bit 9 the write data XOR the write enable, and bits 10 to 63 the write
+  data alone. Each macro input thus reaches exactly one scan flop, through at most one XOR.
+* ``rdata``, and the collar's BIST compare, take ``bypass_q`` in place of the macro's read data. The word that the
+  units see one cycle after a request is then the bypass word of that request, as it would be the macro's.
+
+``bypass_q`` is clocked through a clock gate of its own, enabled by ``test_mode`` (and, like every gate, during
+reset), so it is idle in functional use and in BIST. Its test enable is tied low, because the interface
+specification requires ``test_mode`` to be high in every shift cycle, which keeps the gate open. The register joins
+the scan chains like every other flop. It has no reset, and its value is ignored while ``test_mode`` is low,
+because ``rdata`` then comes from the macro.
+
+``test_mode`` changes only while the scan clock is stopped. To leave test mode, both resets are held for their
+minimum lengths with ``test_mode`` high and ``scan_en`` low, ``test_mode`` is lowered, and the resets are released.
+The macros stay idle until then, and the reset clears whatever state the last pattern left.
+
+``bist_start`` and ``CTRL.bist_start`` are not ignored in test mode. A request reaches ``lwe_mbist`` like any other
+input, and the BIST state is loaded by scan in any case, so gating it would only hide the request logic from the
+capture cycle. A run started in test mode cannot touch a macro, since the chip enables are forced low, and the
+collars compare the bypass words. Bit 8 of a read's bypass word is then the complement of the expected data, so
+every collar fails and the run ends with ``BIST_FAIL`` all ones and ``bist_fail`` high. Such a run has no meaning
+for the macros and is not a test mode of the block.
+
+In ``func`` and ``bist`` the case analysis holds ``test_mode`` at 0, so the read paths are timed from the macro
+through the bypass multiplexer. ``shift`` holds it at 1, which times the bypass register into the units at the scan
+clock. The layout flow frees ``test_mode`` as it frees ``scan_en``, so that the pin gets a buffer tree to its 1,000
+or so loads and the bypass paths are repaired at the core clock, which is stricter than the scan clock.
+
+The bypass costs 1,024 scan flops, 16 clock gates, the read multiplexers and ten XOR gates a wrapper. Synthesis of
+run r03 gives 55,460 cells against 50,818 (9.1% more), and the chains grow from 1,417 to 1,546 flops. Utilization
+at the floorplan rises from 53.0% to 54.8% inside the frozen outline. Synthesis merges the multiplexer into the
+first gate of the bank select, and the reference read path (bank macro to span register) has 108.4 ps of setup
+slack at SS after placement against 166.4 in run r02. The macro margin is checked after routing (see "Project
+checks"). Should it fall short of 47 ps, the fallback is to feed the bypass words into the rotation AND-OR as extra
+terms, with the registered one-hot select gated by ``test_mode`` a cycle earlier, which keeps the macro path at its
+r02 depth.
+
 Constraints and synthesis
 -------------------------
 
@@ -1326,7 +1378,7 @@ Exceptions
    * - ``set_case_analysis 0``
      - ``func``, ``bist``
      - ``test_mode``
-     - states the functional setting of the test pin, which drives no logic in the RTL
+     - the macros are used and read, and the bypass registers are idle
    * - ``set_case_analysis 0``
      - ``func``, ``bist``
      - ``scan_en``
@@ -1334,7 +1386,7 @@ Exceptions
    * - ``set_case_analysis 1``
      - ``shift``
      - ``test_mode``
-     - states the scan setting of the test pin; the tester drives both resets through their synchronizers
+     - the macros are idle and the bypass registers feed the read data
    * - ``set_case_analysis 1``
      - ``shift``
      - ``scan_en``
@@ -1351,8 +1403,8 @@ Exceptions
 
 The bound of 943 ps is the specification's maximum delay of 0.943 ns. There are
 no other exceptions: no false path between the two clocks or on the scan pins,
-and no multicycle path. ``test_mode`` is held by case analysis in every mode, so
-it needs no bound of its own.
+and no multicycle path. ``test_mode`` is held by case analysis in every mode and
+changes only while the clocks are stopped, so it needs no bound of its own.
 
 Derates
 ~~~~~~~
@@ -1665,7 +1717,7 @@ Power grid
      - 1.6
      - 21.6
 
-The M8 and M9 straps start 5.4 um from the die origin, so that the chip's grid can continue them at the same
+The first M8 and M9 straps lie 5.4 um from the core origin (5.94 um from the die origin), so that the chip's grid can continue them at the same
 pitch. Vias from M6 upwards are spread with a cut pitch of 0.078 um (M6 to M7) and 0.114 um (M7 to M8 and M8 to
 M9), because the default arrays break the rule deck's via spacing there. M8 and M9 are given the extraction
 rules' resistance by ``set_layer_rc``, since the kit's layer data leaves it at zero and the drop analysis stops on
@@ -1676,8 +1728,8 @@ Scan chains
 
 ``flow/scan_swap.tcl`` replaces every ``DFFHQNx1`` to ``x3`` by ``SDFHx1`` to ``x3`` of the same threshold voltage
 after the floorplan, keeping the instance name. SE goes to ``scan_en`` and SI to the flop's own D until the chains
-are stitched. The reset synchronizers use ``DFFASRHQNx1``, which has no scan twin, and ``u_bist_sync`` is left
-out by name, so neither enters a chain.
+are stitched. The reset synchronizers are plain flops, since every reset behind them is synchronous, and they join
+the chains. ``u_bist_sync`` is left out by name, so that no chain ends on a synchronizer's first stage.
 
 After a first global placement, ``flow/scan_stitch.tcl`` orders the scan flops along 20 um columns that snake up
 and down from west to east, the ``clk_core`` flops first and the ``clk_axi`` flops after them, and cuts the order
@@ -1687,14 +1739,14 @@ one clock tree to the other, a ``DLLx1`` lockup latch clocked by the launching f
 samples a port directly is never the last of a chain. Placement then runs again, timing-driven, with the chains in
 place.
 
-The flow reads the functional constraints with ``scan_en`` left free, so that ``scan_en`` gets a buffer tree and
-the shift paths are repaired along with the functional ones.
+The flow reads the functional constraints with ``scan_en`` and ``test_mode`` left free, so that both get buffer
+trees and the shift and bypass paths are repaired along with the functional ones.
 
 Placement and repair
 ~~~~~~~~~~~~~~~~~~~~
 
 Placement aims at a density of 0.62. After the second global placement every port gets a buffer
-(``buffer_ports``, and ``insert_buffer`` for ``test_mode``, whose case analysis hides it from ``buffer_ports``).
+(``buffer_ports``).
 Signals route on M2 to M7 and clocks on M4 to M7. M1 carries only the rails
 and the cell pins. Repairs run at the SS corner and never choose SLVT cells, because the specification caps them at
 35% of the cells and synthesis places them. ``build/flow/reports/3_place.rpt`` gives the worst setup slack and
@@ -1758,8 +1810,9 @@ check. It exits with 1 when a check fails or a file cannot be read.
 Clock trees and routing
 -----------------------
 
-``make cts`` builds the clock trees on the placed database, ``make route`` routes it, ``make final`` writes the
-final database, netlist, parasitics and GDS, and ``make handoff`` writes the block's abstract and timing views.
+``make cts`` builds the clock trees on the placed database, ``make route`` routes it, ``make eco`` repairs the
+timing misses that the routed wires show, ``make final`` writes the final database, netlist, parasitics and GDS,
+and ``make handoff`` writes the block's abstract and timing views.
 Each stage saves a database and a DEF under ``build/flow/`` and reports the slack at SS and FF.
 
 Clock trees
@@ -1790,6 +1843,65 @@ stage stops on any global overflow. Timing and design rules are repaired on the 
 with decap and filler cells, and the detailed router runs for at most 64 iterations. The kit states no antenna
 rules, so an antenna violation stops the stage as a sign that the technology LEF changed.
 
+Post-route ECO
+~~~~~~~~~~~~~~
+
+The ECO stage (``make eco``) extracts the routed database, reads the parasitics into the SS and FF corners one by
+one, and checks setup and hold against the same margins as the earlier stages (5 ps of setup at SS, 15 ps of hold at
+FF). It runs twice, first with the functional constraints (``5_eco_func``) and then with the ``shift`` constraints
+(``5_eco_shift``), because in ``shift`` the AXI and north pins are budgeted against the scan clock's mean arrival
+over both trees, which leaves the AXI registers' hold a few ps thinner than in ``func``. When nothing misses the
+margins and no slew, capacitance or fanout limit is broken, the log and the round's report
+(``build/flow/reports/5_eco_func.rpt`` or ``5_eco_shift.rpt``) say "nothing to repair" and the database is saved
+unchanged. Otherwise the round repairs on the extracted wires and legalizes only the cells that the repair added,
+resized or moved, with every other cell locked. It then fills the rows again and routes only the nets whose pins
+changed or moved. The final stage starts from ``5_eco_shift``. A round stops on any routing violation, short or
+signal net without a wire, before and after its own route, and on any antenna violation. If the router stops
+because a pin of an untouched net has no access next to a new cell, the wire of that net is removed too and the
+route runs again. The report gives the figures before and after, followed by the worst paths at SS and FF.
+
+The hold repair pads only the endpoints below the margin (see the tool notes). On the routed layout of build r03
+(commit 0448236 RTL) each round took 16 s on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``func`` before
+     - ``func`` after
+     - ``shift`` before
+     - ``shift`` after
+   * - worst setup slack at SS (ps)
+     - +28.7
+     - +28.6
+     - +649.8
+     - +649.8
+   * - worst hold slack at FF (ps)
+     - +9.9
+     - +15.1
+     - +10.5
+     - +15.1
+   * - hold endpoints at FF below 15 ps
+     - 58
+     - 0
+     - 33
+     - 0
+   * - routing violations, shorts, nets without wire
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells added, resized
+     -
+     - 56, 7
+     -
+     - 30, 4
+   * - nets routed again
+     -
+     - 126
+     -
+     - 68
+
 Final views
 ~~~~~~~~~~~
 
@@ -1800,9 +1912,46 @@ LEF pins.
 
 Each timing view is written in a session with only its own corner loaded, from ``flow/views.sdc``, the functional
 constraints without the ports' driving cells. With several corners loaded, the fast view would get the slow
-corner's clock-to-output, and the driving cell would be counted into every arc. ``views/`` holds the committed
-copies of the LEF abstract and the three Liberty views, and the sign-off ``rebuilt`` check compares them with
-every new build.
+corner's clock-to-output, and the driving cell would be counted into every arc. The SS session also writes the
+routed netlist twice, without the taps, fillers and decaps and with supply pins.
+
+``make handoff`` collects the views in ``build/handoff/`` and fails when one is missing, empty or without its
+header line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+   * - GDS
+     - ``plaice_lwe.gds``, with the macro as an empty cell of its LEF size
+   * - abstract
+     - ``plaice_lwe.lef``
+   * - timing views
+     - ``plaice_lwe_SS.lib``, ``plaice_lwe_TT.lib``, ``plaice_lwe_FF.lib``
+   * - netlists
+     - ``plaice_lwe.v``, and ``plaice_lwe_pg.v`` with supply pins
+   * - parasitics
+     - ``plaice_lwe_SS.spef``, ``plaice_lwe_TT.spef``, ``plaice_lwe_FF.spef``
+   * - constraints
+     - ``plaice_lwe_func.sdc``, ``plaice_lwe_bist.sdc``, ``plaice_lwe_shift.sdc``
+
+The project's constraints count the port budgets from the mean clock arrival at the registers through the sign-off
+command's helper, which an integrator does not have. ``flow/handoff_sdc.tcl`` therefore evaluates each mode's
+constraints with every command recorded, and writes them out with the measured mean arrivals in the port delays:
+the late arrival in each ``-max`` and the early one in each ``-min``, for the corner that the reader names in
+``plaice_lwe_corner`` (SS when it is not set). ``flow/clock_arrivals.tcl`` measures the arrivals on the final
+layout, one mode and one corner in each session. A virtual clock with source latency cannot stand in, because the
+timer gives the capturing edge the early latency in a setup check.
+
+``make handoff_timing`` shows that the views stand alone. It reads only the kit's Liberty of a corner, the hand-off
+netlist, that corner's SPEF and a mode's SDC in a fresh timer session, for every mode at SS and FF, and writes
+``build/handoff/timing.txt``. In ``shift`` the plain timer passes no clock edge through the kit's clock gate model
+while its test enable is held at 1, so most registers are untimed there, and the table counts them.
+
+``views/`` holds the committed copies of the LEF abstract, the three Liberty views and the three SDC files, and the
+sign-off ``rebuilt`` check compares them with every new build. The GDS, the netlists and the SPEF files are never
+committed.
 
 Results
 ~~~~~~~
@@ -1877,6 +2026,15 @@ it judged. ``make checks`` goes on after a failure and fails at the end.
        from each ``scan_in[i]`` to ``scan_out[i]`` are compared with the chain
        traced in the DEF.
      - exactly one matching delay on each chain, equal to its traced length
+   * - ``scan_capture``
+     - The same netlist and start, with ``test_mode`` high. A random pattern
+       is shifted into all eight chains, ``scan_en`` is low for exactly one
+       rising edge, and the chains are shifted out. Each macro's ``ce_in`` is
+       sampled before every rising edge, and its ``addr_in``, ``we_in`` and
+       ``wd_in`` before the capture edge.
+     - ``ce_in`` 0 at every edge, no unknown bit shifted out, and each
+       wrapper's ``bypass_q`` equal to the request folded as the interface
+       specification's "Scan test" section gives it (bit 8 known only)
    * - ``reset_xcheck``
      - A four-state RTL simulation from an unknown start asserts both resets
        for their minimum length, then writes ``THRESH`` and reads ``ID`` over
@@ -1918,6 +2076,22 @@ it judged. ``make checks`` goes on after a failure and fails at the end.
      - the SDC's limit. With no such line the check reports that it is not
        needed.
 
+The scan capture check reads each flop from the bit that leaves its chain after
+the capture, undoing the inversion of every flop behind it, and finds the
+bypass flops by the name ``bypass_q`` inside each ``lwe_sram_256x64``. The macro
+model drives unknown read data on every cycle without chip enable, so a
+register that still takes the macro's read data in the capture cycle shifts
+out an unknown bit. Bit 8 of a bypass word folds in the chip enable request
+from before ``test_mode`` forces it low. That request reaches no macro pin, so
+the check only requires bit 8 to be known, and says so in its output.
+
+The check leaves some things open. It runs one pattern and one capture cycle,
+and a register whose enable is low in that cycle keeps its scanned value, so
+it does not show that every register fed from a macro reads the bypass word.
+Each bypass word is compared with its own macro's pins, so a fault in the
+logic in front of both goes unseen. It does not start a BIST run in test mode,
+and the cell models have no delays, so it says nothing about capture timing.
+
 A check fails when it cannot run. A missing layout, log or SPEF, a SPEF older
 than its layout, bench logs of older sources, a line that cannot be read, a
 crash and a time-out all end in ``FAIL``.
@@ -1932,9 +2106,15 @@ the placed layout, the floorplan, the constraints, the RTL or the bench logs
 (one flop's ``SE`` moved to ``bist_start``, 100 flops taken out of a chain,
 every RVT cell made SLVT, two macros removed, the die widened, both periods
 shortened by 15%, the reset of ``bist_done`` removed, the worst-case figure
-raised to 333, a 60 ps clock slew limit added), and it gives some checks a
-missing file, a garbled line or a time-out. It passes only when every check
-fails on its bad input with the expected reason.
+raised to 333, a 60 ps clock slew limit added, one macro's ``ce_in`` moved onto
+``scan_en``, bits 10 to 63 of one ``bypass_q`` fed from bit 10), and it gives
+some checks a missing file, a garbled line or a time-out. It passes only when
+every check fails on its bad input with the expected reason.
+
+For the scan capture check it also synthesizes and places a copy of the RTL
+whose ``lwe_sram_256x64`` takes ``rdata`` from the macro in test mode too. That
+build goes to ``build/capture_bad`` and takes about a minute on four threads.
+``make capture-selftest`` runs only the scan capture cases.
 
 Testbench
 ---------
@@ -2024,6 +2204,34 @@ or AXI response has been seen for 60,000 core cycles.
      - Sheared models, and first candidates within 7 of both shear limits on either side, followed by a
        superblock filtered with a random coefficient set of its own.
 
+Scan test mode is checked by a second bench, ``plaice_lwe_bypass_tb`` in ``tb/plaice_lwe_bypass_tb.sv``. It holds
+``plaice_lwe_tb`` as ``bench`` and binds a checker into every macro model and every ``lwe_sram_256x64``, and the
+two ``bind`` statements at the end of the file hold the only names inside the block that a bench uses. The bench
+entry takes at most twelve runs and no names inside the block, so the sign-off configuration lists this bench
+under ``extra_bench``. Its runs are simulated on the RTL for coverage and on the mutants' netlist, where every one
+of them must pass with no mutant on. That netlist keeps the macros but not the wrappers, so there only the macro
+checker acts, and each run says so when it leaves test mode. The runs are not simulated on the synthesized or
+final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - plusargs
+     - what the run checks
+   * - ``+test=bypass``
+     - From reset, ``test_mode`` is raised with ``scan_en`` low and both clocks at their normal periods, so every
+       edge is a capture cycle. ``THRESH``, all coefficient phases and the whole ``short`` scenario (two tiles,
+       two source blocks, 26 blocks) are sent, and every block must return a result, which is taken unchecked.
+       Test mode is then left as section "Test mode at the macros" states, with both resets at their minimum
+       lengths. The registers must read their reset values, and the scenario is replayed and checked result by
+       result.
+   * - ``+test=bist_test_mode``
+     - A ``CTRL.bist_start`` write in test mode runs March C- on the bypass words. ``bist_done`` and ``bist_fail``
+       rise, ``BIST_FAIL`` has a bit for every macro of ``CONFIG`` and ``BIST_CYCLES`` reads 2,564. After test
+       mode a run from the ``bist_start`` pin passes with ``BIST_FAIL`` at 0, and every word of every macro must
+       then be all zeros, the last pattern of March C-.
+
 Monitors
 ~~~~~~~~
 
@@ -2057,6 +2265,11 @@ the run goes on to check results. Edge N counts from the last edge of the domain
      - a result waiting for ``res_ready`` keeps ``res_valid`` and ``res_data``
    * - BIST pins
      - ``bist_done`` and ``bist_fail`` do not change after a run until the next start or core reset
+   * - macros in test mode (second bench)
+     - on every core edge in test mode, no macro model has ``ce_in`` high, and from the second edge on, each
+       wrapper's ``rdata`` equals the bypass word of the request on the edge before. Every test-mode window must
+       hold at least one read and one write request at each wrapper. All 16 macro checkers must be present, and
+       either all 16 wrapper checkers or none.
 
 Results
 ~~~~~~~
@@ -2111,12 +2324,13 @@ stated clock ratio), a tile release while the tile intake is between packets, an
 in ``lwe_cost``. The last cannot occur, because a lane's jobs start at least 120 cycles apart and each one ends
 within about 130 cycles.
 
-Two mutants survive, and neither can change an output:
+Two mutants survive the twelve runs, and neither can change an output:
 
 * ``bist_data_q`` inverted in the collar of reference bank 2. The collar then writes and expects the complement
   of every March C- pattern, so every fault that the test finds is still found. The only lasting difference is
   that the bank holds all ones after the run instead of all zeros, and the tile is always loaded again before
-  any of its rows is read.
+  any of its rows is read. The second bench catches it in ``+test=bist_test_mode``, which reads every macro
+  model after a passing run, so with both benches 30 of 30 are caught.
 * ``count == 2'd2`` stuck at 1 in the job tag queue of lane 0 in ``lwe_cost``. It also loads ``second`` when the
   queue holds at most one job, where ``second`` is not read before it is written again. The case that the
   condition decides, a third job on one lane, cannot occur.
