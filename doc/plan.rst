@@ -1823,7 +1823,10 @@ clock slew of 40 ps, well inside the 60 ps that sign-off allows. Clock wires are
 is about a third of the platform's default clock estimate. The macros' clock pins are taken off ``clk_core``
 before the tree is built, because the tree builder would otherwise give them a tree of their own that arrives
 earlier than the registers'. Each macro then hangs on the net above the leaf of the nearest ungated core register,
-through a ``BUFx12f`` of its own, since one macro clock pin loads a leaf as much as about 50 flops.
+through a ``BUFx12f`` of its own, since one macro clock pin loads a leaf as much as about 50 flops. The leaves
+lie at different depths of the tree, so the macros' clock arrivals spread more widely than the registers'. In run
+r03 they arrive between 187.8 and 297.3 ps at SS and the registers between 262.7 and 295.3 ps (``make insertion``,
+nominal delays). The ``macro_margin`` check times every macro path with these arrivals.
 
 Every AXI-to-core path is timed as a synchronous crossing, so the two trees must arrive together. The AXI tree is
 far smaller, and its root is delayed by ``BUFx4`` cells until its mean arrival at SS lies within half a buffer of

@@ -41,6 +41,18 @@ not judged and shows as a dash. Figures that rest on the typical-only macro view
      - 50,818 synthesized, 61,854 routed
      - 9,436 in cells, 55.8% with the macros
      - ``r02_first_full_pass.rst``
+   * - r03
+     - b224834
+     - test-mode bypass, post-route ECO, routed, GDS, all hand-off views, whole sign-off from a clean clone:
+       ``SIGNOFF PASS``
+     - +33.6 (sign-off), +28.5 (flow)
+     - 0
+     - +13.5 at FF
+     - 0
+     - 0
+     - 55,444 synthesized, 66,671 routed
+     - 10,145 in cells, 57.7% with the macros
+     - ``r03_bypass_and_eco.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/plaice_lwe.toml --record`` and holds the main figures of the
-last recorded run (r02), which every later sign-off run is held to within 2%.
+last recorded run (r03), which every later sign-off run is held to within 2%.

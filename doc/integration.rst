@@ -1,0 +1,602 @@
+PLAICE-LWE integration notes
+============================
+
+PLAICE-LWE is the local warp parameter estimator of one encoder pipe. It is a flat ASAP7 block with sixteen
+``fakeram_256x64`` macros in one row along its north edge, and it closes at 943 ps (1.06 GHz) at the SS corner. The
+chip places it eight times, once in each pipe, between the motion-search block on its north edge and mode decision
+on its south edge. The ports, registers and their behavior are given in the PLAICE-LWE interface specification, and
+the floorplan, clocking and port budgets in the PLAICE-LWE plan. These notes give what you need to place, power,
+clock, time and test the block.
+
+The measured figures come from the routed layout of run r03 (commit b224834), and each table names its run. The
+figures that depend on the layout are kept in tables, and the last section gives the commands that measure them
+again.
+
+Placement
+---------
+
+The die is 432.54 x 86.94 um, with the long side east-west. The outline was frozen at RTL freeze and will not
+change. The standard-cell rows stand 0.54 um inside the outline on every side, and the block asks for no keep-out
+around it.
+
+.. list-table:: Edges
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - edge
+     - neighbor
+     - ports
+   * - north
+     - motion search, abutted
+     - ``smp_*``, ``ref_*``, ``src_*``
+   * - south
+     - mode decision, abutted
+     - ``res_*``, and ``clk_core`` and ``rst_core_n`` at the center
+   * - east
+     - chip
+     - ``s_axi_*``, ``clk_axi``, ``rst_axi_n`` and the test pins
+   * - west
+     - none
+     - no pins
+
+Every signal pin is a stub that ends on the outline, 0.024 x 0.084 um on M4 and M5 (0.024 x 0.192 um for
+``clk_core`` and ``rst_core_n``) and 0.032 x 0.069 um on M6 and M7. North and south pins are on M5 and M7, and east
+pins on M4 and M6. The top reaches each pin from outside the outline on the pin's own layer. The table gives the span
+of each group along its edge, measured from the origin at the southwest corner of the die. Take the exact
+positions from the LEF abstract.
+
+.. list-table:: Pin spans (run r03, commit b224834)
+   :header-rows: 1
+   :widths: 20 10 22 48
+
+   * - ports
+     - edge
+     - layers (pins)
+     - span (um)
+   * - ``smp_*``
+     - north
+     - M5 42, M7 25
+     - x 42.048 to 61.344
+   * - ``src_*``
+     - north
+     - M5 84, M7 47
+     - x 61.344 to 139.168
+   * - ``ref_*``
+     - north
+     - M5 84, M7 47
+     - x 197.856 to 318.552
+   * - ``res_*``
+     - south
+     - M5 152, M7 106
+     - x 61.344 to 139.168
+   * - ``clk_core``
+     - south
+     - M5
+     - x 215.280 to 215.304
+   * - ``rst_core_n``
+     - south
+     - M5
+     - x 217.248 to 217.272
+   * - ``s_axi_*``
+     - east
+     - M4 62, M6 50
+     - y 2.048 to 84.216
+   * - ``clk_axi``
+     - east
+     - M4
+     - y 40.032 to 40.056
+   * - ``rst_axi_n``
+     - east
+     - M6
+     - y 34.688 to 34.720
+   * - ``test_mode``
+     - east
+     - M4
+     - y 41.568 to 41.592
+   * - ``scan_en``
+     - east
+     - M4
+     - y 28.608 to 28.632
+   * - ``scan_in[7:0]``
+     - east
+     - M4 5, M6 3
+     - y 84.224 to 84.888
+   * - ``scan_out[7:0]``
+     - east
+     - M4 5, M6 3
+     - y 19.456 to 20.760
+   * - ``bist_start``
+     - east
+     - M4
+     - y 36.096 to 36.120
+   * - ``bist_done``
+     - east
+     - M4
+     - y 36.960 to 36.984
+   * - ``bist_fail``
+     - east
+     - M6
+     - y 36.864 to 36.896
+
+The block routes signals on M2 to M7 and clocks on M4 to M7. M1 holds only the rails and the cell pins, and M8 and
+M9 carry only the supply grid. The LEF abstract obstructs every layer from M1 to M9 over the whole outline, so you
+can route no signal over the block. The only shapes that the top may draw inside the outline are its M9 supply
+straps, laid on the block's M9 pins. The macros have 0.5 um halos, which lie inside the block and need nothing from
+you.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid ends in M8 and M9 straps 1.6 um wide at a pitch of 21.6
+um. The M9 straps run north-south over the full height and are the block's supply pins. The M8 straps run east-west
+inside the outline and are not pins, so you connect to the block on M9 only. Continue the M9 straps across the block
+with your own straps of the same width at the same x, and keep your M8 straps on the same 21.6 um pitch, in line
+with the block's, so that the grid stays regular across the block.
+
+.. list-table:: Supply straps, x and y from the die origin (run r03, commit b224834)
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - net
+     - layer
+     - strap centers (um)
+     - extent (um)
+   * - ``VDD``
+     - M9, pins
+     - x = 5.94 + 21.6 k, k = 0 to 19
+     - y 0.531 to 86.409
+   * - ``VSS``
+     - M9, pins
+     - x = 9.14 + 21.6 k, k = 0 to 19
+     - y 0.531 to 86.409
+   * - ``VDD``
+     - M8
+     - y = 5.94, 27.54, 49.14, 70.74
+     - x 3.292 to 425.036
+   * - ``VSS``
+     - M8
+     - y = 9.14, 30.74, 52.34, 73.94
+     - x 2.268 to 424.012
+
+The static IR drop inside the block is limited to 3% of the supply on each rail. It is measured from the M9 pins,
+with ideal supplies there and every macro at 2.5 mW, as in BIST, where all of them are accessed every cycle. That
+3% is the block's share of the IR budget. The drop in the chip's grid down to the M9 pins adds to it, so your grid
+must keep its own drop within the chip's budget less 3%. In run r03 (commit b224834) the block's drop was 1.35% on
+``VDD`` (9.5 mV) and 1.60% on ``VSS`` (11.2 mV), both at macro clock buffers in the pin channels of the macro row.
+
+In run r03 the block drew 99.4 mW at TT on the sustained workload of the testbench, in ``func`` at 943 ps and
+1886 ps. This figure is an estimate, because almost all of it rests on
+the macro figures. The macro has a typical Liberty view only, and the sign-off power analysis adds the 2.5 mW for each
+macro that the specification gives for IR analysis on top of that view's own power.
+
+.. list-table:: Power at TT, workload, from the sign-off run (run r03, commit b224834)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - part
+     - mW
+   * - standard cells (clock network 3.7, registers 5.3, logic 2.7)
+     - 11.6
+   * - macros, from the typical Liberty view (estimate)
+     - 47.8
+   * - macros, 2.5 mW for each of 16 (estimate)
+     - 40.0
+   * - total (estimate)
+     - 99.4
+
+Clocks
+------
+
+Both clocks come from one root. ``clk_axi`` is ``clk_core`` divided by two outside the block, and each rising edge
+of ``clk_axi`` must fall on a rising edge of ``clk_core`` (the PLAICE-LWE interface specification, section "Clocks
+and resets"). The block times the two as one synchronous pair, with no synchronizer between them. Its constraints add
+20 ps to the uncertainty between the two clocks for the skew of your divider and your trees at the two pins, so you
+must keep the rising edges at ``clk_core`` and ``clk_axi`` within 20 ps of each other at every corner. Note that
+the two pins lie on different edges, ``clk_core`` at the south center and ``clk_axi`` halfway up the east edge.
+
+The block's own trees are balanced against each other, since the AXI root is delayed until its mean arrival at SS
+matches the core tree's. Equal arrival at the two pins then gives mean arrivals at the registers within 5.0 ps of
+each other (274.8 and 279.8 ps at SS in run r03, commit b224834). The table gives the rising-edge arrival at every
+register and macro clock pin of each clock, measured from its pin driven by a ``BUFx4_ASAP7_75t_R`` as in the
+constraints, with the extracted parasitics and without the 5% OCV derate of the constraints. Balance your tree to
+the mean of each clock, because the block's port budgets count from the mean clock arrival at its registers.
+
+.. list-table:: Clock insertion delay, ps (run r03, commit b224834, make insertion)
+   :header-rows: 1
+   :widths: 12 14 16 12 12 12
+
+   * - corner
+     - clock pin
+     - clock pins inside
+     - min
+     - mean
+     - max
+   * - SS
+     - ``clk_core``
+     - 12,284
+     - 187.8
+     - 274.8
+     - 297.3
+   * - SS
+     - ``clk_axi``
+     - 103
+     - 276.9
+     - 279.8
+     - 280.9
+   * - TT
+     - ``clk_core``
+     - 12,284
+     - 138.6
+     - 202.7
+     - 219.7
+   * - TT
+     - ``clk_axi``
+     - 103
+     - 205.5
+     - 207.6
+     - 208.5
+   * - FF
+     - ``clk_core``
+     - 12,284
+     - 111.1
+     - 162.3
+     - 176.5
+   * - FF
+     - ``clk_axi``
+     - 103
+     - 163.4
+     - 165.3
+     - 166.1
+
+The kit has one set of extraction rules, so the three corners differ only in their cell delays.
+
+The earliest and the latest ``clk_core`` pins are macro clock pins. Each macro hangs on the register tree through a
+buffer of its own, some of them high in the tree, so at SS the 16 macro clock pins see the edge between 187.8 and
+297.3 ps and the 12,268 register clock pins between 262.7 and 295.3 ps (run r03, commit b224834). The macro paths
+are timed and closed inside the block with these arrivals and need nothing from you.
+
+In scan shift both pins carry the scan clock at 100 MHz (10 ns), undivided. Drive both from the same scan clock.
+The one place where a chain passes from the ``clk_core`` tree to the ``clk_axi`` tree has a lockup latch (see "Scan
+chains").
+
+Resets
+------
+
+``rst_core_n`` and ``rst_axi_n`` are asynchronous and active low, and each one enters a two-flop synchronizer of
+its own domain. Hold ``rst_core_n`` low for at least 8 core cycles and ``rst_axi_n`` for at least 4 AXI cycles,
+with the clock of the domain running. You may assert and release them in any order and let them overlap in any
+way. The PLAICE-LWE interface specification, section "Clocks and resets", gives these lengths and what a reset of
+one domain alone does.
+
+After every core reset, the power-on reset included, each north stream discards the beats up to and including its
+next ``*_last``. The motion-search block must therefore lead each stream with one beat that has ``*_last`` set, as
+the interface specification explains in section "Order between the streams". Sample intake then waits until the
+coefficients have been loaded over AXI4-Lite (``STATUS.coef_ready``), so your boot code must load them before the
+first block.
+
+Test
+----
+
+The block has full scan with eight chains and a March C- memory BIST on all sixteen macros.
+
+.. list-table:: Test pins
+   :header-rows: 1
+   :widths: 16 6 26 26 26
+
+   * - pin
+     - dir
+     - ``func``
+     - ``bist``
+     - ``shift``
+   * - ``test_mode``
+     - in
+     - 0
+     - 0
+     - 1, from the first shift cycle to the last capture cycle, changed only with the clocks stopped
+   * - ``scan_en``
+     - in
+     - 0
+     - 0
+     - 1 while shifting, 0 in a capture cycle
+   * - ``scan_in[7:0]``
+     - in
+     - ignored
+     - ignored
+     - serial input of chain ``i``
+   * - ``scan_out[7:0]``
+     - out
+     - follows the last flop of its chain, leave unread
+     - as ``func``
+     - serial output of chain ``i``
+   * - ``bist_start``
+     - in
+     - low, a rising edge requests a BIST run
+     - the edge that started the run
+     - keeps its function
+   * - ``bist_done``
+     - out
+     - result of the last run, low after a core reset
+     - low during the run, rises at its end
+     - follows the scanned BIST engine
+   * - ``bist_fail``
+     - out
+     - result of the last run
+     - OR of ``BIST_FAIL``, valid when ``bist_done`` is high
+     - follows the scanned BIST engine
+
+``bist_start`` and ``CTRL.bist_start`` keep their function in test mode. A BIST run started there compares the
+bypass words (see "Test mode at the macros") instead of the macros, ends with every bit of ``BIST_FAIL`` set and
+``bist_fail`` high, and says nothing about the macros.
+
+``bist_start`` is asynchronous and enters through a two-flop synchronizer. ``bist_done`` and ``bist_fail`` are
+registers that are static once the test ends. Their paths to and from the pins are bounded to one core period
+(943 ps) and are not timed against any clock, so sample them only after they have settled.
+
+Scan chains
+~~~~~~~~~~~
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chains shift at 100 MHz with ``test_mode`` and
+``scan_en`` high, and a capture cycle has ``scan_en`` low with ``test_mode`` still high. Every scan flop is an
+``SDFHx*`` with only an inverted output, so a chain inverts the data at every flop. The last column gives the
+polarity from ``scan_in[i]`` to ``scan_out[i]``. The port budgets of the scan pins (4.0 ns in and out on the
+10 ns scan clock) are given in the PLAICE-LWE plan, section "Port budgets".
+
+.. list-table:: Scan chains (run r03, commit b224834)
+   :header-rows: 1
+   :widths: 8 12 40 20 20
+
+   * - chain
+     - flops
+     - clock trees, from ``scan_in``
+     - lockup latch
+     - end to end
+   * - 0
+     - 1,546
+     - ``clk_core``
+     - none
+     - not inverted
+   * - 1
+     - 1,546
+     - ``clk_core``
+     - none
+     - not inverted
+   * - 2
+     - 1,546
+     - ``clk_core``
+     - none
+     - not inverted
+   * - 3
+     - 1,546
+     - ``clk_core``
+     - none
+     - not inverted
+   * - 4
+     - 1,546
+     - ``clk_core``
+     - none
+     - not inverted
+   * - 5
+     - 1,546
+     - ``clk_core``
+     - none
+     - not inverted
+   * - 6
+     - 1,546
+     - ``clk_core``
+     - none
+     - not inverted
+   * - 7
+     - 1,546
+     - ``clk_core`` (1,443 flops), then ``clk_axi`` (103 flops)
+     - ``scan_lockup_0``, on ``clk_core``, after flop 1,443
+     - not inverted
+
+Every flop is in a chain except the two flops of the ``bist_start`` synchronizer (``u_bist_sync``), which follow
+``bist_start`` on every core clock edge. The chains hold 12,368 flops, among them the 64-bit bypass register of
+every macro (below).
+
+Test mode at the macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``test_mode`` is high no macro is read or written. Each macro wrapper captures the request in front of its
+macro in a 64-bit bypass register, which is part of the chains, and returns that word as read data and to the BIST
+compare. A pattern generator needs no model of the macro, and the logic on both sides of every macro is
+controlled and observed through the chains. The PLAICE-LWE interface specification, section "Scan test", defines
+the bypass word, and the PLAICE-LWE plan, section "Test mode at the macros", gives its design.
+
+Leave test mode with the reset sequence of the PLAICE-LWE interface specification, section "Scan test". It lowers
+``test_mode`` while both resets are held, so the reset clears whatever state the last pattern left before the
+macros are used again.
+
+Memory BIST
+~~~~~~~~~~~
+
+A run starts with a write of 1 to ``CTRL.bist_start`` (0x008, bit 0) or with a rising edge of ``bist_start``. It is
+taken only while the estimator and the streams are idle, and is otherwise refused and flagged in
+``STATUS.bist_refused``. At its end ``bist_done`` rises and ``bist_fail`` is the OR of the fail bits. Both pins,
+``STATUS``, ``BIST_FAIL`` (0x030) and ``BIST_CYCLES`` (0x034) hold the result until the next run or a core reset.
+The run takes 2,564 core cycles from its start to ``bist_done``, which ``BIST_CYCLES`` reads, and 2,568 from the
+``CTRL`` write, against the limit of 3,000. The sign-off testbench measured 2,565 cycles from the response to the
+``CTRL`` write on commit b224834. A run overwrites every macro, so you must load the coefficients, a tile and a
+source block again afterwards. The PLAICE-LWE interface specification, section "Memory BIST", gives the full
+behavior.
+
+Each bit of ``BIST_FAIL`` belongs to one macro. Position 1 is the west end of the macro row, and every macro spans
+y 44.4 to 86.4 um.
+
+.. list-table:: BIST_FAIL bits (run r03, commit b224834)
+   :header-rows: 1
+   :widths: 8 52 14 26
+
+   * - bit
+     - macro instance
+     - position
+     - x (um)
+   * - 0
+     - ``u_ref_tile.gen_bank[0].u_sram.u_macro``
+     - 7
+     - 179.604 to 196.324
+   * - 1
+     - ``u_ref_tile.gen_bank[1].u_sram.u_macro``
+     - 8
+     - 201.312 to 218.032
+   * - 2
+     - ``u_ref_tile.gen_bank[2].u_sram.u_macro``
+     - 9
+     - 219.024 to 235.744
+   * - 3
+     - ``u_ref_tile.gen_bank[3].u_sram.u_macro``
+     - 10
+     - 240.732 to 257.452
+   * - 4
+     - ``u_ref_tile.gen_bank[4].u_sram.u_macro``
+     - 11
+     - 258.444 to 275.164
+   * - 5
+     - ``u_ref_tile.gen_bank[5].u_sram.u_macro``
+     - 12
+     - 280.152 to 296.872
+   * - 6
+     - ``u_ref_tile.gen_bank[6].u_sram.u_macro``
+     - 13
+     - 297.864 to 314.584
+   * - 7
+     - ``u_ref_tile.gen_bank[7].u_sram.u_macro``
+     - 14
+     - 319.572 to 336.292
+   * - 8
+     - ``u_src_buffer.gen_bank[0].u_sram.u_macro``
+     - 1
+     - 61.344 to 78.064
+   * - 9
+     - ``u_src_buffer.gen_bank[1].u_sram.u_macro``
+     - 2
+     - 83.052 to 99.772
+   * - 10
+     - ``u_src_buffer.gen_bank[2].u_sram.u_macro``
+     - 3
+     - 100.764 to 117.484
+   * - 11
+     - ``u_src_buffer.gen_bank[3].u_sram.u_macro``
+     - 4
+     - 122.472 to 139.192
+   * - 12
+     - ``u_coef_store.gen_copy[0].u_sram.u_macro``
+     - 5
+     - 140.184 to 156.904
+   * - 13
+     - ``u_coef_store.gen_copy[1].u_sram.u_macro``
+     - 6
+     - 161.892 to 178.612
+   * - 14
+     - ``u_coef_store.gen_copy[2].u_sram.u_macro``
+     - 15
+     - 337.284 to 354.004
+   * - 15
+     - ``u_coef_store.gen_copy[3].u_sram.u_macro``
+     - 16
+     - 358.992 to 375.712
+
+Timing views
+------------
+
+``make handoff`` writes the block's views to ``build/handoff/``. The macro has no layout in the kit, so its LEF
+abstract stands in for it in the GDS.
+
+.. list-table:: Hand-off views in ``build/handoff/``
+   :header-rows: 1
+   :widths: 22 34 14 30
+
+   * - view
+     - files
+     - modes
+     - use at the top
+   * - LEF abstract
+     - ``plaice_lwe.lef``
+     - all
+     - floorplan, placement and routing
+   * - Liberty, SS
+     - ``plaice_lwe_SS.lib``
+     - ``func``, ``bist``
+     - setup at the block's ports
+   * - Liberty, TT
+     - ``plaice_lwe_TT.lib``
+     - ``func``, ``bist``
+     - typical timing
+   * - Liberty, FF
+     - ``plaice_lwe_FF.lib``
+     - ``func``, ``bist``
+     - hold at the block's ports
+   * - netlist without supply pins
+     - ``plaice_lwe.v``
+     - all
+     - flat timing of the chip with the block inside, and every timing in ``shift``
+   * - parasitics, one file for each corner
+     - ``plaice_lwe_SS.spef``, ``plaice_lwe_TT.spef``, ``plaice_lwe_FF.spef``
+     - all
+     - flat timing, with the netlist
+   * - constraints, one file for each mode
+     - ``plaice_lwe_func.sdc``, ``plaice_lwe_bist.sdc``, ``plaice_lwe_shift.sdc``
+     - as named
+     - flat timing, with the netlist
+   * - netlist with supply pins
+     - ``plaice_lwe_pg.v``
+     -
+     - LVS and power analysis
+   * - GDS
+     - ``plaice_lwe.gds``
+     -
+     - the chip's layout
+
+Each SDC file reads no other file. Its port budgets hold each corner's mean clock arrival at the block's registers,
+so set the Tcl variable ``plaice_lwe_corner`` to ``SS``, ``TT`` or ``FF`` before ``read_sdc``, to match the corner
+of your session. Without it the file times SS.
+
+The ``bist`` mode uses the functional constraints, so the functional views serve it too. The Liberty views model
+``func`` only, with ``test_mode`` and ``scan_en`` at 0, so time ``shift`` with the netlist, the SPEF and
+``plaice_lwe_shift.sdc``. Each Liberty view is written in a session with only its own corner loaded, from the
+functional constraints without the ports' driving cells, so your own drivers and loads apply at the ports.
+
+``make handoff_timing`` shows that the views stand alone. It times every mode at SS and FF, each in a fresh session
+of the plain timer that reads only the kit's Liberty of the corner, ``plaice_lwe.v``, that corner's SPEF and the
+mode's SDC, and writes the worst slacks and the number of clocked registers to ``build/handoff/timing.txt``. In
+``shift`` the plain timer passes no clock edge through the kit's clock-gate model while the gate's test enable is
+held at 1, so only 1,916 of the 12,386 registers are clocked there (run r03, commit b224834). Time ``shift`` with the
+block's own constraints and the sign-off timer, or accept that limit.
+
+Every output is driven by a register through buffers alone, and no timed path runs from an input to a macro, from a
+macro to an output or from an input to an output. This was checked at SS in ``func`` and ``bist`` on the routed
+layout of run r03 (commit b224834) with the flow's extracted parasitics. ``test_mode`` does reach the chip enable of
+every macro, but as a static pin that both modes hold at 0. The port arcs of the views therefore do not rest on the
+macro's typical-only Liberty view. What does rest on it is every path into or out of a macro inside the block, which
+the block's constraints derate by 10% at every corner and which must keep 47 ps of setup slack, and the power and
+IR figures above. These figures are estimates.
+
+.. list-table:: Worst setup slack of the macro paths at SS, estimate (run r03, commit b224834)
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - paths
+     - worst path
+     - slack (ps)
+   * - out of the macros
+     - ``u_ref_tile.gen_bank[7].u_sram.u_macro/rd_out[58]`` to ``u_ref_tile.span_data[42]``
+     - 92.4
+   * - into the macros
+     - ``u_coef_store.commit_valid`` to ``u_coef_store.gen_copy[1].u_sram.u_macro/addr_in[3]``
+     - 141.4
+
+The project check ``macro_margin`` measured both with the sign-off extraction of the final layout of run r03.
+
+Hold at FF is thin. In run r03 sign-off found +13.9 ps in ``func`` and ``bist`` and +13.5 ps in ``shift``, the
+latter on a port path from ``s_axi_araddr[4]``, with the minimum input delay of every port at 0. Keep your own hold margin on the paths into the block.
+
+Updating the figures
+--------------------
+
+The tables marked with a run are measured on the routed layout. ``python3 scripts/integration_figures.py --def
+build/flow/final.def`` prints the pin spans, the supply straps, the macro row and the traced chains, and ``make
+insertion`` writes the insertion delays to ``build/flow/reports/clock_insertion.txt``. ``make check-macro_margin``
+gives the macro path slacks once sign-off has extracted the layout. The power, IR drop and hold figures come from
+the whole sign-off run, and the BIST cycle count from its testbench run. No project command checks the paths
+between the ports and the macros, so that statement names the run on which it was last checked.
