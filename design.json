@@ -65,7 +65,7 @@
       "+test=reset_both +verilator+rand+reset+2",
       "+test=collide",
       "+test=edges +next=short",
-      "+test=degenerate",
+      "+test=degenerate +next=rounding +capture=test_mode",
       "+test=shear +next=taps"
     ],
     "timescale": "1ns/1ps"

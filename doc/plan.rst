@@ -1175,6 +1175,11 @@ Each ``lwe_sram_256x64`` therefore takes ``test_mode`` and does the following wh
 * ``rdata``, and the collar's BIST compare, take ``bypass_q`` in place of the macro's read data. The word that the
   units see one cycle after a request is then the bypass word of that request, as it would be the macro's.
 
+Between writes, each unit keeps its last write data in front of its macros. The reference tile presents the
+last beat that it wrote, the source buffers the last beat taken from the source stream (a header included), and
+the coefficient store the last word committed. The bypass word of a read is therefore that word with the read's
+address XORed into bits 0 to 7 and bit 8 inverted, and the testbench relies on this to check results in test mode.
+
 ``bypass_q`` is clocked through a clock gate of its own, enabled by ``test_mode`` (and, like every gate, during
 reset), so it is idle in functional use and in BIST. Its test enable is tied low, because the interface
 specification requires ``test_mode`` to be high in every shift cycle, which keeps the gate open. The register joins
@@ -2140,6 +2145,15 @@ and then writes the new ``THRESH`` and coefficient set, because coefficient writ
 block are refused with SLVERR. A scenario with a file ``NAME.coef.hex`` uses its own coefficients, and the
 others use ``coef.hex``.
 
+A run can also end with a scenario in scan test mode, given by ``+capture=NAME``. The bench raises
+``test_mode`` with ``scan_en`` low, so every edge is a capture cycle, and pulses both resets at their minimum
+lengths to clear the block. It then loads ``THRESH`` and the coefficients and streams the scenario. Every macro
+read now returns a bypass word, and the vectors of such a scenario hold the results for the words that the bypass
+shows (see "Test vectors"), so each result is checked as in functional use. While a stream's valid is low, its
+data changes on every edge, which no result may follow. Test mode is then left as the interface specification
+states, and the registers must read their reset values. Unlike the runs of the second bench, this phase is also
+simulated on the synthesized and routed netlists, where it passes on the netlists of run r03.
+
 Runs
 ~~~~
 
@@ -2161,7 +2175,10 @@ or AXI response has been seen for 60,000 core cycles.
      - The single-sample superblocks back to back, measured the same way (``worst_candidate_cycles``). The first
        superblock is then replayed one block at a time into an idle engine, each block ending on a different
        cycle modulo 8. Every block must take the same number of cycles from its last sample beat to its result,
-       because the launch phase restarts when no lane is busy.
+       because the launch phase restarts when no lane is busy. At two lanes that number must be 292, counted
+       from the edge that takes the last sample beat to the edge that takes the result: 23 cycles to the edge
+       that takes the first candidate, the engine's 267 to ``cost_valid`` and two for the result register. The
+       run prints a note instead of comparing when ``CONFIG`` gives another lane count.
    * - ``+test=bist +sram_fault=gen_bank[5]``
      - March C- from ``CTRL.bist_start`` with reference bank 5 faulty. ``BIST_FAIL`` is exactly bit 5,
        ``BIST_CYCLES`` reads 2,564, ``bist_done`` rises 2,568 core edges after the AXI edge that took the write,
@@ -2173,9 +2190,13 @@ or AXI response has been seen for 60,000 core cycles.
    * - ``+test=bist_pin``
      - With no fault: a start during traffic is refused and flagged and the results stay correct. Starts inside
        an open tile packet, inside an open source packet, and while the rest of an overlong packet is discarded
-       are refused, and each overlong packet sets ``framing_error``. A start from the ``bist_start`` pin passes,
-       a second request during the run is refused, and ``bist_done`` rises once. The first superblock is
-       replayed and checked after new coefficients and a new tile.
+       are refused, and each overlong packet sets ``framing_error``. A header-only tile packet, a header-only
+       source packet and a source packet of 512 pixel beats must then be discarded with ``framing_error`` alone,
+       with no tile or source held, and the intake must count as idle again. A start from the ``bist_start``
+       pin passes, a second request during the run is refused, and ``bist_done`` rises once. The first
+       superblock is replayed and checked after new coefficients and a new tile. Before the tile is sent, with
+       the replayed source held, a short source packet and a header-only one must leave the second buffer free,
+       so that a full source packet of the next superblock is taken at once.
    * - ``+test=reset_core``
      - Core resets alone: during the coefficient load with the tile and source stopped inside packets, with all
        three streams inside packets and both AXI channels busy, and twice while a candidate is in the warp.
@@ -2192,17 +2213,23 @@ or AXI response has been seen for 60,000 core cycles.
      - Unmapped accesses and partial strobes get SLVERR, writes to read-only registers are ignored, write-only
        registers read 0, and ``COEF_INDEX`` above 192 and ``COEF_HI`` past phase 192 are refused. A write and a
        read offered together, and a second write offered before the first response, are ordered as specified.
-       A short tile, a long source packet and a stale block lead the streams, and coefficient writes during a
-       block and under backpressure are refused. A tile of an older superblock is then stopped inside its packet.
-       The next superblock's first block must discard it with ``sb_drop`` alone and no ``framing_error``, and that
-       superblock's results must match.
+       A short tile, a long source packet and a stale block lead the streams, and a late block of the first
+       superblock follows its last block. Its first candidate is offered while the released tile and source
+       still show for one cycle, and the block must be dropped with no result once the next tile arrives.
+       Coefficient writes during a block and under backpressure are refused. A tile of an older superblock is
+       then stopped inside its packet. The next superblock's first block must discard it with ``sb_drop`` alone
+       and no ``framing_error``, and that superblock's results must match.
    * - ``+test=edges +next=short``
      - The largest motions at every tile edge, and warped spans that start at every position from 15 pixels
        outside each edge of the tile up to the edge. Then a superblock of 10 blocks that ends on ``last_block``,
        and a full one. Every stream has 25% gaps, and ``res_ready`` is high 70% of the time.
-   * - ``+test=degenerate``
+   * - ``+test=degenerate +next=rounding +capture=test_mode``
      - A block with no samples, all samples outliers, one sample, collinear and repeated samples, samples at
-       the range limits, clamped parameters and equal costs, with the same gaps.
+       the range limits, clamped parameters and equal costs, with the same gaps. Then the ``rounding``
+       superblock, whose 16 single-sample blocks put the product for ``delta`` less than 16 below its rounding
+       point, so that an error of one in the rounded product changes every cost. Then the ``test_mode``
+       superblock in test mode, where every macro read returns a bypass word, with the same gaps and changing
+       data on idle streams. All 16 results must match.
    * - ``+test=shear +next=taps``
      - Sheared models, and first candidates within 7 of both shear limits on either side, followed by a
        superblock filtered with a random coefficient set of its own.
@@ -2259,6 +2286,9 @@ the run goes on to check results. Edge N counts from the last edge of the domain
      - low at every AXI edge from core edge 6 after the assertion up to core edge 9 after the release
    * - north readies, BIST
      - low from six cycles after the request until ``bist_done``
+   * - north readies, BIST request
+     - low on core edges A+4 and A+5 after the AXI edge A that takes a ``CTRL`` write with ``bist_start`` set,
+       whether the run starts or is refused
    * - registered outputs
      - core outputs change only on core edges, AXI outputs only on AXI edges
    * - AXI handshakes
@@ -2278,7 +2308,7 @@ Results
 ~~~~~~~
 
 These figures come from ``signoff run signoff/plaice_lwe.toml --only lock,design,bench,coverage,mutants -j 4``
-on the RTL in ``rtl/``. All twelve runs pass in about 3.7 s of simulation altogether.
+on the RTL in ``rtl/``. All twelve runs pass in about 6.2 s of simulation altogether.
 
 .. list-table::
    :header-rows: 1
@@ -2305,11 +2335,11 @@ on the RTL in ``rtl/``. All twelve runs pass in about 3.7 s of simulation altoge
      - 3,000
    * - lines covered
      - coverage
-     - 99.6% (1,335 of 1,341)
+     - 99.6% (1,338 of 1,344)
      - 90%
    * - branches covered
      - coverage
-     - 98.9% (555 of 561)
+     - 98.9% (557 of 563)
      - 90%
    * - mutants caught, all modules
      - mutants
@@ -2337,6 +2367,117 @@ Two mutants survive the twelve runs, and neither can change an output:
 * ``count == 2'd2`` stuck at 1 in the job tag queue of lane 0 in ``lwe_cost``. It also loads ``second`` when the
   queue holds at most one job, where ``second`` is not read before it is written again. The case that the
   condition decides, a third job on one lane, cannot occur.
+
+The draws of ``--seed 2`` and ``--seed 3`` were run with ``signoff run signoff/plaice_lwe.toml -j 4 --only mutants
+--seed N``. The test-mode superblock at the end of the ``+test=degenerate`` run catches two mutants that show only
+in test mode, and only with its checked results: the clock of the bypass register's gate stuck at 0 in reference
+bank 0 (seed 2), and the enable of the source write data gate stuck at 1 (seed 3). The second one needs the
+changing data on the idle source stream, because the write data register then follows the stream instead of
+holding the last beat taken.
+
+Four more are caught by checks of the warp engine's timing and framing. ``|reader_active`` stuck at 0 in
+``rebase_ok`` (seed 2) lets lane 1 launch three cycles after lane 0 from an idle engine, and the isolated blocks
+of ``+test=worst`` then take 297 cycles instead of 292. ``cooldown == 2'd0`` stuck at 1 in ``first_ok`` (seed 2)
+takes the late block of ``+test=collide`` in the cycle after the release, while the released tile still shows,
+and it returns an extra result. In ``+test=bist_pin``, ``!src_last`` stuck at 1 where buffer 1 starts loading
+(seed 3) lets the header-only packet claim the free second buffer, so the next source packet waits, and
+``accept && beat == 8'd255`` stuck at 0 (seed 3) keeps the intake of a long packet in its pixel state, so the
+packet of 512 pixel beats is taken as a full source block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught, all modules
+     - caught, control logic
+   * - ``--seed 2``
+     - 26 of 30
+     - 18 of 20
+   * - ``--seed 3``
+     - 28 of 30
+     - 17 of 20
+   * - ``--seed 4``
+     - 28 of 30
+     - 18 of 20
+
+These survivors of the two draws cannot change an output:
+
+* Bit 1 of ``vertical_row_phase + delta_step`` stuck at 0 in lane 0 (seed 2). ``gamma`` and ``delta`` reach the
+  lanes as 9-bit values shifted left by 6 (``cand_shear``), so adding them never carries out of bits 1:0. A row
+  phase that lost bit 1 therefore differs from the true one in bit 1 alone, as does every ``vertical_phase``
+  taken from it, and only bits 17:10 address the coefficients. A proof by k-induction of the vertical phase
+  logic, with both versions side by side and the step registers held to multiples of 64, confirms it.
+* Bit 1 of the ``job_index`` that a first job loads inverted in ``lwe_sample_select`` (seed 2). The index moves to
+  ``solve_index`` and ``cand_index`` with its first flag, through the same registers and enables, and
+  ``cand_index`` is read only by ``search_from``, which ignores it while ``cand_first`` is set. A proof by
+  k-induction of the index path confirms that ``search_from`` never differs.
+* The reset of ``stage_valid`` in ``lwe_cost`` lost (seed 2). In reset ``row_waiting`` clears on the first edge,
+  so ``serve_any`` is low and ``stage_valid`` is empty three edges later, while ``core_rst`` lasts at least 8
+  cycles. Until then the register reaches only ``sum_busy``, whose readers are registers in reset, ``STATUS`` and
+  the coefficient lock, and the AXI side serves no access during ``core_rst``.
+* ``bank_ce[3]`` stuck at 1 in the functional select of reference bank 3 (seed 2). The macro is then read on idle
+  cycles, and in test mode bit 8 of the bank's bypass word is inverted on idle cycles. The span is taken only
+  from the three banks of a read, through selects registered with the access, so no output uses an idle cycle's
+  read data.
+* The reset of ``horizontal_count`` lost in lane 1 (seed 3). ``horizontal_active`` still resets, so the count steps
+  at most once in reset and then holds. Every reader of the count is gated by a stage valid bit that resets, or
+  loads a register that ``job_setup`` reloads before it is read, and ``job_setup`` clears the count before the next
+  job.
+* ``job_start`` inverted as the condition of ``second`` in the job tag queue of lane 1 (seed 3). ``second`` then
+  loads ``job_tag`` in every cycle without a job start in which one or two jobs are queued. ``job_tag`` changes
+  only at a launch, four cycles before the job starts, and the next launch on the lane comes at least 120 cycles
+  later. When ``second`` is read, by a pop with two jobs queued, it therefore holds the same tag. In every run a
+  lane pops its job 129 cycles after the job started, 9 cycles after the next start when the jobs are 120 cycles
+  apart.
+* ``pop_tag`` stuck at 0 as the condition of ``first <= second`` in the job start branch of lane 1 (seed 3). That
+  branch is taken only when a job starts with two jobs queued, a third job on one lane, which cannot occur.
+* ``tile_release || flush`` stuck at 0 where it clears ``rows_done`` in ``lwe_ref_tile`` (seed 2). The count then
+  keeps its value after a release or flush, but ``tile_present`` falls on the same edge. ``lwe_loop_ctrl`` reads
+  ``rows_done`` only together with ``tile_present``, no pixel beat is written until the next header, and that
+  header clears ``rows_done`` on the edge that raises ``tile_present`` again.
+* ``output_load`` stuck at 1 in ``lwe_src_buffer`` (seed 2). ``read_data`` then also loads on cycles without a
+  read, but a word that was read is still loaded on the same edge, and ``lwe_cost`` takes it on the next one.
+  Every difference and row sum formed on other cycles is dropped, because ``accumulator`` adds a row sum only with
+  ``row_sum_valid``.
+* Bit 0 of the constant in ``first_word > 4'd13`` inverted in ``lwe_ref_tile`` (seed 3). The comparison becomes
+  ``first_word > 12``, which differs only at ``first_word`` = 13, and there both forms give ``window_word`` = 13.
+* The reset of ``align_lane`` lost in ``lwe_ref_tile`` (seed 3). ``access_lane`` keeps its reset, so
+  ``align_lane`` is zero from the second edge of a core reset on, and ``span_valid`` has its own reset. A core
+  reset of the stated minimum length holds ``core_rst`` for at least 8 cycles, so nothing differs after it. A
+  reset pulse shorter than two core cycles could leave one ``span_valid`` pulse after the release. That pulse is
+  outside the interface specification and was not simulated.
+
+The draw of ``--seed 4`` caught 27 of 30 and 17 of 20 before the ``rounding`` superblock and the monitor of the
+north readies after a BIST request were added, and catches 28 of 30 and 18 of 20 with them. ``wait_count == 2'd1``
+inverted where ``lwe_mbist`` drops ``hold`` lets a refused request drop it on its first hold cycle, so the north
+readies reopen one cycle early, and the monitor sees ``src_ready`` high on edge A+5 in ``+test=bist_pin``. Bit 4
+of the rounding offset inverted in the ``delta`` product of ``lwe_ls_solver`` (``2^28 + 16`` in place of
+``2^28``) raises the rounded product by one in every block of ``rounding``, and all 16 costs differ. The reset of
+``horizontal_count`` lost in lane 0 survives like its seed 3 counterpart in lane 1, for the reason given above.
+
+The other three survivors cannot change an output, because the front end offers a candidate only after the
+previous one has been answered (section "Candidate sequencing"). ``cand_valid`` rises only with ``cand_load``,
+which needs ``cand_busy`` low, and ``cand_busy`` stays high from ``cand_load`` to ``cost_valid``. The candidate
+order in ``lwe_cost`` therefore never holds more than one entry, and nothing is pushed while it holds one.
+
+* ``order_count[1]`` stuck at 1 in ``order_room`` of ``lwe_cost``. ``order_room`` then falls at a count of 1 as
+  well as 3. It is read only together with ``cand_valid``, which is low while an entry is queued.
+* ``solve_first`` stuck at 1 in ``to_cand`` of ``lwe_sample_select``. A solved removal candidate is then taken to
+  the candidate register only if ``solve_slot`` equals ``head`` and ``cand_busy`` is low, and both hold whenever
+  such a job finishes. The job starts on the edge that takes the previous cost of the current block and clears
+  ``cand_busy``, the hold register can only hold the next block's first candidate, and ``head`` moves only when
+  the current block is finished or dropped.
+* The reset term inverted in the enable of lane 1's vertical parameter gate. Out of reset ``gamma_step`` and
+  ``delta_step`` then load the pending parameters on every edge instead of at ``vertical_load``, which differs
+  only if the pending parameters change while the vertical filter runs. The next job on a lane starts 120 cycles
+  after the last one, inside its vertical filter, but sub-blocks 1 and 3 of one candidate carry the same shear,
+  and the next candidate's first job starts only after the previous cost. In reset the gate opens only with
+  ``vertical_load``, which is low, and the step registers are loaded again before they are read.
+
+These three rules were also checked by assertions in a temporary copy of the RTL over all twelve runs, which is
+not kept: no push into a non-empty candidate order (1,739 pushes), no removal candidate finishing with another slot
+at the head or ``cand_busy`` set (1,125 of them), and in both lanes step registers equal to the pending parameters
+of the edge before on every vertical phase step. None failed.
 
 Reference model and test vectors
 --------------------------------
@@ -2425,8 +2566,9 @@ Tiles of consecutive superblocks are cut 64 pixels apart from one smooth random 
 affine motion. Its samples follow that motion with up to 2/8 pixel of noise, and its part of the source block is
 the model's warp of the tile with that motion, plus noise of up to 2. Blocks come in raster order of ``blk``, the
 last block of each superblock has ``last_block`` set, and superblocks are numbered from 1 in every scenario. Tags
-start at ``0x100`` in ``workload`` and at ``0x200`` to ``0x600`` in the other scenarios, in the order of the table,
-and count up by one for each block.
+start at ``0x100`` in ``workload`` and at ``0x200`` to ``0x600`` in the next scenarios of the table, in its order,
+at ``0x700`` in ``taps``, at ``0x800`` in ``test_mode`` and at ``0x900`` in ``rounding``, and count up by one for
+each block.
 
 .. list-table::
    :header-rows: 1
@@ -2484,9 +2626,42 @@ and count up by one for each block.
      - 116
      - 116
      - 16
+   * - ``test_mode``
+     - 32
+     - 16
+     - streamed in test mode: a uniform tile (56) and source block (61), 2 to 5 samples a block with about 10%
+       outliers, zoom and shear up to 7%, and a coefficient set whose phase 192 is ``0, 1, 0, 32, 32, 0, 0, 0``
+     - 67
+     - 65
+     - 16
+   * - ``rounding``
+     - 96
+     - 16
+     - one sample a block, at the rounding point of the product for ``delta``, and a source block equal to the
+       prediction of every block's model
+     - 16
+     - 16
+     - 16
 
 The six scenarios hold 618 candidates, of which 598 are warped, which is about 200,000 core cycles at 320 cycles
 a candidate.
+
+The ``test_mode`` scenario is checked in test mode, where a read returns the bypass word of the unit's last write
+data (section "Test mode at the macros"). Because the tile is uniform, that word is the same for every read while
+the tile loads and the blocks run. The generator therefore computes the results on what the bypass shows. Tile
+word ``w`` of row ``y`` holds the tile's word with ``{y, w[3]}`` XORed into pixel 0 and pixel 1 inverted in bit 0,
+source word ``{by, j / 2, r, bx}`` the last source beat's word treated alike, and phase ``p`` the taps of phase 192
+with ``p`` XORed into tap 0 and tap 1 inverted in bit 0, so ``p, 0, 0, 32, 32, 0, 0, 0``. The generator stops with
+an error if the tile is not uniform.
+
+The ``rounding`` scenario checks the rounding of ``delta``, which random blocks reach too rarely. For ``p2`` below
+65,536, ``delta`` takes ``p5`` less ``p3 p4 divFactor`` rounded by a shift of 29 bits. The blocks use three
+single samples from ``ROUNDING_SAMPLES`` in ``model/gen_cases.py``, found by a search over sample positions, for
+which that product lies 1 to 16 below a rounding point and ``delta0`` lies at a step of its own rounding to a
+multiple of 64. An error of one in the rounded product thus moves ``delta`` by 64 and the vertical filter phases
+with it. Each block's source is the exact prediction of its model, so every result has cost 0, and the generator
+stops with an error unless each block has one valid candidate at such a point and its cost changes when the
+rounded product is one higher.
 
 .. list-table:: Blocks of the degenerate scenario
    :header-rows: 1

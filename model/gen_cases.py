@@ -366,10 +366,128 @@ def scenario_taps(coef):
     return thresh, [finish_superblock(rng, 1, tile, blocks, taps)], taps
 
 
+# In scan test mode a wrapper returns the bypass word of each read in place of its macro: the write data in
+# front of the macro, with the address on bits 0 to 7 and the chip enable (high) on bit 8. Between writes the
+# reference tile holds the last beat that it wrote, the source buffers the last beat that they took and the
+# coefficient store the last word committed. With a uniform tile those words are fixed while blocks run, so the
+# results equal the model's on the tile, source and coefficients that the bypass words show.
+def bypass_word(word, addr):
+    return word ^ 0x100 ^ (addr & 0xFF)
+
+
+def word_bytes(word):
+    return [(word >> (8 * i)) & 0xFF for i in range(8)]
+
+
+def bypass_tile(tile):
+    if len({pixel for row in tile for pixel in row}) != 1:
+        raise ValueError("test mode needs a uniform tile")
+    last = model._pack_pixels(tile[127][112:128])
+    halves = (last & (2 ** 64 - 1), last >> 64)
+    seen = []
+    for y in range(model.TILE_SIZE):
+        row = []
+        for w in range(16):
+            row += word_bytes(bypass_word(halves[w % 2], (y << 1) | (w >> 3)))
+        seen.append(row)
+    return seen
+
+
+def bypass_source(src):
+    last = model._pack_pixels(src[63][48:64])
+    halves = (last & (2 ** 64 - 1), last >> 64)
+    seen = []
+    for y in range(model.SOURCE_SIZE):
+        row = []
+        for x in range(0, model.SOURCE_SIZE, 8):
+            row += word_bytes(bypass_word(halves[(x >> 3) & 1], (y << 2) | (x >> 4)))
+        seen.append(row)
+    return seen
+
+
+def bypass_coefficients(coef):
+    last = model.coefficient_word(coef[-1])
+    return [model.coefficient_taps(bypass_word(last, phase)) for phase in range(model.PHASES)]
+
+
+def scenario_test_mode(coef):
+    rng = random.Random(8808)
+    thresh = 32
+
+    # Close the set with a short filter, so that the bypass taps (phase, 0, 0, 32, 32, 0, 0, 0) stay near unity
+    taps = [list(phase) for phase in coef[:-1]] + [[0, 1, 0, 32, 32, 0, 0, 0]]
+    tile = [[56] * model.TILE_SIZE for _ in range(model.TILE_SIZE)]
+    src = [[61] * model.SOURCE_SIZE for _ in range(model.SOURCE_SIZE)]
+    blocks = []
+    for blk in range(16):
+        matrix = random_matrix(rng, 0.04, 0.03)
+        samples = make_samples(rng, matrix, rng.randint(2, 5), thresh, outlier_rate=0.1)
+        blocks.append(new_block(blk, rng.randint(-96, 96), rng.randint(-96, 96), samples, matrix))
+    blocks[-1]["last_block"] = True
+    seen = dict(tile=bypass_tile(tile), src=bypass_source(src), coef=bypass_coefficients(taps))
+    return thresh, [dict(number=1, tile=tile, src=src, blocks=blocks, header_extra=0, seen=seen)], taps
+
+
+# Single samples whose product p3 * p4 * divFactor for delta lies less than 16 below the rounding point of its
+# 29-bit shift (p2 below 1.0), with delta0 on a tie of its own rounding, so that an error of one in the rounded
+# product moves delta by 64. They come from a search over sample positions, which is too slow to run here.
+ROUNDING_SAMPLES = [(483, 358, 445, 402), (-176, 166, -169, 177), (-491, -366, -453, -410)]
+
+
+def delta_with_product_error(params, error):
+    p2, p3, p4, p5 = params[2:6]
+    shift, factor = model.resolve_divisor(p2)
+    product = p3 * p4 * factor
+    rounded = model.round2(abs(product), shift) + error
+    if product < 0:
+        rounded = -rounded
+    return model.round2_signed(model.clip16(p5 - rounded - model.ONE), 6) << 6
+
+
+def check_rounding(blk, samples, tile, src, coef, thresh):
+    header = dict(blk=blk["blk"], mv_x=blk["mv_x"], mv_y=blk["mv_y"], tag=0, sb=1, last_block=False)
+    result, candidates = model.estimate_block(header, samples, tile, src, coef, thresh)
+    cand = candidates[0]
+    p2, p3, p4 = cand["params"][2:5]
+    shift, factor = model.resolve_divisor(p2)
+    below = (1 << (shift - 1)) - abs(p3 * p4 * factor) % (1 << shift)
+    shear = list(cand["shear"])
+    shear[3] = delta_with_product_error(cand["params"], 1)
+    pred = model.warp_block(tile, coef, cand["params"], shear, header["blk"])
+    if not (result["valid"] and len(candidates) == 1 and shift == 29 and 0 < below <= 16 and
+            shear[3] != cand["shear"][3] and model.sad(pred, src, header["blk"]) != result["cost"]):
+        raise AssertionError("rounding block %d does not sit at the rounding point of delta" % header["blk"])
+
+
+def scenario_rounding(coef):
+    rng = random.Random(9909)
+    thresh = 96
+    tile = tiles_from_frame(smooth_frame(rng, 128, 128, grid=4, noise=8), 1)[0]
+
+    # Give every block one of the samples, with the solved model as its true motion
+    blocks = []
+    for blk in range(16):
+        sample = ROUNDING_SAMPLES[blk % len(ROUNDING_SAMPLES)]
+        mv_x = rng.randint(-64, 64)
+        mv_y = rng.randint(-64, 64)
+        p2, p3, p4, p5 = model.solve([sample], 1, blk, mv_x, mv_y)["params"][2:6]
+        matrix = ((p2 / model.ONE, p3 / model.ONE), (p4 / model.ONE, p5 / model.ONE))
+        blocks.append(new_block(blk, mv_x, mv_y, [sample], matrix))
+
+    # Predict the source exactly, so that every result costs 0 and any pixel that delta moves raises the cost
+    truths = [truth_model(block["blk"], block["mv_x"], block["mv_y"], block["matrix"]) for block in blocks]
+    src = build_source(rng, tile, coef, truths, noise=0)
+    blocks[-1]["last_block"] = True
+    for block in blocks:
+        check_rounding(block, block["samples"], tile, src, coef, thresh)
+    return thresh, [dict(number=1, tile=tile, src=src, blocks=blocks, header_extra=0)]
+
+
 SCENARIOS = [("workload", scenario_workload, 0x100), ("worst", scenario_worst, 0x200),
              ("edges", scenario_edges, 0x300), ("degenerate", scenario_degenerate, 0x400),
              ("short", scenario_short, 0x500), ("shear", scenario_shear, 0x600),
-             ("taps", scenario_taps, 0x700)]
+             ("taps", scenario_taps, 0x700), ("test_mode", scenario_test_mode, 0x800),
+             ("rounding", scenario_rounding, 0x900)]
 
 
 # Checks on the special blocks
@@ -484,8 +602,10 @@ def run_scenario(name, build, tag_base, coef, out_dir):
             for i, data in enumerate(beats):
                 smp_lines.append("%017x" % ((int(i == len(beats) - 1) << 64) | data))
 
-            # Run the block through the model
-            result, candidates = model.estimate_block(header, block["samples"], sb["tile"], sb["src"], coef, thresh)
+            # Run the block through the model, on what the block sees in test mode where that differs
+            seen = sb.get("seen", dict(tile=sb["tile"], src=sb["src"], coef=coef))
+            result, candidates = model.estimate_block(header, block["samples"], seen["tile"], seen["src"],
+                                                      seen["coef"], thresh)
             results.append(result)
             candidate_lists.append(candidates)
             res_lines.append("%064x" % model.pack_result(result))

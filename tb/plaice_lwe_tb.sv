@@ -45,6 +45,7 @@ module plaice_lwe_tb;
   localparam int AXI_TIMEOUT   = 6000;
   localparam int STALL_LIMIT   = 60000;
   localparam int RESYNC_WINDOW = 5 * 16;
+  localparam int ISOLATED_LATENCY = 292;
 
   // Ports
   logic         clk_core = 1'b0;
@@ -225,6 +226,8 @@ module plaice_lwe_tb;
   bit           res_hold_check = 1'b0;
   logic [255:0] res_hold_data = '0;
   int           test_mode_results = 0;
+  bit           test_mode_checked = 1'b0;
+  bit           scramble_idle = 1'b0;
 
   // Reset tracking
   bit           checks_on = 1'b0;
@@ -507,6 +510,11 @@ module plaice_lwe_tb;
   // ------------------------------------------------------------------
   // North stream drivers
 
+  // Vary the data of idle streams, which the block must not take
+  function automatic logic [31:0] idle_word();
+    return 32'(cycle) * 32'h9E37_79B9;
+  endfunction
+
   // Drive the sample stream as the motion-search neighbor, which is never reset by this block
   always @(posedge clk_core) begin
     if (smp_valid && smp_ready) begin
@@ -533,6 +541,8 @@ module plaice_lwe_tb;
         {smp_last, smp_data} <= #(drive_ns) smp_beat(smp_next);
       end else begin
         smp_valid <= #(drive_ns) 1'b0;
+        if (scramble_idle)
+          smp_data <= #(drive_ns) {2{idle_word()}};
       end
     end
   end
@@ -558,6 +568,8 @@ module plaice_lwe_tb;
         {ref_last, ref_data} <= #(drive_ns) ref_beat(ref_next);
       end else begin
         ref_valid <= #(drive_ns) 1'b0;
+        if (scramble_idle)
+          ref_data <= #(drive_ns) {4{idle_word()}};
       end
     end
   end
@@ -583,6 +595,8 @@ module plaice_lwe_tb;
         {src_last, src_data} <= #(drive_ns) src_beat(src_next);
       end else begin
         src_valid <= #(drive_ns) 1'b0;
+        if (scramble_idle)
+          src_data <= #(drive_ns) {4{idle_word()}};
       end
     end
   end
@@ -652,7 +666,8 @@ module plaice_lwe_tb;
     progress_cycle = cycle;
   endtask
 
-  // Take results as the mode-decision neighbor, unchecked in test mode, and check that a waiting result holds still
+  // Take results as the mode-decision neighbor, unchecked in test mode unless a scenario gives them, and check
+  // that a waiting result holds still
   always @(posedge clk_core) begin
     if (res_hold_check && rst_core_n && cycle - core_release_cycle > 8) begin
       if (!res_valid)
@@ -660,7 +675,7 @@ module plaice_lwe_tb;
       else if (res_data !== res_hold_data)
         fail_once(9, "res_data changed while it waited for res_ready");
     end
-    if (checks_on && res_valid && res_ready && test_mode) begin
+    if (checks_on && res_valid && res_ready && test_mode && !test_mode_checked) begin
       test_mode_results++;
       progress_cycle = cycle;
     end else if (checks_on && res_valid && res_ready) begin
@@ -810,6 +825,27 @@ module plaice_lwe_tb;
     end
     bist_done_prev = bist_done;
   end
+
+  // BIST hold at the north readies
+
+  // Stamp the AXI edge A that takes a CTRL write with bist_start set. The request is served on core edge A+1,
+  // hold rises on A+2 and is sampled by the ready registers on A+3, and all_idle is judged on A+4, where a
+  // refused request drops hold. The monitor must therefore see every north ready low on edges A+4 and A+5,
+  // whether the run starts or not.
+  int           bist_write_cycle = -100;
+
+  always @(posedge clk_axi)
+    if (checks_on && rst_axi_n && rst_core_n && s_axi_awvalid && s_axi_awready && s_axi_wvalid &&
+        s_axi_awaddr == ADDR_CTRL && s_axi_wstrb == 4'hF && s_axi_wdata[0])
+      bist_write_cycle = cycle;
+
+  always @(posedge clk_core)
+    if (rst_core_n && core_assert_cycle < bist_write_cycle &&
+        (cycle == bist_write_cycle + 4 || cycle == bist_write_cycle + 5))
+      assert (!smp_ready && !ref_ready && !src_ready)
+      else fail_once(24, $sformatf("north ready high at core edge %0d after the AXI edge that took a BIST start %s",
+                                   cycle - bist_write_cycle, $sformatf("(smp %b ref %b src %b)", smp_ready,
+                                   ref_ready, src_ready)));
 
   // ------------------------------------------------------------------
   // AXI master
@@ -1351,6 +1387,18 @@ module plaice_lwe_tb;
       check_isolated_latency();
   endtask
 
+  // Hold the isolated latency to the figure stated for two lanes
+  task automatic check_isolated_figure(int latency);
+    logic [31:0] config_word;
+    read_reg(ADDR_CONFIG, config_word);
+    if (config_word[3:0] != 4'd2)
+      note($sformatf("isolated latency not compared: a figure is stated only for 2 lanes, CONFIG gives %0d",
+                     config_word[3:0]));
+    else if (latency != ISOLATED_LATENCY)
+      fail($sformatf("isolated blocks take %0d cycles from the last sample beat to the result, expected %0d", latency,
+                     ISOLATED_LATENCY));
+  endtask
+
   // Replay the first superblock one block at a time into an idle engine, ending each block on a different
   // cycle modulo 8. The launch phase restarts when no lane is busy, so every block of one candidate must
   // take the same number of cycles from its last sample beat to its result.
@@ -1396,13 +1444,16 @@ module plaice_lwe_tb;
     end
     note($sformatf("isolated single-candidate blocks take %0d cycles from the last sample beat to the result",
                    first_latency));
+    check_isolated_figure(first_latency);
     expect_clean_end();
   endtask
 
   // A vector scenario with random gaps on every stream and random backpressure, checked result by result.
-  // +next=NAME then runs a second scenario without a reset, with its own THRESH and coefficients.
+  // +next=NAME then runs a second scenario without a reset, with its own THRESH and coefficients, and
+  // +capture=NAME a last one in test mode.
   task automatic test_scenario(string name);
     string next_name;
+    string capture_name;
     load_scenario(name);
     begin_run(16, 8);
     check_after_reset();
@@ -1414,6 +1465,8 @@ module plaice_lwe_tb;
     expect_clean_end();
     if ($value$plusargs("next=%s", next_name))
       continue_with(next_name);
+    if ($value$plusargs("capture=%s", capture_name))
+      capture_scenario(capture_name);
   endtask
 
   // Follow the finished scenario with another one, numbering its superblocks on from the last
@@ -1439,6 +1492,47 @@ module plaice_lwe_tb;
     note($sformatf("scenario %s follows from superblock %0d", name, next_sb));
     wait_results(expect_limit, name);
     expect_clean_end();
+  endtask
+
+  // Run a scenario in test mode with scan_en low, so that every edge is a capture cycle and every macro read
+  // returns a bypass word. Its vectors hold the results of the words that the bypass shows, so each result is
+  // checked as in functional use. Idle streams carry changing data, which no result may depend on. Test mode
+  // is then left as specified, and the registers must read their reset values.
+  task automatic capture_scenario(string name);
+    smp_limit = 0;
+    ref_limit = 0;
+    src_limit = 0;
+    expect_limit = 0;
+    wait_drivers_paused(1'b1, "before test mode");
+    load_scenario(name);
+    sb_shift = 0;
+    smp_next = 0;
+    ref_next = 0;
+    src_next = 0;
+    expect_next = 0;
+
+    // Clear the block in test mode, then load it and stream the scenario
+    enter_test_mode();
+    pulse_both_resets(8, 4, 0);
+    queue_flush_beats();
+    wait_axi_open();
+    check_after_reset();
+    configure();
+    test_mode_checked = 1'b1;
+    scramble_idle = 1'b1;
+    set_gaps(25, 70);
+    set_stream_end(sb_count);
+    note("scenario streamed in test mode");
+    wait_results(expect_limit, "test mode");
+    expect_clean_end();
+    note($sformatf("%0d results in test mode match the bypass words", expect_next));
+
+    // Leave test mode
+    scramble_idle = 1'b0;
+    leave_test_mode();
+    test_mode_checked = 1'b0;
+    wait_axi_open();
+    check_after_reset();
   endtask
 
   // Offer a second THRESH write while the first response waits; the slave must hold it until then
@@ -1630,6 +1724,7 @@ module plaice_lwe_tb;
     set_gaps(10, 85);
     set_stream_end(sb_count);
     note("streams open after a short tile, a long source packet and a stale block");
+    queue_late_block(0);
 
     // Refuse coefficient writes in the middle of a block
     wait_results(5, "collide");
@@ -1703,6 +1798,22 @@ module plaice_lwe_tb;
     if (ref_inject.size() != 0)
       fail("the rest of the stale tile packet was not taken");
     note($sformatf("tile of superblock %0d released while loading, rest of its packet dropped", stale_sb));
+  endtask
+
+  // Follow the last block of superblock s with one more block of s. Its tile and source are released by
+  // then, so it must be dropped with no result when the next tile arrives.
+  task automatic queue_late_block(int s);
+    logic [7:0] late_sb;
+    while (smp_inject.size() != 0)
+      @(posedge clk_core);
+    if (smp_next >= smp_start(s + 1))
+      fail($sformatf("late block of superblock %0d queued after the stream passed it", s));
+    late_sb = first_sb + sb_shift + 8'(s);
+    smp_inject.push_back({1'b0, 7'h0, 1'b0, 4'd5, late_sb, 12'hFFE, 16'sd8, 16'sd8});
+    smp_inject.push_back({1'b0, 16'sd64, 16'sd64, 16'sd64, 16'sd64});
+    smp_inject.push_back({1'b1, 16'sd72, 16'sd64, 16'sd64, 16'sd64});
+    smp_inject_at = smp_start(s + 1);
+    note($sformatf("late block of superblock %0d queued after its last block", late_sb));
   endtask
 
   // Wait for bist_done after a start at start_cycle and check the pins, STATUS and the BIST registers
@@ -1876,6 +1987,7 @@ module plaice_lwe_tb;
     expect_refused_inside_packet(1'b0);
     write_reg(ADDR_CTRL, 32'h2);
     expect_reg(ADDR_STATUS, 32'h0, STICKY_FLAGS);
+    expect_misframed_dropped();
 
     // Raise bist_start between clock edges and hold it, since only its rising edge counts
     @(posedge clk_core);
@@ -1915,6 +2027,7 @@ module plaice_lwe_tb;
     read_status(status);
     if (status[TILE_VALID])
       fail($sformatf("STATUS.tile_valid set after BIST with no tile loaded (STATUS 0x%03h)", status));
+    expect_second_buffer_free();
 
     // Load the tile and check the replayed superblock
     ref_limit = ref_start(1);
@@ -1923,6 +2036,63 @@ module plaice_lwe_tb;
     expect_results_register();
     expect_reg(ADDR_BIST_FAIL, 32'h0);
     note("replayed superblock correct after BIST");
+  endtask
+
+  // Send a header-only tile, a header-only source packet and a source packet of twice its length. Each is
+  // discarded whole with framing_error, and the idle intake must then let the BIST start from the pin.
+  task automatic expect_misframed_dropped();
+    logic [31:0] status;
+    ref_inject.push_back({1'b1, 120'h0, first_sb});
+    ref_inject_at = ref_next;
+    src_inject.push_back({1'b1, 120'h0, first_sb});
+    src_inject.push_back({1'b0, 120'h0, first_sb});
+    for (int k = 1; k <= 512; k++)
+      src_inject.push_back({k == 512, {16{8'(k)}}});
+    src_inject_at = src_next;
+    while (ref_inject.size() != 0 || src_inject.size() != 0)
+      @(posedge clk_core);
+    repeat (10)
+      @(posedge clk_core);
+    read_status(status);
+    if (!status[FRAMING_ERROR] || status[TILE_VALID] || status[SOURCE_VALID] || status[BUSY])
+      fail($sformatf("STATUS 0x%03h after header-only packets and a source packet of 512 beats: %s", status,
+                     "expected framing_error alone"));
+    write_reg(ADDR_CTRL, 32'h2);
+    expect_reg(ADDR_STATUS, 32'h0, STICKY_FLAGS);
+    note("header-only packets and a source packet of twice its length discarded");
+  endtask
+
+  // With the replayed source held in buffer 0, send a short source packet, which leaves buffer 1 as the one
+  // to fill, and a header-only packet, which must not claim it. A full packet of the next superblock must then
+  // be taken into buffer 1 at once.
+  task automatic expect_second_buffer_free();
+    logic [31:0] status;
+    int waited;
+    wait_drivers_paused(1'b0, "replayed source");
+    src_inject.push_back({1'b0, 120'h0, first_sb + 8'd1});
+    for (int k = 1; k <= 100; k++)
+      src_inject.push_back({k == 100, {16{8'(k)}}});
+    src_inject.push_back({1'b1, 120'h0, first_sb + 8'd1});
+    src_inject.push_back({1'b0, 120'h0, first_sb + 8'd1});
+    for (int k = 1; k <= 256; k++)
+      src_inject.push_back({k == 256, {16{8'(5 * k)}}});
+    src_inject_at = src_next;
+    waited = 0;
+    while (src_inject.size() != 0 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (src_inject.size() != 0)
+      fail($sformatf("%0d source beats still wait after a short and a header-only packet with buffer 1 free",
+                     src_inject.size()));
+    repeat (10)
+      @(posedge clk_core);
+    read_status(status);
+    if (!status[FRAMING_ERROR] || !status[SOURCE_VALID] || status[TILE_VALID])
+      fail($sformatf("STATUS 0x%03h after a short, a header-only and a full source packet: %s", status,
+                     "expected framing_error and source_valid without tile_valid"));
+    write_reg(ADDR_CTRL, 32'h2);
+    note("second source buffer taken after a short and a header-only packet");
   endtask
 
   // Request BIST over AXI and check that it is refused, with no run and no bist_done
