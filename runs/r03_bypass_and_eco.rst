@@ -230,16 +230,23 @@ with three other seeds, each with its own ``--out``:
      - 19 of 20
    * - 2
      - pass, 0 markers
-     - 25 of 30, fails the bar of 26
-     - 16 of 20
+     - 25 of 30 (fails the bar of 26), 26 of 30 after the new tests
+     - 16 of 20, 18 of 20 after
    * - 3
      - pass, 0 markers
-     - 25 of 30, fails the bar of 26
-     - 17 of 20
+     - 25 of 30 (fails the bar of 26), 28 of 30 after the new tests
+     - 17 of 20, 17 of 20 after
    * - 4
      - pass, 0 markers
-     - 27 of 30
-     - 17 of 20
+     - 27 of 30, 28 of 30 after the new tests
+     - 17 of 20, 18 of 20 after
+
+The survivors of draws 2 and 3 were answered with better tests in the main bench (commit 19c3356): a superblock in
+scan test mode whose results the model predicts from the bypass words, an exact isolated-block latency, a late block
+of a released superblock, a misframed source packet, a second-buffer check after BIST, the hold of the north readies
+around a BIST request, and a solver rounding scenario. The draws were then run again on that commit
+(``--only mutants --seed N``, each with its own ``--out``). The survivors that remain are argued in the plan's
+testbench results not to reach any output: 2 #2, #22, #26; 3 #15, #27, #92; 4 #8, #29, #91.
 
 Each DRC draw also found 44,000 to 46,000 markers in the 13 or 14 rules that stock blocks break too, which sign-off
 does not judge.
