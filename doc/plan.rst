@@ -916,8 +916,6 @@ These points were seen and not changed:
   their costs, and only ``framing_error`` shows it.
 * After every core reset, the power-on reset included, each north stream drops its first packet, as the interface
   specification requires. When you drive the block from a testbench, send one short packet on each stream first.
-* ``lwe_warp_lane``, ``lwe_coef_store`` and ``lwe_sample_select`` have no test enable port, so ``scan_en`` reaches
-  only the clock gates of the warp engine.
 
 Registers, resets and memory BIST
 ---------------------------------
@@ -1296,6 +1294,118 @@ In scan test the enable logic after the ``test_mode`` AND, the gate's latch and 
 These are untestable by scan, and March C- (a gate stuck closed) and the macro clock bench (a gate stuck open)
 cover them. Note that ``macro_ce`` names the request register of ``lwe_src_buffer`` as well as the enable inside
 each wrapper.
+
+Repeated reads and idle registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the macro gates, the power report of run r04 (``power/instances.tsv`` of its sign-off run) still gives
+11.2 mW to the macros' Liberty views on top of the fixed 40 mW: 7.4 mW in the four coefficient copies, 3.0 mW in the
+eight reference banks and 0.9 mW in the four source macros, leakage included. Of the 12,386 registers, 3,099 take
+more than 0.9 uW each, the figure of a register clocked in every cycle. Two further changes follow from these
+figures. Neither changes a port, a result or a cycle count.
+
+**Repeated reads.** A monitor bound to every wrapper in the workload run of the design bench, on the RTL of release
+1.1 before this change, counted the functional reads that ask for the same address as the macro's previous access,
+with no write or BIST access between:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - reads per macro
+     - repeated reads
+   * - coefficient copies, horizontal (``gen_copy[0]``, ``[2]``)
+     - 59,040
+     - 9,544 and 9,498 (16%)
+   * - coefficient copies, vertical (``gen_copy[1]``, ``[3]``)
+     - 31,488
+     - 5,526 and 5,513 (18%)
+   * - reference banks
+     - 5,010 to 5,880
+     - 1,232 to 1,887 (21% to 32%)
+   * - source macros
+     - 1,232 to 2,704
+     - none
+
+A gated macro that is not accessed keeps the word of its last access at ``rd_out``, so a repeated read need not
+reach the macro. ``lwe_sram_256x64`` takes a parameter ``REPEAT_HOLD``, which is 1 in the reference banks and the
+coefficient copies and 0 in the source buffer, where no read repeats. With it set, the wrapper holds two registers:
+
+* ``held_addr[7:0]``, the address of the macro's last access. It is loaded on every access, through a clock gate
+  of its own (``u_held_gate``) whose enable is ``macro_ce``, so it is clocked only when the macro is.
+* ``held_valid``, on the wrapper's clock. It is cleared by ``rst`` and in every cycle with ``test_mode`` high. In a
+  cycle with ``macro_ce`` high it takes ``~macro_we & ~sel_q``, so it is set by a functional read and cleared by a
+  write, a BIST read or a BIST write. Otherwise it holds.
+
+A request with ``ce`` high, ``we`` low and the collar not selected, whose ``addr`` equals ``held_addr`` while
+``held_valid`` is high, is a repeated read (``repeat_read``). ``macro_ce`` is low in that cycle, so the macro sees
+neither an edge nor ``ce_in``, and the requester takes ``rdata`` in the next cycle as for any read. That word is the
+one the requested address holds, because the macro changes its contents and its output only on its own edges, and
+while ``held_valid`` is high the macro's last edge was a functional read of ``held_addr``. BIST reads are never
+skipped, so March C- still reads every word. After a run ``held_valid`` is low, since the run's last access was a
+BIST access. Bit 8 of the bypass word still takes the request before both the skip and the ``test_mode`` AND, so
+the compare logic is observed in scan capture only through ``macro_ce``, like the gate's enable. The compare of
+``addr`` with ``held_addr`` lengthens the path into the macro's ``ce_in`` and into the enable of ``u_macro_gate``;
+run r04 had 192.5 ps and 156.4 ps of margin on them, against the 47 ps that the ``macro_margin`` check asks.
+
+In a power-on reset ``held_valid`` is cleared, and in a core reset after that the macro has no edge, so its
+output and ``held_addr`` stay in step and ``held_valid`` may be cleared without loss.
+
+**Idle registers.** These banks are loaded on a condition but were clocked in every cycle. Each is moved behind a
+``lwe_clock_gate`` whose enable is that condition, so the multiplexer that held the old value goes too:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - bank
+     - bits
+     - gate enable
+     - test enable
+   * - ``lwe_loop_ctrl``: ``destination_x``, ``destination_y``
+     - 56
+     - ``stage_a_valid``
+     - ``test_en`` (``scan_en``)
+   * - ``lwe_loop_ctrl``: ``issue_ix4``, ``issue_sx4``, ``issue_iy4``, ``issue_sy4``, ``issue_shear``,
+       ``issue_position``, ``issue_buffer``
+     - 277
+     - ``stage_b_valid``
+     - ``test_en`` (``scan_en``)
+   * - ``lwe_cost``: ``predicted[1]``, ``predicted[2]``, ``difference``
+     - 192
+     - any bit of ``stage_valid``
+     - ``test_en`` (``scan_en``)
+   * - ``lwe_src_buffer``: ``read_data``
+     - 64
+     - ``output_load``
+     - ``test_en`` (``scan_en``)
+   * - ``lwe_coef_store``: ``staged_low``
+     - 32
+     - ``coef_lo_we``
+     - ``test_en`` (``scan_en``)
+   * - ``lwe_coef_store``: ``commit_index``, ``commit_word``
+     - 72
+     - ``coef_hi_we``
+     - ``test_en`` (``scan_en``)
+   * - ``lwe_sram_256x64``, 16 places: the collar's input registers, ``compare_pending`` and ``expected``
+     - 15 each
+     - ``bist_sel``, ``sel_q`` or ``compare_pending``
+     - ``test_mode``
+
+Every enable is a register output, except ``bist_sel`` at the collar, which is the BIST engine's register after
+the broadcast wire. ``lwe_cost`` keeps ``predicted[0]`` clocked, because its load comes from the serve arbiter in
+the same cycle. Between rows the gated ``predicted`` and ``difference`` hold their last values where they used to
+shift values that no stage marks valid, and every reader of them is qualified by the stage's valid bit. Every
+other bank loads exactly as before. The collar's gate also opens in reset, so ``sel_q`` is cleared as before.
+A gate whose registers lost their load condition must take ``scan_en`` as its test enable, because ``test_mode``
+would open it in every cycle of a test-mode run, where the block still works on the bypass words. ``lwe_coef_store``
+therefore gains a ``test_en`` port, tied to ``scan_en`` at the top like that of the other units. The wrapper has no
+scan enable, and its collar registers and ``held_addr`` load in every cycle that their gate is open, so those gates
+take ``test_mode`` as the macro gates do: in scan test those registers see every edge, as before.
+
+The two changes add 34 clock gates (12 ``u_held_gate``, 16 collar gates and six in the units), 12 ``held_addr``
+banks (96 registers), 12 ``held_valid`` registers and 12 address compares, and remove the multiplexers of the 501
+enable registers of the first, fourth, fifth and sixth rows.
 
 Constraints and synthesis
 -------------------------
