@@ -5,6 +5,7 @@ module lwe_coef_store #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    test_en,
   input  logic                    test_mode,
   input  logic                    coef_lo_we,
   input  logic                    coef_hi_we,
@@ -30,10 +31,20 @@ module lwe_coef_store #(
   logic [7:0]  commit_index;
   logic [63:0] commit_word;
 
+  logic        staged_clk;
+  logic        commit_clk;
+
   // Stage the low word
-  always_ff @(posedge clk) begin
-    if (coef_lo_we)
-      staged_low <= coef_wdata;
+  lwe_clock_gate u_staged_gate (
+    .clk     (clk),
+    .en      (coef_lo_we),
+    .test_en (test_en),
+    .rst     (rst),
+    .gclk    (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_low <= coef_wdata;
   end
 
   // Register the commit next to the macros
@@ -47,16 +58,22 @@ module lwe_coef_store #(
       commit_valid <= coef_hi_we;
   end
 
-  always_ff @(posedge clk) begin
-    if (coef_hi_we) begin
-      commit_index <= coef_index;
-      commit_word <= {coef_wdata, staged_low};
-    end
+  lwe_clock_gate u_commit_gate (
+    .clk     (clk),
+    .en      (coef_hi_we),
+    .test_en (test_en),
+    .rst     (rst),
+    .gclk    (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    commit_index <= coef_index;
+    commit_word <= {coef_wdata, staged_low};
   end
 
   // Connect the copies
   for (genvar c = 0; c < COPIES; c++) begin : gen_copy
-    lwe_sram_256x64 u_sram (
+    lwe_sram_256x64 #(.REPEAT_HOLD(1'b1)) u_sram (
       .clk        (clk),
       .rst        (rst),
       .test_mode  (test_mode),

@@ -80,6 +80,7 @@ module lwe_cost #(
   logic                order_pop;
   logic [1:0]          head_kind;
   logic                result_gclk;
+  logic                stage_gclk;
 
   // Queue each lane's job tags in start order
   for (genvar l = 0; l < LANES; l++) begin : gen_tag
@@ -181,6 +182,17 @@ module lwe_cost #(
   // Delay the predicted row to meet the source word
   always_ff @(posedge clk) begin
     predicted[0] <= serve_pixels;
+  end
+
+  lwe_clock_gate u_stage_gate (
+    .clk     (clk),
+    .en      (|stage_valid),
+    .test_en (test_en),
+    .rst     (rst),
+    .gclk    (stage_gclk)
+  );
+
+  always_ff @(posedge stage_gclk) begin
     predicted[1] <= predicted[0];
     predicted[2] <= predicted[1];
   end
@@ -198,6 +210,9 @@ module lwe_cost #(
       difference_valid <= 1'b0;
     else
       difference_valid <= stage_valid[2];
+  end
+
+  always_ff @(posedge stage_gclk) begin
     for (int c = 0; c < 8; c++) begin
       logic [7:0] a;
       logic [7:0] b;

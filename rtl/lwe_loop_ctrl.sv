@@ -94,6 +94,8 @@ module lwe_loop_ctrl #(
 
   // Position pipeline
   logic               params_gclk;
+  logic               destination_gclk;
+  logic               issue_gclk;
   logic               stage_a_valid;
   logic               stage_b_valid;
   logic               issue_valid;
@@ -243,38 +245,50 @@ module lwe_loop_ctrl #(
   end
 
   // Sum the first sub-block's position
-  always_ff @(posedge clk) begin
-    if (stage_a_valid) begin
-      destination_x <= x_from_column + x_from_row + 28'(p0);
-      destination_y <= y_from_column + y_from_row + 28'(p1);
-    end
+  lwe_clock_gate u_destination_gate (
+    .clk     (clk),
+    .en      (stage_a_valid),
+    .test_en (test_en),
+    .rst     (rst),
+    .gclk    (destination_gclk)
+  );
+
+  always_ff @(posedge destination_gclk) begin
+    destination_x <= x_from_column + x_from_row + 28'(p0);
+    destination_y <= y_from_column + y_from_row + 28'(p1);
   end
 
   // Step to the four sub-blocks
-  always_ff @(posedge clk) begin
-    if (stage_b_valid) begin
-      for (int j = 0; j < 4; j++) begin
-        logic signed [27:0] x;
-        logic signed [27:0] y;
-        x = destination_x;
-        y = destination_y;
-        if (j[0]) begin
-          x = x + (28'(p2) <<< 3);
-          y = y + (28'(p4) <<< 3);
-        end
-        if (j[1]) begin
-          x = x + (28'(p3) <<< 3);
-          y = y + (28'(p5) <<< 3);
-        end
-        issue_ix4[10*j +: 10] <= x[25:16];
-        issue_sx4[16*j +: 16] <= x[15:0];
-        issue_iy4[10*j +: 10] <= y[25:16];
-        issue_sy4[16*j +: 16] <= y[15:0];
+  lwe_clock_gate u_issue_gate (
+    .clk     (clk),
+    .en      (stage_b_valid),
+    .test_en (test_en),
+    .rst     (rst),
+    .gclk    (issue_gclk)
+  );
+
+  always_ff @(posedge issue_gclk) begin
+    for (int j = 0; j < 4; j++) begin
+      logic signed [27:0] x;
+      logic signed [27:0] y;
+      x = destination_x;
+      y = destination_y;
+      if (j[0]) begin
+        x = x + (28'(p2) <<< 3);
+        y = y + (28'(p4) <<< 3);
       end
-      issue_shear <= shear;
-      issue_position <= position;
-      issue_buffer <= buffer;
+      if (j[1]) begin
+        x = x + (28'(p3) <<< 3);
+        y = y + (28'(p5) <<< 3);
+      end
+      issue_ix4[10*j +: 10] <= x[25:16];
+      issue_sx4[16*j +: 16] <= x[15:0];
+      issue_iy4[10*j +: 10] <= y[25:16];
+      issue_sy4[16*j +: 16] <= y[15:0];
     end
+    issue_shear <= shear;
+    issue_position <= position;
+    issue_buffer <= buffer;
   end
 
   always_ff @(posedge clk) begin

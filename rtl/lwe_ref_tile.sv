@@ -380,7 +380,7 @@ module lwe_ref_tile #(
 
   // Reference banks
   for (genvar i = 0; i < 8; i++) begin : gen_bank
-    lwe_sram_256x64 u_sram (
+    lwe_sram_256x64 #(.REPEAT_HOLD(1'b1)) u_sram (
       .clk        (clk),
       .rst        (rst),
       .test_mode  (test_mode),

@@ -1,6 +1,8 @@
 // SRAM wrapper with BIST collar
 
-module lwe_sram_256x64 (
+module lwe_sram_256x64 #(
+  parameter bit REPEAT_HOLD = 1'b0
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_mode,
@@ -36,9 +38,20 @@ module lwe_sram_256x64 (
   logic        macro_clk;
   logic        bypass_clk;
   logic [63:0] bypass_q;
+  logic        collar_clk;
+  logic        repeat_read;
+
+  // Clock the collar only around a BIST run
+  lwe_clock_gate u_collar_gate (
+    .clk     (clk),
+    .en      (bist_sel | sel_q | compare_pending),
+    .test_en (test_mode),
+    .rst     (rst),
+    .gclk    (collar_clk)
+  );
 
   // Register the BIST broadcast
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     sel_q <= bist_sel;
     bist_ce_q <= bist_ce;
     bist_we_q <= bist_we;
@@ -62,8 +75,38 @@ module lwe_sram_256x64 (
     end
   end
 
+  // Skip a read of the word that the macro still holds at its output
+  if (REPEAT_HOLD) begin : gen_hold
+    logic       held_clk;
+    logic [7:0] held_addr;
+    logic       held_valid;
+
+    lwe_clock_gate u_held_gate (
+      .clk     (clk),
+      .en      (macro_ce),
+      .test_en (test_mode),
+      .rst     (1'b0),
+      .gclk    (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_addr <= macro_addr;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || test_mode)
+        held_valid <= 1'b0;
+      else if (macro_ce)
+        held_valid <= ~macro_we & ~sel_q;
+    end
+
+    assign repeat_read = held_valid & ~sel_q & ~we & (addr == held_addr);
+  end else begin : gen_no_hold
+    assign repeat_read = 1'b0;
+  end
+
   // Hold the macro idle in scan test
-  assign macro_ce = ce_request & ~test_mode;
+  assign macro_ce = ce_request & ~repeat_read & ~test_mode;
 
   // Clock the macro only in the cycles that access it. The macro has no reset,
   // so the gate stays shut in reset, and test mode holds it open.
@@ -102,7 +145,7 @@ module lwe_sram_256x64 (
   assign rdata = test_mode ? bypass_q : macro_rdata;
 
   // Mark a checked read for the compare
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     compare_pending <= sel_q & bist_ce_q & ~bist_we_q & bist_check_q;
     expected <= bist_data_q;
   end

@@ -62,6 +62,7 @@ module lwe_src_buffer (
   logic [31:0]   macro_addr;
   logic [127:0]  macro_wdata;
   logic          wdata_gclk;
+  logic          output_gclk;
   logic [255:0]  macro_rdata;
   logic [1:0]    read_pick;
   logic          read_pending;
@@ -247,9 +248,16 @@ module lwe_src_buffer (
   end
 
   // Register the word straight off the macro
-  always_ff @(posedge clk) begin
-    if (output_load)
-      read_data <= macro_rdata[64*output_pick +: 64];
+  lwe_clock_gate u_output_gate (
+    .clk     (clk),
+    .en      (output_load),
+    .test_en (test_en),
+    .rst     (rst),
+    .gclk    (output_gclk)
+  );
+
+  always_ff @(posedge output_gclk) begin
+    read_data <= macro_rdata[64*output_pick +: 64];
   end
 
 endmodule

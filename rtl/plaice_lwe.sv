@@ -439,6 +439,7 @@ module plaice_lwe #(
   lwe_coef_store #(.LANES(LANES)) u_coef_store (
     .clk        (clk_core),
     .rst        (core_rst),
+    .test_en    (scan_en),
     .test_mode  (test_mode),
     .coef_lo_we (coef_lo_we),
     .coef_hi_we (coef_hi_we),
