@@ -85,7 +85,7 @@ while {[llength $queue]} {
 foreach flavour {R L SL} { set flavour_cells($flavour) 0 }
 dict for {variant cells} $own {
   if {![dict exists $places $variant]} continue
-  set module [regsub {(\$[0-9]+|__[0-9a-f]+)$} $variant ""]
+  set module [regsub {(__[0-9a-f]+)?(\$[0-9]+)?$} $variant ""]
   set times [dict get $places $variant]
   if {![info exists module_places($module)]} {
     set module_places($module) 0
