@@ -18,7 +18,7 @@ CHECK_PARASITICS ?= $(CHECK_SIGNOFF_DIR)/parasitics
 # Flops that stay out of the chains
 CHECK_UNCHAINED ?= u_bist_sync.*
 
-CHECKS := scan_shift scan_capture reset_xcheck macro_clock macro_margin slvt_share chain_lengths utilization candidate_rate clock_slew
+CHECKS := scan_shift scan_capture reset_xcheck macro_clock read_repeat macro_margin slvt_share chain_lengths utilization candidate_rate clock_slew
 
 # Layout of the wrapper copy whose read data stays on the macro in test mode
 CAPTURE_BAD_BUILD ?= build/capture_bad
@@ -49,6 +49,10 @@ check-reset_xcheck:
 
 check-macro_clock:
 	$(CHECK_PYTHON) scripts/macro_clock.py --sim "$(SIM) $(SIM_FLAGS)" --build $(CHECKS_BUILD)/macro_clock \
+	  --threads $(CHECKS_THREADS)
+
+check-read_repeat:
+	$(CHECK_PYTHON) scripts/read_repeat.py --sim "$(SIM) $(SIM_FLAGS)" --build $(CHECKS_BUILD)/read_repeat \
 	  --threads $(CHECKS_THREADS)
 
 check-macro_margin:

@@ -194,6 +194,19 @@ def tie_macro_gate(out_dir, port, value):
     return write(os.path.join(out_dir, "lwe_sram_256x64.sv"), text.replace(gate.group(0), damaged, 1))
 
 
+def damage_hold(out_dir, statement, old, new, what):
+    # Change one part of one statement of the hold in a copy of the wrapper
+    wrapper = os.path.join(ROOT, "rtl", "lwe_sram_256x64.sv")
+    text = read(wrapper)
+    found = re.findall(statement, text, re.S)
+    if len(found) != 1:
+        raise CheckError(f"can't damage {what}: {len(found)} statements of '{statement}' in {wrapper}")
+    damaged, count = re.subn(old, new, found[0])
+    if count != 1:
+        raise CheckError(f"can't damage {what}: '{old}' found {count} times in '{found[0].strip()}'")
+    return write(os.path.join(out_dir, "lwe_sram_256x64.sv"), text.replace(found[0], damaged, 1))
+
+
 def place_copy(folder, wrapper, threads):
     # Synthesize and place the RTL with the damaged wrapper in a build of its own
     with open(os.path.join(ROOT, "design.json")) as handle:
@@ -359,6 +372,28 @@ def main():
                                "--threads", str(args.threads)], reason))
             cases.append(("macro_clock", "missing simulator",
                           [*python, script("macro_clock"), "--sim", absent, "--build", os.path.join(folder, "absent"),
+                           "--threads", str(args.threads)], "could not start"))
+        if case("read_repeat"):
+            folder = os.path.join(build, "read_repeat")
+            held_valid = r"always_ff\s*@\(posedge clk\)\s*begin\s*if\s*\([^)]*\)\s*held_valid\s*<=.*?\bend\b"
+            repeat_read = r"assign\s+repeat_read\s*=\s*[^;]*held_valid[^;]*;"
+            damages = (("write_kept", "a write keeps held_valid", held_valid, r"~\s*macro_we\s*&\s*", "",
+                        "after a write got no macro edge"),
+                       ("bist_skipped", "BIST accesses may be skipped", repeat_read, r"~\s*sel_q\s*&\s*", "",
+                        r"BIST \w+ of \w+ got no macro edge"),
+                       ("test_kept", "test_mode keeps held_valid", held_valid, r"\s*\|\|\s*test_mode\b", "",
+                        "after test mode got no macro edge"),
+                       ("no_hold", "repeat condition never true", repeat_read, r"=\s*[^;]*;", "= 1'b0;",
+                        r"repeated read of \w+ got a macro edge"))
+            for key, label, statement, old, new, reason in damages:
+                wrapper = damage_hold(os.path.join(folder, key), statement, old, new, label)
+                print(f"selftest read_repeat: {label} in {wrapper}", flush=True)
+                cases.append(("read_repeat", label,
+                              [*python, script("read_repeat"), "--sim", args.sim, "--replace",
+                               f"rtl/lwe_sram_256x64.sv={wrapper}", "--build", os.path.join(folder, key),
+                               "--threads", str(args.threads)], reason))
+            cases.append(("read_repeat", "missing simulator",
+                          [*python, script("read_repeat"), "--sim", absent, "--build", os.path.join(folder, "absent"),
                            "--threads", str(args.threads)], "could not start"))
         if case("macro_margin"):
             folder = os.path.join(build, "macro_margin")
