@@ -415,8 +415,9 @@ and it may change only while the clocks are stopped.
 While ``test_mode`` is high, no macro is read or written. Each macro wrapper instead holds a 64-bit bypass word
 that it captures on every rising edge from the request in front of its macro: write data XOR the address on bits 0
 to 7, write data XOR the chip enable request on bit 8, write data XOR the write enable on bit 9, and write data on
-bits 10 to 63. The read data and the BIST compare of that wrapper take the bypass word in place of the macro's
-output. The bypass words are part of the chains, so a capture cycle (``scan_en`` low) loads each of them from the
+bits 10 to 63. In the reference banks and the coefficient copies, bit 8 also takes the wrapper's repeated-read
+match, which is low from the second edge in test mode on unless the chains load its state. The read data and the
+BIST compare of that wrapper take the bypass word in place of the macro's output. The bypass words are part of the chains, so a capture cycle (``scan_en`` low) loads each of them from the
 request that the scanned state presents, and loads every register that reads a macro from a bypass word.
 ``bist_start`` and ``CTRL.bist_start`` keep their function in test mode. A BIST run then compares bypass words,
 whose bit 8 is the complement of the expected data on every read, so it ends with every bit of ``BIST_FAIL`` set and

@@ -1172,7 +1172,8 @@ Each ``lwe_sram_256x64`` therefore takes ``test_mode`` and does the following wh
 * A 64-bit bypass register ``bypass_q`` captures on every core edge the word that the macro would have received,
   folded with its controls: bits 0 to 7 are the write data XOR the address, bit 8 the write data XOR the chip
   enable request (before it is forced low), bit 9 the write data XOR the write enable, and bits 10 to 63 the write
-  data alone. Each macro input thus reaches exactly one scan flop, through at most one XOR.
+  data alone. Each macro input thus reaches exactly one scan flop, through at most one XOR. Bit 8 of a wrapper
+  with the repeated-read hold also takes its match (see "Repeated reads and idle registers").
 * ``rdata``, and the collar's BIST compare, take ``bypass_q`` in place of the macro's read data. The word that the
   units see one cycle after a request is then the bypass word of that request, as it would be the macro's.
 
@@ -1343,13 +1344,16 @@ neither an edge nor ``ce_in``, and the requester takes ``rdata`` in the next cyc
 one the requested address holds, because the macro changes its contents and its output only on its own edges, and
 while ``held_valid`` is high the macro's last edge was a functional read of ``held_addr``. BIST reads are never
 skipped, so March C- still reads every word. After a run ``held_valid`` is low, since the run's last access was a
-BIST access. Bit 8 of the bypass word still takes the request before both the skip and the ``test_mode`` AND, so
-the compare logic is observed in scan capture only through ``macro_ce``, like the gate's enable. The compare of
+BIST access. In scan test ``test_mode`` blocks ``macro_ce``, so the match would be lost to capture, and a fault in
+the compare would return stale words that neither scan nor March C- finds. Bit 8 of the bypass word therefore takes
+``repeat_read`` as well as the request (``wdata[8] ^ ce_request ^ repeat_read``). In capture ``held_valid`` and
+``held_addr`` are scan flops, so the match is both set and observed by the chains. Only the next-state logic of
+``held_valid`` stays untested by scan, because ``test_mode`` clears it, as the gate's enable logic does. The compare of
 ``addr`` with ``held_addr`` lengthens the path into the macro's ``ce_in`` and into the enable of ``u_macro_gate``;
 run r04 had 192.5 ps and 156.4 ps of margin on them, against the 47 ps that the ``macro_margin`` check asks.
 
-In a power-on reset ``held_valid`` is cleared, and in a core reset after that the macro has no edge, so its
-output and ``held_addr`` stay in step and ``held_valid`` may be cleared without loss.
+``rst`` clears ``held_valid`` ahead of any access, so a request that is still registered in the first cycle of a
+core reset cannot leave a stale match behind.
 
 **Idle registers.** These banks are loaded on a condition but were clocked in every cycle. Each is moved behind a
 ``lwe_clock_gate`` whose enable is that condition, so the multiplexer that held the old value goes too:
@@ -1396,7 +1400,9 @@ Every enable is a register output, except ``bist_sel`` at the collar, which is t
 the broadcast wire. ``lwe_cost`` keeps ``predicted[0]`` clocked, because its load comes from the serve arbiter in
 the same cycle. Between rows the gated ``predicted`` and ``difference`` hold their last values where they used to
 shift values that no stage marks valid, and every reader of them is qualified by the stage's valid bit. Every
-other bank loads exactly as before. The collar's gate also opens in reset, so ``sel_q`` is cleared as before.
+other bank loads exactly as before. None of these banks has a reset, so the six unit gates have their ``rst``
+input tied low and stay shut in a core reset, as the old enables did. The collar's gate opens in reset, so
+``sel_q`` is cleared as before.
 A gate whose registers lost their load condition must take ``scan_en`` as its test enable, because ``test_mode``
 would open it in every cycle of a test-mode run, where the block still works on the bypass words. ``lwe_coef_store``
 therefore gains a ``test_en`` port, tied to ``scan_en`` at the top like that of the other units. The wrapper has no
@@ -1405,7 +1411,7 @@ take ``test_mode`` as the macro gates do: in scan test those registers see every
 
 The two changes add 34 clock gates (12 ``u_held_gate``, 16 collar gates and six in the units), 12 ``held_addr``
 banks (96 registers), 12 ``held_valid`` registers and 12 address compares, and remove the multiplexers of the 501
-enable registers of the first, fourth, fifth and sixth rows.
+enable registers in the first, second, fourth, fifth and sixth rows.
 
 Constraints and synthesis
 -------------------------

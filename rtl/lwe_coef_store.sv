@@ -39,7 +39,7 @@ module lwe_coef_store #(
     .clk     (clk),
     .en      (coef_lo_we),
     .test_en (test_en),
-    .rst     (rst),
+    .rst     (1'b0),
     .gclk    (staged_clk)
   );
 
@@ -62,7 +62,7 @@ module lwe_coef_store #(
     .clk     (clk),
     .en      (coef_hi_we),
     .test_en (test_en),
-    .rst     (rst),
+    .rst     (1'b0),
     .gclk    (commit_clk)
   );
 

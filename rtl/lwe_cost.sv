@@ -188,7 +188,7 @@ module lwe_cost #(
     .clk     (clk),
     .en      (|stage_valid),
     .test_en (test_en),
-    .rst     (rst),
+    .rst     (1'b0),
     .gclk    (stage_gclk)
   );
 

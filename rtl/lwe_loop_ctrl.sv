@@ -249,7 +249,7 @@ module lwe_loop_ctrl #(
     .clk     (clk),
     .en      (stage_a_valid),
     .test_en (test_en),
-    .rst     (rst),
+    .rst     (1'b0),
     .gclk    (destination_gclk)
   );
 
@@ -263,7 +263,7 @@ module lwe_loop_ctrl #(
     .clk     (clk),
     .en      (stage_b_valid),
     .test_en (test_en),
-    .rst     (rst),
+    .rst     (1'b0),
     .gclk    (issue_gclk)
   );
 

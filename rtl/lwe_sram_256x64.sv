@@ -128,7 +128,8 @@ module lwe_sram_256x64 #(
   );
 
   // Capture each request in the bypass word during scan test. Every macro input
-  // reaches one bypass flop, through at most one XOR.
+  // reaches one bypass flop, and the repeated-read match shares bit 8 with the
+  // request, since test mode blocks its only other path.
   lwe_clock_gate u_bypass_gate (
     .clk     (clk),
     .en      (test_mode),
@@ -138,7 +139,7 @@ module lwe_sram_256x64 #(
   );
 
   always_ff @(posedge bypass_clk) begin
-    bypass_q <= macro_wdata ^ {54'd0, macro_we, ce_request, macro_addr};
+    bypass_q <= macro_wdata ^ {54'd0, macro_we, ce_request ^ repeat_read, macro_addr};
   end
 
   // Read the bypass word in place of the macro in scan test

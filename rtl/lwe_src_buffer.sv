@@ -252,7 +252,7 @@ module lwe_src_buffer (
     .clk     (clk),
     .en      (output_load),
     .test_en (test_en),
-    .rst     (rst),
+    .rst     (1'b0),
     .gclk    (output_gclk)
   );
 
