@@ -27,6 +27,7 @@ FIELDS = ["requests", "reads", "repeats", "skipped", "edges", "writes", "bist", 
 COUNTS = re.compile(r"^read_repeat: REPEAT_HOLD=([01]): (\d+) requests, (\d+) reads, (\d+) repeated reads, "
                     r"(\d+) repeated reads skipped, (\d+) macro edges, (\d+) writes, (\d+) BIST accesses, "
                     r"(\d+) test-mode windows, (\d+) test-mode edges, (\d+) resets$")
+MATCHES = re.compile(r"^read_repeat: (\d+) test-mode edges with a held match$")
 ERROR_LINE = re.compile(r"^ERROR cycle (\d+): (.*)$")
 
 
@@ -71,6 +72,9 @@ def read_log(log_path):
         match = COUNTS.match(line)
         if match:
             counts[int(match.group(1))] = dict(zip(FIELDS, (int(value) for value in match.groups()[1:])))
+        match = MATCHES.match(line)
+        if match:
+            counts["matches"] = int(match.group(1))
     own = [line for line in lines if line.strip() and not line.startswith("- ")]
     passed = bool(own) and own[-1] == "BENCH PASS" and not any(line.startswith("BENCH FAIL") for line in lines)
     return passed, errors, counts
@@ -96,6 +100,8 @@ def judge_counts(counts):
         return f"{counts[1]['skipped']} of {counts[1]['repeats']} repeated reads skipped with REPEAT_HOLD=1"
     if counts[0]["skipped"] != 0:
         return f"{counts[0]['skipped']} repeated reads skipped with REPEAT_HOLD=0"
+    if not counts.get("matches"):
+        return "no test-mode edge with a held match"
     return None
 
 
@@ -124,6 +130,7 @@ def main():
         unit.write(f"`timescale {timescale}\n")
 
     totals = {hold: dict.fromkeys(FIELDS, 0) for hold in (1, 0)}
+    matches = 0
     failed = []
     for index, plusargs in enumerate(args.runs):
         log_path = os.path.join(build, f"run{index}.log")
@@ -152,6 +159,8 @@ def main():
                            f"{figures['skipped']} of {figures['repeats']} repeated reads skipped, "
                            f"{figures['edges']} macro edges, {figures['writes']} writes, {figures['bist']} BIST "
                            f"accesses, {figures['windows']} test-mode windows, {figures['resets']} resets")
+        if "matches" in counts:
+            step(NAME, f"{plusargs}: {counts['matches']} test-mode edges with a held match")
         for text in errors[:10]:
             print(f"{NAME}: {plusargs}: {text}", flush=True)
         if result.returncode != 0:
@@ -169,6 +178,7 @@ def main():
         for hold in (1, 0):
             for field in FIELDS:
                 totals[hold][field] += counts[hold][field]
+        matches += counts["matches"]
         step(NAME, f"{plusargs}: pass in {seconds:.1f} s")
 
     if failed:
@@ -181,7 +191,7 @@ def main():
     return (f"{len(args.runs)} runs: {held['requests']} requests ({held['reads']} reads, {held['writes']} writes), "
             f"{held['skipped']} of {held['repeats']} repeated reads skipped with the hold, {held['edges']} macro "
             f"edges with it and {plain['edges']} without, {held['bist']} BIST accesses, {held['windows']} test-mode "
-            f"windows, {held['resets']} resets, RTL of {design}")
+            f"windows ({matches} edges with a held match), {held['resets']} resets, RTL of {design}")
 
 
 if __name__ == "__main__":

@@ -377,14 +377,17 @@ def main():
             folder = os.path.join(build, "read_repeat")
             held_valid = r"always_ff\s*@\(posedge clk\)\s*begin\s*if\s*\([^)]*\)\s*held_valid\s*<=.*?\bend\b"
             repeat_read = r"assign\s+repeat_read\s*=\s*[^;]*held_valid[^;]*;"
+            bypass = r"bypass_q\s*<=[^;]*;"
             damages = (("write_kept", "a write keeps held_valid", held_valid, r"~\s*macro_we\s*&\s*", "",
                         "after a write got no macro edge"),
                        ("bist_skipped", "BIST accesses may be skipped", repeat_read, r"~\s*sel_q\s*&\s*", "",
                         r"BIST \w+ of \w+ got no macro edge"),
                        ("test_kept", "test_mode keeps held_valid", held_valid, r"\s*\|\|\s*test_mode\b", "",
-                        "after test mode got no macro edge"),
+                        "after the test-mode cycle, expected"),
                        ("no_hold", "repeat condition never true", repeat_read, r"=\s*[^;]*;", "= 1'b0;",
-                        r"repeated read of \w+ got a macro edge"))
+                        r"repeated read of \w+ got a macro edge"),
+                       ("match_unfolded", "bypass bit 8 without the match", bypass, r"\s*\^\s*repeat_read\b", "",
+                        r"test-mode cycle that matches the held read of \w+"))
             for key, label, statement, old, new, reason in damages:
                 wrapper = damage_hold(os.path.join(folder, key), statement, old, new, label)
                 print(f"selftest read_repeat: {label} in {wrapper}", flush=True)

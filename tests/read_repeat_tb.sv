@@ -98,6 +98,7 @@ module plaice_lwe_read_repeat_tb;
   bit          planned_access [WRAPPERS];
   bit          planned_read;
   bit          planned_repeat;
+  bit          planned_match;
   bit          planned_write;
   bit          planned_bist;
   bit          planned_test;
@@ -128,6 +129,7 @@ module plaice_lwe_read_repeat_tb;
   int bist_accesses = 0;
   int bist_fails_seen = 0;
   int windows = 0;
+  int test_matches = 0;
   int resets = 0;
   int errors = 0;
   string first_error = "";
@@ -176,6 +178,7 @@ module plaice_lwe_read_repeat_tb;
 
     planned_read = 1'b0;
     planned_repeat = 1'b0;
+    planned_match = 1'b0;
     planned_write = 1'b0;
     planned_bist = 1'b0;
     planned_test = test_mode;
@@ -184,8 +187,13 @@ module plaice_lwe_read_repeat_tb;
     for (int i = 0; i < WRAPPERS; i++)
       planned_access[i] = 1'b0;
 
+    // Match the held read in test mode, with ce high or low
     if (test_mode) begin
-      planned_kind = "test-mode cycle";
+      planned_match = held_valid && !sel_q && !we && addr == held_addr;
+      if (planned_match)
+        planned_kind = $sformatf("test-mode cycle that matches the held read of %02h", held_addr);
+      else
+        planned_kind = "test-mode cycle";
       planned_word = wdata ^ {54'd0, we, ce, addr};
     end else if (sel_q) begin
       if (bist_ce_q) begin
@@ -218,6 +226,8 @@ module plaice_lwe_read_repeat_tb;
 
   // Judge the cycle after its rising edge, then move the reference state past that edge
   function automatic void judge();
+    logic [63:0] expected;
+
     // Compare the read of the last cycle, unless a clear or reset meets it
     if (compare_due && (rst || bist_clear))
       fail_known = 1'b0;
@@ -254,10 +264,12 @@ module plaice_lwe_read_repeat_tb;
           skipped[i]++;
       end
 
-      // Check the read data of this cycle's request
+      // Check the read data, with the held match in bit 8 of the hold's bypass word
+      expected = planned_word;
+      expected[8] ^= HOLD[i] && planned_match;
       if (planned_test || planned_read || (planned_bist && !planned_write))
-        if (rdata[i] !== planned_word)
-          fail($sformatf("%s: rdata %h after the %s, expected %h", label(i), rdata[i], planned_kind, planned_word));
+        if (rdata[i] !== expected)
+          fail($sformatf("%s: rdata %h after the %s, expected %h", label(i), rdata[i], planned_kind, expected));
 
       // Check the collar's fail flag
       if (fail_known && bist_fail[i] !== fail_expected)
@@ -265,6 +277,8 @@ module plaice_lwe_read_repeat_tb;
     end
     if (checks_on && fail_known && fail_expected)
       bist_fails_seen++;
+    if (checks_on && planned_test && planned_match)
+      test_matches++;
 
     // Count the request
     if (checks_on && !planned_test) begin
@@ -563,6 +577,7 @@ module plaice_lwe_read_repeat_tb;
                label(i), requests, reads, repeats, skipped[i], macro_edges[i], writes, bist_accesses, windows,
                test_edges[i], resets);
     $display("read_repeat: %0d cycles, %0d cycles with bist_fail expected high", cycle, bist_fails_seen);
+    $display("read_repeat: %0d test-mode edges with a held match", test_matches);
     if (errors != 0)
       $display("BENCH FAIL: %0d errors, the first at %s", errors, first_error);
     else
