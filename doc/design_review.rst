@@ -305,3 +305,68 @@ requirements were given to one reviewer who had no part in it before the RTL was
      - None in the design. Two-state simulation in sign-off fails the run (``bist_fail`` seen 1), and the macro
        clock bench fails it in either simulator.
      - ``check-macro_clock``, sign-off ``bench``
+
+Repeated-read and register gate review
+--------------------------------------
+
+The repeated-read hold changes how the read pipelines use the macros, so the plan section "Repeated reads and idle
+registers" and the requirements were given to one reviewer who had no part in the change. The reviewer read the
+plan before the RTL and the RTL diff afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-41
+     - The address compare lies on the path into ``ce_in`` and into the enable of the macro gate, whose clock pin
+       sees the edge early. A stand-alone synthesis of the wrapper put the enable about 120 ps later, which would
+       leave about 35 ps against the 47 ps margin.
+     - high
+     - Measured on the routed layout before any change: the enable keeps 123.2 ps and ``ce_in`` 194.7 ps (run r05).
+       The fallback, a registered match from each requesting unit, was not needed.
+     - ``check-macro_margin`` on run r05
+   * - DR-42
+     - In scan test ``test_mode`` forces ``macro_ce`` low, so the compare reached no scan flop, and March C- never
+       skips a read. A defect in the compare would return stale words that no production test finds.
+     - medium
+     - Bit 8 of the bypass word takes the match as well as the request. ``held_valid`` and ``held_addr`` are scan
+       flops, so the chains set the match and capture it. The next-state logic of ``held_valid`` stays untested by
+       scan, as the macro gate's enable logic does.
+     - ``check-read_repeat`` (bypass word modelled with the match), ``check-scan_capture`` (bit 8 known)
+   * - DR-43
+     - A write that leaves the held word valid, followed by a read of the same address, returns the word from before
+       the write. That fault passed the design bench runs ``workload``, ``bist``, ``bist_pin`` and
+       ``edges +next=short``.
+     - medium
+     - None in the design. The unit bench drives writes and reads of the same word and catches it. The design
+       bench has no run that reads a word right after writing it, so a mutant of this kind may survive there.
+     - ``check-read_repeat`` and its self-test case "a write keeps held_valid"
+   * - DR-44
+     - The plan said that a macro has no edge in a core reset, but a request registered before the reset still
+       accesses the macro in its first cycle.
+     - low
+     - ``rst`` clears ``held_valid`` with priority over any access, and the plan now gives that as the reason.
+     - ``check-read_repeat`` (resets during traffic)
+   * - DR-45
+     - The unit gates opened in reset, so ``staged_low``, ``commit_word``, ``read_data`` and the issue fields, none
+       of which has a reset, loaded during a core reset. The coefficient store then no longer presented the last
+       word committed, which the plan's test-mode section relies on.
+     - low
+     - The six unit gates have ``rst`` tied low and stay shut in reset, as the old enables did.
+     - design bench, ``+test=degenerate +capture=test_mode``
+   * - DR-46
+     - ``bist_sel`` (up to about 340 um from the BIST engine) and ``coef_lo_we``/``coef_hi_we`` now end at clock gate
+       enables, which have an earlier clock and a longer setup than a flop.
+     - low
+     - None needed if timing holds. Sign-off times every such path in every mode and corner.
+     - sign-off ``slack`` on run r05
+   * - DR-47
+     - The plan's count of removed enable multiplexers (501) did not match the rows it named.
+     - low
+     - The sentence now names the five rows that add up to 501.
+     - none (text)
