@@ -61,7 +61,7 @@ module lwe_cost #(
   logic [6:0]          serve_tag;
 
   // Difference pipeline
-  logic [63:0]         predicted [0:2];
+  logic [0:2][63:0]    predicted;
   logic [2:0]          stage_valid;
   logic                difference_valid;
   logic [63:0]         difference;
