@@ -540,7 +540,7 @@ module plaice_lwe_read_repeat_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("phases=%d", phases));
     void'($value$plusargs("repeat=%d", repeat_percent));
-    process::self().srandom(seed);
+    void'($urandom(seed));
     $display("read_repeat: seed %0d, %0d phases, %0d%% of addresses repeated", seed, phases, repeat_percent);
     for (int i = 0; i < POOL; i++)
       pool[i] = 8'($urandom);
