@@ -327,9 +327,9 @@ plan before the RTL and the RTL diff afterwards.
        sees the edge early. A stand-alone synthesis of the wrapper put the enable about 120 ps later, which would
        leave about 35 ps against the 47 ps margin.
      - high
-     - Measured on the routed layout before any change: the enable keeps 123.2 ps and ``ce_in`` 194.7 ps (run r05).
-       The fallback, a registered match from each requesting unit, was not needed.
-     - ``check-macro_margin`` on run r05
+     - Measured on the routed layout before any change: the enables keep 100.0 ps and ``ce_in`` 170.3 ps (run
+       r06). The fallback, a registered match from each requesting unit, was not needed.
+     - ``check-macro_margin`` on run r06
    * - DR-42
      - In scan test ``test_mode`` forces ``macro_ce`` low, so the compare reached no scan flop, and March C- never
        skips a read. A defect in the compare would return stale words that no production test finds.
@@ -344,7 +344,8 @@ plan before the RTL and the RTL diff afterwards.
        ``edges +next=short``.
      - medium
      - None in the design. The unit bench drives writes and reads of the same word and catches it. The design
-       bench has no run that reads a word right after writing it, so a mutant of this kind may survive there.
+       bench has no run that reads a word right after writing it, and in run r06's default draw the inverted next
+       state of ``held_valid`` in reference bank 6 survives it. A design bench run for it is still to be written.
      - ``check-read_repeat`` and its self-test case "a write keeps held_valid"
    * - DR-44
      - The plan said that a macro has no edge in a core reset, but a request registered before the reset still
@@ -364,7 +365,7 @@ plan before the RTL and the RTL diff afterwards.
        enables, which have an earlier clock and a longer setup than a flop.
      - low
      - None needed if timing holds. Sign-off times every such path in every mode and corner.
-     - sign-off ``slack`` on run r05
+     - sign-off ``slack`` on run r06
    * - DR-47
      - The plan's count of removed enable multiplexers (501) did not match the rows it named.
      - low

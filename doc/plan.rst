@@ -1287,7 +1287,8 @@ charges, 2.85 mW a macro for a clock edge in every cycle and 0.13 mW of leakage.
 follows the access rates, which the workload sets at about 78% and 42% for the horizontal and vertical
 coefficient copies, 8% to 9% for each reference bank and 2% to 4% for each source macro, and run r04 draws
 62.2 mW. The rest of the block draws about 11 mW, so even with every macro idle the figure would be 53.1 mW, and
-the specification's goal of 50 mW stays open. The specification's own figure for an idle macro is 0.1 mW.
+the specification's goal of 50 mW stays open. The specification's own figure for an idle macro is 0.1 mW. The
+changes of "Repeated reads and idle registers" take run r06 to 59.4 mW, with a floor of 51.9 mW for idle macros.
 
 Only the macro gates take ``test_mode`` as their test enable. The register gates of the units take ``scan_en``
 in the RTL, and the bypass gates are enabled by ``test_mode`` itself, so the layout flow connects no gate pin.
@@ -1350,7 +1351,8 @@ the compare would return stale words that neither scan nor March C- finds. Bit 8
 ``held_addr`` are scan flops, so the match is both set and observed by the chains. Only the next-state logic of
 ``held_valid`` stays untested by scan, because ``test_mode`` clears it, as the gate's enable logic does. The compare of
 ``addr`` with ``held_addr`` lengthens the path into the macro's ``ce_in`` and into the enable of ``u_macro_gate``;
-run r04 had 192.5 ps and 156.4 ps of margin on them, against the 47 ps that the ``macro_margin`` check asks.
+run r04 had 192.5 ps and 156.4 ps of margin on them, against the 47 ps that the ``macro_margin`` check asks, and
+run r06 keeps 170.3 ps and 100.0 ps with the compare.
 
 ``rst`` clears ``held_valid`` ahead of any access, so a request that is still registered in the first cycle of a
 core reset cannot leave a stale match behind.
@@ -1408,6 +1410,10 @@ would open it in every cycle of a test-mode run, where the block still works on 
 therefore gains a ``test_en`` port, tied to ``scan_en`` at the top like that of the other units. The wrapper has no
 scan enable, and its collar registers and ``held_addr`` load in every cycle that their gate is open, so those gates
 take ``test_mode`` as the macro gates do: in scan test those registers see every edge, as before.
+
+Run r06 measured the result at TT on the sustained workload: the coefficient copies fell from 7.38 to 6.25 mW and
+the reference banks from 2.96 to 2.50 mW, the sequential group from 5.22 to 4.24 mW and the clock network from 3.39
+to 3.13 mW, and the block from 62.2 to 59.4 mW.
 
 The two changes add 34 clock gates (12 ``u_held_gate``, 16 collar gates and six in the units), 12 ``held_addr``
 banks (96 registers), 12 ``held_valid`` registers and 12 address compares, and remove the multiplexers of the 501
@@ -2040,7 +2046,8 @@ the root to a gate has the same length and the same number of buffers, since the
 spread of the sixteen gated clocks comes from what the tree builder adds to the trunk (copies of trunk buffers that
 share their loads, and the root buffers behind the gates, described below) and from the places that legalization
 gives the buffers. Run r04 measured 299.9 to 309.5 ps at SS and 173.2 to 177.8 ps at FF (``make insertion``,
-nominal delays), with the registers' mean at 297.7 and 177.1 ps. The trunk root hangs on
+nominal delays), with the registers' mean at 297.7 and 177.1 ps, and run r06 300.2 to 310.0 ps and 174.7 to
+181.0 ps, with the registers' mean at 304.3 and 182.9 ps. The trunk root hangs on
 ``clk_core`` like a register, and the tree builder balances it against the registers by the delay behind it. The
 tree builder then adds a root buffer behind each gate, as it does behind every gate, which drives the macro pin
 within the slew aim. That buffer is not in the balance, so the script raises the trunk root one level up the core

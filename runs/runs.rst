@@ -65,6 +65,30 @@ not judged and shows as a dash. Figures that rest on the typical-only macro view
      - 56,255 synthesized, 68,592 placed
      - 10,266 in cells, 58.0% with the macros
      - ``r04_macro_clock_gates.rst``
+   * - r05
+     - 4b230a9
+     - repeated-read hold and register gates, routed, whole sign-off from a clean clone: ``SIGNOFF FAIL`` (the
+       ``rtl`` check read an inferred memory cell; figures not recorded)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 54,434 synthesized
+     - 
+     - ``r06_power_attempts.rst``
+   * - r06
+     - c2fe18e
+     - r05 with the cost unit's rows packed, routed, GDS, all hand-off views, whole sign-off from a clean clone:
+       ``SIGNOFF OPEN`` (power goal and a test-mode bench run, both listed)
+     - +28.7 (sign-off), +21.0 (flow)
+     - 0
+     - +13.7 at FF
+     - 0
+     - 0
+     - 54,380 synthesized, 66,072 placed
+     - 10,110 in cells, 58.0% with the macros
+     - ``r06_power_attempts.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/plaice_lwe.toml --record`` and holds the main figures of the
-last recorded run (r04), which every later sign-off run is held to within 2%.
+last recorded run (r06), which every later sign-off run is held to within 2%.
