@@ -8,9 +8,10 @@ on its south edge. The ports, registers and their behavior are given in the PLAI
 the floorplan, clocking and port budgets in the PLAICE-LWE plan. These notes give what you need to place, power,
 clock, time and test the block.
 
-The measured figures come from the routed layout of run r04 (commit 2a48db9), a rebuild of release 1.1 from a clean
-checkout, and each table names its run. The figures that depend on the layout are kept in tables, and the last
-section gives the commands that measure them again.
+The measured figures come from the routed layout of run r06, a rebuild of commit c2fe18e from a clean checkout, and
+each table names its run. Release 1.1 is that layout. Besides the macro clock gates it holds repeated macro reads
+at the macro output and gates the clocks of the register banks that load only on a condition. The figures that depend on the layout are kept in
+tables, and the last section gives the commands that measure them again.
 
 Placement
 ---------
@@ -45,10 +46,11 @@ pins on M4 and M6. The top reaches each pin from outside the outline on the pin'
 of each group along its edge, measured from the origin at the southwest corner of the die. Take the exact
 positions from the LEF abstract.
 
-Release 1.1 keeps every pin where release 1.0 placed it, on the same layer and with the same shape. Its LEF
-abstract is the same file as release 1.0's, so a top that was floorplanned around release 1.0 needs no change.
+Release 1.1 and commit c2fe18e keep every pin where release 1.0 placed it, on the same layer and with the same
+shape. The LEF abstract of run r06 is the same file as release 1.0's, so a top that was floorplanned around release
+1.0 needs no change.
 
-.. list-table:: Pin spans, unchanged since release 1.0 (run r04, commit 2a48db9)
+.. list-table:: Pin spans, unchanged since release 1.0 (run r06, commit c2fe18e)
    :header-rows: 1
    :widths: 20 10 22 48
 
@@ -136,7 +138,7 @@ inside the outline and are not pins, so you connect to the block on M9 only. Con
 with your own straps of the same width at the same x, and keep your M8 straps on the same 21.6 um pitch, in line
 with the block's, so that the grid stays regular across the block.
 
-.. list-table:: Supply straps, x and y from the die origin (run r04, commit 2a48db9)
+.. list-table:: Supply straps, x and y from the die origin (run r06, commit c2fe18e)
    :header-rows: 1
    :widths: 10 10 40 40
 
@@ -164,31 +166,34 @@ with the block's, so that the grid stays regular across the block.
 The static IR drop inside the block is limited to 3% of the supply on each rail. It is measured from the M9 pins,
 with ideal supplies there and every macro at 2.5 mW, as in BIST, where all of them are accessed every cycle. That
 3% is the block's share of the IR budget. The drop in the chip's grid down to the M9 pins adds to it, so your grid
-must keep its own drop within the chip's budget less 3%. In run r04 (commit 2a48db9) the block's drop was 1.09% on
-``VDD`` (7.6 mV) and 0.94% on ``VSS`` (6.6 mV), both at macro clock buffers in the pin channel between the two
-coefficient macros of lane 0 (positions 5 and 6 of the macro row).
+must keep its own drop within the chip's budget less 3%. In run r06 (commit c2fe18e) the block's drop was 0.96% on
+``VDD`` (6.7 mV) at a macro clock gate and 0.91% on ``VSS`` (6.4 mV) at a macro clock buffer. Both lie in the pin
+channel between the two coefficient macros of lane 0 (positions 5 and 6 of the macro row).
 
-In run r04 (commit 2a48db9) the block drew 62.2 mW at TT on the sustained workload of the testbench, in ``func``
-at 943 ps and 1886 ps. Release 1.0, whose macros were clocked on every edge, drew 99.4 mW on the same workload. The
-figure is an estimate, because most of it rests on the macro figures. The macro has a typical Liberty view only,
-and the sign-off power analysis adds to that view's own power the 2.5 mW that the specification gives for a macro
-accessed every cycle. It adds it for each of the 16 macros whatever its accesses, so that part is 40 mW in every
-run and does not fall with the gated clocks.
+In run r06 (commit c2fe18e) the block drew 59.4 mW at TT on the sustained workload of the testbench, in ``func``
+at 943 ps and 1886 ps. With the macro clock gates alone it drew 62.2 mW on the same workload (run r04), and
+release 1.0, whose macros were
+clocked on every edge, 99.4 mW. Against run r04, the part that the macros' Liberty view charges fell from 11.2 to
+9.6 mW, because a repeated read no longer clocks its macro, and the registers fell from 5.2 to 4.2 mW with the gated
+banks. The figure is an estimate, because most of it rests on the macro figures. The macro has a typical Liberty
+view only, and the sign-off power analysis adds to that view's own power the 2.5 mW that the specification gives
+for a macro accessed every cycle. It adds it for each of the 16 macros whatever its accesses, so that part is 40 mW
+in every run and falls neither with the gated clocks nor with the skipped reads.
 
-.. list-table:: Power at TT, workload, from the sign-off run (run r04, commit 2a48db9)
+.. list-table:: Power at TT, workload, from the sign-off run (run r06, commit c2fe18e)
    :header-rows: 1
    :widths: 60 20
 
    * - part
      - mW
-   * - standard cells (clock network 3.4, registers 5.2, logic 2.4)
-     - 11.0
+   * - standard cells (clock network 3.1, registers 4.2, logic 2.4)
+     - 9.8
    * - macros, from the typical Liberty view (estimate)
-     - 11.2
+     - 9.6
    * - macros, 2.5 mW for each of 16 (estimate)
      - 40.0
-   * - total (estimate)
-     - 62.2
+   * - total (estimate, parts rounded)
+     - 59.4
 
 Clocks
 ------
@@ -202,14 +207,14 @@ the two pins lie on different edges, ``clk_core`` at the south center and ``clk_
 
 The block's own trees are balanced against each other. When the trees are built, the AXI root is delayed until its
 mean arrival at SS matches the core tree's. On the routed layout, equal arrival at the two pins gives mean
-arrivals at the registers 13.6 ps apart at SS, 297.7 ps for ``clk_core`` and 311.3 ps for ``clk_axi`` (run r04,
-commit 2a48db9). The table gives the rising-edge arrival at the register clock pins of each clock and, apart, at the
+arrivals at the registers 6.7 ps apart at SS, 304.3 ps for ``clk_core`` and 311.0 ps for ``clk_axi`` (run r06,
+commit c2fe18e). The table gives the rising-edge arrival at the register clock pins of each clock and, apart, at the
 16 macro clock pins, measured from each pin driven by a ``BUFx4_ASAP7_75t_R`` as in the constraints, with the
 extracted parasitics and without the 5% OCV derate of the constraints. The ``clk_core`` register rows include the
 lockup latch. Balance your tree to the mean of each clock's registers, because the block's port budgets count from
 the mean clock arrival at its registers.
 
-.. list-table:: Clock insertion delay, ps (run r04, commit 2a48db9, make insertion)
+.. list-table:: Clock insertion delay, ps (run r06, commit c2fe18e, make insertion)
    :header-rows: 1
    :widths: 10 14 22 14 12 12 12
 
@@ -223,65 +228,65 @@ the mean clock arrival at its registers.
    * - SS
      - ``clk_core``
      - registers
-     - 12,268
-     - 286.7
-     - 297.7
-     - 315.8
+     - 12,376
+     - 292.5
+     - 304.3
+     - 315.1
    * - SS
      - ``clk_core``
      - macros
      - 16
-     - 299.9
-     - 304.6
-     - 309.5
+     - 300.2
+     - 304.8
+     - 310.0
    * - SS
      - ``clk_axi``
      - registers
      - 103
-     - 310.8
-     - 311.3
-     - 311.9
+     - 310.5
+     - 311.0
+     - 311.7
    * - TT
      - ``clk_core``
      - registers
-     - 12,268
-     - 212.7
-     - 220.6
-     - 234.0
+     - 12,376
+     - 217.0
+     - 226.9
+     - 235.2
    * - TT
      - ``clk_core``
      - macros
      - 16
-     - 218.6
-     - 221.9
-     - 225.1
+     - 219.9
+     - 223.4
+     - 227.6
    * - TT
      - ``clk_axi``
      - registers
      - 103
-     - 229.1
+     - 228.9
      - 229.4
-     - 229.9
+     - 229.8
    * - FF
      - ``clk_core``
      - registers
-     - 12,268
-     - 169.2
-     - 177.1
-     - 187.6
+     - 12,376
+     - 174.1
+     - 182.9
+     - 190.5
    * - FF
      - ``clk_core``
      - macros
      - 16
-     - 173.2
-     - 175.6
-     - 177.8
+     - 174.7
+     - 177.5
+     - 181.0
    * - FF
      - ``clk_axi``
      - registers
      - 103
-     - 180.3
-     - 180.7
+     - 180.2
+     - 180.8
      - 181.1
 
 The kit has one set of extraction rules, so the three corners differ only in their cell delays.
@@ -289,16 +294,19 @@ The kit has one set of extraction rules, so the three corners differ only in the
 The 16 macro clocks leave the core tree at one point and run along the foot of the macro row as a trunk of
 buffers, in which every path from the trunk's root to a gate has the same length and the same number of buffers.
 Behind the trunk each macro has a clock gate of its own and one buffer that drives its clock pin. At SS the macro
-clock pins see the edge between 299.9 and 309.5 ps, a spread of 9.6 ps, and their mean is 6.9 ps later than the
-registers' (run r04, commit 2a48db9). The macro paths are timed and closed inside the block with these arrivals
+clock pins see the edge between 300.2 and 310.0 ps, a spread of 9.8 ps, and their mean is 0.5 ps later than the
+registers' (run r06, commit c2fe18e). The macro paths are timed and closed inside the block with these arrivals
 and need nothing from you.
 
 Every macro clock is gated. Outside test mode a macro sees a rising edge only in the core cycles in which it is
-accessed, by a functional read or write, a coefficient commit or a March C- operation, and in no other cycle.
-While ``test_mode`` is high every gate is held open, so each macro sees every edge of the scan clock. The gates are
-enabled from registered requests inside the block and need no pin, constraint or clock from you. The insertion
-delays above include the delay through each gate. The PLAICE-LWE interface specification, section "Macro clocks",
-gives the behavior that the ports see, which is that of a block whose macros are clocked on every edge.
+accessed, by a functional read or write, a coefficient commit or a March C- operation, and in no other cycle. In
+the reference banks and the coefficient copies, a functional read of the same address as the macro's previous
+access, when that access was a functional read too, does not reach the macro, because the macro still holds the
+word at its output. Such a repeated read gives the macro no edge. While ``test_mode`` is high every gate is held
+open, so each macro sees every edge of the scan clock. The gates are enabled from registered requests inside the
+block and need no pin, constraint or clock from you. The insertion delays above include the delay through each
+gate. The PLAICE-LWE interface specification, section "Macro clocks", gives the behavior that the ports see, which
+is that of a block whose macros are clocked on every edge.
 
 In scan shift both pins carry the scan clock at 100 MHz (10 ns), undivided. Drive both from the same scan clock.
 The one place where a chain passes from the ``clk_core`` tree to the ``clk_axi`` tree has a lockup latch (see "Scan
@@ -386,7 +394,7 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chains shift at 100
 polarity from ``scan_in[i]`` to ``scan_out[i]``. The port budgets of the scan pins (4.0 ns in and out on the
 10 ns scan clock) are given in the PLAICE-LWE plan, section "Port budgets".
 
-.. list-table:: Scan chains (run r04, commit 2a48db9)
+.. list-table:: Scan chains (run r06, commit c2fe18e)
    :header-rows: 1
    :widths: 8 12 40 20 20
 
@@ -396,49 +404,51 @@ polarity from ``scan_in[i]`` to ``scan_out[i]``. The port budgets of the scan pi
      - lockup latch
      - end to end
    * - 0
-     - 1,546
+     - 1,560
      - ``clk_core``
      - none
      - not inverted
    * - 1
-     - 1,546
+     - 1,560
      - ``clk_core``
      - none
      - not inverted
    * - 2
-     - 1,546
+     - 1,560
      - ``clk_core``
      - none
      - not inverted
    * - 3
-     - 1,546
+     - 1,560
      - ``clk_core``
      - none
      - not inverted
    * - 4
-     - 1,546
+     - 1,559
      - ``clk_core``
      - none
-     - not inverted
+     - inverted
    * - 5
-     - 1,546
+     - 1,559
      - ``clk_core``
      - none
-     - not inverted
+     - inverted
    * - 6
-     - 1,546
+     - 1,559
      - ``clk_core``
      - none
-     - not inverted
+     - inverted
    * - 7
-     - 1,546
-     - ``clk_core`` (1,443 flops), then ``clk_axi`` (103 flops)
-     - ``scan_lockup_0``, on ``clk_core``, after flop 1,443
-     - not inverted
+     - 1,559
+     - ``clk_core`` (1,456 flops), then ``clk_axi`` (103 flops)
+     - ``scan_lockup_0``, on ``clk_core``, after flop 1,456
+     - inverted
 
 Every flop is in a chain except the two flops of the ``bist_start`` synchronizer (``u_bist_sync``), which follow
-``bist_start`` on every core clock edge. The chains hold 12,368 flops, among them the 64-bit bypass register of
-every macro (below).
+``bist_start`` on every core clock edge. The chains hold 12,476 flops, among them the 64-bit bypass register of
+every macro (below). That is 108 flops more than in run r04, the ``held_addr`` and ``held_valid`` registers of the
+repeated-read hold in the twelve wrappers of the reference banks and the coefficient copies. Chains 4 to 7 now have
+an odd length, so they invert.
 
 Test mode at the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -451,8 +461,13 @@ the bypass word, and the PLAICE-LWE plan, section "Test mode at the macros", giv
 
 ``test_mode`` also holds every macro's clock gate open, so the macro clock pins run on every scan clock edge in
 shift and capture, as a pattern generator expects. The request that opens a gate in functional use is captured in
-bit 8 of the bypass word. The enable logic after the ``test_mode`` term, the gate's latch and its output cannot be
-observed by scan and count as untestable. Memory BIST finds a gate that stays closed.
+bit 8 of the bypass word. In the reference banks and the coefficient copies bit 8 also takes the repeated-read
+match, which compares the requested address with ``held_addr`` while ``held_valid`` is high. Both are scan flops,
+so in a capture cycle the match follows the values that the pattern loaded into them, and the expected bit 8
+depends on them as well as on the request. ``test_mode`` clears ``held_valid`` at every capture edge, so from a
+second capture cycle on the match is low. The enable logic after the ``test_mode`` term, the gate's latch and its
+output, and the logic that loads ``held_valid`` cannot be observed by scan and count as untestable. Memory BIST finds
+a gate that stays closed.
 
 Leave test mode with the reset sequence of the PLAICE-LWE interface specification, section "Scan test". It lowers
 ``test_mode`` while both resets are held, so the reset clears whatever state the last pattern left before the
@@ -467,14 +482,14 @@ taken only while the estimator and the streams are idle, and is otherwise refuse
 ``STATUS``, ``BIST_FAIL`` (0x030) and ``BIST_CYCLES`` (0x034) hold the result until the next run or a core reset.
 The run takes 2,564 core cycles from its start to ``bist_done``, which ``BIST_CYCLES`` reads, and 2,568 from the
 ``CTRL`` write, against the limit of 3,000. The sign-off testbench measured 2,565 cycles from the response to the
-``CTRL`` write in run r04 (commit 2a48db9). A run overwrites every macro, so you must load the coefficients, a
+``CTRL`` write in run r06 (commit c2fe18e). A run overwrites every macro, so you must load the coefficients, a
 tile and a source block again afterwards. The PLAICE-LWE interface specification, section "Memory BIST", gives the
 full behavior.
 
 Each bit of ``BIST_FAIL`` belongs to one macro. Position 1 is the west end of the macro row, and every macro spans
 y 44.4 to 86.4 um.
 
-.. list-table:: BIST_FAIL bits (run r04, commit 2a48db9)
+.. list-table:: BIST_FAIL bits (run r06, commit c2fe18e)
    :header-rows: 1
    :widths: 8 52 14 26
 
@@ -611,14 +626,14 @@ functional constraints without the ports' driving cells, so your own drivers and
 session of the plain timer that reads only the kit's Liberty of the corner, ``plaice_lwe.v``, that corner's SPEF
 and the mode's SDC. It writes the worst slacks and the number of clocked registers to ``build/handoff/timing.txt``,
 and it fails where a register has no rising clock edge. To time ``shift``, read the netlist, the corner's SPEF and
-``plaice_lwe_shift.sdc`` as you would for the other modes. Every one of the 12,386 registers, the 16 macros among
+``plaice_lwe_shift.sdc`` as you would for the other modes. Every one of the 12,494 registers, the 16 macros among
 them, is then clocked. The file holds the SE pin of every scan flop at 1 in place of ``scan_en`` and leaves
 ``test_mode`` free, so it times more paths than sign-off does in ``shift``. This is needed because either pin held
 at 1 holds some of the kit's clock gates open. A timer that turns off a gate's default clock arc while one of its
 conditional arcs applies then passes only the falling edge to the registers behind the gate. If your timer passes
 both edges through an open gate, you can add ``set_case_analysis 1`` on both ports after reading the file.
 
-.. list-table:: Stand-alone timing of the hand-off views, worst slack in ps (run r04, commit 2a48db9, make
+.. list-table:: Stand-alone timing of the hand-off views, worst slack in ps (run r06, commit c2fe18e, make
    handoff_timing)
    :header-rows: 1
    :widths: 14 14 18 18 36
@@ -630,45 +645,45 @@ both edges through an open gate, you can add ``set_case_analysis 1`` on both por
      - clocked registers
    * - ``func``
      - SS
-     - +26.0
-     - +38.9
-     - 12,386 of 12,386
+     - +21.9
+     - +36.7
+     - 12,494 of 12,494
    * - ``func``
      - FF
-     - +272.0
+     - +267.8
      - +15.1
-     - 12,386 of 12,386
+     - 12,494 of 12,494
    * - ``bist``
      - SS
-     - +26.0
-     - +38.9
-     - 12,386 of 12,386
+     - +21.9
+     - +36.7
+     - 12,494 of 12,494
    * - ``bist``
      - FF
-     - +272.0
+     - +267.8
      - +15.1
-     - 12,386 of 12,386
+     - 12,494 of 12,494
    * - ``shift``
      - SS
-     - +602.3
-     - +38.9
-     - 12,386 of 12,386
+     - +605.0
+     - +36.7
+     - 12,494 of 12,494
    * - ``shift``
      - FF
-     - +787.7
-     - +13.9
-     - 12,386 of 12,386
+     - +789.9
+     - +15.1
+     - 12,494 of 12,494
 
 Every output is driven by a register through inverters and buffers alone, and no timed path runs from an input to
 a macro or to a macro clock gate, from a macro to an output or from an input to an output. This was checked at SS in
-``func`` and ``bist`` on the hand-off views of run r04 (commit 2a48db9), with the netlist, the SS parasitics and the
+``func`` and ``bist`` on the hand-off views of run r06 (commit c2fe18e), with the netlist, the SS parasitics and the
 mode's constraints. ``test_mode`` does reach the chip enable and the clock gate of every macro, but as a static pin
 that both modes hold at 0. The port arcs of the views therefore do not rest on the macro's typical-only Liberty
 view. What does rest on it is every path into or out of a macro inside the block and every path into the enable of a
 macro clock gate, which the block's constraints derate by 10% at every corner and which must keep 47 ps of setup
 slack, and the power and IR figures above. These figures are estimates.
 
-.. list-table:: Worst setup slack of the macro paths at SS, estimate (run r04, commit 2a48db9)
+.. list-table:: Worst setup slack of the macro paths at SS, estimate (run r06, commit c2fe18e)
    :header-rows: 1
    :widths: 20 52 12 16
 
@@ -677,24 +692,24 @@ slack, and the power and IR figures above. These figures are estimates.
      - end points
      - slack (ps)
    * - into the macros
-     - ``u_coef_store.commit_valid`` to ``u_coef_store.gen_copy[0].u_sram.u_macro/addr_in[7]``
+     - ``u_coef_store.commit_valid`` to ``u_coef_store.gen_copy[1].u_sram.u_macro/ce_in``
      - 1,184
-     - 192.5
+     - 170.3
    * - into the macro clock gates' enables
-     - ``u_coef_store.commit_valid`` to ``u_coef_store.gen_copy[0].u_sram.u_macro_gate.u_icg/ENA``
+     - ``u_coef_store.commit_valid`` to ``u_coef_store.gen_copy[1].u_sram.u_macro_gate.u_icg/ENA``
      - 16
-     - 156.4
+     - 100.0
    * - out of the macros
-     - ``u_ref_tile.gen_bank[0].u_sram.u_macro/rd_out[14]`` to ``u_ref_tile.span_data[30]``
+     - ``u_ref_tile.gen_bank[1].u_sram.u_macro/rd_out[15]`` to ``u_ref_tile.span_data[103]``
      - 440
-     - 70.5
+     - 85.6
 
-The project check ``macro_margin`` measured all three with the sign-off extraction of the final layout of run r04
+The project check ``macro_margin`` measured all three with the sign-off extraction of the final layout of run r06
 and the clock arrivals of its built trees.
 
-Hold at FF is thin. In run r04 sign-off found +13.9 ps at FF in ``func``, ``bist`` and ``shift`` alike, on one path
-between two registers of the sample selector, with the minimum input delay of every port at 0. Keep your own hold
-margin on the paths into the block.
+Hold at FF is thin. In run r06 sign-off found +13.7 ps at FF in ``func``, ``bist`` and ``shift`` alike, on one path
+between two registers of lane 1, with the minimum input delay of every port at 0. Keep your own hold margin on the
+paths into the block.
 
 Updating the figures
 --------------------
