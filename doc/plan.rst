@@ -501,8 +501,8 @@ Clock gates
 
 ``lwe_clock_gate`` gates the beat register, the product stage, each of the 16 term-bank entries, the two slot
 headers, the subset sums, the hold register, the candidate register, the best model and the solver. The solver gate
-is open while a job is in progress or starting. Note that the port list of ``lwe_sample_select`` has no scan enable,
-so ``test_en`` of these gates is tied low. When you insert scan, you must connect it to ``scan_en``.
+is open while a job is in progress or starting. The gates take ``test_en`` from the unit's port of that name,
+which the top level drives from ``scan_en``, so every gate is open while the chains shift.
 
 Warp lane
 ---------
@@ -686,8 +686,8 @@ the pipeline's valid bits and counters are reset.
      - 443
      - stage 5 (vertical), 6 or 7 active
 
-The lane has no scan enable port, so the gates' ``test_en`` is tied low in the RTL, and scan insertion must
-connect the ``SE`` pin of each of these fourteen cells to ``scan_en``.
+The gates' ``test_en`` comes from the lane's ``test_en`` port, which the top level drives from ``scan_en``, so
+the fourteen gates are open while the chains shift.
 
 Coefficient store
 ~~~~~~~~~~~~~~~~~
