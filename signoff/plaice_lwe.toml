@@ -64,6 +64,14 @@ files = ["tb/fakeram_256x64.sv", "tb/ICGx1_ASAP7_75t_R.sv", "tb/plaice_lwe_tb.sv
 plusargs = ["+test=reset_core", "+test=bist +sram_fault=gen_bank[5]", "+test=degenerate +next=rounding +capture=test_mode", "+test=bypass", "+test=bist_test_mode"]
 timescale = "1ns/1ps"
 
+# Macro accesses around core resets of the minimum length, in a bench of its own
+# because its checker is bound into the macro models
+[[extra_bench]]
+top = "plaice_lwe_macro_access_tb"
+files = ["tb/fakeram_256x64.sv", "tb/ICGx1_ASAP7_75t_R.sv", "tests/macro_access_tb.sv"]
+plusargs = ["+test=reset_warp +case=workload"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
