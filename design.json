@@ -64,7 +64,7 @@
       "+test=reset_axi",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=collide",
-      "+test=edges +next=short",
+      "+test=edges +next=corner",
       "+test=degenerate +next=rounding +capture=test_mode",
       "+test=shear +next=taps"
     ],

@@ -126,7 +126,7 @@ First review
      - A block skipped upstream left the superblock waiting for its sixteenth block.
      - minor
      - The header carries a last-block flag.
-     - ``+test=edges +next=short``
+     - ``+test=edges +next=corner``, ``+test=bypass`` (scenario ``short``)
    * - DR-22
      - Two lanes reading one shared span need one bank at two addresses.
      - minor
@@ -163,7 +163,7 @@ Second review
      - The first block of a superblock could read tile rows that were not loaded yet.
      - serious
      - Each warp waits until every row that its model reads has been written.
-     - ``+test=edges +next=short``, ``+test=worst``
+     - ``+test=edges +next=corner``, ``+test=worst``
    * - DR-26
      - AXI accepted a write on the edge at which the core units entered reset, one core cycle after the first stage.
      - serious
@@ -343,10 +343,15 @@ plan before the RTL and the RTL diff afterwards.
        the write. That fault passed the design bench runs ``workload``, ``bist``, ``bist_pin`` and
        ``edges +next=short``.
      - medium
-     - None in the design. The unit bench drives writes and reads of the same word and catches it. The design
-       bench has no run that reads a word right after writing it, and in run r06's default draw the inverted next
-       state of ``held_valid`` in reference bank 6 survives it. A design bench run for it is still to be written.
-     - ``check-read_repeat`` and its self-test case "a write keeps held_valid"
+     - None in the design. The unit bench drives writes and reads of the same word and catches it. In run r06's
+       default draw the inverted next state of ``held_valid`` in reference bank 6 survived the design bench, which
+       had no run that read a word right after writing it. The ``corner`` scenario now follows ``edges``: after
+       each of its four tile loads the first access to bank 6 is a read of address 255, the word just written.
+       The mutant flips ``held_valid`` on every idle cycle, so it returns the old word only after an odd number of
+       idle cycles, which the random stream gaps gave in three of the four loads. The catch therefore rests on
+       the bench's gap sequence.
+     - ``+test=edges +next=corner``, ``check-read_repeat`` and its self-test case "a write keeps held_valid",
+       extra bench ``plaice_lwe_macro_access_tb``
    * - DR-44
      - The plan said that a macro has no edge in a core reset, but a request registered before the reset still
        accesses the macro in its first cycle.
@@ -371,3 +376,70 @@ plan before the RTL and the RTL diff afterwards.
      - low
      - The sentence now names the five rows that add up to 501.
      - none (text)
+
+Mutation review draws
+---------------------
+
+The mutation check of sign-off was run with its default draw and with the review draws ``--seed 2`` and
+``--seed 3`` on the RTL of run r06, with the development configuration (the project's configuration without the
+run ``+test=bist_test_mode``). Each survivor was answered with a test, or with the argument below where no input
+sequence from reset tells the mutant apart from the design at the ports. The arguments were checked by applying
+each mutant to a copy of the RTL and comparing every output on every cycle with the design in all design bench
+runs and the extra bench ``plaice_lwe_macro_access_tb``. They are arguments, not proofs.
+
+With the tests below, the default draw caught 30 of 30 mutants over all modules and 19 of 20 in control logic,
+seed 2 caught 25 of 30 and 19 of 20, and seed 3 caught 28 of 30 and 16 of 20. Seed 2's 25 of 30 is below the
+26 of 30 that the bars ask of the default draw; its five survivors over all modules are in DR-51.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-48
+     - Reference bank 3 enabled on every cycle (seed 2, mutant 99) and the repeated-read skip lost in coefficient
+       copy 1 (seed 3, mutant 95) change only macro power, so no result showed them.
+     - low
+     - None in the design. A bench checks the macro pins against the plan's rules: no access in a core reset,
+       and no read that repeats the last functional read in a reference bank or coefficient copy.
+     - extra bench ``plaice_lwe_macro_access_tb`` (``+test=reset_warp +case=workload``)
+   * - DR-49
+     - Lost resets of ``stage_valid`` in the cost unit (seed 2, mutant 97), ``access_lane`` in the reference tile
+       (seed 3, mutant 15) and ``horizontal_count`` in lane 1 (seed 3, mutant 91) survive.
+     - low
+     - None in the design. ``stage_valid`` and ``access_lane`` refill from reset-cleared inputs within four
+       edges, and ``horizontal_count`` is read only behind valid bits and reloads at each job start. The
+       specification holds ``rst_core_n`` low for at least 8 cycles. With a reset of 3 cycles or less, mutant 97
+       leaves ``STATUS.busy`` set.
+     - extra bench ``plaice_lwe_macro_access_tb`` (six 8-cycle resets while the units are busy, no failure),
+       argument
+   * - DR-50
+     - The cost unit's two-entry tag queue: ``count == 2`` stuck at 1 (default draw, mutant 105), ``job_start``
+       inverted for lane 1's ``second`` (seed 3, mutant 93) and the pop lost for lane 1's ``first`` (seed 3,
+       mutant 98) survive.
+     - low
+     - None in the design. ``second`` is used only at count 2, which is reached only by a job start at count 1,
+       and that branch loads ``second`` the same way in the design and the mutants. A lane takes a new job at most
+       every 120 cycles, and the older tag is popped long before it, so a job start or a latched tag never meets
+       two queued jobs. Probes in every design bench run saw no such event, with at least 138 cycles to spare, at
+       two lanes. One and four lanes were not checked.
+     - argument
+   * - DR-51
+     - ``rows_done`` kept over a tile release (seed 2, mutant 2), a bit below the coefficient address of the
+       vertical phase stuck (seed 2, mutant 22), the source read word loaded on every cycle (seed 2, mutant 25),
+       ``job_index`` of a first job wrong (seed 2, mutant 26), ``held_valid`` of reference bank 1 kept over a
+       core reset (seed 2, mutant 27), ``first_word > 13`` read as ``> 12`` (seed 3, mutant 29) and the source
+       bank 0 collar clocked when idle (seed 3, mutant 99) survive.
+     - low
+     - None in the design. ``rows_done`` is read only with ``tile_present``, which only a tile header sets, and
+       the header clears ``rows_done``. ``gamma`` and ``delta`` are multiples of 64, so bit 1 of the phase never
+       carries into bits 17:10. The extra loads of the source word are never read. ``job_index`` of a first job
+       reaches only ``cand_index``, which is read when ``cand_first`` is 0. After a core reset the tile is empty,
+       and the write of row 0 clears ``held_valid`` before any read. At 13 both compares give 13. The collar's
+       ``compare_pending`` is high in the cycle after the last March C- access, so the idle clocking loads only
+       zeros.
+     - argument

@@ -2446,10 +2446,11 @@ or AXI response has been seen for 60,000 core cycles.
        Coefficient writes during a block and under backpressure are refused. A tile of an older superblock is
        then stopped inside its packet. The next superblock's first block must discard it with ``sb_drop`` alone
        and no ``framing_error``, and that superblock's results must match.
-   * - ``+test=edges +next=short``
+   * - ``+test=edges +next=corner``
      - The largest motions at every tile edge, and warped spans that start at every position from 15 pixels
-       outside each edge of the tile up to the edge. Then a superblock of 10 blocks that ends on ``last_block``,
-       and a full one. Every stream has 25% gaps, and ``res_ready`` is high 70% of the time.
+       outside each edge of the tile up to the edge. Then four superblocks of four blocks that end on
+       ``last_block``, whose last two blocks read the bottom row of the tile right after it is written. Every
+       stream has 25% gaps, and ``res_ready`` is high 70% of the time.
    * - ``+test=degenerate +next=rounding +capture=test_mode``
      - A block with no samples, all samples outliers, one sample, collinear and repeated samples, samples at
        the range limits, clamped parameters and equal costs, with the same gaps. Then the ``rounding``
@@ -2811,7 +2812,8 @@ affine motion. Its samples follow that motion with up to 2/8 pixel of noise, and
 the model's warp of the tile with that motion, plus noise of up to 2. Blocks come in raster order of ``blk``, the
 last block of each superblock has ``last_block`` set, and superblocks are numbered from 1 in every scenario. Tags
 start at ``0x100`` in ``workload`` and at ``0x200`` to ``0x600`` in the next scenarios of the table, in its order,
-at ``0x700`` in ``taps``, at ``0x800`` in ``test_mode`` and at ``0x900`` in ``rounding``, and count up by one for
+at ``0x700`` in ``taps``, at ``0x800`` in ``test_mode``, at ``0x900`` in ``rounding`` and at ``0xA00`` in
+``corner``, and count up by one for
 each block.
 
 .. list-table::
@@ -2886,8 +2888,16 @@ each block.
      - 16
      - 16
      - 16
+   * - ``corner``
+     - 32
+     - 4 x 4
+     - ``last_block`` on the fourth block of each superblock, blocks 2 and 3 reading only row 127 from column 101
+       on
+     - 53
+     - 51
+     - 15
 
-The six scenarios hold 618 candidates, of which 598 are warped, which is about 200,000 core cycles at 320 cycles
+The first six scenarios of the table hold 618 candidates, of which 598 are warped, which is about 200,000 core cycles at 320 cycles
 a candidate.
 
 The ``test_mode`` scenario is checked in test mode, where a read returns the bypass word of the unit's last write
@@ -2906,6 +2916,17 @@ multiple of 64. An error of one in the rounded product thus moves ``delta`` by 6
 with it. Each block's source is the exact prediction of its model, so every result has cost 0, and the generator
 stops with an error unless each block has one valid candidate at such a point and its cost changes when the
 rounded product is one higher.
+
+The ``corner`` scenario checks that a reference read right after the write of the same word returns the new word.
+It has four superblocks of four blocks, each ending on ``last_block``, and its tags start at ``0xA00``. Blocks 0
+and 1 read top rows in words 8 to 12, which lie outside bank 6, and keep both lanes busy until the tile is loaded.
+Blocks 2 and 3 read only row 127 from column 101 on, so their middle taps take word 14 of row 127 (bank 6,
+address 255), the last word that the tile packet writes to bank 6. The first access to bank 6 after each tile load
+is therefore a read of that word. It starts on the lanes' schedule, not two cycles after the write as it would for
+a block that waits only for its rows, so the number of idle cycles in between varies from tile to tile, odd as
+well as even. Because the word changes from each tile to the next, a read that returned the macro's output from the
+write cycle would give the previous tile's word and a wrong cost. The generator stops with an error if a warped
+span leaves its region or the word repeats.
 
 .. list-table:: Blocks of the degenerate scenario
    :header-rows: 1

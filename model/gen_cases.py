@@ -291,6 +291,40 @@ def scenario_short(coef):
     return thresh, superblocks
 
 
+# Motion centers in pixels. The first two blocks of each superblock read top rows in words 8 to 12, which
+# miss bank 6, and keep the lanes busy past the end of the tile load. The last two then start on the lanes'
+# schedule and not two cycles after the last write, so the idle time between the write of word 14 of row 127
+# (bank 6, address 255) and its first read varies from tile to tile. Their spans start at columns 101 to 116 on
+# row 127 or below, so every read is clamped to row 127 and its middle taps take word 14.
+EARLY_X = (77, 86)
+EARLY_Y = (4, 10)
+CORNER_X = (112, 117)
+CORNER_Y = (140, 150)
+
+
+def scenario_corner(coef):
+    rng = random.Random(10010)
+    thresh = 32
+    tiles = tiles_from_frame(smooth_frame(rng, 64 * 4 + 64, 128), 4)
+    superblocks = []
+    for n in range(4):
+        blocks = []
+        for blk in range(4):
+            matrix = random_matrix(rng, 0.02)
+            if blk < 2:
+                samples = make_samples(rng, matrix, rng.randint(3, 4), thresh)
+                target_x, target_y = rng.randint(*EARLY_X), rng.randint(*EARLY_Y)
+            else:
+                samples = make_samples(rng, matrix, rng.randint(1, 2), thresh)
+                target_x, target_y = rng.randint(*CORNER_X), rng.randint(*CORNER_Y)
+            center_x, center_y = model.block_center(blk)
+            mv_x = 8 * (target_x - center_x) + rng.randint(0, 7)
+            mv_y = 8 * (target_y - center_y) + rng.randint(0, 7)
+            blocks.append(new_block(blk, mv_x, mv_y, samples, matrix))
+        superblocks.append(finish_superblock(rng, n + 1, tiles[n], blocks, coef))
+    return thresh, superblocks
+
+
 def scenario_shear(coef):
     rng = random.Random(6606)
     thresh = 96
@@ -487,7 +521,7 @@ SCENARIOS = [("workload", scenario_workload, 0x100), ("worst", scenario_worst, 0
              ("edges", scenario_edges, 0x300), ("degenerate", scenario_degenerate, 0x400),
              ("short", scenario_short, 0x500), ("shear", scenario_shear, 0x600),
              ("taps", scenario_taps, 0x700), ("test_mode", scenario_test_mode, 0x800),
-             ("rounding", scenario_rounding, 0x900)]
+             ("rounding", scenario_rounding, 0x900), ("corner", scenario_corner, 0xA00)]
 
 
 # Checks on the special blocks
@@ -532,6 +566,30 @@ def check_edges(candidate_lists, superblocks):
     missing = [start for start in list(range(-15, 1)) + list(range(113, 129)) if start not in starts]
     if missing:
         raise AssertionError("edges: no warped span starts at %s" % missing)
+
+
+def check_corner(candidate_lists, superblocks):
+    index = 0
+    for sb in superblocks:
+        for block in sb["blocks"]:
+            for cand in candidate_lists[index]:
+                if not cand["valid"]:
+                    continue
+                for j in range(4):
+                    ix4, _, iy4, _ = model.subblock_position(cand["params"], block["blk"], j)
+                    if block["blk"] < 2:
+                        inside = 64 <= ix4 - 7 <= 87 and iy4 + 7 < 64
+                    else:
+                        inside = 101 <= ix4 - 7 <= 116 and iy4 - 7 >= model.TILE_SIZE - 1
+                    if not inside:
+                        raise AssertionError("corner: sb %d blk %d reads a span at column %d, row %d" % (
+                            sb["number"], block["blk"], ix4 - 7, iy4 - 7))
+            index += 1
+
+    # Check that the last word of bank 6 changes from each tile to the next
+    words = [tuple(sb["tile"][127][112:120]) for sb in superblocks]
+    if any(earlier == later for earlier, later in zip(words, words[1:])):
+        raise AssertionError("corner: word 14 of row 127 repeats from one tile to the next")
 
 
 # Output files
@@ -624,6 +682,8 @@ def run_scenario(name, build, tag_base, coef, out_dir):
         check_degenerate(results, candidate_lists)
     if name == "edges":
         check_edges(candidate_lists, superblocks)
+    if name == "corner":
+        check_corner(candidate_lists, superblocks)
 
     # Write the scenario files
     write_hex(out_dir / (name + ".smp.hex"), smp_lines)
