@@ -2897,8 +2897,8 @@ each block.
      - 51
      - 15
 
-The first six scenarios of the table hold 618 candidates, of which 598 are warped, which is about 200,000 core cycles at 320 cycles
-a candidate.
+The first six scenarios of the table hold 618 candidates, of which 598 are warped, which is about 200,000 core
+cycles at 320 cycles a candidate.
 
 The ``test_mode`` scenario is checked in test mode, where a read returns the bypass word of the unit's last write
 data (section "Test mode at the macros"). Because the tile is uniform, that word is the same for every read while

@@ -89,6 +89,18 @@ not judged and shows as a dash. Figures that rest on the typical-only macro view
      - 54,380 synthesized, 66,072 placed
      - 10,110 in cells, 58.0% with the macros
      - ``r06_power_attempts.rst``
+   * - r07
+     - 5de7483
+     - r06 with the ``corner`` scenario and the macro access bench, same final DEF, whole sign-off from a clean
+       clone: ``SIGNOFF OPEN`` (as r06)
+     - +28.7 (sign-off)
+     - 0
+     - +13.7 at FF
+     - 0
+     - 0
+     - 54,380 synthesized, 66,072 placed
+     - 10,110 in cells, 58.0% with the macros
+     - ``r07_mutation_tests.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/plaice_lwe.toml --record`` and holds the main figures of the
-last recorded run (r06), which every later sign-off run is held to within 2%.
+last recorded run (r07, equal to r06's), which every later sign-off run is held to within 2%.
