@@ -23,7 +23,7 @@ CHECKS := scan_shift scan_capture reset_xcheck macro_clock read_repeat macro_mar
 # Layout of the wrapper copy whose read data stays on the macro in test mode
 CAPTURE_BAD_BUILD ?= build/capture_bad
 
-.PHONY: checks checks-selftest capture-selftest $(addprefix check-,$(CHECKS))
+.PHONY: checks checks-selftest capture-selftest bench_run $(addprefix check-,$(CHECKS))
 
 # Run every check, even after a failure, and fail at the end
 checks:
@@ -78,6 +78,14 @@ check-candidate_rate:
 check-clock_slew:
 	$(CHECK_PYTHON) scripts/clock_slew.py --constraints constraints --def $(CHECK_DEF) \
 	  --parasitics $(CHECK_PARASITICS) --build $(CHECKS_BUILD)/clock_slew --layout-tool "$(CHECK_LAYOUT_TOOL)"
+
+# One run of a bench on the RTL, named by its top and plusargs
+BENCH_TOP ?= plaice_lwe_bypass_tb
+BENCH_PLUSARGS ?= +test=bist_test_mode
+
+bench_run:
+	$(CHECK_PYTHON) scripts/bench_run.py --sim "$(SIM) $(SIM_FLAGS)" --top $(BENCH_TOP) --plusargs "$(BENCH_PLUSARGS)" \
+	  --build $(CHECKS_BUILD)/bench_run --threads $(CHECKS_THREADS)
 
 # Run each check on a damaged or missing input and expect it to fail
 checks-selftest:

@@ -33,6 +33,14 @@ sdc = ["constraints/shift.sdc"]
 figure = "power_mw"
 max = 50
 
+# Deliberate fault for the contents check of the test-mode bench: the last
+# March C- operation writes ones in place of its read
+[[fault]]
+name = "march_last_write"
+patch = "tests/faults/march_last_write.patch"
+command = "make --no-print-directory bench_run BENCH_TOP=plaice_lwe_bypass_tb BENCH_PLUSARGS=+test=bist_test_mode"
+says = "after March C-, expected 0"
+
 # Hand-off views: the block's abstract, one timing view per corner and one
 # constraint file per mode, committed for the integrator and written again by
 # every build

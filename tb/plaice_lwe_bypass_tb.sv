@@ -21,8 +21,9 @@ module plaice_lwe_macro_check (
     end
   end
 
-  // Check that a run on a sound macro outside test mode leaves every word at zero, the last pattern of March C-
-  always @(posedge clk) begin
+  // Check that a run on a sound macro outside test mode leaves every word at zero, the last pattern of March C-.
+  // Sample on the core clock, because a gated macro gets no edge after BIST and its array holds without one.
+  always @(posedge plaice_lwe_bypass_tb.bench.clk_core) begin
     if (plaice_lwe_bypass_tb.bench.bist_done && !done_seen && !plaice_lwe_bypass_tb.bench.test_mode && !faulty) begin
       plaice_lwe_bypass_tb.march_checks++;
       for (int a = 0; a < 256; a++)
