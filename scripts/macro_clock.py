@@ -93,7 +93,7 @@ def main():
     sources, swapped, timescale = collect_sources(args.replace, args.bench)
     for name, path in swapped.items():
         step(NAME, f"{name} replaced by {path}")
-    step(NAME, f"{len(sources)} source files, {len(args.runs)} runs, bench {os.path.abspath(args.bench)}")
+    step(NAME, f"{len(sources)} source files, {len(args.runs)} runs, bench {os.path.relpath(args.bench, ROOT)}")
 
     # Set the bench's time unit ahead of every source, since none of them sets one
     build = os.path.abspath(args.build)
@@ -162,7 +162,7 @@ def main():
     unclocked = sorted(path for path, count in test_edges.items() if count == 0)
     if unclocked:
         raise CheckError(f"{len(unclocked)} macros saw no edge in test mode, first {unclocked[0]}")
-    design = f"{ROOT} with {', '.join(swapped)} replaced" if swapped else ROOT
+    design = f"design.json with {', '.join(swapped)} replaced" if swapped else "design.json"
     return (f"{len(args.runs)} runs, {len(accessed)} macros: {totals['cycles']} macro cycles, {totals['accesses']} "
             f"accesses each with its own edge, {totals['test_edges']} test-mode edges in {totals['windows']} windows, "
             f"{totals['held']} idle cycles with the output held, RTL of {design}")

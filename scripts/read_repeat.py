@@ -120,7 +120,7 @@ def main():
     sources, swapped, timescale = collect_sources(args.replace, args.bench)
     for name, path in swapped.items():
         step(NAME, f"{name} replaced by {path}")
-    step(NAME, f"{len(sources)} source files, {len(args.runs)} runs, bench {os.path.abspath(args.bench)}")
+    step(NAME, f"{len(sources)} source files, {len(args.runs)} runs, bench {os.path.relpath(args.bench, ROOT)}")
 
     # Set the bench's time unit ahead of every source
     build = os.path.abspath(args.build)
@@ -187,7 +187,7 @@ def main():
                          f"first error in {first[0]}: {first[1]}, log in {first[2]}")
 
     held, plain = totals[1], totals[0]
-    design = f"{ROOT} with {', '.join(swapped)} replaced" if swapped else ROOT
+    design = f"design.json with {', '.join(swapped)} replaced" if swapped else "design.json"
     return (f"{len(args.runs)} runs: {held['requests']} requests ({held['reads']} reads, {held['writes']} writes), "
             f"{held['skipped']} of {held['repeats']} repeated reads skipped with the hold, {held['edges']} macro "
             f"edges with it and {plain['edges']} without, {held['bist']} BIST accesses, {held['windows']} test-mode "

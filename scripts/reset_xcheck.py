@@ -43,7 +43,7 @@ def main():
     for source in sources:
         if not os.path.isfile(source):
             raise CheckError(f"{source} is missing")
-    step(NAME, f"{len(files)} RTL files from {rtl_root}")
+    step(NAME, f"{len(files)} RTL files from {os.path.relpath(rtl_root, ROOT)}")
 
     # Simulate in four states from an all-X start
     build = os.path.abspath(args.build)
