@@ -13,7 +13,8 @@ SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/plaice_lwe.v
 FLOW_BUILD := build/flow
 
-.PHONY: all synth floorplan place equiv early bench ci signoff content_check constraint_check rebuilt equiv_final
+.PHONY: all synth floorplan place equiv early bench ci signoff content_check constraint_check rebuilt equiv_final \
+  macro_power
 
 all: place
 
@@ -88,6 +89,13 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory equiv_final || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# Macro power at the specification's SRAM figures, from the access rates of a
+# sign-off run's workload
+MACRO_POWER_RUN ?= build/signoff/plaice_lwe
+
+macro_power:
+	python3 scripts/macro_power.py --run $(MACRO_POWER_RUN)
 
 # Every endpoint of the placed design is constrained, and every name in the
 # constraints matches an object

@@ -1419,6 +1419,50 @@ The two changes add 34 clock gates (12 ``u_held_gate``, 16 collar gates and six 
 banks (96 registers), 12 ``held_valid`` registers and 12 address compares, and remove the multiplexers of the 501
 enable registers in the first, second, fourth, fifth and sixth rows.
 
+Power goal
+~~~~~~~~~~
+
+Sign-off reports ``power_mw`` at TT on the sustained workload. It adds 2.5 mW to each of the 16 macros whatever
+their accesses, the requirements' SRAM figure for a macro accessed every cycle, which is meant for the IR analysis.
+That charge is 40 mW of every ``power_mw`` figure, and no design can change it. The IR drop is still judged with
+the charge, and ``power_mw`` is still recorded.
+
+Release 1.1 first set its goal at 50 mW on ``power_mw``, about half of release 1.0. That goal could not be met:
+with every macro idle the release layout would still draw 51.9 mW (run r06). The goal was restated on the part
+that the design controls, ``power_less_fixed_macro_mw`` = ``power_mw`` - 16 x 2.5 mW, and bounded at 29.7 mW,
+half of release 1.0's 59.4 mW on the same basis. It was restated, not met at 50 mW.
+
+.. list-table:: Power at TT on the sustained workload, mW (sign-off, estimate)
+   :header-rows: 1
+
+   * - group
+     - release 1.0 (run r03)
+     - release 1.1 (run r08)
+   * - macros, fixed charge
+     - 40.00
+     - 40.00
+   * - macros, Liberty views
+     - 47.75
+     - 9.63
+   * - clock network
+     - 3.70
+     - 3.13
+   * - sequential
+     - 5.25
+     - 4.24
+   * - combinational
+     - 2.70
+     - 2.42
+   * - total, ``power_mw``, the power at which the IR drop is judged
+     - 99.40
+     - 59.42
+   * - without the fixed charge, ``power_less_fixed_macro_mw`` (goal 29.7)
+     - 59.40
+     - 19.42
+
+Leakage, 2.09 mW in both runs, is inside the groups. The macros' Liberty view is typical-only, so the macro
+figures are estimates. ``doc/integration.rst`` turns the macros' accesses into a figure to plan with.
+
 Constraints and synthesis
 -------------------------
 
@@ -2047,7 +2091,13 @@ spread of the sixteen gated clocks comes from what the tree builder adds to the 
 share their loads, and the root buffers behind the gates, described below) and from the places that legalization
 gives the buffers. Run r04 measured 299.9 to 309.5 ps at SS and 173.2 to 177.8 ps at FF (``make insertion``,
 nominal delays), with the registers' mean at 297.7 and 177.1 ps, and run r06 300.2 to 310.0 ps and 174.7 to
-181.0 ps, with the registers' mean at 304.3 and 182.9 ps. The trunk root hangs on
+181.0 ps, with the registers' mean at 304.3 and 182.9 ps, the same figures in run r07. These nominal figures on the
+routed layout are the ones to quote. The clock tree stage's own report shows the macros about 20 ps after the
+registers, because it prints the macros' derated late arrival beside the midpoint of the registers' derated early
+and late arrivals, which is the reference that the sign-off helper gives the port budgets after the constraints
+are read again. Of that offset, 15.3 ps is the late derate and 7.9 ps the lower early arrival in the midpoint. On
+one basis the macros are 2.1 ps before the registers after the clock trees and 0.5 ps after them once routed. The
+trunk root hangs on
 ``clk_core`` like a register, and the tree builder balances it against the registers by the delay behind it. The
 tree builder then adds a root buffer behind each gate, as it does behind every gate, which drives the macro pin
 within the slew aim. That buffer is not in the balance, so the script raises the trunk root one level up the core
