@@ -344,12 +344,18 @@ plan before the RTL and the RTL diff afterwards.
        ``edges +next=short``.
      - medium
      - None in the design. The unit bench drives writes and reads of the same word and catches it. In run r06's
-       default draw the inverted next state of ``held_valid`` in reference bank 6 survived the design bench, which
-       had no run that read a word right after writing it. The ``corner`` scenario now follows ``edges``: after
-       each of its four tile loads the first access to bank 6 is a read of address 255, the word just written.
-       The mutant flips ``held_valid`` on every idle cycle, so it returns the old word only after an odd number of
-       idle cycles, which the random stream gaps gave in three of the four loads. The catch therefore rests on
-       the bench's gap sequence.
+       default draw the inverted next state of ``held_valid`` in reference bank 6 (mutant 99) survived the design
+       bench, which had no run that read a word right after writing it. The mutant flips ``held_valid`` on every
+       idle cycle, so it returns the old word only after an odd number of idle cycles. The ``corner`` scenario
+       after ``edges`` now sets that number by its structure. Its eight tiles are read only on row 127 after the
+       last beat, which writes banks 6 and 7 and launches the first job, so the read cycles follow the candidates
+       and not the stream gaps. Banks 6 and 7 are first read 2 idle cycles after the write in four superblocks
+       and 871 after it in the other four, where an invalid candidate has moved the schedule, and every bank has
+       repeated reads after odd and even counts. Banks 0 to 5 are written at times that the gaps decide, so their
+       first reads are not set. Mutant 99 failed ``+test=edges +next=corner`` at the same four blocks with bench
+       seeds 1 to 10, where the previous vectors missed it with seed 8. With a probe of the bank accesses, every
+       modelled read came in its modelled cycle with seeds 1 to 20, and the same fault in each of the eight banks
+       in turn failed the run with each of these seeds.
      - ``+test=edges +next=corner``, ``check-read_repeat`` and its self-test case "a write keeps held_valid",
        extra bench ``plaice_lwe_macro_access_tb``
    * - DR-44

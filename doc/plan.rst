@@ -2498,9 +2498,10 @@ or AXI response has been seen for 60,000 core cycles.
        and no ``framing_error``, and that superblock's results must match.
    * - ``+test=edges +next=corner``
      - The largest motions at every tile edge, and warped spans that start at every position from 15 pixels
-       outside each edge of the tile up to the edge. Then four superblocks of four blocks that end on
-       ``last_block``, whose last two blocks read the bottom row of the tile right after it is written. Every
-       stream has 25% gaps, and ``res_ready`` is high 70% of the time.
+       outside each edge of the tile up to the edge. Then eight superblocks of four blocks that end on
+       ``last_block`` and read only the bottom row of the tile, right after it is written. Banks 6 and 7 are
+       first read after 2 idle cycles in four of them and after an odd number in the other four. Every stream has
+       25% gaps, and ``res_ready`` is high 70% of the time.
    * - ``+test=degenerate +next=rounding +capture=test_mode``
      - A block with no samples, all samples outliers, one sample, collinear and repeated samples, samples at
        the range limits, clamped parameters and equal costs, with the same gaps. Then the ``rounding``
@@ -2940,12 +2941,12 @@ each block.
      - 16
    * - ``corner``
      - 32
-     - 4 x 4
-     - ``last_block`` on the fourth block of each superblock, blocks 2 and 3 reading only row 127 from column 101
-       on
-     - 53
-     - 51
-     - 15
+     - 8 x 4
+     - ``last_block`` on the fourth block of each superblock, every span on row 127 in words 8 to 15, and an
+       invalid second candidate in the first block of six superblocks
+     - 71
+     - 65
+     - 32
 
 The first six scenarios of the table hold 618 candidates, of which 598 are warped, which is about 200,000 core
 cycles at 320 cycles a candidate.
@@ -2967,16 +2968,38 @@ with it. Each block's source is the exact prediction of its model, so every resu
 stops with an error unless each block has one valid candidate at such a point and its cost changes when the
 rounded product is one higher.
 
-The ``corner`` scenario checks that a reference read right after the write of the same word returns the new word.
-It has four superblocks of four blocks, each ending on ``last_block``, and its tags start at ``0xA00``. Blocks 0
-and 1 read top rows in words 8 to 12, which lie outside bank 6, and keep both lanes busy until the tile is loaded.
-Blocks 2 and 3 read only row 127 from column 101 on, so their middle taps take word 14 of row 127 (bank 6,
-address 255), the last word that the tile packet writes to bank 6. The first access to bank 6 after each tile load
-is therefore a read of that word. It starts on the lanes' schedule, not two cycles after the write as it would for
-a block that waits only for its rows, so the number of idle cycles in between varies from tile to tile, odd as
-well as even. Because the word changes from each tile to the next, a read that returned the macro's output from the
-write cycle would give the previous tile's word and a wrong cost. The generator stops with an error if a warped
-span leaves its region or the word repeats.
+The ``corner`` scenario checks that a reference read right after the write of the same word returns the new word,
+after an odd as well as an even number of idle cycles of the bank. It has eight superblocks of four blocks, each
+ending on ``last_block``, and its tags start at ``0xA00``. Every block moves below the tile, so each span reads row
+127 and no job can start before the last beat of the tile is written. The blocks read only words 8 to 15 of row
+127, the last words that the tile packet writes to banks 0 to 7 (address 255). A block either reads words 13 to 15
+(banks 5 to 7) or stays within banks 0 to 5.
+
+The last beat writes banks 6 and 7 and completes the rows of the first job, which is launched in the same cycle on
+idle lanes and reads its first row 3 cycles later. From then on the read cycles depend on the candidates alone,
+not on the stream gaps. Section "Candidate loop" gives the launches of the sub-blocks and the rows of a job, and
+the next candidate of a block is launched 288 cycles after the previous one. Measured in simulation, the first
+candidate of the next block is launched 270 cycles after the last candidate of a block, and an invalid candidate
+in between adds 23 cycles. Every step is even except the last. A read that repeats the previous read of its bank
+therefore follows an odd number of idle cycles, and an even number when an invalid candidate lies between the two.
+Banks 6 and 7 are first read after 2 idle cycles when the first block reads them, in superblocks 1, 3, 5 and 7.
+In superblocks 2, 4, 6 and 8 the first block stays within banks 0 to 5 and its second candidate is invalid, so the
+second block reads banks 6 and 7 first, 871 idle cycles after their write. The first blocks of superblocks 1 and 5
+also have an invalid second candidate, which moves the first reads of banks 0 to 4 there to the other parity. A
+read that the macro skipped after an odd count would return the previous tile's word, and in superblocks 2, 4, 6
+and 8 that word changes the cost of the second block.
+
+Banks 0 to 5 are last written a few beats before banks 6 and 7, at times that the stream gaps decide, so the count
+before their first read cannot be set from the vectors. The scenario reads each of them first in a block whose
+first candidate is its best, because the block's true motion is that candidate's model, and in most superblocks
+the previous tile's word there would change the result. The schedule also assumes that the samples of each block
+arrive while the previous block is warped, which leaves hundreds of cycles for a few beats.
+
+The generator models the read cycles and stops with an error unless every bank has repeated reads after an odd
+and after an even number of idle cycles, and unless the previous tile's word at each bank's first read would
+change a result in at least two superblocks. For banks 6 and 7 only superblocks whose first read follows an odd
+count are counted. It also stops if a span leaves words 8 to 15 of row 127, or if a block starts or ends on an
+invalid candidate.
 
 .. list-table:: Blocks of the degenerate scenario
    :header-rows: 1

@@ -291,36 +291,84 @@ def scenario_short(coef):
     return thresh, superblocks
 
 
-# Motion centers in pixels. The first two blocks of each superblock read top rows in words 8 to 12, which
-# miss bank 6, and keep the lanes busy past the end of the tile load. The last two then start on the lanes'
-# schedule and not two cycles after the last write, so the idle time between the write of word 14 of row 127
-# (bank 6, address 255) and its first read varies from tile to tile. Their spans start at columns 101 to 116 on
-# row 127 or below, so every read is clamped to row 127 and its middle taps take word 14.
-EARLY_X = (77, 86)
-EARLY_Y = (4, 10)
-CORNER_X = (112, 117)
+# Block centers below the tile, in pixels, so that every span reads row 127 and no job can start before the
+# tile's last beat is written. Words 8 to 15 of row 127 are the last words written to their banks (address 255).
+# Each column range keeps the first window word of every sub-block among the words given, so a "last" block
+# reads words 13 to 15 (banks 5 to 7) and the others stay within banks 0 to 5.
 CORNER_Y = (140, 150)
+CORNER_X = {
+    "low": ((76, 78), (8, 9)),
+    "middle": ((84, 86), (9, 10)),
+    "high": ((92, 94), (10, 11)),
+    "last": ((115, 118), (13,)),
+}
+
+# A flag that makes the first block a shifting block, and the regions of the four blocks, for each superblock. The
+# second candidate of a shifting block is invalid and moves the lanes' schedule by an odd number of cycles. Banks 6
+# and 7 are therefore first read after 2 idle cycles when a "last" block comes first, and after an odd number when
+# a shifting block precedes it.
+CORNER_ORDER = [(True, ("last", "high", "low", "middle")), (True, ("low", "last", "high", "middle")),
+                (False, ("last", "high", "low", "middle")), (True, ("high", "last", "low", "middle"))] * 2
+
+# Validity of each subset that the candidate policy tries while the first candidate stays the best. A shifting
+# block has three samples, and only the removal of sample 0 gives an invalid shear.
+SHIFT_SUBSETS = {0b111: True, 0b110: False, 0b101: True, 0b011: True}
+
+
+def window_words(params, blk):
+    words = []
+    for j in range(4):
+        ix4, _, iy4, _ = model.subblock_position(params, blk, j)
+        if iy4 - 7 < model.TILE_SIZE - 1:
+            return None
+        words.append(min(model.clip3(0, model.TILE_SIZE - 1, ix4 - 7) >> 3, 13))
+    return words
+
+
+def inlier_sample(rng, thresh):
+    sx, sy = rng.choice(NEIGHBORS)
+    error = rng.randint(0, thresh)
+    error_x = rng.randint(-error, error)
+    error_y = rng.choice((-1, 1)) * (error - abs(error_x))
+    return (sx, sy, sx + error_x, sy + error_y)
+
+
+def corner_block(rng, blk, region, shifting, thresh):
+    (low, high), allowed = CORNER_X[region]
+    center_x, center_y = model.block_center(blk)
+    while True:
+        if shifting:
+            samples = [inlier_sample(rng, thresh) for _ in range(3)]
+            subsets = SHIFT_SUBSETS
+        else:
+            samples = make_samples(rng, random_matrix(rng, 0.02), rng.randint(1, 2), thresh)
+            subsets = {mask: True for mask in range(1, 1 << len(samples))}
+        mv_x = 8 * (rng.randint(low, high) - center_x) + rng.randint(0, 7)
+        mv_y = 8 * (rng.randint(*CORNER_Y) - center_y) + rng.randint(0, 7)
+
+        # Keep the block only if every subset has the planned validity and windows
+        fits = True
+        for mask, valid in subsets.items():
+            solved = model.solve(samples, mask, blk, mv_x, mv_y)
+            words = window_words(solved["params"], blk) if solved["valid"] else None
+            if solved["valid"] != valid or (valid and (words is None or not set(words) <= set(allowed))):
+                fits = False
+        if not fits:
+            continue
+
+        # Take the first candidate's model as the true motion, so that the first candidate is the best
+        p2, p3, p4, p5 = model.solve(samples, (1 << len(samples)) - 1, blk, mv_x, mv_y)["params"][2:6]
+        matrix = ((p2 / model.ONE, p3 / model.ONE), (p4 / model.ONE, p5 / model.ONE))
+        return new_block(blk, mv_x, mv_y, samples, matrix)
 
 
 def scenario_corner(coef):
     rng = random.Random(10010)
     thresh = 32
-    tiles = tiles_from_frame(smooth_frame(rng, 64 * 4 + 64, 128), 4)
+    tiles = tiles_from_frame(smooth_frame(rng, 64 * len(CORNER_ORDER) + 64, 128), len(CORNER_ORDER))
     superblocks = []
-    for n in range(4):
-        blocks = []
-        for blk in range(4):
-            matrix = random_matrix(rng, 0.02)
-            if blk < 2:
-                samples = make_samples(rng, matrix, rng.randint(3, 4), thresh)
-                target_x, target_y = rng.randint(*EARLY_X), rng.randint(*EARLY_Y)
-            else:
-                samples = make_samples(rng, matrix, rng.randint(1, 2), thresh)
-                target_x, target_y = rng.randint(*CORNER_X), rng.randint(*CORNER_Y)
-            center_x, center_y = model.block_center(blk)
-            mv_x = 8 * (target_x - center_x) + rng.randint(0, 7)
-            mv_y = 8 * (target_y - center_y) + rng.randint(0, 7)
-            blocks.append(new_block(blk, mv_x, mv_y, samples, matrix))
+    for n, (shift, regions) in enumerate(CORNER_ORDER):
+        blocks = [corner_block(rng, blk, region, shift and blk == 0, thresh) for blk, region in enumerate(regions)]
         superblocks.append(finish_superblock(rng, n + 1, tiles[n], blocks, coef))
     return thresh, superblocks
 
@@ -568,28 +616,96 @@ def check_edges(candidate_lists, superblocks):
         raise AssertionError("edges: no warped span starts at %s" % missing)
 
 
-def check_corner(candidate_lists, superblocks):
+# Candidate loop at two lanes, in cycles from the launch of a candidate's sub-block 0: the launches of its four
+# sub-blocks, the first span read at the banks, and the take of the next candidate of the block or of the next
+# block (plan section "Candidate loop"). An invalid candidate does not use the lanes, and the next one is taken
+# 23 cycles after it. The last two figures were measured in simulation.
+SUBBLOCK_LAUNCH = (0, 4, 120, 124)
+LAUNCH_TO_READ = 3
+TAKE_TO_LAUNCH = 3
+NEXT_CANDIDATE = 285
+NEXT_BLOCK = 267
+AFTER_INVALID = 23
+
+
+def corner_reads(sb, candidate_lists):
+    # Time the span reads from the write of the tile's last beat, which completes the rows of the first job and
+    # launches it in the same cycle
+    reads = []
+    launch = 0
+    take = None
+    for index, (block, candidates) in enumerate(zip(sb["blocks"], candidate_lists)):
+        for n, cand in enumerate(candidates):
+            last = n == len(candidates) - 1
+            if not cand["valid"]:
+                if take is None or last:
+                    raise AssertionError("corner: sb %d blk %d starts or ends on an invalid candidate" % (
+                        sb["number"], block["blk"]))
+                take += AFTER_INVALID
+                continue
+            if take is not None:
+                launch = take + TAKE_TO_LAUNCH
+            for word, start in zip(window_words(cand["params"], block["blk"]), SUBBLOCK_LAUNCH):
+                for k in range(15):
+                    for s in range(3):
+                        reads.append((launch + start + LAUNCH_TO_READ + 8 * k, (word + s) % 8, index, n))
+            take = launch + (NEXT_BLOCK if last else NEXT_CANDIDATE)
+    return sorted(reads)
+
+
+def check_corner(candidate_lists, superblocks, coef):
+    parities = [[0, 0] for _ in range(8)]
+    shown = [0] * 8
     index = 0
-    for sb in superblocks:
-        for block in sb["blocks"]:
-            for cand in candidate_lists[index]:
+    for number, sb in enumerate(superblocks):
+        lists = candidate_lists[index:index + len(sb["blocks"])]
+        index += len(sb["blocks"])
+        for block, candidates in zip(sb["blocks"], lists):
+            for cand in candidates:
                 if not cand["valid"]:
                     continue
-                for j in range(4):
-                    ix4, _, iy4, _ = model.subblock_position(cand["params"], block["blk"], j)
-                    if block["blk"] < 2:
-                        inside = 64 <= ix4 - 7 <= 87 and iy4 + 7 < 64
-                    else:
-                        inside = 101 <= ix4 - 7 <= 116 and iy4 - 7 >= model.TILE_SIZE - 1
-                    if not inside:
-                        raise AssertionError("corner: sb %d blk %d reads a span at column %d, row %d" % (
-                            sb["number"], block["blk"], ix4 - 7, iy4 - 7))
-            index += 1
+                words = window_words(cand["params"], block["blk"])
+                if words is None or min(words) < 8:
+                    raise AssertionError("corner: sb %d blk %d reads outside words 8 to 15 of row 127" % (
+                        sb["number"], block["blk"]))
 
-    # Check that the last word of bank 6 changes from each tile to the next
-    words = [tuple(sb["tile"][127][112:120]) for sb in superblocks]
-    if any(earlier == later for earlier, later in zip(words, words[1:])):
-        raise AssertionError("corner: word 14 of row 127 repeats from one tile to the next")
+        # Count idle cycles from each bank's last access. The first read after the write accesses the bank, and
+        # every later one repeats it. Banks 0 to 5 are written at times that the stream decides, so the count
+        # before their first read is not known.
+        reads = corner_reads(sb, lists)
+        for bank in range(8):
+            times = [read for read in reads if read[1] == bank]
+            first, _, position, n = times[0]
+            if bank >= 6:
+                parities[bank][(first - 1) % 2] += 1
+            for cycle, _, _, _ in times[1:]:
+                parities[bank][(cycle - first - 1) % 2] += 1
+
+            # Count the superblocks where the previous tile's word changes a result. A held_valid that is set
+            # wrongly after the write skips the first read, which then returns that word.
+            if number == 0 or (bank >= 6 and first % 2 == 1):
+                continue
+            block = sb["blocks"][position]
+            cand = lists[position][n]
+            best = min((other for other in lists[position] if other["valid"]), key=lambda other: other["cost"])
+            word = bank + 8
+            tile = [list(row) for row in sb["tile"]]
+            tile[127][8 * word:8 * word + 8] = superblocks[number - 1]["tile"][127][8 * word:8 * word + 8]
+            stale = model.evaluate(block, block["samples"], cand["mask"], tile, sb["src"], coef)
+            if cand is best and stale["cost"] != cand["cost"]:
+                shown[bank] += 1
+
+    print("corner     repeated reads after an odd/even number of idle cycles, banks 0 to 7: %s" % " ".join(
+        "%d/%d" % (odd, even) for even, odd in parities))
+    print("corner     superblocks whose result shows a stale word at the first read, banks 0 to 7: %s" % " ".join(
+        "%d" % count for count in shown))
+    for bank, (even, odd) in enumerate(parities):
+        if not odd or not even:
+            raise AssertionError("corner: bank %d has no repeated read after an %s number of idle cycles" % (
+                bank, "odd" if not odd else "even"))
+        if shown[bank] < 2:
+            raise AssertionError("corner: a stale word in bank %d changes a result in only %d superblocks" % (
+                bank, shown[bank]))
 
 
 # Output files
@@ -683,7 +799,7 @@ def run_scenario(name, build, tag_base, coef, out_dir):
     if name == "edges":
         check_edges(candidate_lists, superblocks)
     if name == "corner":
-        check_corner(candidate_lists, superblocks)
+        check_corner(candidate_lists, superblocks, coef)
 
     # Write the scenario files
     write_hex(out_dir / (name + ".smp.hex"), smp_lines)
