@@ -382,6 +382,17 @@ plan before the RTL and the RTL diff afterwards.
      - low
      - The sentence now names the five rows that add up to 501.
      - none (text)
+   * - DR-52
+     - The test-mode bench checked each macro's words after March C- on the macro's own clock, at its first edge
+       after ``bist_done``. A gated macro gets no edge after BIST until its next access, so
+       ``+test=bist_test_mode`` checked 0 of 16 macros and failed from run r04 on. The flaw was the bench's, which
+       assumed a macro clock that runs without accesses.
+     - medium
+     - None in the design. The bench takes the check on the first ``clk_core`` edge after ``bist_done`` rises
+       outside test mode, since the macro's array holds its words without a clock, and the run reports 16 of 16
+       macros checked. The rest of the bench is as in release 1.0. A deliberate fault in which the last March C-
+       operation writes ones to word 255 in place of its read passes BIST and fails the check.
+     - ``+test=bist_test_mode`` of ``plaice_lwe_bypass_tb``, sign-off ``faults`` (``march_last_write``)
 
 Mutation review draws
 ---------------------
