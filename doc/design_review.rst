@@ -393,6 +393,17 @@ plan before the RTL and the RTL diff afterwards.
        macros checked. The rest of the bench is as in release 1.0. A deliberate fault in which the last March C-
        operation writes ones to word 255 in place of its read passes BIST and fails the check.
      - ``+test=bist_test_mode`` of ``plaice_lwe_bypass_tb``, sign-off ``faults`` (``march_last_write``)
+   * - DR-53
+     - In the COEF_HI reset sweeps of ``+test=reset_both`` the bench forks ``axi_write`` and
+       ``reset_during_write``. Right after the previous write ``axi_align`` does not wait, so a simulator that
+       runs the ``axi_write`` branch first counts the write start before ``reset_during_write`` takes its mark,
+       which then waits for a start that never comes. The project's simulator runs the branches in that order, and
+       the run stops on the watchdog at core cycle 60,278 with the design unchanged. Sign-off's simulator runs the
+       other branch first and passes.
+     - low
+     - None in the design. The bench file is locked as in release 1.0, so the race stays. The run counts only in
+       sign-off's simulator, and the project's own simulations do not use it.
+     - sign-off ``bench`` (``+test=reset_both``)
 
 Mutation review draws
 ---------------------
@@ -439,12 +450,16 @@ seed 2 caught 25 of 30 and 19 of 20, and seed 3 caught 28 of 30 and 16 of 20. Se
        inverted for lane 1's ``second`` (seed 3, mutant 93) and the pop lost for lane 1's ``first`` (seed 3,
        mutant 98) survive.
      - low
-     - None in the design. ``second`` is used only at count 2, which is reached only by a job start at count 1,
-       and that branch loads ``second`` the same way in the design and the mutants. A lane takes a new job at most
-       every 120 cycles, and the older tag is popped long before it, so a job start or a latched tag never meets
-       two queued jobs. Probes in every design bench run saw no such event, with at least 138 cycles to spare, at
-       two lanes. One and four lanes were not checked.
-     - argument
+     - None in the design. At one and two lanes a lane's queue holds two jobs for exactly 9 cycles after a job
+       start, and in every design bench run no job start and no change of ``job_tag`` came while it did, with at
+       least 108 cycles to spare at one lane and 138 at two. At four lanes it never held two jobs, so the bench
+       does not reach that logic there. Mutant 105 therefore loads ``second`` only where it is not read, mutant 93
+       copies the held ``job_tag`` into ``second`` one cycle after the start instead of at it, and mutant 98's
+       branch never runs. With each mutant applied to its drawn lane and to every lane, the block's outputs matched
+       the design's on every clock edge of all twelve design bench runs at one, two and four lanes in Verilator,
+       and of the eleven that the project's simulator completes (DR-53). The probes and the mutated copies are not
+       part of the project.
+     - argument, probes and mutant runs at one, two and four lanes
    * - DR-51
      - ``rows_done`` kept over a tile release (seed 2, mutant 2), a bit below the coefficient address of the
        vertical phase stuck (seed 2, mutant 22), the source read word loaded on every cycle (seed 2, mutant 25),
