@@ -101,6 +101,20 @@ not judged and shows as a dash. Figures that rest on the typical-only macro view
      - 54,380 synthesized, 66,072 placed
      - 10,110 in cells, 58.0% with the macros
      - ``r07_mutation_tests.rst``
+   * - r08
+     - f7ee813
+     - r07 with the power goal restated, the test-mode bench's contents check on the core clock and the
+       ``corner`` scenario set by construction, same final DEF, whole sign-off from a clean clone:
+       ``SIGNOFF PASS``
+     - +28.7 (sign-off)
+     - 0
+     - +13.7 at FF
+     - 0
+     - 0
+     - 54,380 synthesized, 66,072 placed
+     - 10,110 in cells, 58.0% with the macros
+     - ``r08_power_goal_and_bench.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/plaice_lwe.toml --record`` and holds the main figures of the
-last recorded run (r07, equal to r06's), which every later sign-off run is held to within 2%.
+last recorded run (r08, equal to r06's and r07's, with ``power_less_fixed_macro_mw`` added), which every later
+sign-off run is held to within 2%.

@@ -12,6 +12,7 @@ plaice_lwe,exceptions,8
 plaice_lwe,hold_slack_ns,0.013683
 plaice_lwe,max_delays_ns,0.943
 plaice_lwe,period_ns,0.943
+plaice_lwe,power_less_fixed_macro_mw,19.4235
 plaice_lwe,power_mw,59.4235
 plaice_lwe,setup_slack_ns,0.028682
 plaice_lwe,synth_cells,54380
