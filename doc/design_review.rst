@@ -416,7 +416,9 @@ each mutant to a copy of the RTL and comparing every output on every cycle with 
 runs and the extra bench ``plaice_lwe_macro_access_tb``. They are arguments, not proofs.
 
 With the tests below, the default draw caught 30 of 30 mutants over all modules and 19 of 20 in control logic,
-seed 2 caught 25 of 30 and 19 of 20, and seed 3 caught 28 of 30 and 16 of 20. Seed 2's 25 of 30 is below the
+seed 2 caught 25 of 30 and 19 of 20, and seed 3 caught 28 of 30 and 16 of 20. The two review draws were run again
+on commit 04d662c (release 1.1) with the project's configuration, which now includes every bench run, and gave
+the same counts and the same survivors. Seed 2's 25 of 30 is below the
 26 of 30 that the bars ask of the default draw; its five survivors over all modules are in DR-51.
 
 .. list-table::
