@@ -40,6 +40,14 @@ Changes
     +  // Sample on the core clock, because a gated macro gets no edge after BIST and its array holds without one.
     +  always @(posedge plaice_lwe_bypass_tb.bench.clk_core) begin
 
+- The run ``+test=bist_test_mode`` of the test-mode bench in r08's coverage check ends, after the BIST outside test
+  mode::
+
+    [5419] bist_test_mode: bist_done after 2570 core cycles, bist_fail 0
+    [5419] bist_test_mode: 16 macros checked for all-zero words after March C-
+    [5449] bist_test_mode: BIST after test mode passed
+    BENCH PASS
+
 - A deliberate fault, ``tests/faults/march_last_write.patch``, makes the last March C- operation write ones to
   word 255 in place of its read, so BIST passes and every macro keeps one nonzero word. Sign-off's ``faults`` check
   plants it in a copy of the project on every run and runs the test-mode bench there with ``make bench_run``.
