@@ -13,6 +13,7 @@
     "rtl/lwe_src_buffer.sv",
     "rtl/lwe_cost.sv",
     "rtl/lwe_loop_ctrl.sv",
+    "rtl/lwe_revision_bit.sv",
     "rtl/lwe_axi_regs.sv",
     "rtl/lwe_mbist.sv",
     "rtl/plaice_lwe.sv"

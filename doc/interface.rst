@@ -325,7 +325,8 @@ register returns 0 with OKAY. A sticky flag whose event comes in the same cycle 
    * - 0x000
      - ``ID``
      - RO
-     - ``0x4C57_0100``
+     - 31:8 block code and release ``0x4C5701``, 7:0 metal revision (0 in this release), so the register reads
+       ``0x4C57_0100``
    * - 0x004
      - ``CONFIG``
      - RO
@@ -370,6 +371,11 @@ register returns 0 with OKAY. A sticky flag whose event comes in the same cycle 
      - ``RESULTS``
      - RO
      - 15:0 results returned since the core reset, modulo 65536
+
+The metal revision in ``ID`` bits 7:0 is not a register. Each bit is taken from a pair of tie cells, one of
+each level, placed side by side, and the bit reads the level of the one that its wire is connected to. A change
+in the metal layers alone can move that wire to the other tie, so a later metal revision of the block reads a new
+value there while every other register stays as described here.
 
 Tap ``k`` of a coefficient word is a signed byte in bits ``8k+7:8k`` of the 64-bit word (``COEF_LO`` holds bits
 31:0). ``STATUS.coef_ready`` is set when phase 192 is committed, and cleared by a core reset and by a BIST run.

@@ -62,7 +62,9 @@ module lwe_axi_regs #(
 
   localparam int NMACROS = 12 + 2 * LANES;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C57_0100;
+  // ID: block code and release in bits 31:8, metal revision in bits 7:0
+  localparam logic [23:0] ID_RELEASE = 24'h4C57_01;
+  localparam logic [7:0]  METAL_REVISION = 8'h00;
   localparam logic [7:0]  LAST_PHASE = 8'd192;
 
   // Word addresses
@@ -128,6 +130,7 @@ module lwe_axi_regs #(
   logic        sticky_framing_error;
   logic [15:0] result_count;
   logic [10:0] status;
+  logic [7:0]  metal_revision;
 
   // AXI reset stages
   always_ff @(posedge clk_axi) begin
@@ -284,6 +287,15 @@ module lwe_axi_regs #(
   assign write_coef_hi = serve_write & ~coef_refusal & (request_addr == ADDR_COEF_HI);
   assign clear_flags = write_ctrl & request_wdata[1];
 
+  // Take each metal revision bit from a tie pair of its own
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_revision
+    lwe_revision_bit #(
+      .VALUE (METAL_REVISION[bit_index])
+    ) u_bit (
+      .value (metal_revision[bit_index])
+    );
+  end
+
   // Gather the status bits
   assign status = {sticky_framing_error, sticky_coef_refused, sticky_sb_drop, sticky_bist_refused,
                    bist_fail, bist_done, bist_running, source_valid, tile_valid, busy, coef_ready};
@@ -293,7 +305,7 @@ module lwe_axi_regs #(
     read_error = 1'b0;
     read_value = 32'd0;
     case (request_addr)
-      ADDR_ID: read_value = ID_VALUE;
+      ADDR_ID: read_value = {ID_RELEASE, metal_revision};
       ADDR_CONFIG: read_value = {19'd0, 5'(NMACROS), 4'd0, 4'(LANES)};
       ADDR_CTRL, ADDR_COEF_LO, ADDR_COEF_HI: ;
       ADDR_STATUS: read_value = {21'd0, status};

@@ -9,7 +9,7 @@ import subprocess
 import time
 import tomllib
 
-from check_common import CheckError, run, step
+from check_common import RTL_KIT_CELLS, CheckError, kit_models, run, step
 
 NAME = "bench_run"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -56,7 +56,7 @@ def main():
 
     # Simulate from the checkout, where the bench finds its vectors
     log_path = os.path.join(build, "run.log")
-    arguments = shlex.split(args.sim) + [unit_file] + files + shlex.split(args.plusargs)
+    arguments = shlex.split(args.sim) + [unit_file] + files + kit_models(RTL_KIT_CELLS) + shlex.split(args.plusargs)
     allowed = sorted(os.sched_getaffinity(0))[:args.threads]
     started = time.monotonic()
     try:

@@ -25,3 +25,29 @@ def run(name, main):
 
 def step(name, text):
     print(f"{name}: {text}", flush=True)
+
+
+def kit_models(cells):
+    # Find the kit's simulation models that define the cells which the RTL instantiates
+    import os
+    import re
+    cell_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
+    if not os.path.isdir(cell_dir):
+        raise CheckError(f"{cell_dir} is missing, so the kit's cell models can't be read")
+    found = {}
+    for name in sorted(os.listdir(cell_dir)):
+        if not name.endswith(".v"):
+            continue
+        with open(os.path.join(cell_dir, name)) as source:
+            defined = set(re.findall(r"^\s*module\s+(\w+)", source.read(), re.M))
+        for cell in cells:
+            if cell in defined and cell not in found:
+                found[cell] = os.path.join(cell_dir, name)
+    missing = [cell for cell in cells if cell not in found]
+    if missing:
+        raise CheckError(f"no model of {', '.join(missing)} in {cell_dir}")
+    return sorted(set(found.values()))
+
+
+# Kit cells that the RTL instantiates directly, apart from the clock gate, whose model the bench carries
+RTL_KIT_CELLS = ["TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R"]

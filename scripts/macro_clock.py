@@ -9,7 +9,7 @@ import shlex
 import subprocess
 import time
 
-from check_common import CheckError, run, step
+from check_common import RTL_KIT_CELLS, kit_models, CheckError, run, step
 
 NAME = "macro_clock"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -50,6 +50,7 @@ def collect_sources(replacements, bench):
     sources = [swapped.get(name, os.path.join(ROOT, name)) for name in files]
     sources += [os.path.join(ROOT, name) for name in description["bench"]["files"]]
     sources.append(os.path.abspath(bench))
+    sources += kit_models(RTL_KIT_CELLS)
     for source in sources:
         if not os.path.isfile(source):
             raise CheckError(f"{source} is missing")

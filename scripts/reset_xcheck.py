@@ -7,7 +7,7 @@ import os
 import shlex
 import subprocess
 
-from check_common import CheckError, run, step
+from check_common import RTL_KIT_CELLS, kit_models, CheckError, run, step
 
 NAME = "reset_xcheck"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -40,6 +40,7 @@ def main():
         sources = [os.path.join(ROOT, name) for name in files]
     sources += [os.path.join(ROOT, "tb", "fakeram_256x64.sv"), os.path.join(ROOT, "tb", "ICGx1_ASAP7_75t_R.sv"),
                 os.path.abspath(args.bench)]
+    sources += kit_models(RTL_KIT_CELLS)
     for source in sources:
         if not os.path.isfile(source):
             raise CheckError(f"{source} is missing")
