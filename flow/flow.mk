@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) $(TOOL_FILES)
   $(addprefix $(FLOW_SCRIPTS)/,settings.tcl load_design.tcl export_instances.tcl floorplan.py \
   floorplan.tcl scan_swap.tcl pins.tcl pin_positions.tsv pdn.tcl)
 PLACE_INPUTS := $(FLOW_BUILD)/floorplan.sum \
-  $(addprefix $(FLOW_SCRIPTS)/,place.tcl scan_stitch.tcl)
+  $(addprefix $(FLOW_SCRIPTS)/,place.tcl spares.tcl scan_stitch.tcl)
 CTS_INPUTS := $(FLOW_BUILD)/place.sum $(addprefix $(FLOW_SCRIPTS)/,load_stage.tcl cts.tcl)
 ROUTE_INPUTS := $(FLOW_BUILD)/cts.sum $(FLOW_SCRIPTS)/route.tcl
 ECO_INPUTS := $(FLOW_BUILD)/route.sum $(FLOW_SCRIPTS)/eco.tcl $(wildcard constraints/*.sdc)
@@ -106,7 +106,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.sum
 # Place, stitch the chains, repair and report
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.sum $(FLOW_BUILD)/2_floorplan.odb
 	$(call run_layout_step,place,2_floorplan,3_place)
-	@grep -h "^chain\|^stitched\|^worst\|^tns\|^Design area\|^MISSING" $(FLOW_BUILD)/3_place.log
+	@grep -h "^added\|^placed 8\|^chain\|^stitched\|^worst\|^tns\|^Design area\|^MISSING" $(FLOW_BUILD)/3_place.log
 
 # Build the clock trees and repair at both corners
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.sum $(FLOW_BUILD)/3_place.odb

@@ -83,10 +83,15 @@ puts "placed $placed_gates macro clock gates"
 global_placement -density $place_density
 save_stage 3_1_global_place
 
-# Stitch the chains along that placement
+# Add the spare clusters and fix the metal revision ties beside their readers
+source [file dirname [info script]]/spares.tcl
+global_connect
+save_stage 3_2_spares
+
+# Stitch the chains along that placement, the spare flops among them
 source [file dirname [info script]]/scan_stitch.tcl
 global_connect
-save_stage 3_2_scan_stitch
+save_stage 3_3_scan_stitch
 
 # Place again for timing with the chains in
 global_placement -timing_driven -density $place_density

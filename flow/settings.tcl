@@ -68,6 +68,38 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_excluded {u_bist_sync.*}
 set lockup_cell DLLx1_ASAP7_75t_R
 
+# Spare cells, one cluster at each point of the grid below. Each group gives
+# columns and rows of cluster centres in core coordinates (um), denser over the
+# control logic: sample selector, loop controller, BIST engine and AXI slave.
+set spare_grid {
+  {{10.0 30.0 50.0}    {10.8 32.4 54.0 75.6}}
+  {{75.0 110.0 140.0}  {10.8 32.4}}
+  {{158.0 176.0 194.0} {10.8 32.4}}
+  {{230.0 265.0 300.0} {10.8 32.4}}
+  {{335.0 355.0}       {10.8 32.4}}
+  {{388.0 408.0 425.0} {10.8 32.4 54.0 75.6}}
+}
+# Kind, cell and count of each cluster, and the tie that holds its inputs
+set spare_cluster {
+  dff   SDFHx1_ASAP7_75t_R  2 low
+  nand2 NAND2x1_ASAP7_75t_R 3 low
+  nor2  NOR2x1_ASAP7_75t_R  3 high
+  aoi22 AOI22x1_ASAP7_75t_R 2 low
+  oai22 OAI22x1_ASAP7_75t_R 2 high
+  xor2  XOR2x1_ASAP7_75t_R  2 high
+  inv   INVx1_ASAP7_75t_R   2 low
+  buf   BUFx2_ASAP7_75t_R   1 low
+  tiehi TIEHIx1_ASAP7_75t_R 1 -
+  tielo TIELOx1_ASAP7_75t_R 1 -
+}
+# Largest distance from a cluster's centre to any of its cells (um)
+set spare_spread 6.0
+# Largest distance from a standard cell to the nearest cluster centre (um,
+# Manhattan): half the widest column gap (35 um) and half the row gap (21.6 um)
+# make 28.3 um in the band, and the channels reach up to 53 um above the upper row
+set spare_reach 30.0
+set spare_reach_channel 75.0
+
 # Placement
 set place_density 0.62
 set setup_margin 0.0

@@ -23,6 +23,7 @@ UNITS = [
     ("top level glue", "plaice_lwe", [], "#222222"),
 ]
 FLOW_COLOR = "#c4c4c4"
+SPARE_COLOR = "#e31a1c"
 OUTLINE_COLOR = "#000000"
 CORE_COLOR = "#808080"
 TEXT_COLOR = "#000000"
@@ -174,6 +175,8 @@ def main():
     # Add the layers bottom up, so that outlines and text stay on top
     flow_layer = add_layer(view, layout, 1, FLOW_COLOR)
     unit_layers = [add_layer(view, layout, 10 + index, color) for index, (_, _, _, color) in enumerate(UNITS)]
+    spare_layer = add_layer(view, layout, 6, SPARE_COLOR)
+    cluster_layer = add_layer(view, layout, 7, SPARE_COLOR, filled=False, frame_width=2)
     macro_layer = add_layer(view, layout, 2, OUTLINE_COLOR, filled=False, frame_width=2)
     core_layer = add_layer(view, layout, 3, CORE_COLOR, filled=False)
     die_layer = add_layer(view, layout, 4, OUTLINE_COLOR, filled=False, frame_width=2)
@@ -184,6 +187,8 @@ def main():
     flow_cells = 0
     left_out = 0
     macros = []
+    clusters = {}
+    revision_ties = 0
     for cell in components:
         size_x, size_y = masters[cell["master"]]["size"]
         if cell["orient"] in ("E", "W", "FE", "FW"):
@@ -194,6 +199,14 @@ def main():
             macros.append((cell["name"], box))
         elif kind == "CORE SPACER":
             left_out += 1
+        elif cell["name"].startswith("spare_"):
+            clusters.setdefault(cell["name"].split("_")[1], pya.Box())
+            clusters[cell["name"].split("_")[1]] += box
+            top.shapes(spare_layer).insert(box)
+        elif ".gen_revision[" in cell["name"] and ".u_tie_" in cell["name"]:
+            revision_ties += 1
+            top.shapes(spare_layer).insert(box)
+            top.shapes(cluster_layer).insert(box.enlarged(round(0.6 * units)))
         elif cell["source"] in FLOW_SOURCES or cell["name"].startswith(FLOW_PREFIXES):
             flow_cells += 1
             top.shapes(flow_layer).insert(box)
@@ -204,6 +217,10 @@ def main():
     empty = [label for (label, _, _, _), count in zip(UNITS, counts) if count == 0]
     if empty:
         fail(f"no cells found for {', '.join(empty)}")
+
+    # Frame each spare cluster
+    for box in clusters.values():
+        top.shapes(cluster_layer).insert(box.enlarged(round(1.0 * units)))
 
     # Draw the die, the core and the macros with their names
     die_box = pya.Box(*die)
@@ -237,6 +254,9 @@ def main():
     entries = [(f"{label} ({module}) {count:,}", layer)
                for (label, module, _, _), count, layer in zip(UNITS, counts, unit_layers)]
     entries.append((f"added by the flow: taps, buffers, tie cells, lockups {flow_cells:,}", flow_layer))
+    spare_cells = sum(1 for cell in components if cell["name"].startswith("spare_"))
+    entries.append((f"spare clusters (framed) {len(clusters)}, {spare_cells:,} cells; "
+                    f"metal revision ties {revision_ties}", spare_layer))
     if left_out:
         entries.append((f"fill and decap cells, left out {left_out:,}", None))
     x = left
@@ -263,7 +283,8 @@ def main():
 
     for (label, _, _, _), count in zip(UNITS, counts):
         print(f"unit {label}: {count} cells")
-    print(f"macros {len(macros)}, flow cells {flow_cells}, fill left out {left_out}")
+    print(f"macros {len(macros)}, flow cells {flow_cells}, spare clusters {len(clusters)}, "
+          f"revision ties {revision_ties}, fill left out {left_out}")
     print(f"wrote {png_file} ({width} x {height})")
 
 
