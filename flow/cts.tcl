@@ -210,19 +210,28 @@ save_stage 4_cts
 set report $build_dir/reports/4_cts.rpt
 close [open $report w]
 note_corner_timing "after the clock trees"
-foreach corner $stage_corners {
-  foreach clock {core_clk axi_clk} {
-    set line [format "clock %-8s %-5s mean insertion delay %6.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
-    puts $line
-    note $line
-  }
-}
+
+# Report the insertion delays on the basis of make insertion: the corner's own
+# delays without the OCV derates, the registers' mean against the macros' range
+unset_timing_derate
 set macro_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "lib_pin_name == clk"]
 foreach corner $stage_corners {
   set property [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+  foreach clock {core_clk axi_clk} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[lsearch -exact $macro_pins $pin] < 0} {
+        lappend arrivals [get_property $pin $property]
+      }
+    }
+    set line [format "clock %-8s %-5s registers %5d pins, mean insertion delay %6.1f ps" $clock $corner \
+      [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    puts $line
+    note $line
+  }
   set arrivals [lmap pin $macro_pins {get_property $pin $property}]
-  set line [format "clock macros   %-5s arrival %6.1f to %6.1f ps over %d pins" $corner \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+  set line [format "clock macros   %-5s %d pins, insertion delay %6.1f to %6.1f ps" $corner \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   puts $line
   note $line
 }
