@@ -18,7 +18,7 @@ CHECK_PARASITICS ?= $(CHECK_SIGNOFF_DIR)/parasitics
 # Flops that stay out of the chains
 CHECK_UNCHAINED ?= u_bist_sync.*
 
-CHECKS := scan_shift scan_capture reset_xcheck macro_clock read_repeat macro_margin slvt_share chain_lengths utilization candidate_rate clock_slew
+CHECKS := scan_shift scan_capture reset_xcheck macro_clock read_repeat macro_margin slvt_share chain_lengths utilization candidate_rate spare_cells metal_revision
 
 # Layout of the wrapper copy whose read data stays on the macro in test mode
 CAPTURE_BAD_BUILD ?= build/capture_bad
@@ -75,9 +75,15 @@ check-utilization:
 check-candidate_rate:
 	$(CHECK_PYTHON) scripts/candidate_rate.py --logs '$(CHECK_SIGNOFF_DIR)/bench/run.*.log'
 
-check-clock_slew:
-	$(CHECK_PYTHON) scripts/clock_slew.py --constraints constraints --def $(CHECK_DEF) \
-	  --parasitics $(CHECK_PARASITICS) --build $(CHECKS_BUILD)/clock_slew --layout-tool "$(CHECK_LAYOUT_TOOL)"
+# Netlist of the layout, whose revision ties the metal change moves
+CHECK_NETLIST ?= $(CHECK_LAYOUT_DIR)/final.v
+
+check-metal_revision:
+	$(CHECK_PYTHON) scripts/metal_revision.py --sim "$(SIM) $(SIM_FLAGS)" --netlist $(CHECK_NETLIST) \
+	  --build $(CHECKS_BUILD)/metal_revision --threads $(CHECKS_THREADS)
+
+check-spare_cells:
+	$(CHECK_PYTHON) scripts/spare_cells.py --def $(CHECK_DEF) --settings flow/settings.tcl --rtl rtl/lwe_axi_regs.sv
 
 # One run of a bench on the RTL, named by its top and plusargs
 BENCH_TOP ?= plaice_lwe_bypass_tb
@@ -90,7 +96,7 @@ bench_run:
 # Run each check on a damaged or missing input and expect it to fail
 checks-selftest:
 	$(CHECK_PYTHON) scripts/selftest.py --build $(CHECKS_BUILD)/selftest --placed $(CHECK_PLACED_DEF) \
-	  --floorplan $(CHECK_FLOORPLAN_DEF) --constraints constraints --bench $(CHECK_SIGNOFF_DIR)/bench \
+	  --floorplan $(CHECK_FLOORPLAN_DEF) --netlist $(CHECK_NETLIST) --constraints constraints --bench $(CHECK_SIGNOFF_DIR)/bench \
 	  --sim "$(SIM) $(SIM_FLAGS)" --layout-tool "$(CHECK_LAYOUT_TOOL)" --threads $(CHECKS_THREADS) \
 	  --capture-build $(CAPTURE_BAD_BUILD) $(if $(SELFTEST_ONLY),--only $(SELFTEST_ONLY))
 

@@ -38,6 +38,41 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_cells(paths):
+    # Read each cell's class and the directions of its signal pins
+    cells = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open_text(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    macro, pin = words[1], None
+                    cells[macro] = {"class": "", "pins": {}}
+                elif macro is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    cells[macro]["class"] = " ".join(words[1:])
+                elif words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                    cells[macro]["pins"][pin] = ""
+                elif words[0] == "DIRECTION" and pin is not None and len(words) > 1:
+                    cells[macro]["pins"][pin] = words[1]
+                elif words[0] == "USE" and pin is not None and len(words) > 1 and words[1] in ("POWER", "GROUND"):
+                    cells[macro]["pins"].pop(pin, None)
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == macro:
+                        macro, pin = None, None
+                    elif words[1] == pin:
+                        pin = None
+    if not cells:
+        raise CheckError("no cells found in " + " ".join(paths))
+    return cells
+
+
 def kit_lefs():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lef_dir = os.path.join(flow_home, "platforms", "asap7", "lef")
@@ -65,6 +100,17 @@ def _statements(body):
             yield statement[1:].split()
 
 
+def _location(words, at):
+    # Read the origin and orientation after a placement keyword, or None
+    place = words[at + 1:at + 6]
+    if len(place) < 5 or place[0] != "(" or place[3] != ")":
+        return None
+    try:
+        return int(place[1]), int(place[2]), place[4]
+    except ValueError:
+        return None
+
+
 class Layout:
     def __init__(self, path, nets=True):
         self.path = path
@@ -90,6 +136,7 @@ class Layout:
         count, body = _section(text, "COMPONENTS", path)
         self.components = {}
         self.status = {}
+        self.locations = {}
         for words in _statements(body):
             if len(words) < 2:
                 raise CheckError(f"{path}: can't read component '{' '.join(words)}'")
@@ -97,16 +144,20 @@ class Layout:
             for state in ("PLACED", "FIXED", "COVER", "UNPLACED"):
                 if state in words:
                     self.status[words[0]] = state
+                    self.locations[words[0]] = _location(words, words.index(state))
         if len(self.components) != count:
             raise CheckError(f"{path}: COMPONENTS says {count}, {len(self.components)} read")
 
         # Read the pins
         count, body = _section(text, "PINS", path)
         self.pins = {}
+        self.directions = {}
         for words in _statements(body):
             if "NET" not in words:
                 raise CheckError(f"{path}: pin '{words[0]}' has no net")
             self.pins[words[0]] = words[words.index("NET") + 1]
+            if "DIRECTION" in words:
+                self.directions[words[0]] = words[words.index("DIRECTION") + 1]
         if len(self.pins) != count:
             raise CheckError(f"{path}: PINS says {count}, {len(self.pins)} read")
 

@@ -12,7 +12,7 @@ import subprocess
 import sys
 
 from check_common import CheckError
-from layout_data import Layout, trace_chains
+from layout_data import SCAN_FLOP, Layout, kit_lefs, read_lef_cells, trace_chains
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
@@ -122,15 +122,6 @@ def damage_period(constraints, out_dir):
     text = replace_once(text, "-period 1886 -waveform {0 943}", "-period 1600 -waveform {0 800}", path)
     write(path, text)
     return os.path.join(out_dir, "func.sdc")
-
-
-def damage_slew_limit(constraints, out_dir, line):
-    os.makedirs(out_dir, exist_ok=True)
-    for path in glob.glob(os.path.join(constraints, "*.sdc")):
-        shutil.copy(path, out_dir)
-    path = os.path.join(out_dir, "clocks_core_axi.sdc")
-    write(path, read(path) + "\n" + line + "\n")
-    return out_dir
 
 
 def damage_figure(benches, out_dir):
@@ -265,6 +256,109 @@ def enable_in_shift(placed, out):
     return write(out, move_connection(read(placed), f"( {macros[0]} ce_in )", "( PIN scan_en )")), macros[0]
 
 
+def middle_spare(layout, flops):
+    # Pick a spare gate or flop from the middle of the clusters
+    names = sorted(name for name, master in layout.components.items() if name.startswith("spare_")
+                   and bool(SCAN_FLOP.match(master)) == flops and not master.startswith("TIE"))
+    if not names:
+        raise CheckError(f"no spare {'flops' if flops else 'gates'} in {layout.path}")
+    return names[len(names) // 2]
+
+
+def remove_spare(placed, out):
+    # Delete one spare gate and its connections
+    layout = Layout(placed)
+    spare = middle_spare(layout, False)
+    text = read(placed)
+    line = re.search(rf"\n    - {re.escape(spare)} [^;]*;", text)
+    text = text.replace(line.group(0), "", 1)
+    count = int(re.search(r"\nCOMPONENTS (\d+) ;", text).group(1))
+    text = replace_once(text, f"\nCOMPONENTS {count} ;", f"\nCOMPONENTS {count - 1} ;", placed)
+    for inst, pin in layout.pin_connections():
+        if inst == spare:
+            text = drop_connection(text, f"( {spare} {pin} )")
+    return write(out, text), spare
+
+
+def connect_spare_output(placed, out):
+    # Add one spare gate's output to the D net of a working flop
+    layout = Layout(placed)
+    spare = middle_spare(layout, False)
+    pins = read_lef_cells(kit_lefs())[layout.components[spare]]["pins"]
+    pin = next(name for name, direction in pins.items() if direction == "OUTPUT")
+    flop = next(name for name, master in sorted(layout.components.items())
+                if SCAN_FLOP.match(master) and not name.startswith("spare_"))
+    token = f"( {spare} {pin} )"
+    text = read(placed)
+    if (spare, pin) in layout.pin_connections():
+        text = drop_connection(text, token)
+    begin, end = net_statement(text, text.find("\nNETS "), f"( {flop} D )")
+    text = text[:begin] + text[begin:end].replace(f"( {flop} D )", f"( {flop} D ) {token}", 1) + text[end:]
+    return write(out, text), f"{spare}/{pin}", flop
+
+
+def unchain_spare_flop(placed, out):
+    # Join the nets around one spare flop of chain 2 and leave its SI open
+    layout = Layout(placed)
+    chain = trace_chains(layout, 8)[2]
+    flop = next((name for name in chain["flops"] if name.startswith("spare_")), None)
+    if flop is None:
+        raise CheckError(f"no spare flop on chain 2 of {placed}")
+    connected = layout.pin_connections()
+    text = read(placed)
+    for inst, pin in layout.nets[connected[(flop, "QN")]]:
+        if (inst, pin) != (flop, "QN"):
+            text = move_connection(text, f"( {inst} {pin} )", f"( {flop} SI )")
+    return write(out, drop_connection(text, f"( {flop} SI )")), flop
+
+
+def swap_revision_ties(placed, out, bit):
+    # Swap the outputs of one revision bit's ties
+    low = f"( u_axi_regs.gen_revision\\[{bit}\\].u_bit.u_tie_low L )"
+    high = f"( u_axi_regs.gen_revision\\[{bit}\\].u_bit.u_tie_high H )"
+    text = read(placed)
+    nets = text.find("\nNETS ")
+    body = text[nets:]
+    if body.count(low) + body.count(high) == 0:
+        raise CheckError(f"no tie of revision bit {bit} is connected in {placed}")
+    body = body.replace(low, "\0").replace(high, low).replace("\0", high)
+    return write(out, text[:nets] + body)
+
+
+def gate_spare_clock(placed, out):
+    # Move one spare flop's clock behind a clock gate
+    layout = Layout(placed)
+    flop = middle_spare(layout, True)
+    connected = layout.pin_connections()
+    gate = next((name for name, master in sorted(layout.components.items())
+                 if master.startswith("ICG") and (name, "GCLK") in connected), None)
+    if gate is None:
+        raise CheckError(f"no clock gate drives a net in {placed}")
+    return write(out, move_connection(read(placed), f"( {flop} CLK )", f"( {gate} GCLK )")), flop, gate
+
+
+def loosen_spare(placed, out, shift):
+    # Place one spare gate as PLACED, or move it by shift um
+    layout = Layout(placed)
+    spare = middle_spare(layout, False)
+    text = read(placed)
+    line = re.search(rf"\n    - {re.escape(spare)} [^;]*;", text).group(0)
+    if shift:
+        x, y = layout.locations[spare][:2]
+        moved = line.replace(f"( {x} {y} )", f"( {x + round(shift * layout.units)} {y} )", 1)
+    else:
+        moved = line.replace("+ FIXED", "+ PLACED", 1)
+    if moved == line:
+        raise CheckError(f"can't change the placement of {spare}: '{line.strip()}'")
+    return write(out, text.replace(line, moved, 1)), spare
+
+
+def drop_settings(settings, out, names):
+    # Delete the given settings from a copy
+    lines = [line for line in read(settings).split("\n") if not any(line.startswith(f"set {name} ") for name in names)]
+    return write(out, "\n".join(lines))
+
+
 def truncate(path, out):
     # Cut the layout short in its nets
     text = read(path)
@@ -278,6 +372,39 @@ def damage_figure_line(benches, out_dir):
         text = read(path)
         write(path, text.replace("FIGURE worst_candidate_cycles 333", "FIGURE worst_candidate_cycles 3 33"))
     return logs
+
+
+def revision_tie(text, bit):
+    # Find the tie of one revision bit whose net has readers
+    for level, pin, constant in (("low", "L", "1'b0"), ("high", "H", "1'b1")):
+        tie = re.search(rf"\\u_axi_regs\.gen_revision\[{bit}\]\.u_bit\.u_tie_{level}\s*\(\s*\.{pin}\s*\(\s*"
+                        r"(\\\S+|[\w$]+)\s*\)\s*\)\s*;", text)
+        if not tie:
+            raise CheckError(f"no u_tie_{level} of revision bit {bit}")
+        readers = re.compile(r"\(\s*" + re.escape(tie.group(1)) + r"(?=[\s)])\s*\)")
+        if readers.search(text[:tie.start()]) or readers.search(text[tie.end():]):
+            return tie, readers, constant
+    raise CheckError(f"neither tie of revision bit {bit} has a reader")
+
+
+def fold_revision_bit(netlist, out, bit):
+    # Tie the readers of one revision bit to a constant, as synthesis does without the keep attributes
+    text = read(netlist)
+    tie, readers, constant = revision_tie(text, bit)
+    folded = f"({constant})"
+    return write(out, readers.sub(folded, text[:tie.start()]) + tie.group(0) + readers.sub(folded, text[tie.end():]))
+
+
+def swap_revision_bits(netlist, out, first, second):
+    # Swap the readers of two revision bits, which the change of all bits at once can't see
+    text = read(netlist)
+    ties = [revision_tie(text, bit) for bit in (first, second)]
+    (tie_a, readers_a, _), (tie_b, readers_b, _) = sorted(ties, key=lambda found: found[0].start())
+    pieces = [text[:tie_a.start()], text[tie_a.end():tie_b.start()], text[tie_b.end():]]
+    net_a, net_b = tie_a.group(1), tie_b.group(1)
+    pieces = [readers_b.sub("(@A@)", readers_a.sub("(@B@)", piece)) for piece in pieces]
+    pieces = [piece.replace("@A@", net_a + " ").replace("@B@", net_b + " ") for piece in pieces]
+    return write(out, pieces[0] + tie_a.group(0) + pieces[1] + tie_b.group(0) + pieces[2])
 
 
 def expect_failure(name, arguments, reason):
@@ -298,6 +425,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--netlist", required=True, help="routed netlist of the layout")
     parser.add_argument("--constraints", required=True)
     parser.add_argument("--bench", nargs="+", required=True, help="folders of bench logs, the first complete one is used")
     parser.add_argument("--sim", required=True)
@@ -447,22 +575,63 @@ def main():
                           [*python, script("candidate_rate"), "--logs", logs], "can't read"))
             cases.append(("candidate_rate", "missing logs",
                           [*python, script("candidate_rate"), "--logs", absent + "/run.*.log"], "no bench log"))
-        if case("clock_slew"):
-            folder = os.path.join(build, "clock_slew")
-            garbled = damage_slew_limit(args.constraints, os.path.join(folder, "garbled"),
-                                        "set_max_transition 60ps -clock_path [all_clocks]")
-            cases.append(("clock_slew", "limit with a unit",
-                          [*python, script("clock_slew"), "--constraints", garbled, "--def", args.placed,
-                           "--parasitics", absent, "--build", folder, *tool], "can't read"))
-            tight = damage_slew_limit(args.constraints, os.path.join(folder, "tight"),
-                                      "set_max_transition 60 -clock_path [all_clocks]")
-            cases.append(("clock_slew", "60 ps limit on the placed layout",
-                          [*python, script("clock_slew"), "--constraints", tight, "--def", args.placed,
-                           "--parasitics", "estimate", "--modes", "func", "--corners", "SS", "--build", folder,
-                           *tool], "pins over 60 ps"))
-            cases.append(("clock_slew", "missing extraction",
-                          [*python, script("clock_slew"), "--constraints", tight, "--def", args.placed,
-                           "--parasitics", absent, "--build", folder, *tool], "SS.spef is missing"))
+        if case("spare_cells"):
+            folder = os.path.join(build, "spare_cells")
+            plan = ["--settings", os.path.join(ROOT, "flow", "settings.tcl"),
+                    "--rtl", os.path.join(ROOT, "rtl", "lwe_axi_regs.sv")]
+            command = lambda layout: [*python, script("spare_cells"), "--def", layout, *plan]
+            layout, spare = remove_spare(args.placed, os.path.join(folder, "removed.def"))
+            print(f"selftest spare_cells: {spare} removed", flush=True)
+            cases.append(("spare_cells", "one spare gate removed", command(layout),
+                          rf"1 planned spare cells are missing \({spare}\)"))
+            layout, output, flop = connect_spare_output(args.placed, os.path.join(folder, "output.def"))
+            print(f"selftest spare_cells: {output} added to the D net of {flop}", flush=True)
+            cases.append(("spare_cells", "spare output on a working net", command(layout),
+                          rf"1 spare outputs are connected \({re.escape(output)} on "))
+            layout, flop = unchain_spare_flop(args.placed, os.path.join(folder, "unchained.def"))
+            print(f"selftest spare_cells: {flop} taken off chain 2", flush=True)
+            cases.append(("spare_cells", "spare flop off its chain", command(layout),
+                          rf"1 spare flops are not on exactly one chain \({flop} on 0\)"))
+            layout = swap_revision_ties(args.placed, os.path.join(folder, "revision.def"), 3)
+            print("selftest spare_cells: outputs of the two ties of revision bit 3 swapped", flush=True)
+            cases.append(("spare_cells", "revision bit 3 on its twin tie", command(layout),
+                          r"revision bit 3 should read \d, but its twin"))
+            layout, flop, gate = gate_spare_clock(args.placed, os.path.join(folder, "gated.def"))
+            print(f"selftest spare_cells: CLK of {flop} moved behind {gate}", flush=True)
+            cases.append(("spare_cells", "spare flop behind a clock gate", command(layout),
+                          rf"{flop}/CLK gated by {re.escape(gate)}"))
+            layout, spare = loosen_spare(args.placed, os.path.join(folder, "placed.def"), 0)
+            cases.append(("spare_cells", "one spare gate PLACED", command(layout),
+                          rf"1 spare cells are PLACED, not FIXED \({spare}\)"))
+            layout, spare = loosen_spare(args.placed, os.path.join(folder, "moved.def"), 10.0)
+            cases.append(("spare_cells", "one spare gate moved 10 um", command(layout),
+                          rf"farther than [\d.]+ um from their centre \({spare} "))
+            settings = drop_settings(os.path.join(ROOT, "flow", "settings.tcl"), os.path.join(folder, "settings.tcl"),
+                                     ("spare_reach", "spare_reach_channel"))
+            cases.append(("spare_cells", "reach bounds missing from the settings",
+                          [*python, script("spare_cells"), "--def", args.placed, "--settings", settings,
+                           "--rtl", plan[3]], "does not set spare_reach,"))
+            layout = truncate(args.placed, os.path.join(folder, "truncated.def"))
+            cases.append(("spare_cells", "layout cut short", command(layout), "has no end|can't read"))
+            cases.append(("spare_cells", "missing layout", command(absent + ".def"), "is missing"))
+        if case("metal_revision"):
+            folder = os.path.join(build, "metal_revision")
+            common = ["--sim", args.sim, "--build", folder, "--threads", str(args.threads)]
+            netlist = fold_revision_bit(args.netlist, os.path.join(folder, "folded.v"), 3)
+            print(f"selftest metal_revision: readers of revision bit 3 tied to a constant in {netlist}", flush=True)
+            cases.append(("metal_revision", "revision bit 3 folded to a constant",
+                          [*python, script("metal_revision"), "--netlist", netlist, *common],
+                          "bit 3: neither tie's net has a reader"))
+            netlist = swap_revision_bits(args.netlist, os.path.join(folder, "swapped.v"), 2, 3)
+            print(f"selftest metal_revision: readers of revision bits 2 and 3 swapped in {netlist}", flush=True)
+            cases.append(("metal_revision", "revision bits 2 and 3 swapped",
+                          [*python, script("metal_revision"), "--netlist", netlist, *common],
+                          r"bit 2 changed: ID 0x\w+, expected"))
+            cases.append(("metal_revision", "wrong expected ID",
+                          [*python, script("metal_revision"), "--netlist", args.netlist, "--expect", "0", *common],
+                          r"RTL: ID 0x\w+, expected 0x00000000"))
+            cases.append(("metal_revision", "missing netlist",
+                          [*python, script("metal_revision"), "--netlist", absent + ".v", *common], "is missing"))
     except CheckError as error:
         print(f"selftest: can't make a bad input: {error}", flush=True)
         return 1

@@ -1,0 +1,494 @@
+#!/usr/bin/env python3
+# Spare cells and metal revision
+
+import argparse
+import math
+import os
+import re
+
+from check_common import CheckError, run, step
+from layout_data import (BUFFER, INVERTER, SCAN_FLOP, Layout, kit_lefs, layout_path, read_lef_cells, read_lef_sizes,
+                         trace_chains)
+
+NAME = "spare_cells"
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+CLOCK_GATE = re.compile(r"^ICG")
+CLOCK_PORTS = ("clk_core", "clk_axi")
+SCAN_ENABLE = "scan_en"
+REVISION_CELL = "u_axi_regs.gen_revision\\[{bit}\\].u_bit.u_tie_{level}"
+REVISION_SCOPE = "u_axi_regs."
+
+
+def settings_value(text, name, path):
+    # Take the last top-level set of a name, braces removed
+    found = list(re.finditer(rf"^set {name}[ \t]+", text, re.M))
+    if not found:
+        return None
+    at = found[-1].end()
+    if text[at:at + 1] != "{":
+        return text[at:].split("\n", 1)[0].split(";", 1)[0].strip()
+    depth = 0
+    for index in range(at, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[at + 1:index]
+    raise CheckError(f"{path}: the value of {name} has no closing brace")
+
+
+def tcl_list(text, what):
+    items = []
+    index = 0
+    while True:
+        while index < len(text) and text[index].isspace():
+            index += 1
+        if index >= len(text):
+            return items
+        start = index
+        if text[index] == "{":
+            depth = 0
+            while index < len(text):
+                depth += {"{": 1, "}": -1}.get(text[index], 0)
+                if depth == 0:
+                    break
+                index += 1
+            if depth:
+                raise CheckError(f"can't read {what}: unbalanced braces")
+            items.append(text[start + 1:index])
+            index += 1
+            if index < len(text) and not text[index].isspace():
+                raise CheckError(f"can't read {what}: '{text[start:index + 1].strip()}'")
+        else:
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            word = text[start:index]
+            if any(mark in word for mark in '{}"'):
+                raise CheckError(f"can't read {what}: '{word}'")
+            items.append(word)
+
+
+def numbers(text, what):
+    try:
+        return [float(word) for word in tcl_list(text, what)]
+    except ValueError:
+        raise CheckError(f"can't read {what}: '{text.strip()}' is not a list of numbers")
+
+
+def read_plan(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    with open(path) as handle:
+        text = handle.read()
+
+    def value(name):
+        found = settings_value(text, name, path)
+        if found is None:
+            raise CheckError(f"{path} does not set {name}")
+        return found
+
+    # Number the cluster centres group by group, column by column, row by row
+    centres = []
+    for number, group in enumerate(tcl_list(value("spare_grid"), "spare_grid")):
+        parts = tcl_list(group, f"group {number} of spare_grid")
+        if len(parts) != 2:
+            raise CheckError(f"{path}: group {number} of spare_grid has {len(parts)} parts, not columns and rows")
+        columns = numbers(parts[0], f"the columns of group {number} of spare_grid")
+        rows = numbers(parts[1], f"the rows of group {number} of spare_grid")
+        centres += [(x, y) for x in columns for y in rows]
+    if not centres:
+        raise CheckError(f"{path}: spare_grid holds no cluster")
+
+    # Read the kinds of a cluster
+    words = tcl_list(value("spare_cluster"), "spare_cluster")
+    if not words or len(words) % 4:
+        raise CheckError(f"{path}: spare_cluster is not a list of kind, cell, count and tie")
+    kinds = []
+    for index in range(0, len(words), 4):
+        kind, cell, count, tie = words[index:index + 4]
+        if not count.isdigit() or tie not in ("low", "high", "-") or not re.fullmatch(r"[A-Za-z0-9]+", kind):
+            raise CheckError(f"{path}: can't read the spare_cluster row '{' '.join(words[index:index + 4])}'")
+        if kind in (row[0] for row in kinds):
+            raise CheckError(f"{path}: spare_cluster lists {kind} twice")
+        kinds.append((kind, cell, int(count), tie))
+
+    try:
+        spread = float(value("spare_spread"))
+        margin = float(value("core_margin"))
+        chains = int(value("scan_chains"))
+        reach = {name: settings_value(text, name, path) for name in ("spare_reach", "spare_reach_channel")}
+        reach = {name: None if bound is None else float(bound) for name, bound in reach.items()}
+    except ValueError as error:
+        raise CheckError(f"{path}: {error}")
+    return {"centres": centres, "kinds": kinds, "spread": spread, "margin": margin, "chains": chains, "reach": reach}
+
+
+def read_revision(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    with open(path) as handle:
+        text = handle.read()
+    found = re.search(r"\bMETAL_REVISION\s*=\s*(\d+)'([bdhBDH])([0-9a-fA-F_]+)\s*;", text)
+    if not found:
+        raise CheckError(f"{path}: no METAL_REVISION value")
+    width, base, digits = found.groups()
+    value = int(digits.replace("_", ""), {"b": 2, "d": 10, "h": 16}[base.lower()])
+    if value >> int(width):
+        raise CheckError(f"{path}: METAL_REVISION {found.group(0)} does not fit its width")
+    return int(width), value
+
+
+def output_pin(cells, master, what):
+    outputs = [pin for pin, direction in cells[master]["pins"].items() if direction == "OUTPUT"]
+    if len(outputs) != 1:
+        raise CheckError(f"{master} of {what} has {len(outputs)} output pins")
+    return outputs[0]
+
+
+def trace_back(layout, cells, connected, net, passes):
+    # Follow a net back through buffers to a port or the first other cell
+    for _ in range(64):
+        drivers = []
+        for inst, pin in layout.nets.get(net, []):
+            if inst == "PIN":
+                if layout.directions.get(pin) in ("INPUT", "INOUT"):
+                    drivers.append((inst, pin))
+            elif cells.get(layout.components.get(inst), {"pins": {}})["pins"].get(pin) == "OUTPUT":
+                drivers.append((inst, pin))
+        if len(drivers) != 1:
+            return None, None, f"net {net} with {len(drivers)} drivers"
+        inst, pin = drivers[0]
+        if inst == "PIN":
+            return pin, None, f"port {pin}"
+        master = layout.components[inst]
+        if not passes(master):
+            return None, master, f"{inst} ({master})"
+        inputs = [name for name, direction in cells[master]["pins"].items() if direction == "INPUT"]
+        if len(inputs) != 1 or connected.get((inst, inputs[0])) is None:
+            return None, master, f"{inst} ({master}) without a single connected input"
+        net = connected[(inst, inputs[0])]
+    return None, None, f"more than 64 buffers before net {net}"
+
+
+def first(items, count=1):
+    shown = ", ".join(str(item) for item in items[:count])
+    return shown + (f" and {len(items) - count} more" if len(items) > count else "")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--rtl", default="rtl/lwe_axi_regs.sv", help="source of METAL_REVISION")
+    parser.add_argument("--spread", type=float, default=5.0, help="allowed spread of chain lengths in percent")
+    parser.add_argument("--revision-pair", type=float, default=2.0, help="largest distance of a revision bit's ties (um)")
+    args = parser.parse_args()
+
+    # Read the plan, the kit and the layout
+    plan = read_plan(args.settings)
+    width, revision = read_revision(args.rtl)
+    lefs = kit_lefs()
+    cells = read_lef_cells(lefs)
+    sizes = read_lef_sizes(lefs)
+    layout = Layout(layout_path(args.def_path, NAME))
+    connected = layout.pin_connections()
+    units = layout.units
+    misses = []
+
+    centres = plan["centres"]
+    kinds = {kind: (cell, count, tie) for kind, cell, count, tie in plan["kinds"]}
+    for kind, (cell, _, _) in kinds.items():
+        if cell not in cells or cell not in sizes:
+            raise CheckError(f"spare kind {kind}: {cell} is not in the kit's LEF")
+    step(NAME, f"plan: {len(centres)} clusters of " + ", ".join(f"{count} {kind}" for kind, (_, count, _) in kinds.items())
+         + f", {plan['spread']:.1f} um around each centre")
+
+    # Find the core origin
+    x0, y0, _, _ = layout.core_box()
+    die_x, die_y = layout.die[0], layout.die[1]
+    if abs(x0 - die_x - plan["margin"]) > 0.001 or abs(y0 - die_y - plan["margin"]) > 0.001:
+        misses.append(f"the rows start at ({x0:.3f}, {y0:.3f}) um, not at the die origin plus core_margin "
+                      f"{plan['margin']:.3f}")
+    centres_die = [(x0 + x, y0 + y) for x, y in centres]
+    step(NAME, f"core origin ({x0:.3f}, {y0:.3f}) um")
+
+    # Find the tie cell of each level
+    drivers = {}
+    for kind, (cell, _, tie) in kinds.items():
+        if tie != "-":
+            continue
+        level = {"TIEHIGH": "high", "TIELOW": "low"}.get(cells[cell]["class"].split()[-1])
+        if level is None or level in drivers:
+            raise CheckError(f"spare kind {kind}: {cell} is not the only tie cell of its level")
+        drivers[level] = (kind, output_pin(cells, cell, kind))
+    for kind, (_, _, tie) in kinds.items():
+        if tie != "-" and tie not in drivers:
+            raise CheckError(f"spare kind {kind} is tied {tie}, and no cluster kind is a tie {tie} cell")
+
+    # Hold each cluster to the plan
+    planned = {}
+    for cluster in range(len(centres)):
+        for kind, (_, count, _) in kinds.items():
+            for index in range(count):
+                planned[f"spare_{cluster:02d}_{kind}_{index}"] = (cluster, kind)
+    spares = {name for name in layout.components if name.startswith("spare_")}
+    missing = sorted(set(planned) - spares)
+    extra = sorted(spares - set(planned))
+    wrong, far, loose = [], [], {}
+    for cluster, (cx, cy) in enumerate(centres_die):
+        counts, farthest = [], 0.0
+        for kind, (cell, count, _) in kinds.items():
+            names = [name for index in range(count) if (name := f"spare_{cluster:02d}_{kind}_{index}") in spares]
+            masters = sorted({layout.components[name] for name in names})
+            counts.append(f"{kind} {len(names)} {'/'.join(masters) or '-'}")
+            for name in names:
+                if layout.components[name] != cell:
+                    wrong.append(f"{name} is {layout.components[name]}")
+                status = layout.status.get(name, "no placement")
+                if status != "FIXED":
+                    loose.setdefault(status, []).append(name)
+                location = layout.locations.get(name)
+                if location is None:
+                    continue
+                distance = math.hypot(location[0] / units - cx, location[1] / units - cy)
+                farthest = max(farthest, distance)
+                if distance > plan["spread"]:
+                    far.append(f"{name} {distance:.2f} um")
+        step(NAME, f"cluster {cluster:02d} at ({centres[cluster][0]:.1f}, {centres[cluster][1]:.1f}): "
+                   + ", ".join(counts) + f", farthest {farthest:.2f} um")
+    if missing:
+        misses.append(f"{len(missing)} planned spare cells are missing ({first(missing, 3)})")
+    if extra:
+        misses.append(f"{len(extra)} spare cells are not in the plan ({first(extra, 3)})")
+    if wrong:
+        misses.append(f"{len(wrong)} spare cells of the wrong master ({first(wrong)})")
+    if far:
+        misses.append(f"{len(far)} spare cells farther than {plan['spread']:.1f} um from their centre ({first(far)})")
+    for status, names in sorted(loose.items()):
+        misses.append(f"{len(names)} spare cells are {status}, not FIXED ({first(names)})")
+
+    # Sum the spare and standard-cell area
+    macros, standard = {}, []
+    spare_area = standard_area = 0.0
+    for inst, master in layout.components.items():
+        if PHYSICAL.match(master):
+            continue
+        if master not in cells or master not in sizes:
+            raise CheckError(f"{layout.path}: no LEF cell {master} ({inst})")
+        if cells[master]["class"].startswith("BLOCK"):
+            macros[inst] = master
+            continue
+        area = sizes[master][0] * sizes[master][1]
+        standard_area += area
+        if inst in spares:
+            spare_area += area
+        else:
+            standard.append(inst)
+    placed_spares = len(spares & set(planned))
+    share = 100.0 * spare_area / standard_area if standard_area else 0.0
+    step(NAME, f"total: {len(centres)} clusters, {placed_spares} spare cells, {spare_area:.2f} um2, "
+               f"{share:.2f}% of {standard_area:.0f} um2 of standard cells")
+
+    # Find the macro row
+    row_bottom, row_left, row_right = None, None, None
+    for inst, master in macros.items():
+        location = layout.locations.get(inst)
+        if location is None:
+            raise CheckError(f"{layout.path}: macro {inst} is not placed")
+        width_um, height_um = sizes[master]
+        if location[2] in ("E", "W", "FE", "FW"):
+            width_um, height_um = height_um, width_um
+        x, y = location[0] / units, location[1] / units
+        row_bottom = y if row_bottom is None else min(row_bottom, y)
+        row_left = x if row_left is None else min(row_left, x)
+        row_right = x + width_um if row_right is None else max(row_right, x + width_um)
+
+    # Measure the reach from every standard cell to the nearest centre
+    reach = {"band": [0, 0.0, None, None], "channel": [0, 0.0, None, None]}
+    unplaced = []
+    for inst in standard:
+        location = layout.locations.get(inst)
+        if location is None:
+            unplaced.append(inst)
+            continue
+        x, y = location[0] / units, location[1] / units
+        area = "channel" if row_bottom is not None and y > row_bottom and row_left <= x <= row_right else "band"
+        distance, cluster = min((abs(x - cx) + abs(y - cy), index) for index, (cx, cy) in enumerate(centres_die))
+        record = reach[area]
+        record[0] += 1
+        if distance > record[1]:
+            record[1:] = [distance, inst, cluster]
+    if unplaced:
+        misses.append(f"{len(unplaced)} standard cells are not placed ({first(unplaced)})")
+    if row_bottom is not None:
+        step(NAME, f"macro row from y {row_bottom - y0:.2f} um, x {row_left - x0:.2f} to {row_right - x0:.2f} um "
+                   "in the core")
+    for area, setting in (("band", "spare_reach"), ("channel", "spare_reach_channel")):
+        count, distance, inst, cluster = reach[area]
+        bound = plan["reach"][setting]
+        where = f"{inst} to cluster {cluster:02d}" if inst else "no cell"
+        limit = f"limit {bound:.1f} um" if bound is not None else f"no {setting} in the settings"
+        step(NAME, f"reach in the {'macro channels' if area == 'channel' else 'logic band and ends'}: "
+                   f"{count} cells, farthest {distance:.2f} um ({where}, Manhattan, cell origin), {limit}")
+        if bound is None:
+            misses.append(f"{args.settings} does not set {setting}, the bound of the {area} reach")
+        elif distance > bound:
+            misses.append(f"{inst} is {distance:.2f} um from the nearest cluster, over {setting} {bound:.1f} um")
+
+    # Check that spare inputs are tied and outputs open
+    tie_level = {kind: level for level, (kind, _) in drivers.items()}
+    untied, live = [], []
+    tie_nets = {}
+    flops = []
+    for name in sorted(set(planned) & spares):
+        cluster, kind = planned[name]
+        cell, _, tie = kinds[kind]
+        pins = cells[layout.components[name]]["pins"] if layout.components[name] in cells else {}
+        if tie == "-":
+            tied = []
+            level = tie_level[kind]
+            tie_net = f"spare_{cluster:02d}_{level}"
+            if name == f"spare_{cluster:02d}_{kind}_0":
+                pin = drivers[level][1]
+                tie_nets.setdefault(tie_net, set()).add((name, pin))
+                if connected.get((name, pin)) != tie_net:
+                    untied.append(f"{name}/{pin} drives {connected.get((name, pin)) or 'no net'}, not {tie_net}")
+                continue
+        elif SCAN_FLOP.match(cell):
+            flops.append(name)
+            tied = ["D"]
+        else:
+            tied = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        tie_net = f"spare_{cluster:02d}_{tie}"
+        for pin in tied:
+            tie_nets.setdefault(tie_net, set()).add((name, pin))
+            if connected.get((name, pin)) != tie_net:
+                untied.append(f"{name}/{pin} on {connected.get((name, pin)) or 'no net'}, not {tie_net}")
+        if SCAN_FLOP.match(cell):
+            continue
+        for pin in (pin for pin, direction in pins.items() if direction == "OUTPUT"):
+            net = connected.get((name, pin))
+            others = [f"{inst}/{other}" for inst, other in layout.nets.get(net, []) if (inst, other) != (name, pin)]
+            if others:
+                live.append(f"{name}/{pin} on {net} with {first(others)}")
+    foreign = []
+    for net, expected in sorted(tie_nets.items()):
+        if net not in layout.nets:
+            continue
+        foreign += [f"{net} holds {inst}/{pin}" for inst, pin in layout.nets[net] if (inst, pin) not in expected]
+    absent = sorted(net for net in tie_nets if net not in layout.nets)
+    step(NAME, f"ties: {sum(len(pins) for pins in tie_nets.values()) - len(untied)} spare pins on {len(tie_nets)} "
+               f"tie nets, {len(untied)} not, {len(foreign)} other pins on the tie nets, {len(live)} outputs "
+               "connected")
+    if untied:
+        misses.append(f"{len(untied)} spare inputs or ties not on their tie net ({first(untied)})")
+    if absent:
+        misses.append(f"{len(absent)} tie nets are missing ({first(absent, 3)})")
+    if foreign:
+        misses.append(f"{len(foreign)} pins on the tie nets are not the cluster's own spare inputs ({first(foreign)})")
+    if live:
+        misses.append(f"{len(live)} spare outputs are connected ({first(live)})")
+
+    # Check the spare flops' chains, clocks and scan enable
+    chains = None
+    try:
+        chains = trace_chains(layout, plan["chains"])
+    except CheckError as error:
+        misses.append(f"the scan chains can't be traced: {error}")
+    if chains is not None:
+        places = {}
+        for chain in chains:
+            if chain["end"] != f"scan_out[{chain['chain']}]":
+                misses.append(f"chain {chain['chain']} ends at {chain['end']}")
+            for flop in chain["flops"]:
+                places.setdefault(flop, []).append(chain["chain"])
+        lengths = [len(chain["flops"]) for chain in chains]
+        spread = 100.0 * (max(lengths) - min(lengths)) / min(lengths) if min(lengths) else float("inf")
+        step(NAME, f"chain lengths: {' '.join(str(length) for length in lengths)} flops, spread {spread:.2f}% "
+                   f"(limit {args.spread:.0f}%)")
+        if spread > args.spread:
+            misses.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by {spread:.2f}%")
+        off = [flop for flop in flops if len(places.get(flop, [])) != 1]
+        if off:
+            misses.append(f"{len(off)} spare flops are not on exactly one chain "
+                          f"({first([f'{flop} on {len(places.get(flop, []))}' for flop in off])})")
+    domains = {port: 0 for port in CLOCK_PORTS}
+    clock_misses, enable_misses = [], []
+    for flop in flops:
+        net = connected.get((flop, "CLK"))
+        port, master, source = trace_back(layout, cells, connected, net,
+                                          lambda master: BUFFER.match(master) or INVERTER.match(master))
+        if net is None:
+            clock_misses.append(f"{flop}/CLK on no net")
+        elif port in CLOCK_PORTS:
+            domains[port] += 1
+        elif master and CLOCK_GATE.match(master):
+            clock_misses.append(f"{flop}/CLK gated by {source}")
+        else:
+            clock_misses.append(f"{flop}/CLK traced to {source}")
+        net = connected.get((flop, "SE"))
+        port, master, source = trace_back(layout, cells, connected, net, lambda master: BUFFER.match(master))
+        if net is None or port != SCAN_ENABLE:
+            enable_misses.append(f"{flop}/SE on {net or 'no net'}, traced to {source}")
+    step(NAME, f"spare flops: {len(flops)}, clocks " + ", ".join(f"{count} on {port}" for port, count in domains.items())
+         + f", {len(clock_misses)} not ungated on a clock tree, {len(enable_misses)} off the {SCAN_ENABLE} tree")
+    if clock_misses:
+        misses.append(f"{len(clock_misses)} spare flops without an ungated clock ({first(clock_misses)})")
+    if enable_misses:
+        misses.append(f"{len(enable_misses)} spare flops off the {SCAN_ENABLE} tree ({first(enable_misses)})")
+
+    # Trace each revision bit to its tie
+    step(NAME, f"metal revision {width}'h{revision:0{(width + 3) // 4}x} from {args.rtl}")
+    for bit in range(width):
+        value = (revision >> bit) & 1
+        ties = {level: REVISION_CELL.format(bit=bit, level=level) for level in ("low", "high")}
+        outputs = {}
+        for level, inst in ties.items():
+            master = layout.components.get(inst)
+            wanted = {"low": "TIELOW", "high": "TIEHIGH"}[level]
+            if master is None:
+                misses.append(f"revision bit {bit}: {inst} is missing")
+            elif master not in cells or cells[master]["class"].split()[-1] != wanted:
+                misses.append(f"revision bit {bit}: {inst} is {master}, not a tie {level} cell")
+            else:
+                pin = output_pin(cells, master, inst)
+                net = connected.get((inst, pin))
+                outputs[level] = (pin, net, [(other, other_pin) for other, other_pin in layout.nets.get(net, [])
+                                             if (other, other_pin) != (inst, pin)])
+        if len(outputs) != 2:
+            continue
+
+        # Hold the bit to its value, the twin open and the pair together
+        level, twin = ("high", "low") if value else ("low", "high")
+        pin, net, loads = outputs[level]
+        _, twin_net, twin_loads = outputs[twin]
+        low, high = (layout.locations.get(ties[key]) for key in ("low", "high"))
+        distance = math.hypot(low[0] - high[0], low[1] - high[1]) / units if low and high else None
+        shown = ", ".join(f"{inst}/{load_pin}" for inst, load_pin in loads) or "none"
+        step(NAME, f"revision bit {bit}: value {value}, {ties[level]}/{pin} drives {net or 'no net'}, loads {shown}; "
+                   f"twin {len(twin_loads)} loads, "
+                   + (f"{distance:.2f} um away" if distance is not None else "not placed"))
+        outside = [f"{inst}/{load_pin}" for inst, load_pin in loads
+                   if inst == "PIN" or not inst.startswith(REVISION_SCOPE)]
+        if not loads:
+            misses.append(f"revision bit {bit} should read {value}, but {ties[level]} drives no load")
+        elif outside:
+            misses.append(f"revision bit {bit}: {ties[level]} drives {first(outside)} outside {REVISION_SCOPE}")
+        if twin_loads:
+            misses.append(f"revision bit {bit} should read {value}, but its twin {ties[twin]} drives "
+                          f"{first([f'{inst}/{load_pin}' for inst, load_pin in twin_loads])} on {twin_net}")
+        if distance is None:
+            misses.append(f"revision bit {bit}: a tie is not placed")
+        elif distance > args.revision_pair:
+            misses.append(f"revision bit {bit}: its ties stand {distance:.2f} um apart, over {args.revision_pair:.1f} um")
+
+    if misses:
+        raise CheckError("; ".join(misses))
+    return (f"{len(centres)} clusters of {placed_spares} FIXED spare cells ({share:.2f}% of the cell area), inputs tied, "
+            f"outputs open, {len(flops)} flops on the chains and the {' and '.join(CLOCK_PORTS)} trees, reach "
+            f"{reach['band'][1]:.1f} and {reach['channel'][1]:.1f} um, revision {revision:#04x} traced, in {args.def_path}")
+
+
+if __name__ == "__main__":
+    run(NAME, main)
