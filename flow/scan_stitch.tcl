@@ -72,9 +72,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lrange $order $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # End the chain on the nearest flop that does not sample a port, so that no synchronizer's first stage drives scan_out
+  # End the chain on the nearest flop that does not sample a port, so that no
+  # synchronizer's first stage drives scan_out, and that is no spare, which a
+  # metal change may later connect to a port
   for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-    set data [[[lindex $members $index 0] findITerm D] getNet]
+    set last [lindex $members $index 0]
+    set data [[$last findITerm D] getNet]
+    if {[string match spare_* [$last getName]]} continue
     if {$data eq "NULL" || [llength [$data getBTerms]] == 0} {
       set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
       break
