@@ -409,6 +409,10 @@ def main():
                    f"(limit {args.spread:.0f}%)")
         if spread > args.spread:
             misses.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by {spread:.2f}%")
+        last = [chain["flops"][-1] for chain in chains if chain["flops"] and chain["flops"][-1] in flops]
+        step(NAME, f"chain ends: {' '.join(chain['flops'][-1] for chain in chains if chain['flops'])}")
+        if last:
+            misses.append(f"{len(last)} chains end on a spare flop ({first(last)})")
         off = [flop for flop in flops if len(places.get(flop, [])) != 1]
         if off:
             misses.append(f"{len(off)} spare flops are not on exactly one chain "
