@@ -259,7 +259,7 @@ requirements were given to one reviewer who had no part in it before the RTL was
      - medium
      - The gate stays the smallest cell of the RTL. The tree builder puts a root buffer behind each gate, as it
        does behind every gate, which drives the macro pin, and the flow balances the trunk after it.
-     - ``check-clock_slew`` and sign-off ``electrical`` on run r04
+     - sign-off ``electrical`` and ``clocks`` on run r04
    * - DR-35
      - The plan's power motive did not add up from the macro view, and gating alone cannot reach 50 mW at TT:
        with no macro ever accessed the block would still use 99.4 - 45.6 = 53.8 mW.
@@ -404,6 +404,101 @@ plan before the RTL and the RTL diff afterwards.
      - None in the design. The bench file is locked as in release 1.0, so the race stays. The run counts only in
        sign-off's simulator, and the project's own simulations do not use it.
      - sign-off ``bench`` (``+test=reset_both``)
+
+Spare cell and metal revision review
+------------------------------------
+
+Release 1.2 adds spare cells and a metal revision to the block. The review of release 1.1 found that it had
+neither, which is DR-54 below. The plan sections "Spare cells" and the ``ID`` register of the interface
+specification were then given, with the requirements, to one reviewer who had no part in the change and read
+neither the scripts nor the RTL. Its findings are DR-55 to DR-63. DR-64 is a finding of the same release review on a
+project check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-54
+     - Release 1.1 has no spare cell, so any functional fix after the base layers are frozen needs a new placement
+       and a full set of masks. ``ID`` is a constant that synthesis folds into the read multiplexer, so two metal
+       revisions would read the same value.
+     - high
+     - 46 spare clusters of 19 cells over the logic, denser over the control units, inserted before the clock tree,
+       don't-touch and FIRM. ``ID`` bits 7:0 come from a pair of tie cells for each bit, kept through synthesis and
+       layout.
+     - ``spare_cells`` and ``metal_revision`` checks, run r09
+   * - DR-55
+     - A new 4-bit register at a free AXI address needs at least 32 gates for its hold, reset, write and read
+       decode and read merge, more than the 30 gates of the two nearest clusters.
+     - medium
+     - The plan gives such a change up to four clusters of the east end and of the BIST and AXI column, all within
+       40 um of the register file (8 flops and 60 gates).
+     - plan, section "Spare cells"; reach figures of ``spare_cells``
+   * - DR-56
+     - A change between units, such as an AXI field read by the loop controller 181 um away, gives an x1 spare
+       about 460 ps of slew, and the kit's limit is 320 ps.
+     - medium
+     - The plan routes such a change through the clusters between the units, whose buffers and gates repeat it no
+       more than two cluster gaps apart.
+     - plan, argument
+   * - DR-57
+     - The macro channels hold no cluster. A fix to a collar or a macro clock gate takes a spare 57 to 70 um away,
+       which costs 160 to 200 ps, more than the reference read path has to spare.
+     - medium
+     - None in the layout, because the channel rows are full. The plan limits such changes to paths with that
+       much slack. Open.
+     - ``spare_cells`` channel reach, run r09
+   * - DR-58
+     - A spare flop takes the clock of most of its 16 nearest flops, so nothing ensures that a unit has spare flops
+       of its own clock near it.
+     - medium
+     - The plan lists the clusters with ``clk_axi`` flops (39 to 43) and states that the register file and the BIST
+       engine use the core clock, which the other clusters of the east end give them.
+     - ``spare_cells`` prints the clock of the spare flops, run r09
+   * - DR-59
+     - The plan relied on a ``spare_cells`` check that neither check table listed, with no rule or self-test.
+     - medium
+     - The check is in the plan's table of project checks with its rules and limits. The self-test damages a copy
+       of the placed layout in ten ways (removed, moved, loosened, connected and unchained spares, a gated spare
+       clock, a swapped revision bit, missing bounds, a cut and a missing file), and all ten fail.
+     - ``make checks-selftest``
+   * - DR-60
+     - Chain 7 of the dev layout ended on ``spare_42_dff_1``. A metal change that connects a port to that flop's D
+       would break the rule that no chain ends on a flop that samples a port.
+     - low
+     - Stitching never ends a chain on a spare flop, and ``spare_cells`` fails where one does. It failed on that
+       dev layout.
+     - ``spare_cells`` chain ends, run r09
+   * - DR-61
+     - Release 1.1 and release 1.2 both read ``0x4C57_0100``, so software cannot tell them apart by ``ID``.
+     - low
+     - None. Release 1.2 keeps the value that the specification gives for it. Open.
+     - ``metal_revision``
+   * - DR-62
+     - The revision flip is one connection from the tie's M1 pin, through V1 and M2. Where the router has put another
+       net's M2 over the twin tie's pin, the change must also move that net.
+     - low
+     - None. The twin tie stands beside its pair in the same row. Whether its pin is free on the final layout was
+       not checked. Open.
+     - none
+   * - DR-63
+     - The plan's cluster table headed its placement areas as logic areas, and its macro row table gave x on the
+       430.16 um core of an earlier netlist, not the frozen 431.46 um core.
+     - low
+     - Both tables corrected.
+     - plan
+   * - DR-64
+     - The project check ``clock_slew`` printed ``PASS ... not needed`` and counted as passed, although no
+       constraint file sets the clock-path limit that it judges.
+     - low
+     - Removed. The sign-off command judges the slew at every clock pin against its own bar and every limit that
+       the constraints set.
+     - plan, section "Project checks"
 
 Mutation review draws
 ---------------------

@@ -1866,7 +1866,7 @@ The macros (16.72 x 42 um, pins on one long side on M4) stand in mirrored pairs,
 one in R0, so that the pin sides of each pair face a shared channel. Pairs stand back to back 1.0 um apart, which
 the two 0.5 um halos fill. The row sits against the top of the core, with its bottom edge on the 0.048 um M4 track
 grid so that the macro pins land on tracks. The free width is split 52 to 48 between the west and east ends, which
-gives 60 um and 56 um on the current core.
+gives 60.8 um and 56.3 um on the frozen core.
 
 ``flow/floorplan.py`` finds the macros in an instance list that ``flow/export_instances.tcl`` writes from the
 database, by the names below. It stops if a macro has no place in the row.
@@ -1876,31 +1876,31 @@ database, by the names below. It stops if a macro has no place in the row.
 
    * - group, west to east
      - instances
-     - x on the 430.16 um core (um)
+     - x on the 431.46 um core, from the die origin (um)
      - logic below
    * - none
      -
-     - 0.5 to 60.7
+     - 0.5 to 61.3
      - sample selector and solver, under the ``smp_`` pins
    * - source
      - ``u_src_buffer/gen_bank[0..3].u_sram/u_macro``
-     - 60.7 to 138.5
+     - 61.3 to 139.2
      - cost unit and result packing, over the ``res_`` pins
    * - lane 0 coefficients
      - ``u_coef_store/gen_copy[0..1].u_sram/u_macro``
-     - 139.5 to 178.0
+     - 140.2 to 178.6
      - lane 0
    * - reference
      - ``u_ref_tile/gen_bank[0..7].u_sram/u_macro``
-     - 179.0 to 335.6
+     - 179.6 to 336.3
      - lanes, span read, alignment and clamp
    * - lane 1 coefficients
      - ``u_coef_store/gen_copy[2..3].u_sram/u_macro``
-     - 336.6 to 375.1
+     - 337.3 to 375.7
      - lane 1
    * - none
      -
-     - 375.1 to 430.7
+     - 375.7 to 432.0
      - AXI slave, registers, BIST engine
 
 Channels
@@ -2033,6 +2033,171 @@ placement. The macro figure is an estimate, because the macro's Liberty view is 
      - 0%
    * - scan chains
      - 8 of 1,417 or 1,418 flops, 1 lockup latch
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells so that a functional fix can be made after the base layers are frozen, in the metal
+layers alone. The size to plan for is a change of about four flip-flops and twenty gates inside any one unit, for
+example a 4-bit register field in the AXI slave and a 4-bit compare in the loop controller. The spares stand in
+46 equal clusters spread over the logic, and ``flow/spares.tcl`` inserts them after the first global placement,
+before the scan chains are stitched and before the clock trees are built.
+
+Each cluster holds the cells below, all RVT for the lowest leakage. Two clusters give 4 flip-flops and 30 gates,
+so a change of the planned size takes the two clusters nearest to the logic that it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied to
+     - use in a change
+   * - ``SDFHx1``
+     - 2
+     - D low, SI and SE on the chain
+     - a register bit; a scan flop, so that a used spare stays on its chain and testable
+   * - ``NAND2x1``
+     - 3
+     - low
+     - any decode or compare, built from one kind of gate where needed
+   * - ``NOR2x1``
+     - 3
+     - high
+     - the same, and the reduction of a compare's differences
+   * - ``AOI22x1``
+     - 2
+     - low
+     - a 2:1 mux bit with an inverter, or an enable that holds a register
+   * - ``OAI22x1``
+     - 2
+     - high
+     - the complement form of the same terms
+   * - ``XOR2x1``
+     - 2
+     - high
+     - one bit of an equality compare
+   * - ``INVx1``
+     - 2
+     - low
+     - a polarity or a mux select
+   * - ``BUFx2``
+     - 1
+     - low
+     - a long wire or a fanout of a few loads
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+     - hold the spare inputs, and give a change its constants
+
+The x1 drive is used because a spare drives at most one cluster distance of wire (below) and a few loads. The
+spare inputs split about evenly between the two ties (19 on ``spare_NN_low``, 18 on ``spare_NN_high``), so
+neither tie net carries more than 19 pins.
+
+Clusters
+^^^^^^^^
+
+``spare_grid`` in ``flow/settings.tcl`` holds the cluster centres as groups of columns and rows, in core
+coordinates. They were set from the floorplan and from the placed units of run r06 (``runs/r06_units.png``), and
+they are denser over the control logic than over the datapath.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - y (um)
+     - logic there
+     - clusters
+     - placement area for each cluster (um2)
+   * - 10, 30, 50
+     - 10.8, 32.4, 54.0, 75.6
+     - sample selector, west end
+     - 12
+     - 430
+   * - 75, 110, 140
+     - 10.8, 32.4
+     - solver, source buffer, cost unit
+     - 6
+     - 630
+   * - 158, 176, 194
+     - 10.8, 32.4
+     - loop controller
+     - 6
+     - 415
+   * - 230, 265, 300
+     - 10.8, 32.4
+     - lanes and reference tile
+     - 6
+     - 800
+   * - 335, 355
+     - 10.8, 32.4
+     - BIST engine, AXI slave, lane 1
+     - 4
+     - 410
+   * - 388, 408, 425
+     - 10.8, 32.4, 54.0, 75.6
+     - AXI slave and lane 1, east end
+     - 12
+     - 410
+
+A cluster is numbered from 00 in that order, group by group, column by column and row by row, and its cells are
+named ``spare_NN_KIND_K`` (for example ``spare_07_nand2_2``). The script places them in three rows around the
+centre, at the free sites nearest to it, with placement status FIRM.
+
+On the placed layout of run r06 the farthest standard cell of the logic band and the ends lies 28.3 um from the
+nearest cluster centre (Manhattan distance), and 39.9 um from the second nearest. In the macro channels, whose
+4 um of rows are filled by the collars, the macro clock gates and their hold buffers, the farthest cell lies
+70.3 um from a cluster. A ``NAND2x1`` adds about 6.5 ps for each fF of load at SS (its Liberty table at a 20 ps
+input slew), and the kit's wire estimate is 0.173 fF and 32 ohm per um. The 28.3 um wire therefore costs about
+34 ps at SS (32 ps of drive into 4.9 fF and 2 ps of wire delay), and the 70.3 um wire about 93 ps. These are
+estimates from the wire model, not from an extracted change.
+
+The 46 clusters hold 874 cells and 112.0 um2, which is 1.1% of the 10,110 um2 of standard cells of run r06.
+
+A change inside a unit takes the two clusters nearest to it. A new 4-bit register at a free AXI address needs more
+than two clusters, because it also decodes the write and read addresses (about 20 gates) and merges its bits into the
+read data. It takes up to four clusters of the east end and of the BIST and AXI column, which all lie within 40 um of
+the register file. A change between units, such as a field in the AXI slave that the loop controller reads 180 um
+away, is routed through the clusters between them, whose buffers and gates serve as repeaters no more than two
+cluster gaps apart. An x1 gate reaches the kit's 320 ps slew limit at about 120 um of wire.
+
+The macro channels hold no cluster. A change to a collar or a macro clock gate there takes a spare 57 to 70 um away
+and two wires of up to 93 ps, so it suits only a path with that much slack. The reference read path, for one, has
+too little.
+
+Clocks and scan
+^^^^^^^^^^^^^^^
+
+A spare flip-flop is ungated. Its clock pin is connected to the root of the clock of the logic around it, which
+is the clock of most of the 16 nearest scan flops, and the tree builder then takes it as one more sink of that
+tree. Clusters 39 to 43, at the east end near the AXI side of the slave, thereby get ``clk_axi`` flops, and the
+other 41 get ``clk_core`` flops. The slave's register file and the BIST engine are in the core clock domain, so the
+core clusters of the east end and of the BIST and AXI column serve a register field there. A change that uses a spare flop moves only its D pin from the tie to the new logic and takes the new
+register's value from QN, which keeps its clock and chain connections. A register that needs an enable gets it
+through a spare ``AOI22x1`` in front of D, since the flop has no gate of its own.
+
+The spare flip-flops are scan flops of the same kind as the others, so ``flow/scan_stitch.tcl`` takes them into the
+chains by their place, and the eight chains stay within one flop of each other.
+
+Protection
+^^^^^^^^^^
+
+Every spare gate, every tie and both tie nets of each cluster are marked don't-touch in the database when they are
+made. Repair, resizing, buffer removal and the post-route ECO then leave them as they are, and no buffer is put on
+a tie net. Every spare cell is FIRM, so that detailed placement, the later legalizations and the filler insertion
+do not move it. The spare flip-flops are not don't-touch, because stitching, the clock tree and the buffering of
+``scan_en`` must reconnect their pins. The ``spare_cells`` check holds the final layout to this plan, the
+flip-flops' cells and places included.
+
+Metal revision
+^^^^^^^^^^^^^^
+
+Bits 7:0 of ``ID`` are the metal revision. Each bit is an instance of ``lwe_revision_bit``, which holds a
+``TIEHIx1`` and a ``TIELOx1`` and connects its output to the one of the level that its parameter gives. The two
+cells carry the keep attribute, so synthesis keeps both and does not fold their levels into the read multiplexer.
+After the first global placement ``flow/spares.tcl`` fixes the tie that drives the readers where placement put it,
+and the other tie on the next sites of the same row, so that a change of one metal connection moves the bit from
+one level to the other. Both ties and their nets are don't-touch.
 
 Layout check
 ~~~~~~~~~~~~
@@ -2353,13 +2518,29 @@ it judged. ``make checks`` goes on after a failure and fails at the end.
        logs of the sign-off run. The run must end with ``BENCH PASS``, and its
        sources must be those of the checkout.
      - 80 + 480 / ``LANES`` cycles, 320 at two lanes
-   * - ``clock_slew``
-     - Where an SDC of ``constraints/`` sets ``set_max_transition
-       -clock_path``, the slew at every pin of the clock network (buffers,
-       clock gates and clock pins) in every mode at SS, TT and FF, with the
-       sign-off run's parasitics for that corner.
-     - the SDC's limit. With no such line the check reports that it is not
-       needed.
+   * - ``spare_cells``
+     - The spare clusters in the final DEF against ``spare_grid`` and
+       ``spare_cluster``: the cells of each cluster, their masters, places and
+       FIXED status, the ties of every spare input and the open outputs, the
+       spare flops on the chains, on the ``scan_en`` tree and on an ungated
+       clock tree, the Manhattan distance from every standard cell to the
+       nearest cluster centre, and the tie that drives each revision bit.
+     - the plan's cells, within ``spare_spread`` (6 um) of the centre; reach
+       within ``spare_reach`` (30 um) in the logic band and ends and
+       ``spare_reach_channel`` (75 um) in the macro channels; chains within
+       5%; each revision bit driven by the tie of its ``METAL_REVISION``
+       level, with the twin beside it and unloaded
+   * - ``metal_revision``
+     - ``tests/revision_tb.sv`` reads ``ID`` over AXI4-Lite on the RTL and on
+       the netlist written from the layout, and on copies of that netlist in
+       which the readers of each revision bit, and of all eight at once, are
+       moved to the bit's twin tie, as the metal change would do.
+     - ``0x4C57_0100`` on the RTL and the netlist, and exactly the moved bits
+       inverted on each copy
+
+A check of the clock slew against the constraints was removed in release 1.2.
+No constraint file of the block sets a clock-path transition, so it had nothing
+to judge, and the sign-off command judges the slew at every clock pin.
 
 The scan capture check reads each flop from the bit that leaves its chain after
 the capture, undoing the inversion of every flop behind it, and finds the
