@@ -23,7 +23,7 @@ CHECKS := scan_shift scan_capture reset_xcheck macro_clock read_repeat macro_mar
 # Layout of the wrapper copy whose read data stays on the macro in test mode
 CAPTURE_BAD_BUILD ?= build/capture_bad
 
-.PHONY: checks checks-selftest capture-selftest bench_run $(addprefix check-,$(CHECKS))
+.PHONY: checks checks-selftest capture-selftest bench_run spare_map $(addprefix check-,$(CHECKS))
 
 # Run every check, even after a failure, and fail at the end
 checks:
@@ -84,6 +84,14 @@ check-metal_revision:
 
 check-spare_cells:
 	$(CHECK_PYTHON) scripts/spare_cells.py --def $(CHECK_DEF) --settings flow/settings.tcl --rtl rtl/lwe_axi_regs.sv
+
+# Map of the spare cells for the integration notes, written by the same check
+SPARE_MAP ?= build/handoff/plaice_lwe_spares.csv
+
+spare_map:
+	@mkdir -p $(dir $(SPARE_MAP))
+	$(CHECK_PYTHON) scripts/spare_cells.py --def $(CHECK_DEF) --settings flow/settings.tcl --rtl rtl/lwe_axi_regs.sv \
+	  --map $(SPARE_MAP)
 
 # One run of a bench on the RTL, named by its top and plusargs
 BENCH_TOP ?= plaice_lwe_bypass_tb
