@@ -273,6 +273,7 @@ def main():
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
     netlist = os.path.abspath(args.netlist)
+    shown = os.path.relpath(netlist, ROOT) if netlist.startswith(ROOT + os.sep) else args.netlist
     cell_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
     for path in (REGISTERS, BENCH, netlist):
         if not os.path.isfile(path):
@@ -298,7 +299,7 @@ def main():
         text = handle.read()
     ties, masters = find_ties(text)
     find_readers(text, ties)
-    step(NAME, f"found {2 * BITS} revision tie cells in {netlist} ({time.monotonic() - started:.1f} s)")
+    step(NAME, f"found {2 * BITS} revision tie cells in {shown} ({time.monotonic() - started:.1f} s)")
 
     # Plan the metal change of each bit
     changes = plan_changes(text, ties, revision)
@@ -322,7 +323,7 @@ def main():
     unconnected = [master for master in missing if not masters[master]]
     connected = [master for master in missing if masters[master]]
     if connected:
-        raise CheckError(f"no model for {', '.join(connected)} in {netlist}")
+        raise CheckError(f"no model for {', '.join(connected)} in {shown}")
 
     # Give the fill, decoupling and tap cells, which connect nothing, empty models
     physical = os.path.join(build, "physical_cells.v")
@@ -351,7 +352,7 @@ def main():
         write_change(text, changes[bit], single)
         simulate(args.sim, f"bit {bit} changed", gates + [single, BENCH], expected ^ (1 << bit),
                  os.path.join(build, f"metal_bit{bit}.log"), args.timeout, args.threads, show_command=bit == 0)
-    return (f"ID 0x{expected:08x} on the RTL and on {netlist}; the readers of each of the {BITS} revision bits "
+    return (f"ID 0x{expected:08x} on the RTL and on {shown}; the readers of each of the {BITS} revision bits "
             f"({moved} pins) moved to the twin tie flip exactly that bit, alone and all together")
 
 
