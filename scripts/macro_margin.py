@@ -65,6 +65,7 @@ def main():
         source = f"parasitics estimated from the placement of {layout}, ideal clocks"
     else:
         environment["CHECK_SPEF"] = os.path.abspath(slow_spef(args.parasitics, layout))
+        environment["CHECK_SPEF_SHOWN"] = os.path.relpath(environment["CHECK_SPEF"], os.path.dirname(HERE))
         source = f"extracted parasitics of {layout}, propagated clocks"
     step(NAME, f"timing func at SS with {source}")
     try:

@@ -21,7 +21,7 @@ if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
   read_sdc $::env(CHECK_SDC)
   set_propagated_clock [all_clocks]
-  puts "parasitics: extracted, $::env(CHECK_SPEF), propagated clocks"
+  puts "parasitics: extracted, $::env(CHECK_SPEF_SHOWN), propagated clocks"
 } else {
   read_sdc $::env(CHECK_SDC)
   source $platform_dir/setRC.tcl
