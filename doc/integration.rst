@@ -8,9 +8,10 @@ on its south edge. The ports, registers and their behavior are given in the PLAI
 the floorplan, clocking and port budgets in the PLAICE-LWE plan. These notes give what you need to place, power,
 clock, time and test the block.
 
-The measured figures come from the routed layout of run r06, a rebuild of commit c2fe18e from a clean checkout, and
-each table names its run. Release 1.1 is that layout. Besides the macro clock gates it holds repeated macro reads
-at the macro output and gates the clocks of the register banks that load only on a condition. The figures that depend on the layout are kept in
+The measured figures come from the routed layout of run r09, a rebuild of commit a2cab32 from a clean checkout, and
+each table names its run. Release 1.2 is that layout. Besides the macro clock gates, the repeated-read hold at the
+macro output and the gated register banks of release 1.1, it carries 46 clusters of spare cells and a metal
+revision in ``ID`` for a change in the metal layers alone. The figures that depend on the layout are kept in
 tables, and the last section gives the commands that measure them again.
 
 Placement
@@ -46,11 +47,11 @@ pins on M4 and M6. The top reaches each pin from outside the outline on the pin'
 of each group along its edge, measured from the origin at the southwest corner of the die. Take the exact
 positions from the LEF abstract.
 
-Release 1.1 and commit c2fe18e keep every pin where release 1.0 placed it, on the same layer and with the same
-shape. The LEF abstract of run r06 is the same file as release 1.0's, so a top that was floorplanned around release
-1.0 needs no change.
+Releases 1.1 and 1.2 keep every pin where release 1.0 placed it, on the same layer and with the same shape. The
+LEF abstract of run r09 is the same file as release 1.0's, so a top that was floorplanned around release 1.0 needs
+no change.
 
-.. list-table:: Pin spans, unchanged since release 1.0 (run r06, commit c2fe18e)
+.. list-table:: Pin spans, unchanged since release 1.0 (run r09, commit a2cab32)
    :header-rows: 1
    :widths: 20 10 22 48
 
@@ -138,7 +139,7 @@ inside the outline and are not pins, so you connect to the block on M9 only. Con
 with your own straps of the same width at the same x, and keep your M8 straps on the same 21.6 um pitch, in line
 with the block's, so that the grid stays regular across the block.
 
-.. list-table:: Supply straps, x and y from the die origin (run r06, commit c2fe18e)
+.. list-table:: Supply straps, x and y from the die origin (run r09, commit a2cab32)
    :header-rows: 1
    :widths: 10 10 40 40
 
@@ -166,12 +167,14 @@ with the block's, so that the grid stays regular across the block.
 The static IR drop inside the block is limited to 3% of the supply on each rail. It is measured from the M9 pins,
 with ideal supplies there and every macro at 2.5 mW, as in BIST, where all of them are accessed every cycle. That
 3% is the block's share of the IR budget. The drop in the chip's grid down to the M9 pins adds to it, so your grid
-must keep its own drop within the chip's budget less 3%. In run r06 (commit c2fe18e) the block's drop was 0.96% on
-``VDD`` (6.7 mV) at a macro clock gate and 0.91% on ``VSS`` (6.4 mV) at a macro clock buffer. Both lie in the pin
-channel between the two coefficient macros of lane 0 (positions 5 and 6 of the macro row).
+must keep its own drop within the chip's budget less 3%. In run r09 (commit a2cab32) the block's drop was 0.90% on
+``VDD`` (6.3 mV) and 0.89% on ``VSS`` (6.2 mV), both at a buffer of the macro clock trunk at x 354.8 um, at the top of
+the pin channel between the two coefficient macros of lane 1 (positions 15 and 16 of the macro row).
 
-In run r06 (commit c2fe18e) the block drew 59.4 mW at TT on the sustained workload of the testbench, in ``func``
-at 943 ps and 1886 ps, and run r08 (commit f7ee813, release 1.1) gave the same figure on the same layout. With the macro clock gates alone it drew 62.2 mW on the same workload (run r04), and
+In run r09 (commit a2cab32) the block drew 60.1 mW at TT on the sustained workload of the testbench, in ``func``
+at 943 ps and 1886 ps. Release 1.1 drew 59.4 mW (runs r06 and r08), and the 0.7 mW more come mostly from the clock
+network, which now also drives the 92 ungated spare flip-flops. With the macro clock gates alone it drew 62.2 mW
+on the same workload (run r04), and
 release 1.0, whose macros were
 clocked on every edge, 99.4 mW. Against run r04, the part that the macros' Liberty view charges fell from 11.2 to
 9.6 mW, because a repeated read no longer clocks its macro, and the registers fell from 5.2 to 4.2 mW with the gated
@@ -179,22 +182,22 @@ banks. The figure is an estimate, because most of it rests on the macro figures.
 view only, and the sign-off power analysis adds to that view's own power the 2.5 mW that the specification gives
 for a macro accessed every cycle. It adds it for each of the 16 macros whatever its accesses, so that part is 40 mW
 in every run and falls neither with the gated clocks nor with the skipped reads. The block's power goal therefore
-bounds the sign-off figure less those 40 mW, 19.4 mW in run r08 against a goal of 29.7 mW.
+bounds the sign-off figure less those 40 mW, 20.1 mW in run r09 against a goal of 29.7 mW.
 
-.. list-table:: Power at TT, workload, from the sign-off run (run r06, commit c2fe18e)
+.. list-table:: Power at TT, workload, from the sign-off run (run r09, commit a2cab32)
    :header-rows: 1
    :widths: 60 20
 
    * - part
      - mW
-   * - standard cells (clock network 3.1, registers 4.2, logic 2.4)
-     - 9.8
+   * - standard cells (clock network 3.6, registers 4.3, logic 2.6)
+     - 10.5
    * - macros, from the typical Liberty view (estimate)
      - 9.6
    * - macros, 2.5 mW for each of 16 (estimate)
      - 40.0
    * - total (estimate, parts rounded)
-     - 59.4
+     - 60.1
 
 Power for planning
 ~~~~~~~~~~~~~~~~~~
@@ -214,8 +217,8 @@ it is accessed (see "Clocks"), so the two counts are equal. The rates are averag
 be accessed up to about 6% more often, which adds at most 0.4 mW. During a BIST run every macro is accessed in
 every cycle, so the estimate then gives the macros 40 mW.
 
-The two tables are generated by ``make macro_power`` from the sign-off run r08 (commit f7ee813, release 1.1).
-Runs r06 and r07 give the same tables. The last column of the first table is the power of the macros' own Liberty view,
+The two tables are generated by ``make macro_power`` from the sign-off run r09 (commit a2cab32, release 1.2).
+The macro rows are those of release 1.1 (run r08). The last column of the first table is the power of the macros' own Liberty view,
 which the sign-off figure includes and the estimate replaces. By default the command reads the sign-off run in
 ``build/signoff/plaice_lwe``, and ``make macro_power MACRO_POWER_RUN=<folder>`` reads another.
 
@@ -261,13 +264,13 @@ which the sign-off figure includes and the estimate replaces. By default the com
    * - part
      - mW
    * - rest of the block, from the sign-off power report
-     - 9.80
+     - 10.47
    * - macros, estimate from their accesses
      - 7.93
    * - planning figure
-     - 17.73
+     - 18.41
    * - sign-off figure, with the Liberty view and 2.5 mW for each macro
-     - 59.42
+     - 60.10
 
 Clocks
 ------
@@ -281,15 +284,16 @@ the two pins lie on different edges, ``clk_core`` at the south center and ``clk_
 
 The block's own trees are balanced against each other. When the trees are built, the AXI root is delayed until its
 mean arrival at SS matches the core tree's. On the routed layout, equal arrival at the two pins gives mean
-arrivals at the registers 6.7 ps apart at SS, 304.3 ps for ``clk_core`` and 311.0 ps for ``clk_axi`` (run r06,
-commit c2fe18e). The table gives the rising-edge arrival at the register clock pins of each clock and, apart, at the
+arrivals at the registers 15.9 ps apart at SS, 298.4 ps for ``clk_core`` and 314.3 ps for ``clk_axi`` (run r09,
+commit a2cab32). That is within the 20 ps that the constraints allow between the two clocks, and sign-off timed every
+crossing path with it. The table gives the rising-edge arrival at the register clock pins of each clock and, apart, at the
 16 macro clock pins, measured from each pin driven by a ``BUFx4_ASAP7_75t_R`` as in the constraints, with the
 extracted parasitics and without the 5% OCV derate of the constraints. The ``clk_core`` register rows include the
 lockup latch. Balance your tree to the mean of each clock's registers, because the block's port budgets count from
 the mean clock arrival at its registers. The hand-off SDC files hold that mean with the 5% OCV derate, the late
-arrival in each ``-max`` and the early one in each ``-min`` (319.6 and 273.2 ps for ``clk_core`` at SS).
+arrival in each ``-max`` and the early one in each ``-min`` (313.3 and 267.8 ps for ``clk_core`` at SS).
 
-.. list-table:: Clock insertion delay, ps (run r06, commit c2fe18e, make insertion)
+.. list-table:: Clock insertion delay, ps (run r09, commit a2cab32, make insertion)
    :header-rows: 1
    :widths: 10 14 22 14 12 12 12
 
@@ -303,81 +307,77 @@ arrival in each ``-max`` and the early one in each ``-min`` (319.6 and 273.2 ps 
    * - SS
      - ``clk_core``
      - registers
-     - 12,376
-     - 292.5
-     - 304.3
-     - 315.1
+     - 12,458
+     - 286.9
+     - 298.4
+     - 312.3
    * - SS
      - ``clk_core``
      - macros
      - 16
-     - 300.2
-     - 304.8
-     - 310.0
+     - 288.7
+     - 293.2
+     - 298.4
    * - SS
      - ``clk_axi``
      - registers
-     - 103
-     - 310.5
-     - 311.0
-     - 311.7
+     - 113
+     - 311.9
+     - 314.3
+     - 315.5
    * - TT
      - ``clk_core``
      - registers
-     - 12,376
-     - 217.0
-     - 226.9
-     - 235.2
+     - 12,458
+     - 213.5
+     - 221.8
+     - 231.7
    * - TT
      - ``clk_core``
      - macros
      - 16
-     - 219.9
-     - 223.4
-     - 227.6
+     - 209.8
+     - 214.6
+     - 219.4
    * - TT
      - ``clk_axi``
      - registers
-     - 103
-     - 228.9
-     - 229.4
-     - 229.8
+     - 113
+     - 229.9
+     - 231.6
+     - 232.7
    * - FF
      - ``clk_core``
      - registers
-     - 12,376
-     - 174.1
-     - 182.9
-     - 190.5
+     - 12,458
+     - 170.6
+     - 178.8
+     - 187.6
    * - FF
      - ``clk_core``
      - macros
      - 16
-     - 174.7
-     - 177.5
-     - 181.0
+     - 165.9
+     - 170.7
+     - 175.4
    * - FF
      - ``clk_axi``
      - registers
-     - 103
-     - 180.2
-     - 180.8
-     - 181.1
+     - 113
+     - 181.2
+     - 182.6
+     - 183.7
 
 The kit has one set of extraction rules, so the three corners differ only in their cell delays.
 
 The 16 macro clocks leave the core tree at one point and run along the foot of the macro row as a trunk of
 buffers, in which every path from the trunk's root to a gate has the same length and the same number of buffers.
 Behind the trunk each macro has a clock gate of its own and one buffer that drives its clock pin. At SS the macro
-clock pins see the edge between 300.2 and 310.0 ps, a spread of 9.8 ps, and their mean is 0.5 ps later than the
-registers' (run r06, commit c2fe18e, ``make insertion`` on the routed layout with extracted parasitics). With the
-5% OCV derate of the sign-off timing on both sides, the macros see it between 315.1 and 325.7 ps late against a
-register mean of 319.8 ps, and between 270.7 and 280.4 ps early against 273.4 ps. The macro paths are timed and
-closed inside the block with these arrivals and need nothing from you.
-
-Note that the clock tree stage's own report shows the macros about 20 ps after the registers. It prints the
-macros' derated late arrival beside a register figure that averages the derated early and late arrivals, so the
-two figures are on different bases. Compare arrivals on one basis only, as ``make insertion`` does.
+clock pins see the edge between 288.7 and 298.4 ps, a spread of 9.7 ps, and their mean is 5.2 ps earlier than the
+registers' (run r09, commit a2cab32, ``make insertion`` on the routed layout with extracted parasitics). The macro
+paths are timed and closed inside the block with these arrivals and need nothing from you. The clock tree stage's
+own report gives the same figures on the same basis, the corner's delays without the derates, with wires estimated
+from the placement.
 
 Every macro clock is gated. Outside test mode a macro sees a rising edge only in the core cycles in which it is
 accessed, by a functional read or write, a coefficient commit or a March C- operation, and in no other cycle. In
@@ -475,7 +475,7 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chains shift at 100
 polarity from ``scan_in[i]`` to ``scan_out[i]``. The port budgets of the scan pins (4.0 ns in and out on the
 10 ns scan clock) are given in the PLAICE-LWE plan, section "Port budgets".
 
-.. list-table:: Scan chains (run r06, commit c2fe18e)
+.. list-table:: Scan chains (run r09, commit a2cab32)
    :header-rows: 1
    :widths: 8 12 40 20 20
 
@@ -485,51 +485,49 @@ polarity from ``scan_in[i]`` to ``scan_out[i]``. The port budgets of the scan pi
      - lockup latch
      - end to end
    * - 0
-     - 1,560
+     - 1,571
      - ``clk_core``
      - none
-     - not inverted
+     - inverted
    * - 1
-     - 1,560
+     - 1,571
      - ``clk_core``
      - none
-     - not inverted
+     - inverted
    * - 2
-     - 1,560
+     - 1,571
      - ``clk_core``
      - none
-     - not inverted
+     - inverted
    * - 3
-     - 1,560
+     - 1,571
      - ``clk_core``
      - none
-     - not inverted
+     - inverted
    * - 4
-     - 1,559
+     - 1,571
      - ``clk_core``
      - none
      - inverted
    * - 5
-     - 1,559
+     - 1,571
      - ``clk_core``
      - none
      - inverted
    * - 6
-     - 1,559
+     - 1,571
      - ``clk_core``
      - none
      - inverted
    * - 7
-     - 1,559
-     - ``clk_core`` (1,456 flops), then ``clk_axi`` (103 flops)
-     - ``scan_lockup_0``, on ``clk_core``, after flop 1,456
+     - 1,571
+     - ``clk_core`` (1,458 flops), then ``clk_axi`` (113 flops)
+     - ``scan_lockup_0``, on ``clk_core``, after flop 1,458
      - inverted
 
 Every flop is in a chain except the two flops of the ``bist_start`` synchronizer (``u_bist_sync``), which follow
-``bist_start`` on every core clock edge. The chains hold 12,476 flops, among them the 64-bit bypass register of
-every macro (below). That is 108 flops more than in run r04, the ``held_addr`` and ``held_valid`` registers of the
-repeated-read hold in the twelve wrappers of the reference banks and the coefficient copies. Chains 4 to 7 now have
-an odd length, so they invert.
+``bist_start`` on every core clock edge. The chains hold 12,568 flops, among them the 64-bit bypass register of
+every macro (below) and the 92 spare flip-flops. Every chain has 1,571 flops, an odd number, so every chain inverts.
 
 Test mode at the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,14 +561,14 @@ taken only while the estimator and the streams are idle, and is otherwise refuse
 ``STATUS``, ``BIST_FAIL`` (0x030) and ``BIST_CYCLES`` (0x034) hold the result until the next run or a core reset.
 The run takes 2,564 core cycles from its start to ``bist_done``, which ``BIST_CYCLES`` reads, and 2,568 from the
 ``CTRL`` write, against the limit of 3,000. The sign-off testbench measured 2,565 cycles from the response to the
-``CTRL`` write in run r06 (commit c2fe18e). A run overwrites every macro, so you must load the coefficients, a
+``CTRL`` write in run r09 (commit a2cab32). A run overwrites every macro, so you must load the coefficients, a
 tile and a source block again afterwards. The PLAICE-LWE interface specification, section "Memory BIST", gives the
 full behavior.
 
 Each bit of ``BIST_FAIL`` belongs to one macro. Position 1 is the west end of the macro row, and every macro spans
 y 44.4 to 86.4 um.
 
-.. list-table:: BIST_FAIL bits (run r06, commit c2fe18e)
+.. list-table:: BIST_FAIL bits (run r09, commit a2cab32)
    :header-rows: 1
    :widths: 8 52 14 26
 
@@ -643,6 +641,72 @@ y 44.4 to 86.4 um.
      - 16
      - 358.992 to 375.712
 
+Spare cells and metal changes
+-----------------------------
+
+The block carries 46 clusters of spare cells for a functional change after its base layers are frozen, and the low
+byte of ``ID`` is a metal revision. ``views/plaice_lwe_spares.csv`` lists every spare cell with its cluster, kind,
+cell, origin from the die origin and the net that holds its inputs. ``make spare_map`` writes it from the routed
+layout (run r09).
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+   :widths: 28 30 12 30
+
+   * - x of the centres (um, die)
+     - y of the centres (um, die)
+     - clusters
+     - over
+   * - 10.5, 30.5, 50.5
+     - 11.3, 32.9, 54.5, 76.1
+     - 00 to 11
+     - sample selector
+   * - 75.5, 110.5, 140.5
+     - 11.3, 32.9
+     - 12 to 17
+     - solver, source buffer, cost unit
+   * - 158.5, 176.5, 194.5
+     - 11.3, 32.9
+     - 18 to 23
+     - loop controller
+   * - 230.5, 265.5, 300.5
+     - 11.3, 32.9
+     - 24 to 29
+     - lanes and reference tile
+   * - 335.5, 355.5
+     - 11.3, 32.9
+     - 30 to 33
+     - BIST engine, AXI slave, lane 1
+   * - 388.5, 408.5, 425.5
+     - 11.3, 32.9, 54.5, 76.1
+     - 34 to 45
+     - AXI slave and lane 1
+
+Each cluster holds two ``SDFHx1`` flip-flops, three ``NAND2x1``, three ``NOR2x1``, two ``AOI22x1``, two
+``OAI22x1``, two ``XOR2x1``, two ``INVx1``, one ``BUFx2``, one ``TIEHIx1`` and one ``TIELOx1``, all RVT. A cell is
+named ``spare_NN_KIND_K``, and the ties drive the nets ``spare_NN_high`` and ``spare_NN_low``. Every gate input is on
+one of them, and every gate output is open. The flip-flops of clusters 39 to 43 are clocked by ``clk_axi``, the
+others by ``clk_core``. All are ungated leaves of their clock tree, with D on ``spare_NN_low`` and SI, SE and QN in a
+scan chain. The cells are fixed in place, and the gates and ties are don't-touch in the database.
+
+To make a change in metal:
+
+- Synthesize the changed RTL and find the logic that it adds. Take the spares of the two clusters nearest to it,
+  or of up to four clusters of the east end for a new AXI register.
+- Cut each used gate input from its tie net and connect it to the new signal. Connect the output to its loads.
+- For a register bit, move the spare flip-flop's D from ``spare_NN_low`` to the new next-state logic and take the
+  value from QN, which is inverted (``SDFHx1`` has no Q). Leave CLK, SI, SE and the QN connection to the next SI as
+  they are, so the clock tree and the chain stay whole. An enable or a synchronous reset goes in front of D through
+  an ``AOI22x1``.
+- Route a signal between units through the clusters between them, buffering at least every 70 um.
+- Keep the change off the macro channels where you can. Their cells lie up to 70 um from a cluster, which costs
+  about 93 ps at SS for each wire.
+- Raise the metal revision. For each bit that changes, move the wire of ``u_axi_regs.gen_revision[k].u_bit`` from
+  the output of ``u_tie_low`` to ``u_tie_high``, which stands on the next sites of the same row.
+
+Write the RTL change as a patch, rebuild the layout only up to the routed database of this release, and sign the
+change off with a configuration of its own that holds the base layers, the pins and the outline frozen.
+
 Timing views
 ------------
 
@@ -707,14 +771,14 @@ functional constraints without the ports' driving cells, so your own drivers and
 session of the plain timer that reads only the kit's Liberty of the corner, ``plaice_lwe.v``, that corner's SPEF
 and the mode's SDC. It writes the worst slacks and the number of clocked registers to ``build/handoff/timing.txt``,
 and it fails where a register has no rising clock edge. To time ``shift``, read the netlist, the corner's SPEF and
-``plaice_lwe_shift.sdc`` as you would for the other modes. Every one of the 12,494 registers, the 16 macros among
+``plaice_lwe_shift.sdc`` as you would for the other modes. Every one of the 12,586 registers, the 16 macros among
 them, is then clocked. The file holds the SE pin of every scan flop at 1 in place of ``scan_en`` and leaves
 ``test_mode`` free, so it times more paths than sign-off does in ``shift``. This is needed because either pin held
 at 1 holds some of the kit's clock gates open. A timer that turns off a gate's default clock arc while one of its
 conditional arcs applies then passes only the falling edge to the registers behind the gate. If your timer passes
 both edges through an open gate, you can add ``set_case_analysis 1`` on both ports after reading the file.
 
-.. list-table:: Stand-alone timing of the hand-off views, worst slack in ps (run r06, commit c2fe18e, make
+.. list-table:: Stand-alone timing of the hand-off views, worst slack in ps (run r09, commit a2cab32, make
    handoff_timing)
    :header-rows: 1
    :widths: 14 14 18 18 36
@@ -726,34 +790,34 @@ both edges through an open gate, you can add ``set_case_analysis 1`` on both por
      - clocked registers
    * - ``func``
      - SS
-     - +21.9
-     - +36.7
-     - 12,494 of 12,494
+     - +28.6
+     - +39.4
+     - 12,586 of 12,586
    * - ``func``
      - FF
-     - +267.8
+     - +269.1
      - +15.1
-     - 12,494 of 12,494
+     - 12,586 of 12,586
    * - ``bist``
      - SS
-     - +21.9
-     - +36.7
-     - 12,494 of 12,494
+     - +28.6
+     - +39.4
+     - 12,586 of 12,586
    * - ``bist``
      - FF
-     - +267.8
+     - +269.1
      - +15.1
-     - 12,494 of 12,494
+     - 12,586 of 12,586
    * - ``shift``
      - SS
-     - +605.0
-     - +36.7
-     - 12,494 of 12,494
+     - +622.8
+     - +39.4
+     - 12,586 of 12,586
    * - ``shift``
      - FF
-     - +789.9
-     - +15.1
-     - 12,494 of 12,494
+     - +794.1
+     - +15.0
+     - 12,586 of 12,586
 
 Every output is driven by a register through inverters and buffers alone, and no timed path runs from an input to
 a macro or to a macro clock gate, from a macro to an output or from an input to an output. This was checked at SS in
@@ -764,7 +828,7 @@ view. What does rest on it is every path into or out of a macro inside the block
 macro clock gate, which the block's constraints derate by 10% at every corner and which must keep 47 ps of setup
 slack, and the power and IR figures above. These figures are estimates.
 
-.. list-table:: Worst setup slack of the macro paths at SS, estimate (run r06, commit c2fe18e)
+.. list-table:: Worst setup slack of the macro paths at SS, estimate (run r09, commit a2cab32)
    :header-rows: 1
    :widths: 20 52 12 16
 
@@ -773,23 +837,23 @@ slack, and the power and IR figures above. These figures are estimates.
      - end points
      - slack (ps)
    * - into the macros
-     - ``u_coef_store.commit_valid`` to ``u_coef_store.gen_copy[1].u_sram.u_macro/ce_in``
+     - ``u_coef_store.commit_word[30]`` to ``u_coef_store.gen_copy[1].u_sram.u_macro/wd_in[30]``
      - 1,184
-     - 170.3
+     - 175.6
    * - into the macro clock gates' enables
-     - ``u_coef_store.commit_valid`` to ``u_coef_store.gen_copy[1].u_sram.u_macro_gate.u_icg/ENA``
+     - ``u_coef_store.commit_valid`` to ``u_coef_store.gen_copy[0].u_sram.u_macro_gate.u_icg/ENA``
      - 16
-     - 100.0
+     - 121.3
    * - out of the macros
-     - ``u_ref_tile.gen_bank[1].u_sram.u_macro/rd_out[15]`` to ``u_ref_tile.span_data[103]``
+     - ``u_ref_tile.gen_bank[1].u_sram.u_macro/rd_out[31]`` to ``u_ref_tile.span_data[71]``
      - 440
-     - 85.6
+     - 74.3
 
-The project check ``macro_margin`` measured all three with the sign-off extraction of the final layout of run r06
+The project check ``macro_margin`` measured all three with the sign-off extraction of the final layout of run r09
 and the clock arrivals of its built trees.
 
-Hold at FF is thin. In run r06 sign-off found +13.7 ps at FF in ``func``, ``bist`` and ``shift`` alike, on one path
-between two registers of lane 1, with the minimum input delay of every port at 0. Keep your own hold margin on the
+Hold at FF is thin. In run r09 sign-off found +13.8 ps at FF in ``func``, ``bist`` and ``shift`` alike, on one path
+between two registers of the sample selector, with the minimum input delay of every port at 0. Keep your own hold margin on the
 paths into the block.
 
 Updating the figures
