@@ -2256,13 +2256,13 @@ spread of the sixteen gated clocks comes from what the tree builder adds to the 
 share their loads, and the root buffers behind the gates, described below) and from the places that legalization
 gives the buffers. Run r04 measured 299.9 to 309.5 ps at SS and 173.2 to 177.8 ps at FF (``make insertion``,
 nominal delays), with the registers' mean at 297.7 and 177.1 ps, and run r06 300.2 to 310.0 ps and 174.7 to
-181.0 ps, with the registers' mean at 304.3 and 182.9 ps, the same figures in run r07. These nominal figures on the
-routed layout are the ones to quote. The clock tree stage's own report shows the macros about 20 ps after the
-registers, because it prints the macros' derated late arrival beside the midpoint of the registers' derated early
-and late arrivals, which is the reference that the sign-off helper gives the port budgets after the constraints
-are read again. Of that offset, 15.3 ps is the late derate and 7.9 ps the lower early arrival in the midpoint. On
-one basis the macros are 2.1 ps before the registers after the clock trees and 0.5 ps after them once routed. The
-trunk root hangs on
+181.0 ps, with the registers' mean at 304.3 and 182.9 ps, the same figures in run r07. Run r09, with the spare
+flip-flops among the registers, measured 288.7 to 298.4 ps at SS and 165.9 to 175.4 ps at FF, with the registers'
+mean at 298.4 and 178.8 ps. These nominal figures on the routed layout are the ones to quote. The clock tree
+stage's own report gives the same figures on the same basis, without the derates, with wires estimated from the
+placement. In run r09 it gave the macros 300.4 to 306.0 ps at SS against a register mean of 311.7 ps. Up to
+release 1.1 that report printed the macros' derated late arrival beside the midpoint of the registers' derated
+early and late arrivals, and so showed the macros about 20 ps after the registers. The trunk root hangs on
 ``clk_core`` like a register, and the tree builder balances it against the registers by the delay behind it. The
 tree builder then adds a root buffer behind each gate, as it does behind every gate, which drives the macro pin
 within the slew aim. That buffer is not in the balance, so the script raises the trunk root one level up the core
