@@ -483,9 +483,11 @@ project check.
      - The revision flip is one connection from the tie's M1 pin, through V1 and M2. Where the router has put another
        net's M2 over the twin tie's pin, the change must also move that net.
      - low
-     - None. The twin tie stands beside its pair in the same row. Whether its pin is free on the final layout was
-       not checked. Open.
-     - none
+     - None. The twin tie stands beside its pair in the same row. On the layout of run r09 a probe read the M2
+       wires over each twin's output pin from the final DEF: 1 to 4 of the 5 M2 tracks over it are free (bit 2 has
+       1), and on bits 0 to 2 the bit's own net already runs over it. The probe counts straight M2 wires only and is
+       not part of the project.
+     - probe on run r09
    * - DR-63
      - The plan's cluster table headed its placement areas as logic areas, and its macro row table gave x on the
        430.16 um core of an earlier netlist, not the frozen 431.46 um core.
