@@ -514,8 +514,8 @@ runs and the extra bench ``plaice_lwe_macro_access_tb``. They are arguments, not
 
 With the tests below, the default draw caught 30 of 30 mutants over all modules and 19 of 20 in control logic,
 seed 2 caught 25 of 30 and 19 of 20, and seed 3 caught 28 of 30 and 16 of 20. The two review draws were run again
-on commit 04d662c (release 1.1) with the project's configuration, which now includes every bench run, and gave
-the same counts and the same survivors. Seed 2's 25 of 30 is below the
+on commit 04d662c (release 1.1) and on the RTL of release 1.2 (commit a2cab32) with the project's configuration,
+which now includes every bench run, and gave the same counts and the same survivors each time. Seed 2's 25 of 30 is below the
 26 of 30 that the bars ask of the default draw; its five survivors over all modules are in DR-51.
 
 .. list-table::

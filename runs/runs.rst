@@ -114,7 +114,29 @@ not judged and shows as a dash. Figures that rest on the typical-only macro view
      - 54,380 synthesized, 66,072 placed
      - 10,110 in cells, 58.0% with the macros
      - ``r08_power_goal_and_bench.rst``
+   * - r09a
+     - 7856370
+     - spare clusters and metal revision, whole sign-off from a clean clone: ``SIGNOFF FAIL`` on ``rebuilt`` alone,
+       the committed views being release 1.1's
+     - +34.9 (sign-off)
+     - 0
+     - +13.8 at FF
+     - 0
+     - 0
+     - 55,211 synthesized, 68,483 placed
+     - 10,380 in cells, 58.8% with the macros
+     - ``r09_spare_cells.rst``
+   * - r09
+     - a2cab32
+     - r09a with the views written again, same final DEF, whole sign-off from a clean clone: ``SIGNOFF PASS``
+     - +34.9 (sign-off)
+     - 0
+     - +13.8 at FF
+     - 0
+     - 0
+     - 55,211 synthesized, 68,483 placed
+     - 10,380 in cells, 58.8% with the macros
+     - ``r09_spare_cells.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/plaice_lwe.toml --record`` and holds the main figures of the
-last recorded run (r08, equal to r06's and r07's, with ``power_less_fixed_macro_mw`` added), which every later
-sign-off run is held to within 2%.
+last recorded run (r09), which every later sign-off run is held to within 2%.
