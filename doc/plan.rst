@@ -2009,7 +2009,7 @@ and the cell pins. Repairs run at the SS corner and never choose SLVT cells, bec
 35% of the cells and synthesis places them. ``build/flow/reports/3_place.rpt`` gives the worst setup slack and
 TNS with the scan flops, the clock gates, the derates and the uncertainty of the constraints, the reference read
 path from the bank macros to the first register beyond the collars, the worst stage of the solver and the cell
-count by threshold voltage. ``build/flow/placed.png`` shows the placed layout.
+count by threshold voltage. ``build/flow/placed.png`` shows the placed layout, with the spare clusters framed in red by ``flow/mark_spares.py``.
 
 The frozen RTL gave the figures below after placement (run r02), with ideal clocks and wires estimated from the
 placement. The macro figure is an estimate, because the macro's Liberty view is typical only.

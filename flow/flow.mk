@@ -251,16 +251,24 @@ handoff_timing: handoff $(HANDOFF_TIMING_LOGS)
 	@mv $(HANDOFF_BUILD)/timing.txt.new $(HANDOFF_BUILD)/timing.txt
 	@cat $(HANDOFF_BUILD)/timing.txt
 
-# Draw the placed and the routed layout
-$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/3_place.odb $(FLOW_SCRIPTS)/picture.tcl
-	FLOW_PICTURE=placed FLOW_PICTURE_DEF=3_place QT_QPA_PLATFORM=offscreen \
+# Draw the placed and the routed layout, and frame the spare clusters on each
+PICTURE_MARGIN := 2.0
+
+$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/3_place.odb $(FLOW_SCRIPTS)/picture.tcl $(FLOW_SCRIPTS)/mark_spares.py
+	FLOW_PICTURE=placed FLOW_PICTURE_DEF=3_place FLOW_PICTURE_MARGIN=$(PICTURE_MARGIN) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl \
 	  > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+	$(KLAYOUT) -zz -r $(FLOW_SCRIPTS)/mark_spares.py -rd def_file=$(FLOW_BUILD)/3_place.def \
+	  -rd png_in=$(FLOW_BUILD)/placed_plain.png -rd png_out=$@ -rd margin=$(PICTURE_MARGIN) \
+	  >> $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 
-$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/5_route.odb $(FLOW_SCRIPTS)/picture.tcl
-	FLOW_PICTURE=routed FLOW_PICTURE_DEF=5_route QT_QPA_PLATFORM=offscreen \
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/5_route.odb $(FLOW_SCRIPTS)/picture.tcl $(FLOW_SCRIPTS)/mark_spares.py
+	FLOW_PICTURE=routed FLOW_PICTURE_DEF=5_route FLOW_PICTURE_MARGIN=$(PICTURE_MARGIN) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl \
 	  > $(FLOW_BUILD)/routed_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }
+	$(KLAYOUT) -zz -r $(FLOW_SCRIPTS)/mark_spares.py -rd def_file=$(FLOW_BUILD)/5_route.def \
+	  -rd png_in=$(FLOW_BUILD)/routed_plain.png -rd png_out=$@ -rd margin=$(PICTURE_MARGIN) \
+	  >> $(FLOW_BUILD)/routed_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }
 
 # Draw the placed cells in one color for each unit
 $(FLOW_BUILD)/units.png: $(FLOW_BUILD)/3_place.odb $(FLOW_SCRIPTS)/unit_picture.py

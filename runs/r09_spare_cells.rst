@@ -111,7 +111,8 @@ combinational rise follows the larger netlist.
 
 Sign-off judged every spare cell with the rest. ``structure`` and ``equiv`` passed with no entry for them, since
 the spare outputs are open and the spare flip-flops drive only scan inputs, which the functional comparison holds
-off. The unit picture ``r09_units.png`` frames each cluster and the revision ties in red.
+off. The unit picture ``r09_units.png`` frames each cluster and the revision ties in red, and so does the layout
+picture ``r09_routed.png``, which was drawn again from r09's routed DEF once the flow marked the clusters.
 
 The review draws of the mutation check, ``--seed 2`` and ``--seed 3`` with every bench, were run again on the RTL
 of this release. They gave the counts and survivors of release 1.1: seed 2 caught 25 of 30 and 19 of 20, seed 3
@@ -125,5 +126,3 @@ Not checked
 - A probe outside the project read the M2 wires over the output pin of each unused revision tie: 1 to 4 of its 5
   M2 tracks are free. No project check holds this (DR-62).
 - The macro channels hold no cluster, and their cells lie up to 70.3 um from one (DR-57).
-- The layout picture ``r09_routed.png`` does not mark the clusters. The layout picture command cannot highlight
-  cells without a display.
