@@ -277,7 +277,8 @@ until ``res_ready`` takes it. Backpressure stops the estimation once one finishe
      - samples used by the best model (the first candidate's when none was valid)
    * - 219:216
      - ``candidates``
-     - candidates evaluated, 1 to 9 (the first candidate counts even when its subset is empty)
+     - candidates evaluated, 1 to 9 and at most the candidate limit (the first candidate counts even when its
+       subset is empty)
    * - 223:220
      - ``blk``
      - block position, from the header
@@ -325,8 +326,8 @@ register returns 0 with OKAY. A sticky flag whose event comes in the same cycle 
    * - 0x000
      - ``ID``
      - RO
-     - 31:8 block code and release ``0x4C5701``, 7:0 metal revision (0 in this release), so the register reads
-       ``0x4C57_0100``
+     - 31:8 block code and release ``0x4C5701``, 7:0 metal revision (1 in release 1.3), so the register reads
+       ``0x4C57_0101``
    * - 0x004
      - ``CONFIG``
      - RO
@@ -345,7 +346,8 @@ register returns 0 with OKAY. A sticky flag whose event comes in the same cycle 
    * - 0x010
      - ``THRESH``
      - RW
-     - 7:0 outlier threshold on the MV distance, 1/8 pixel, reset value 16
+     - 7:0 outlier threshold on the MV distance, 1/8 pixel, reset value 16. 11:8 ``MAX_CANDIDATES``, the
+       candidate limit, reset value 9. 31:12 reserved, read 0.
    * - 0x020
      - ``COEF_INDEX``
      - RW
@@ -376,6 +378,28 @@ The metal revision in ``ID`` bits 7:0 is not a register. Each bit is taken from 
 each level, placed side by side, and the bit reads the level of the one that its wire is connected to. A change
 in the metal layers alone can move that wire to the other tie, so a later metal revision of the block reads a new
 value there while every other register stays as described here.
+
+Release 1.2, the base layers of release 1.3, reads ``0x4C57_0100`` in ``ID`` and has no ``MAX_CANDIDATES``
+field: its ``THRESH`` bits 31:8 read 0 and writes to them are ignored, and every block is limited to 9 candidates
+only by its samples.
+
+Candidate limit
+~~~~~~~~~~~~~~~
+
+``THRESH.MAX_CANDIDATES`` bounds the candidates of each block, the first one included, so that a faster encoder
+preset can trade estimation effort for warp cycles. The loop still ends earlier where the samples end it (no sample
+left to remove, or one sample kept). The values 1 to 9 are the limit, and 0 and 10 to 15 act as 9 but read back as
+written. At 0 and at 9 every result equals that of a block without the field.
+
+The decision to evaluate another candidate is taken in the core cycle in which the cost of the current candidate
+arrives. Candidate ``n`` (the first is 1) is the last one when ``n`` is at least the limit. The field is held in the
+AXI domain and retimed by one core register stage before the decision reads it. A write that is answered with
+``s_axi_bvalid`` on AXI edge ``e`` therefore governs every decision taken in a core cycle that starts at or after
+the first core edge after ``e``, and the decisions in earlier cycles use the old value.
+
+Change the field only while ``STATUS.busy`` is 0. A write while a block is in flight changes the limit for the
+decisions that follow it, so that block still gets between 1 and 9 candidates, and at least as many as it had
+evaluated when the new value applied.
 
 Tap ``k`` of a coefficient word is a signed byte in bits ``8k+7:8k`` of the 64-bit word (``COEF_LO`` holds bits
 31:0). ``STATUS.coef_ready`` is set when phase 192 is committed, and cleared by a core reset and by a BIST run.
@@ -469,9 +493,9 @@ and overlap in any way.
        readies at the next AXI edge. An AXI access already accepted completes with its normal response before the
        core units enter reset, on the seventh core edge after the assertion. Coefficients, tile, source blocks, blocks in progress,
        the result register, status and BIST results are cleared, and ``res_valid`` falls. AXI registers
-       (``THRESH``) keep their values. Each north stream then discards up to its next ``*_last``.
+       (``THRESH`` with ``MAX_CANDIDATES``) keep their values. Each north stream then discards up to its next ``*_last``.
    * - AXI alone
-     - the AXI readies and valids fall on the third AXI edge after the assertion, ``THRESH`` returns to 16, and
+     - the AXI readies and valids fall on the third AXI edge after the assertion, ``THRESH`` returns to 16 with ``MAX_CANDIDATES`` at 9, and
        ``smp_ready`` falls and stays low until the AXI domain is out of reset. The core domain keeps its coefficients, tile, source blocks and blocks in progress.
    * - both
      - as both rows above.
