@@ -51,6 +51,9 @@ endif
 # Project checks of the targets that sign-off does not measure
 include scripts/checks.mk
 
+# Metal revision 1 on the routed database of release 1.2
+include eco/eco.mk
+
 # Equivalence of the last placed netlist and the RTL
 FLOW_LAST_DB ?= $(FLOW_BUILD)/3_place.odb
 

@@ -1,0 +1,134 @@
+--- a/rtl/lwe_axi_regs.sv
++++ b/rtl/lwe_axi_regs.sv
+@@ -38,6 +38,7 @@
+   output logic                  core_open,
+   output logic                  core_rst,
+   output logic [7:0]            thresh,
++  output logic [3:0]            max_candidates,
+ 
+   input  logic                  busy,
+   input  logic                  tile_valid,
+@@ -64,7 +65,7 @@
+ 
+   // ID: block code and release in bits 31:8, metal revision in bits 7:0
+   localparam logic [23:0] ID_RELEASE = 24'h4C57_01;
+-  localparam logic [7:0]  METAL_REVISION = 8'h00;
++  localparam logic [7:0]  METAL_REVISION = 8'h01;
+   localparam logic [7:0]  LAST_PHASE = 8'd192;
+ 
+   // Word addresses
+@@ -159,6 +160,7 @@
+       axi_state <= AXI_IDLE;
+       request_toggle <= 1'b0;
+       thresh <= 8'd16;
++      max_candidates <= 4'd9;
+       s_axi_bresp <= RESP_OKAY;
+       s_axi_rresp <= RESP_OKAY;
+       s_axi_rdata <= 32'd0;
+@@ -177,8 +179,10 @@
+           request_write <= 1'b1;
+           request_strobe_ok <= strobe_ok;
+           if (write_to_thresh) begin
+-            if (strobe_ok)
++            if (strobe_ok) begin
+               thresh <= s_axi_wdata[7:0];
++              max_candidates <= s_axi_wdata[11:8];
++            end
+             s_axi_bresp <= strobe_ok ? RESP_OKAY : RESP_SLVERR;
+             axi_state <= AXI_WRITE_RESPONSE;
+           end else begin
+@@ -191,7 +195,7 @@
+           request_addr <= s_axi_araddr[11:2];
+           request_write <= 1'b0;
+           if (read_from_thresh) begin
+-            s_axi_rdata <= {24'd0, thresh};
++            s_axi_rdata <= {20'd0, max_candidates, thresh};
+             s_axi_rresp <= RESP_OKAY;
+             axi_state <= AXI_READ_RESPONSE;
+           end else begin
+--- a/rtl/lwe_sample_select.sv
++++ b/rtl/lwe_sample_select.sv
+@@ -7,6 +7,7 @@
+   input  logic         intake_open,
+   input  logic         framing_resync,
+   input  logic [7:0]   thresh,
++  input  logic [3:0]   max_candidates,
+   input  logic         smp_valid,
+   output logic         smp_ready,
+   input  logic         smp_last,
+@@ -351,7 +352,21 @@
+     assign slot_header[k] = header;
+   end
+ 
++  // Retime the candidate limit from the AXI domain
++  // The limit crosses the die from the AXI slave, so it is registered here before the stop decision uses it.
++  // The values 0 and 10 to 15 act as 9.
++  logic [3:0] candidate_limit;
++
++  always_ff @(posedge clk) begin
++    if (max_candidates == 4'd0 || max_candidates > 4'd9)
++      candidate_limit <= 4'd9;
++    else
++      candidate_limit <= max_candidates;
++  end
++
+   // Cost of the candidate in flight and the next removal
++  logic [3:0] candidate_number;
++  logic       limit_reached;
+   logic       accept;
+   logic [7:0] kept_mask;
+   logic [3:0] search_from;
+@@ -364,6 +379,9 @@
+   logic       block_finished;
+   logic       block_released;
+ 
++  assign candidate_number = cand_first ? 4'd1 : best_count + 4'd1;
++  assign limit_reached = candidate_number >= candidate_limit;
++
+   always_comb begin
+     accept = cand_first || (cand_model_ok && cost < best_cost);
+     kept_mask = accept ? cand_mask : best_mask;
+@@ -378,7 +396,7 @@
+       end
+       kept_count = kept_count + 4'(kept_mask[i]);
+     end
+-    more = found && kept_count > 4'd1;
++    more = found && kept_count > 4'd1 && !limit_reached;
+     removal_mask = kept_mask & ~(8'd1 << next_index);
+   end
+ 
+@@ -610,7 +628,7 @@
+       best_mask <= cand_mask;
+       best_valid <= cand_model_ok;
+     end
+-    best_count <= cand_first ? 4'd1 : best_count + 4'd1;
++    best_count <= candidate_number;
+     if (cand_first) begin
+       best_header <= head_header;
+       best_inliers <= inlier_count;
+--- a/rtl/plaice_lwe.sv
++++ b/rtl/plaice_lwe.sv
+@@ -80,6 +80,7 @@
+ 
+   // Status and events
+   logic [7:0]  thresh;
++  logic [3:0]  max_candidates;
+   logic        coef_ready;
+   logic        coef_lo_we;
+   logic        coef_hi_we;
+@@ -242,6 +243,7 @@
+     .core_open      (core_open),
+     .core_rst       (core_rst),
+     .thresh         (thresh),
++    .max_candidates (max_candidates),
+     .busy           (front_busy | engine_busy),
+     .tile_valid     (tile_valid),
+     .source_valid   (source_valid),
+@@ -297,6 +299,7 @@
+     .intake_open     (stream_open & core_open & axi_open & coef_ready),
+     .framing_resync  (framing_resync),
+     .thresh          (thresh),
++    .max_candidates  (max_candidates),
+     .smp_valid       (smp_valid),
+     .smp_ready       (smp_ready),
+     .smp_last        (smp_last),
