@@ -1,7 +1,10 @@
 # Shared pass and fail handling of the project checks
 
+import os
 import sys
 import traceback
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 class CheckError(Exception):
@@ -27,9 +30,14 @@ def step(name, text):
     print(f"{name}: {text}", flush=True)
 
 
+def shown_path(path):
+    # Name a file inside the checkout by its path from the root
+    path = os.path.abspath(path)
+    return os.path.relpath(path, ROOT) if path.startswith(ROOT + os.sep) else path
+
+
 def kit_models(cells):
     # Find the kit's simulation models that define the cells which the RTL instantiates
-    import os
     import re
     cell_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
     if not os.path.isdir(cell_dir):

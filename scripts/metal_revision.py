@@ -9,15 +9,16 @@ import shlex
 import subprocess
 import time
 
-from check_common import RTL_KIT_CELLS, CheckError, kit_models, run, step
+from check_common import RTL_KIT_CELLS, CheckError, kit_models, run, shown_path, step
 from scan_shift import write_models
 
 NAME = "metal_revision"
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 REGISTERS = os.path.join(ROOT, "rtl", "lwe_axi_regs.sv")
+DESIGN = os.path.join(ROOT, "design.json")
 BENCH = os.path.join(ROOT, "tests", "revision_tb.sv")
-MODELS = ["tb/fakeram_256x64.sv", "tb/ICGx1_ASAP7_75t_R.sv"]
+MODELS = ["fakeram_256x64.sv", "ICGx1_ASAP7_75t_R.sv"]
 BITS = 8
 
 # Tie cell and output pin of each level
@@ -103,13 +104,13 @@ def instance(statement):
     return master, name, connections
 
 
-def read_localparam(text, name, width):
+def read_localparam(text, name, width, shown):
     found = re.findall(rf"localparam\s+logic\s*\[(\d+):0\]\s*{name}\s*=\s*(\d+)'([hbd])([0-9a-fA-F_]+)\s*;", text)
     if len(found) != 1:
-        raise CheckError(f"{len(found)} definitions of {name} in {os.path.relpath(REGISTERS, ROOT)}, 1 expected")
+        raise CheckError(f"{len(found)} definitions of {name} in {shown}, 1 expected")
     high, size, base, digits = found[0]
     if int(high) + 1 != width or int(size) != width:
-        raise CheckError(f"{name} in {os.path.relpath(REGISTERS, ROOT)} is not {width} bits wide")
+        raise CheckError(f"{name} in {shown} is not {width} bits wide")
     return int(digits.replace("_", ""), {"h": 16, "b": 2, "d": 10}[base])
 
 
@@ -264,6 +265,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True, help="simulator command, as the tool include gives it")
     parser.add_argument("--netlist", default=os.path.join(ROOT, "build", "flow", "final.v"))
+    parser.add_argument("--registers", default=REGISTERS, help="register file, source of ID_RELEASE and METAL_REVISION")
+    parser.add_argument("--design", default=DESIGN, help="design file whose RTL files the RTL run simulates")
     parser.add_argument("--build", required=True)
     parser.add_argument("--expect", help="ID of the RTL and the netlist in hex (default: from the RTL)")
     parser.add_argument("--threads", type=int, default=4)
@@ -274,24 +277,45 @@ def main():
     os.makedirs(build, exist_ok=True)
     netlist = os.path.abspath(args.netlist)
     shown = os.path.relpath(netlist, ROOT) if netlist.startswith(ROOT + os.sep) else args.netlist
+    registers_path = os.path.abspath(args.registers)
+    design_path = os.path.abspath(args.design)
     cell_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
-    for path in (REGISTERS, BENCH, netlist):
+    for path in (registers_path, design_path, BENCH, netlist):
         if not os.path.isfile(path):
             raise CheckError(f"{path} is missing")
 
     # Take the expected ID from the register file
-    with open(REGISTERS) as handle:
+    with open(registers_path) as handle:
         registers = handle.read()
-    release = read_localparam(registers, "ID_RELEASE", 24)
-    revision = read_localparam(registers, "METAL_REVISION", BITS)
+    registers_shown = shown_path(registers_path)
+    release = read_localparam(registers, "ID_RELEASE", 24, registers_shown)
+    revision = read_localparam(registers, "METAL_REVISION", BITS, registers_shown)
     if args.expect:
         if not re.fullmatch(r"(0x)?[0-9a-fA-F_]{1,10}", args.expect):
             raise CheckError(f"can't read --expect {args.expect}")
         expected = int(args.expect.replace("_", ""), 16)
     else:
         expected = release << 8 | revision
-    step(NAME, f"ID_RELEASE 0x{release:06x}, METAL_REVISION 0x{revision:02x}; expecting 0x{expected:08x}, "
-               f"and 0x{expected ^ ((1 << BITS) - 1):08x} with every revision bit changed")
+    step(NAME, f"ID_RELEASE 0x{release:06x}, METAL_REVISION 0x{revision:02x} in {registers_shown}; "
+               f"expecting 0x{expected:08x}, and 0x{expected ^ ((1 << BITS) - 1):08x} with every revision bit changed")
+
+    # Take the RTL files and the macro and clock gate models from the design file
+    with open(design_path) as handle:
+        design = json.load(handle)
+    design_shown = shown_path(design_path)
+    rtl = [os.path.join(ROOT, name) for name in design["files"]]
+    if os.path.realpath(registers_path) not in (os.path.realpath(path) for path in rtl):
+        raise CheckError(f"{registers_shown} is not in the file list of {design_shown}")
+    models = []
+    for model in MODELS:
+        found = [name for name in design["bench"]["files"] if os.path.basename(name) == model]
+        if len(found) != 1:
+            raise CheckError(f"{len(found)} files {model} in the bench of {design_shown}, 1 expected")
+        models.append(os.path.join(ROOT, found[0]))
+    for path in rtl + models:
+        if not os.path.isfile(path):
+            raise CheckError(f"{path} is missing")
+    step(NAME, f"RTL: {len(rtl)} files of {design_shown}")
 
     # Find the ties and their readers in the netlist
     started = time.monotonic()
@@ -306,13 +330,6 @@ def main():
     moved = sum(len(edits) for edits in changes.values())
 
     # Collect the sources of each simulation
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        design = json.load(handle)
-    models = [os.path.join(ROOT, name) for name in MODELS]
-    rtl = [os.path.join(ROOT, name) for name in design["files"]]
-    for path in rtl + models:
-        if not os.path.isfile(path):
-            raise CheckError(f"{path} is missing")
     unit_file = os.path.join(build, "timescale.sv")
     with open(unit_file, "w") as unit:
         unit.write(f"`timescale {design['bench']['timescale']}\n")
@@ -352,8 +369,8 @@ def main():
         write_change(text, changes[bit], single)
         simulate(args.sim, f"bit {bit} changed", gates + [single, BENCH], expected ^ (1 << bit),
                  os.path.join(build, f"metal_bit{bit}.log"), args.timeout, args.threads, show_command=bit == 0)
-    return (f"ID 0x{expected:08x} on the RTL and on {shown}; the readers of each of the {BITS} revision bits "
-            f"({moved} pins) moved to the twin tie flip exactly that bit, alone and all together")
+    return (f"ID 0x{expected:08x} on the RTL of {design_shown} and on {shown}; the readers of each of the {BITS} "
+            f"revision bits ({moved} pins) moved to the twin tie flip exactly that bit, alone and all together")
 
 
 if __name__ == "__main__":

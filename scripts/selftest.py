@@ -407,6 +407,98 @@ def swap_revision_bits(netlist, out, first, second):
     return write(out, pieces[0] + tie_a.group(0) + pieces[1] + tie_b.group(0) + pieces[2])
 
 
+def revision_copy(out):
+    # Set bit 0 of the metal revision in a copy of the register file
+    registers = os.path.join(ROOT, "rtl", "lwe_axi_regs.sv")
+    text = replace_once(read(registers), "METAL_REVISION = 8'h00;", "METAL_REVISION = 8'h01;", registers)
+    return write(out, text)
+
+
+def design_copy(out, replacements):
+    # Point a copy of the design file at other copies of some of its files
+    design = json.loads(read(os.path.join(ROOT, "design.json")))
+    for name, path in replacements.items():
+        if name not in design["files"]:
+            raise CheckError(f"{name} is not in the design's file list")
+        design["files"] = [os.path.abspath(path) if entry == name else entry for entry in design["files"]]
+    return write(out, json.dumps(design, indent=2) + "\n")
+
+
+def add_net(text, name, tokens):
+    # Add a net that connects the given pins
+    count = int(re.search(r"\nNETS (\d+) ;", text).group(1))
+    text = replace_once(text, f"\nNETS {count} ;", f"\nNETS {count + 1} ;", "the NETS count")
+    statement = f"    - {name} {' '.join(tokens)} + USE SIGNAL ;\n"
+    return replace_once(text, "\nEND NETS", "\n" + statement.rstrip("\n") + "\nEND NETS", "the end of NETS")
+
+
+def rewire_spares(routed):
+    # Use one spare NAND2 and one spare flop of a cluster, and move revision bit 0 to its tie-high
+    layout = Layout(routed)
+    connected = layout.pin_connections()
+    flop = middle_spare(layout, True)
+    cluster = flop.split("_")[1]
+    gate = f"spare_{cluster}_nand2_0"
+    if layout.components.get(gate) != "NAND2x1_ASAP7_75t_R":
+        raise CheckError(f"no spare NAND2 {gate} in {routed}")
+    source = next(name for name, master in sorted(layout.components.items())
+                  if SCAN_FLOP.match(master) and not name.startswith("spare_"))
+    output = "selftest_spare_y"
+    text = read(routed)
+
+    # Feed the NAND2 from a working net and its output to the flop's D
+    text = move_connection(text, f"( {gate} A )", f"( {source} D )")
+    text = drop_connection(text, f"( {flop} D )")
+    text = add_net(text, output, [f"( {gate} Y )", f"( {flop} D )"])
+
+    # Move the readers of revision bit 0 onto the net of its tie-high
+    low = "u_axi_regs.gen_revision\\[0\\].u_bit.u_tie_low"
+    high = "u_axi_regs.gen_revision\\[0\\].u_bit.u_tie_high"
+    low_net, high_net = connected[(low, "L")], connected[(high, "H")]
+    readers = [(inst, pin) for inst, pin in layout.nets[low_net] if (inst, pin) != (low, "L")]
+    if not readers:
+        raise CheckError(f"{low} drives no reader in {routed}")
+    for inst, pin in readers:
+        text = move_connection(text, f"( {inst} {pin} )", f"( {high} H )")
+
+    # List every changed pin, with the revision names unescaped as a netlist gives them
+    rows = [("selftest gate", "nand2", gate, "A", connected[(source, "D")]),
+            ("selftest gate", "nand2", gate, "B", connected[(gate, "B")]),
+            ("selftest gate", "nand2", gate, "Y", output)]
+    rows += [("selftest register", "dff", flop, pin, output if pin == "D" else connected[(flop, pin)])
+             for pin in ("CLK", "D", "SE", "SI", "QN")]
+    unescaped = lambda name: name.replace("\\", "")
+    rows += [("metal revision bit 0", "logic", unescaped(inst), pin, unescaped(high_net)) for inst, pin in readers]
+    rows += [("metal revision bit 0", "tiehi", unescaped(high), "H", unescaped(high_net)),
+             ("metal revision bit 0", "tielo", unescaped(low), "L", unescaped(low_net))]
+    clock_gate = next((name for name, master in sorted(layout.components.items())
+                       if master.startswith("ICG") and (name, "GCLK") in connected), None)
+    if clock_gate is None:
+        raise CheckError(f"no clock gate drives a net in {routed}")
+    return text, rows, {"gate": gate, "flop": flop, "cluster": cluster, "output": output, "clock_gate": clock_gate,
+                        "gated_net": connected[(clock_gate, "GCLK")]}
+
+
+def change_list(out, rows, extra=""):
+    lines = ["# Change list of the spare cells self-test", ",".join(("function", "kind", "instance", "pin", "net"))]
+    lines += [",".join(row) for row in rows]
+    return write(out, "\n".join(lines) + "\n" + extra)
+
+
+def move_revision_bit(netlist, out, bit):
+    # Move the readers of one revision bit from its tie-low to its tie-high net, as the metal revision does
+    text = read(netlist)
+    tie, readers, constant = revision_tie(text, bit)
+    if constant != "1'b0":
+        raise CheckError(f"revision bit {bit} is not read from its tie-low in {netlist}")
+    twin = re.search(rf"\\u_axi_regs\.gen_revision\[{bit}\]\.u_bit\.u_tie_high\s*\(\s*\.H\s*\(\s*(\\\S+|[\w$]+)\s*\)"
+                     r"\s*\)\s*;", text)
+    if not twin:
+        raise CheckError(f"no u_tie_high of revision bit {bit} in {netlist}")
+    moved = lambda match: f"({twin.group(1)} )"
+    return write(out, readers.sub(moved, text[:tie.start()]) + tie.group(0) + readers.sub(moved, text[tie.end():]))
+
+
 def expect_failure(name, arguments, reason):
     print(f"selftest {name}: {' '.join(shlex.quote(word) for word in arguments)}", flush=True)
     result = subprocess.run(arguments, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -420,11 +512,25 @@ def expect_failure(name, arguments, reason):
     return True
 
 
+def expect_pass(name, arguments):
+    print(f"selftest {name}: {' '.join(shlex.quote(word) for word in arguments)}", flush=True)
+    result = subprocess.run(arguments, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    lines = result.stdout.splitlines()
+    verdict = [line for line in lines if line.startswith(f"FAIL {name}:") or line.startswith(f"PASS {name}:")]
+    print(f"selftest {name}: " + (verdict[-1] if verdict else "no verdict line"), flush=True)
+    if result.returncode != 0 or not verdict or not verdict[-1].startswith("PASS"):
+        print("\n".join(lines[-20:]))
+        print(f"selftest {name}: the good input did not pass", flush=True)
+        return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--routed", required=True, help="routed DEF of the layout")
     parser.add_argument("--netlist", required=True, help="routed netlist of the layout")
     parser.add_argument("--constraints", required=True)
     parser.add_argument("--bench", nargs="+", required=True, help="folders of bench logs, the first complete one is used")
@@ -482,6 +588,11 @@ def main():
             cases.append(("reset_xcheck", "bist_done without reset",
                           [*python, script("reset_xcheck"), "--sim", args.sim, "--rtl", rtl, *common],
                           "with an unknown control output"))
+            design = design_copy(os.path.join(folder, "design.json"),
+                                 {"rtl/lwe_mbist.sv": os.path.join(rtl, "lwe_mbist.sv")})
+            cases.append(("reset_xcheck", "design file with bist_done without reset",
+                          [*python, script("reset_xcheck"), "--sim", args.sim, "--design", design, *common],
+                          "with an unknown control output"))
             cases.append(("reset_xcheck", "simulation time-out",
                           [*python, script("reset_xcheck"), "--sim", args.sim, "--timeout", "0", *common], "timed out"))
             cases.append(("reset_xcheck", "missing simulator",
@@ -498,6 +609,12 @@ def main():
                               [*python, script("macro_clock"), "--sim", args.sim, "--replace",
                                f"rtl/lwe_sram_256x64.sv={wrapper}", "--build", os.path.join(folder, key),
                                "--threads", str(args.threads)], reason))
+            wrapper = os.path.join(folder, "enabled", "lwe_sram_256x64.sv")
+            design = design_copy(os.path.join(folder, "design", "design.json"), {"rtl/lwe_sram_256x64.sv": wrapper})
+            cases.append(("macro_clock", "design file with the gate enable stuck at 1",
+                          [*python, script("macro_clock"), "--sim", args.sim, "--design", design,
+                           "--build", os.path.join(folder, "design"), "--threads", str(args.threads)],
+                          "edge with ce_in 0 outside test mode"))
             cases.append(("macro_clock", "missing simulator",
                           [*python, script("macro_clock"), "--sim", absent, "--build", os.path.join(folder, "absent"),
                            "--threads", str(args.threads)], "could not start"))
@@ -523,6 +640,12 @@ def main():
                               [*python, script("read_repeat"), "--sim", args.sim, "--replace",
                                f"rtl/lwe_sram_256x64.sv={wrapper}", "--build", os.path.join(folder, key),
                                "--threads", str(args.threads)], reason))
+            wrapper = os.path.join(folder, "write_kept", "lwe_sram_256x64.sv")
+            design = design_copy(os.path.join(folder, "design", "design.json"), {"rtl/lwe_sram_256x64.sv": wrapper})
+            cases.append(("read_repeat", "design file where a write keeps held_valid",
+                          [*python, script("read_repeat"), "--sim", args.sim, "--design", design,
+                           "--build", os.path.join(folder, "design"), "--threads", str(args.threads)],
+                          "after a write got no macro edge"))
             cases.append(("read_repeat", "missing simulator",
                           [*python, script("read_repeat"), "--sim", absent, "--build", os.path.join(folder, "absent"),
                            "--threads", str(args.threads)], "could not start"))
@@ -614,6 +737,56 @@ def main():
             layout = truncate(args.placed, os.path.join(folder, "truncated.def"))
             cases.append(("spare_cells", "layout cut short", command(layout), "has no end|can't read"))
             cases.append(("spare_cells", "missing layout", command(absent + ".def"), "is missing"))
+
+            # Judge a metal revision by its change list, on copies of the routed layout
+            registers = revision_copy(os.path.join(folder, "revision", "lwe_axi_regs.sv"))
+            text, rows, used = rewire_spares(args.routed)
+            gate, flop, cluster, output = used["gate"], used["flop"], used["cluster"], used["output"]
+            layout = write(os.path.join(folder, "revision", "changed.def"), text)
+            changes = change_list(os.path.join(folder, "revision", "changes.csv"), rows)
+            print(f"selftest spare_cells: {gate} and {flop} in use, revision bit 0 on its tie-high, "
+                  f"listed in {changes}", flush=True)
+            revised = lambda layout, changes: [*python, script("spare_cells"), "--def", layout, *plan[:2],
+                                               "--rtl", registers, "--changes", changes]
+            cases.append(("spare_cells", "revision as its change list says", revised(layout, changes), None))
+
+            # Rewire one more spare, which the list leaves out
+            extra = f"spare_{cluster}_nor2_1"
+            damaged = write(os.path.join(folder, "revision", "extra.def"),
+                            move_connection(text, f"( {extra} A )", f"( {gate} Y )"))
+            print(f"selftest spare_cells: {extra}/A moved onto {output} outside the change list", flush=True)
+            cases.append(("spare_cells", "one more spare rewired outside the change list", revised(damaged, changes),
+                          rf"1 spare inputs or ties not on their tie net \({extra}/A on {output}, "))
+
+            # Damage the list: a stale net, a missing pin, an absent cell, a repeated row, a short line
+            stale = [row[:4] + (f"spare_{cluster}_low",) if row[2:4] == (gate, "A") else row for row in rows]
+            listed = change_list(os.path.join(folder, "revision", "stale.csv"), stale)
+            cases.append(("spare_cells", "listed net differs from the layout", revised(layout, listed),
+                          rf"1 listed pins are not on their listed net \({gate}/A on "))
+            partial = [row for row in rows if row[2:4] != (gate, "B")]
+            listed = change_list(os.path.join(folder, "revision", "partial.csv"), partial)
+            cases.append(("spare_cells", "pin of a spare in use missing from the change list", revised(layout, listed),
+                          rf"1 spare cells in use have pins missing from the change list \({gate} without B\)"))
+            listed = change_list(os.path.join(folder, "revision", "unknown.csv"),
+                                 rows + [("selftest gate", "nand2", "spare_99_nand2_0", "A", output)])
+            cases.append(("spare_cells", "change list names no cell", revised(layout, listed),
+                          r"1 rows of the change list name no cell or pin \(line \d+: no cell spare_99_nand2_0\)"))
+            listed = change_list(os.path.join(folder, "revision", "twice.csv"), rows + rows[:1])
+            cases.append(("spare_cells", "change list holds a pin twice", revised(layout, listed),
+                          rf"1 pins are listed twice \({gate}/A on lines "))
+            listed = change_list(os.path.join(folder, "revision", "garbled.csv"), rows, f"selftest gate,nand2,{gate}\n")
+            cases.append(("spare_cells", "change list line of three columns", revised(layout, listed),
+                          r"1 lines of \S+ can't be read"))
+
+            # Gate the clock of the flop in use, and list the gated net
+            clock_gate = used["clock_gate"]
+            damaged = write(os.path.join(folder, "revision", "gated.def"),
+                            move_connection(text, f"( {flop} CLK )", f"( {clock_gate} GCLK )"))
+            gated_rows = [row[:4] + (used["gated_net"],) if row[2:4] == (flop, "CLK") else row for row in rows]
+            listed = change_list(os.path.join(folder, "revision", "gated.csv"), gated_rows)
+            print(f"selftest spare_cells: CLK of {flop} in use moved behind {clock_gate}, as listed", flush=True)
+            cases.append(("spare_cells", "spare flop in use behind a clock gate", revised(damaged, listed),
+                          rf"{flop}/CLK gated by {re.escape(clock_gate)}"))
         if case("metal_revision"):
             folder = os.path.join(build, "metal_revision")
             common = ["--sim", args.sim, "--build", folder, "--threads", str(args.threads)]
@@ -632,21 +805,41 @@ def main():
                           r"RTL: ID 0x\w+, expected 0x00000000"))
             cases.append(("metal_revision", "missing netlist",
                           [*python, script("metal_revision"), "--netlist", absent + ".v", *common], "is missing"))
+
+            # Expect 0x4C57_0101 from a copy of the register file with bit 0 of the revision set
+            registers = revision_copy(os.path.join(folder, "revision", "lwe_axi_regs.sv"))
+            design = design_copy(os.path.join(folder, "revision", "design.json"), {"rtl/lwe_axi_regs.sv": registers})
+            revised = ["--registers", registers, "--design", design]
+            cases.append(("metal_revision", "revision RTL on the base netlist",
+                          [*python, script("metal_revision"), "--netlist", args.netlist, *revised, *common],
+                          "bit 0 is read from u_tie_low, while METAL_REVISION sets it high"))
+            cases.append(("metal_revision", "revision register file outside the design's file list",
+                          [*python, script("metal_revision"), "--netlist", args.netlist, "--registers", registers,
+                           *common], "is not in the file list of design.json"))
+            netlist = move_revision_bit(args.netlist, os.path.join(folder, "revision", "moved.v"), 0)
+            print(f"selftest metal_revision: readers of revision bit 0 moved to its tie-high in {netlist}", flush=True)
+            cases.append(("metal_revision", "revision RTL on a netlist with bit 0 moved",
+                          [*python, script("metal_revision"), "--netlist", netlist, *revised, *common], None))
     except CheckError as error:
         print(f"selftest: can't make a bad input: {error}", flush=True)
         return 1
 
-    # Run each check on its bad input and expect a failure
-    caught = []
+    # Run each check on its bad inputs and expect a failure, and on its good inputs and expect a pass
+    outcomes = []
     for name, label, arguments, reason in cases:
         print(f"selftest {name}: {label}", flush=True)
-        if expect_failure(name, arguments, reason):
-            caught.append(f"{name}: {label}")
-    print(f"selftest: {len(caught)} of {len(cases)} bad inputs caught", flush=True)
-    for name, label, _, _ in cases:
-        print(f"selftest: {'caught' if f'{name}: {label}' in caught else 'MISSED'} {name}: {label}", flush=True)
-    return 0 if len(caught) == len(cases) else 1
-
+        if reason is None:
+            outcome = "passed" if expect_pass(name, arguments) else "NOT PASSED"
+        else:
+            outcome = "caught" if expect_failure(name, arguments, reason) else "MISSED"
+        outcomes.append((name, label, reason is None, outcome))
+    bad = [outcome for _, _, good, outcome in outcomes if not good]
+    good = [outcome for _, _, good, outcome in outcomes if good]
+    print(f"selftest: {bad.count('caught')} of {len(bad)} bad inputs caught, {good.count('passed')} of {len(good)} "
+          "good inputs passed", flush=True)
+    for name, label, _, outcome in outcomes:
+        print(f"selftest: {outcome} {name}: {label}", flush=True)
+    return 0 if bad.count("caught") + good.count("passed") == len(outcomes) else 1
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -2,6 +2,7 @@
 # Spare cells and metal revision
 
 import argparse
+import csv
 import math
 import os
 import re
@@ -17,6 +18,8 @@ CLOCK_PORTS = ("clk_core", "clk_axi")
 SCAN_ENABLE = "scan_en"
 REVISION_CELL = "u_axi_regs.gen_revision\\[{bit}\\].u_bit.u_tie_{level}"
 REVISION_SCOPE = "u_axi_regs."
+CHANGE_COLUMNS = ["function", "kind", "instance", "pin", "net"]
+REVISION_KINDS = {"tiehi": "high", "tielo": "low"}
 
 
 def settings_value(text, name, path):
@@ -176,6 +179,119 @@ def first(items, count=1):
     return shown + (f" and {len(items) - count} more" if len(items) > count else "")
 
 
+def plain(name):
+    # Compare DEF names without their escapes
+    return name.replace("\\", "")
+
+
+def read_changes(path):
+    # Read the change list, one row a pin, with an optional header
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    with open(path, newline="") as handle:
+        lines = handle.read().splitlines()
+    rows, unread = [], []
+    for number, line in enumerate(lines, start=1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        try:
+            fields = [field.strip() for field in next(csv.reader([line]))]
+        except csv.Error as error:
+            unread.append(f"line {number}: {error}")
+            continue
+        if fields == CHANGE_COLUMNS and not rows and not unread:
+            continue
+        if len(fields) != len(CHANGE_COLUMNS) or not all(fields[:4]):
+            unread.append(f"line {number} '{line.strip()}'")
+            continue
+        rows.append(dict(zip(CHANGE_COLUMNS, fields), line=number))
+    return rows, unread
+
+
+def check_changes(path, layout, cells, connected, planned, kinds, revision_ties, misses):
+    # Hold every listed pin to its net and name the spares in use
+    rows, unread = read_changes(path)
+    if not rows:
+        misses.append(f"{path} holds no change")
+    if unread:
+        misses.append(f"{len(unread)} lines of {path} can't be read as {','.join(CHANGE_COLUMNS)} ({first(unread)})")
+    instances = {plain(name): name for name in layout.components}
+    spare_kinds = [kind for kind, (_, _, tie) in kinds.items() if tie != "-"]
+    unknown, wrong, duplicates, mismatched = [], [], [], []
+    seen, listed = {}, {}
+    for row in rows:
+        where = f"line {row['line']}"
+        inst = instances.get(plain(row["instance"]))
+        if inst is None:
+            unknown.append(f"{where}: no cell {row['instance']}")
+            continue
+        master = layout.components[inst]
+        pins = cells.get(master, {"pins": {}})["pins"]
+        pin = row["pin"]
+        if pin not in pins:
+            unknown.append(f"{where}: {inst} ({master}) has no signal pin {pin}")
+            continue
+        if (inst, pin) in seen:
+            duplicates.append(f"{inst}/{pin} on lines {seen[(inst, pin)]} and {row['line']}")
+            continue
+        seen[(inst, pin)] = row["line"]
+
+        # Hold the kind to the cell that the row names
+        kind = row["kind"]
+        if kind in spare_kinds:
+            if planned.get(inst, (None, None))[1] != kind:
+                wrong.append(f"{where}: {inst} is not a spare {kind}")
+        elif kind in REVISION_KINDS:
+            if revision_ties.get(inst) != REVISION_KINDS[kind]:
+                wrong.append(f"{where}: {inst} is not a revision tie {REVISION_KINDS[kind]} cell")
+        elif kind == "logic":
+            if inst in planned or inst in revision_ties:
+                wrong.append(f"{where}: {inst} is a spare or revision cell, not logic")
+            elif pins[pin] != "INPUT":
+                wrong.append(f"{where}: {inst}/{pin} is not an input")
+        else:
+            wrong.append(f"{where}: kind {kind} is none of {', '.join(spare_kinds + list(REVISION_KINDS))}, logic")
+            continue
+        cell = listed.setdefault(inst, {"kind": kind, "function": row["function"], "pins": {}})
+        if (cell["kind"], cell["function"]) != (kind, row["function"]):
+            wrong.append(f"{where}: {inst} is listed as {kind} '{row['function']}' and as {cell['kind']} "
+                         f"'{cell['function']}'")
+        cell["pins"][pin] = row["net"]
+
+        # Compare the net with the layout
+        net = connected.get((inst, pin))
+        if plain(net or "") != plain(row["net"]):
+            mismatched.append(f"{inst}/{pin} on {net or 'no net'}, listed on {row['net'] or 'no net'}")
+
+    # Require every signal pin of a spare in use
+    used = {inst: cell["function"] for inst, cell in listed.items() if cell["kind"] in spare_kinds and inst in planned}
+    partial = []
+    for inst in sorted(used):
+        pins = cells[layout.components[inst]]["pins"]
+        absent = [pin for pin in pins if pin not in listed[inst]["pins"]]
+        if absent:
+            partial.append(f"{inst} without {', '.join(absent)}")
+        shown = ", ".join(f"{pin} {listed[inst]['pins'].get(pin) or '-'}" for pin in pins)
+        step(NAME, f"in use: {inst} for {used[inst]}: {shown}")
+    counts = {}
+    for cell in listed.values():
+        counts[cell["kind"]] = counts.get(cell["kind"], 0) + 1
+    step(NAME, f"change list {path}: {len(rows)} rows, {len(listed)} cells ("
+               + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())) + f"), "
+               f"{len(mismatched)} pins not as listed, {len(unknown) + len(wrong) + len(duplicates)} rows rejected")
+    if unknown:
+        misses.append(f"{len(unknown)} rows of the change list name no cell or pin ({first(unknown)})")
+    if wrong:
+        misses.append(f"{len(wrong)} rows of the change list do not fit their cell ({first(wrong)})")
+    if duplicates:
+        misses.append(f"{len(duplicates)} pins are listed twice ({first(duplicates)})")
+    if partial:
+        misses.append(f"{len(partial)} spare cells in use have pins missing from the change list ({first(partial)})")
+    if mismatched:
+        misses.append(f"{len(mismatched)} listed pins are not on their listed net ({first(mismatched)})")
+    return used, {(inst, pin) for inst, cell in listed.items() for pin in cell["pins"]}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -184,6 +300,7 @@ def main():
     parser.add_argument("--spread", type=float, default=5.0, help="allowed spread of chain lengths in percent")
     parser.add_argument("--revision-pair", type=float, default=2.0, help="largest distance of a revision bit's ties (um)")
     parser.add_argument("--map", help="write the spare cells as a CSV table for the integration notes")
+    parser.add_argument("--changes", help="change list of a metal revision, whose spares are held to their rows")
     args = parser.parse_args()
 
     # Read the plan, the kit and the layout
@@ -269,6 +386,13 @@ def main():
     for status, names in sorted(loose.items()):
         misses.append(f"{len(names)} spare cells are {status}, not FIXED ({first(names)})")
 
+    # Hold the spares in use to the change list
+    used, listed = {}, set()
+    if args.changes:
+        revision_ties = {REVISION_CELL.format(bit=bit, level=level): level
+                         for bit in range(width) for level in ("low", "high")}
+        used, listed = check_changes(args.changes, layout, cells, connected, planned, kinds, revision_ties, misses)
+
     # Sum the spare and standard-cell area
     macros, standard = {}, []
     spare_area = standard_area = 0.0
@@ -337,7 +461,7 @@ def main():
         elif distance > bound:
             misses.append(f"{inst} is {distance:.2f} um from the nearest cluster, over {setting} {bound:.1f} um")
 
-    # Check that spare inputs are tied and outputs open
+    # Check that spare inputs are tied and outputs open, apart from the spares in use
     tie_level = {kind: level for level, (kind, _) in drivers.items()}
     untied, live = [], []
     tie_nets = {}
@@ -346,6 +470,10 @@ def main():
         cluster, kind = planned[name]
         cell, _, tie = kinds[kind]
         pins = cells[layout.components[name]]["pins"] if layout.components[name] in cells else {}
+        if name in used:
+            if SCAN_FLOP.match(cell):
+                flops.append(name)
+            continue
         if tie == "-":
             tied = []
             level = tie_level[kind]
@@ -373,6 +501,9 @@ def main():
             others = [f"{inst}/{other}" for inst, other in layout.nets.get(net, []) if (inst, other) != (name, pin)]
             if others:
                 live.append(f"{name}/{pin} on {net} with {first(others)}")
+    for key in listed:
+        if connected.get(key) in tie_nets:
+            tie_nets[connected[key]].add(key)
     foreign = []
     for net, expected in sorted(tie_nets.items()):
         if net not in layout.nets:
@@ -503,7 +634,9 @@ def main():
                 if location is None:
                     continue
                 cell, _, tie = kinds[kind]
-                if kind in ("dff",):
+                if name in used:
+                    inputs = f"in use for {used[name]}"
+                elif kind in ("dff",):
                     inputs = f"D on spare_{cluster:02d}_{tie}; CLK on {flop_clocks.get(name, 'unknown')}; SI and SE on the chain"
                 elif tie == "-":
                     inputs = f"drives spare_{cluster:02d}_{'high' if cells[cell]['class'].endswith('TIEHIGH') else 'low'}"
@@ -515,8 +648,11 @@ def main():
 
     if misses:
         raise CheckError("; ".join(misses))
-    return (f"{len(centres)} clusters of {placed_spares} FIXED spare cells ({share:.2f}% of the cell area), inputs tied, "
-            f"outputs open, {len(flops)} flops on the chains and the {' and '.join(CLOCK_PORTS)} trees, reach "
+    rule = "inputs tied, outputs open"
+    if args.changes:
+        rule = f"{len(used)} in use and held to {args.changes}, the others with {rule}"
+    return (f"{len(centres)} clusters of {placed_spares} FIXED spare cells ({share:.2f}% of the cell area), {rule}, "
+            f"{len(flops)} flops on the chains and the {' and '.join(CLOCK_PORTS)} trees, reach "
             f"{reach['band'][1]:.1f} and {reach['channel'][1]:.1f} um, revision {revision:#04x} traced, in {args.def_path}")
 
 
