@@ -25,7 +25,7 @@ CHECK_DESIGN ?= design.json
 CHECK_REGS ?= rtl/lwe_axi_regs.sv
 CHECK_CHANGES ?=
 
-CHECKS := scan_shift scan_capture reset_xcheck macro_clock read_repeat macro_margin slvt_share chain_lengths utilization candidate_rate spare_cells metal_revision
+CHECKS := scan_shift scan_capture reset_xcheck macro_clock read_repeat macro_margin port_paths slvt_share chain_lengths utilization candidate_rate spare_cells metal_revision
 
 # Layout of the wrapper copy whose read data stays on the macro in test mode
 CAPTURE_BAD_BUILD ?= build/capture_bad
@@ -65,6 +65,11 @@ check-read_repeat:
 check-macro_margin:
 	$(CHECK_PYTHON) scripts/macro_margin.py --def $(CHECK_DEF) --parasitics $(CHECK_PARASITICS) \
 	  --sdc constraints/func.sdc --build $(CHECKS_BUILD)/macro_margin --layout-tool "$(CHECK_LAYOUT_TOOL)"
+
+check-port_paths:
+	$(CHECK_PYTHON) scripts/port_paths.py --def $(CHECK_DEF) --parasitics $(CHECK_PARASITICS) \
+	  --sdc constraints/func.sdc constraints/bist.sdc --build $(CHECKS_BUILD)/port_paths \
+	  --layout-tool "$(CHECK_LAYOUT_TOOL)"
 
 check-slvt_share:
 	$(CHECK_PYTHON) scripts/slvt_share.py --def $(CHECK_DEF)

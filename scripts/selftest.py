@@ -256,6 +256,40 @@ def enable_in_shift(placed, out):
     return write(out, move_connection(read(placed), f"( {macros[0]} ce_in )", "( PIN scan_en )")), macros[0]
 
 
+def free_test_mode(constraints, out_dir):
+    # Drop the case analysis of test_mode from a copy of the functional constraints
+    os.makedirs(out_dir, exist_ok=True)
+    for path in glob.glob(os.path.join(constraints, "*.sdc")):
+        shutil.copy(path, out_dir)
+    path = os.path.join(out_dir, "func.sdc")
+    write(path, replace_once(read(path), "set_case_analysis 0 [get_ports test_mode]\n", "", path))
+    return path
+
+
+def first_macro(placed):
+    macros = sorted(name for name, master in Layout(placed, nets=False).components.items()
+                    if master == "fakeram_256x64")
+    if not macros:
+        raise CheckError(f"no macro in {placed}")
+    return macros[0]
+
+
+def move_onto(placed, out, token, onto_token):
+    # Move one pin onto another net
+    return write(out, move_connection(read(placed), token, onto_token))
+
+
+def move_port(placed, out, port, onto_token):
+    # Move one port onto another net, in its net statement and in its own PINS entry
+    text = move_connection(read(placed), f"( PIN {port} )", onto_token)
+    begin, _ = net_statement(text, text.find("\nNETS "), onto_token)
+    net = text[begin:].split()[1]
+    entry = re.compile(rf"(\n    - {re.escape(port)} \+ NET )(\S+)")
+    if len(entry.findall(text[:text.find("\nNETS ")])) != 1:
+        raise CheckError(f"no single PINS entry of {port} in {placed}")
+    return write(out, entry.sub(lambda match: match.group(1) + net, text, count=1))
+
+
 def middle_spare(layout, flops):
     # Pick a spare gate or flop from the middle of the clusters
     names = sorted(name for name, master in layout.components.items() if name.startswith("spare_")
@@ -659,6 +693,42 @@ def main():
                           [*python, script("macro_margin"), "--def", args.placed, "--parasitics", absent,
                            "--sdc", os.path.join(args.constraints, "func.sdc"), "--build", folder, *tool],
                           "SS.spef is missing"))
+        if case("port_paths"):
+            folder = os.path.join(build, "port_paths")
+            macro = first_macro(args.placed)
+            common = ["--parasitics", "estimate", "--sdc", os.path.join(args.constraints, "func.sdc"), *tool]
+            command = lambda layout, key, *extra: [*python, script("port_paths"), "--def", layout, *common,
+                                                   "--build", os.path.join(folder, key), *extra]
+            layout = move_onto(args.placed, os.path.join(folder, "enable.def"), f"( {macro} ce_in )",
+                               "( PIN smp_valid )")
+            print(f"selftest port_paths: ce_in of {macro} moved onto smp_valid", flush=True)
+            cases.append(("port_paths", "one macro enabled by smp_valid", command(layout, "enable"),
+                          r"[1-9]\d* timed and \d+ untimed paths from inputs to macro pins \(first smp_valid "))
+            layout = move_port(args.placed, os.path.join(folder, "read.def"), "res_valid",
+                               f"( {macro} rd_out[0] )")
+            print(f"selftest port_paths: res_valid moved onto rd_out[0] of {macro}", flush=True)
+            cases.append(("port_paths", "res_valid driven by a macro", command(layout, "read"),
+                          r"[1-9]\d* timed and \d+ untimed paths from macro outputs to outputs.*"
+                          r"not driven by a register.*res_valid \(other:"))
+            layout = move_port(args.placed, os.path.join(folder, "through.def"), "res_valid",
+                               "( PIN smp_valid )")
+            print("selftest port_paths: res_valid moved onto smp_valid", flush=True)
+            cases.append(("port_paths", "res_valid fed by smp_valid", command(layout, "through"),
+                          r"[1-9]\d* timed and \d+ untimed paths from inputs to outputs.*"
+                          r"res_valid \(port:smp_valid\)"))
+            sdc = free_test_mode(args.constraints, os.path.join(folder, "constraints"))
+            cases.append(("port_paths", "test_mode left free",
+                          [*python, script("port_paths"), "--def", args.placed, "--parasitics", "estimate",
+                           "--sdc", sdc, *tool, "--build", os.path.join(folder, "free")],
+                          r"0 timed and [1-9]\d* untimed paths from inputs to macro pins \(first test_mode "))
+            cases.append(("port_paths", "clock gate names that match nothing",
+                          command(args.placed, "gates", "--gate-pattern", "*.u_sram.u_absent_gate"),
+                          "found 0 macro clock gates"))
+            cases.append(("port_paths", "missing layout", command(absent + ".def", "absent"), "is missing"))
+            cases.append(("port_paths", "missing timer",
+                          [*python, script("port_paths"), "--def", args.placed, "--parasitics", "estimate",
+                           "--sdc", common[3], "--layout-tool", absent, "--build", os.path.join(folder, "timer")],
+                          "could not start"))
         if case("slvt_share"):
             layout = damage_slvt(args.placed, os.path.join(build, "slvt_share", "damaged.def"))
             cases.append(("slvt_share", "every RVT cell made SLVT",
