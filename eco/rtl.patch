@@ -4,7 +4,7 @@
    output logic                  core_open,
    output logic                  core_rst,
    output logic [7:0]            thresh,
-+  output logic [3:0]            max_candidates,
++  output logic [3:0]            removal_limit,
  
    input  logic                  busy,
    input  logic                  tile_valid,
@@ -17,15 +17,35 @@
    localparam logic [7:0]  LAST_PHASE = 8'd192;
  
    // Word addresses
-@@ -159,6 +160,7 @@
+@@ -131,6 +132,8 @@
+   logic [15:0] result_count;
+   logic [10:0] status;
+   logic [7:0]  metal_revision;
++  logic [3:0]  max_candidates;
++  logic [3:0]  written_limit;
+ 
+   // AXI reset stages
+   always_ff @(posedge clk_axi) begin
+@@ -146,6 +149,9 @@
+   assign strobe_ok = s_axi_wstrb == 4'hF;
+   assign answered = acknowledge_toggle == request_toggle;
+ 
++  // Count the candidates that a written MAX_CANDIDATES allows after the first, with 0 and 10 to 15 as 9
++  assign written_limit = (s_axi_wdata[11:8] == 4'd0 || s_axi_wdata[11:8] > 4'd9) ? 4'd8 : s_axi_wdata[11:8] - 4'd1;
++
+   // Raise the readies for one cycle, writes first
+   always_ff @(posedge clk_axi) begin
+     s_axi_awready <= may_take & write_waiting;
+@@ -159,6 +165,8 @@
        axi_state <= AXI_IDLE;
        request_toggle <= 1'b0;
        thresh <= 8'd16;
 +      max_candidates <= 4'd9;
++      removal_limit <= 4'd8;
        s_axi_bresp <= RESP_OKAY;
        s_axi_rresp <= RESP_OKAY;
        s_axi_rdata <= 32'd0;
-@@ -177,8 +179,10 @@
+@@ -177,8 +185,11 @@
            request_write <= 1'b1;
            request_strobe_ok <= strobe_ok;
            if (write_to_thresh) begin
@@ -33,11 +53,12 @@
 +            if (strobe_ok) begin
                thresh <= s_axi_wdata[7:0];
 +              max_candidates <= s_axi_wdata[11:8];
++              removal_limit <= written_limit;
 +            end
              s_axi_bresp <= strobe_ok ? RESP_OKAY : RESP_SLVERR;
              axi_state <= AXI_WRITE_RESPONSE;
            end else begin
-@@ -191,7 +195,7 @@
+@@ -191,7 +202,7 @@
            request_addr <= s_axi_araddr[11:2];
            request_write <= 1'b0;
            if (read_from_thresh) begin
@@ -52,24 +73,20 @@
    input  logic         intake_open,
    input  logic         framing_resync,
    input  logic [7:0]   thresh,
-+  input  logic [3:0]   max_candidates,
++  input  logic [3:0]   removal_limit,
    input  logic         smp_valid,
    output logic         smp_ready,
    input  logic         smp_last,
-@@ -351,7 +352,21 @@
+@@ -351,7 +352,17 @@
      assign slot_header[k] = header;
    end
  
 +  // Retime the candidate limit from the AXI domain
 +  // The limit crosses the die from the AXI slave, so it is registered here before the stop decision uses it.
-+  // The values 0 and 10 to 15 act as 9.
-+  logic [3:0] candidate_limit;
++  logic [3:0] retimed_limit;
 +
 +  always_ff @(posedge clk) begin
-+    if (max_candidates == 4'd0 || max_candidates > 4'd9)
-+      candidate_limit <= 4'd9;
-+    else
-+      candidate_limit <= max_candidates;
++    retimed_limit <= removal_limit;
 +  end
 +
    // Cost of the candidate in flight and the next removal
@@ -78,17 +95,17 @@
    logic       accept;
    logic [7:0] kept_mask;
    logic [3:0] search_from;
-@@ -364,6 +379,9 @@
+@@ -364,6 +375,9 @@
    logic       block_finished;
    logic       block_released;
  
 +  assign candidate_number = cand_first ? 4'd1 : best_count + 4'd1;
-+  assign limit_reached = candidate_number >= candidate_limit;
++  assign limit_reached = candidate_number > retimed_limit;
 +
    always_comb begin
      accept = cand_first || (cand_model_ok && cost < best_cost);
      kept_mask = accept ? cand_mask : best_mask;
-@@ -378,7 +396,7 @@
+@@ -378,7 +392,7 @@
        end
        kept_count = kept_count + 4'(kept_mask[i]);
      end
@@ -97,7 +114,7 @@
      removal_mask = kept_mask & ~(8'd1 << next_index);
    end
  
-@@ -610,7 +628,7 @@
+@@ -610,7 +624,7 @@
        best_mask <= cand_mask;
        best_valid <= cand_model_ok;
      end
@@ -112,7 +129,7 @@
  
    // Status and events
    logic [7:0]  thresh;
-+  logic [3:0]  max_candidates;
++  logic [3:0]  removal_limit;
    logic        coef_ready;
    logic        coef_lo_we;
    logic        coef_hi_we;
@@ -120,7 +137,7 @@
      .core_open      (core_open),
      .core_rst       (core_rst),
      .thresh         (thresh),
-+    .max_candidates (max_candidates),
++    .removal_limit  (removal_limit),
      .busy           (front_busy | engine_busy),
      .tile_valid     (tile_valid),
      .source_valid   (source_valid),
@@ -128,7 +145,7 @@
      .intake_open     (stream_open & core_open & axi_open & coef_ready),
      .framing_resync  (framing_resync),
      .thresh          (thresh),
-+    .max_candidates  (max_candidates),
++    .removal_limit   (removal_limit),
      .smp_valid       (smp_valid),
      .smp_ready       (smp_ready),
      .smp_last        (smp_last),

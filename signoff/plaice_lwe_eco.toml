@@ -58,13 +58,15 @@ figure = "cells_moved"
 max = 0
 
 # Start from the final DEF of release 1.2, rebuilt by make from the frozen
-# sources. The change routes its nets on M2 to M7, the signal layers of the
-# release, with the vias between them.
+# sources. The change uses the signal layers M1 to M7 and the vias V1 to V6
+# between them, and sign-off holds unchanged the wires, vias and fill of every
+# layer named here, so the table names the layers of the supply grid above them,
+# which the change leaves as they are.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M2", "M3", "M4", "M5", "M6", "M7", "V2", "V3", "V4", "V5", "V6"]
-reason = "Metal revision 1 rewires spare cells and one revision tie in the metal layers alone"
+layers = ["M8", "M9", "V7", "V8"]
+reason = "Metal revision 1 rewires spare cells and one revision tie of release 1.2 in M1 to M7 and V1 to V6 alone"
 
 # Deliberate fault for the contents check of the test-mode bench: the last
 # March C- operation writes ones in place of its read
@@ -88,6 +90,25 @@ built = "build/handoff/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "build/handoff/*.sdc"
+
+# Hand-off views of the revision: the abstract is release 1.2's file, and the
+# timing views and constraints are the revision's own
+[[rebuilt]]
+committed = "views/plaice_lwe.lef"
+built = "build/eco/handoff/plaice_lwe.lef"
+
+[[rebuilt]]
+committed = "views/metal1/*.lib"
+built = "build/eco/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/metal1/*.sdc"
+built = "build/eco/handoff/*.sdc"
+
+# Change list of the revision, written by the change script
+[[rebuilt]]
+committed = "eco/metal1_changes.csv"
+built = "build/eco/flow/metal1_changes.csv"
 
 # Scan test-mode runs, in a bench of their own because their checkers are bound
 # into the macro models and wrappers
