@@ -502,6 +502,56 @@ project check.
        the constraints set.
      - plan, section "Project checks"
 
+Metal revision 1 review
+-----------------------
+
+Release 1.3 changes release 1.2 in the metal layers alone. The plan's section "Metal revision 1 (release 1.3)" was read
+once against the release 1.2 project for faults that would stop the change from being made or signed off as written.
+Its findings are MR-1 to MR-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - MR-1
+     - ``spare_cells`` held every spare to the release 1.2 rule (inputs on the cluster's tie net, outputs open), so
+       the first spare that takes the field's data failed the revision's project checks.
+     - high
+     - The check takes the change list. Each spare in use is held to its listed connections and every other spare
+       to the rule as before.
+     - ``spare_cells`` on the revision, run r10; ``make checks-selftest`` (one more spare rewired outside the list
+       fails)
+   * - MR-2
+     - ``metal_revision`` and ``spare_cells`` took ``METAL_REVISION`` from the frozen register file and simulated the
+       file list of ``design.json``, which stay at release 1.2, so both would fail on the revision and read
+       ``0x4C57_0100``.
+     - high
+     - Both checks take the register file and the design file as options. The revision runs them on the patched
+       copy and expects ``0x4C57_0101``, and the base still expects ``0x4C57_0100``.
+     - ``metal_revision`` and ``spare_cells`` in runs r10 and on release 1.2; ``make checks-selftest``
+   * - MR-3
+     - The limit runs about 330 um from the AXI slave to the stop decision. A retiming stage added in the layout alone
+       would give registers that the patched RTL lacks, so ``equiv`` and ``rtl`` would fail and the write latency
+       would differ by a cycle from the specification.
+     - high
+     - The RTL patch retimes the limit in four ``clk_core`` registers in the sample selector, and the specification
+       counts that stage. The AXI slave also keeps the limit as a count of removals, written with the field, so that
+       the crossing starts at a register and no gate of the value map lies on it.
+     - sign-off ``equiv`` and ``rtl``, run r10; the new paths' slack in the run record
+   * - MR-4
+     - The release 1.2 flow marks the spare gates, the ties and the tie nets don't-touch, and the change must
+       reconnect exactly those.
+     - medium
+     - The change script clears the flag of each cell and net that it changes and sets it again, and logs both. The
+       DEF carries no flag, so the script first marks the spares, revision ties and tie nets as the release 1.2
+       flow does.
+     - the script's log (``7_1_change.log``); sign-off ``frozen``, run r10
+
 Mutation review draws
 ---------------------
 

@@ -11,8 +11,89 @@ clock, time and test the block.
 The measured figures come from the routed layout of run r09, a rebuild of commit a2cab32 from a clean checkout, and
 each table names its run. Release 1.2 is that layout. Besides the macro clock gates, the repeated-read hold at the
 macro output and the gated register banks of release 1.1, it carries 46 clusters of spare cells and a metal
-revision in ``ID`` for a change in the metal layers alone. The figures that depend on the layout are kept in
-tables, and the last section gives the commands that measure them again.
+revision in ``ID`` for a change in the metal layers alone. Release 1.3 is its first metal revision, with the same
+base layers, pins and abstract (section "Release 1.3"). The figures that depend on the layout are kept in tables,
+and the last section gives the commands that measure them again.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the candidate limit ``THRESH.MAX_CANDIDATES`` and reads ``0x4C57_0101`` in ``ID``. It was made on
+the routed layout of release 1.2 with spare cells and new wires alone, so every cell, pin and supply strap stands
+where release 1.2 has it, and the masks of the base layers, M8, M9, V7 and V8 are release 1.2's. The interface
+specification gives the field and the latency of a write.
+
+.. list-table:: Register changes
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - address
+     - register
+     - release 1.2
+     - release 1.3
+   * - 0x000
+     - ``ID``
+     - ``0x4C57_0100``
+     - ``0x4C57_0101`` (metal revision 1)
+   * - 0x010
+     - ``THRESH``
+     - 7:0 outlier threshold, reset 16; 31:8 read 0
+     - 7:0 as before; 11:8 ``MAX_CANDIDATES``, reset 9, also after an AXI reset; 31:12 read 0
+
+With ``MAX_CANDIDATES`` at 9 (its reset value) or 0, every result equals release 1.2's, so software written for
+release 1.2 runs unchanged as long as it writes zero above bit 7 of ``THRESH``. Write the field only while
+``STATUS.busy`` is 0.
+
+.. list-table:: Hand-off views of release 1.3
+   :header-rows: 1
+   :widths: 34 66
+
+   * - view
+     - against release 1.2
+   * - LEF abstract
+     - the same file (``views/plaice_lwe.lef``)
+   * - Liberty at SS, TT and FF, constraints of each mode
+     - written again from the revision (``views/metal1/``), with arcs within a few ps of release 1.2's
+   * - GDS, netlists, SPEF
+     - written again by ``make signoff SIGNOFF_CONFIG=signoff/plaice_lwe_eco.toml`` into ``build/eco/handoff/``
+
+The change uses 77 spare cells of 24 clusters and the twin tie of ``ID`` bit 0, and moves inputs of seven cells of
+release 1.2 to new nets. ``eco/metal1_changes.csv`` lists every pin that it connects.
+
+.. list-table:: The change as made (run r10)
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - function
+     - cells
+     - clusters
+   * - ``MAX_CANDIDATES`` registers, write and reset
+     - 4 flip-flops on ``clk_axi``, 4 OAI22, 2 NAND2, 2 NOR2
+     - 39, 40, 43
+   * - count of removals that the field allows, its registers, value map, write and reset
+     - 4 flip-flops on ``clk_axi``, 4 OAI22, 2 AOI22, 5 NOR2, 2 NAND2, 5 INV, 1 XOR2
+     - 35, 39 to 43
+   * - hold delay of ``s_axi_wdata[11:8]`` into the new logic
+     - 4 BUFx2
+     - 39, 40, 43, 44
+   * - ``MAX_CANDIDATES`` into ``s_axi_rdata[11:8]``
+     - 1 NAND2, 4 INV, 4 OAI22; the D pins of ``s_axi_rdata[11:8]`` moved
+     - 40, 42, 43, 44
+   * - the count across the die, about 330 um
+     - 4 INV and 12 BUFx2, four a bit
+     - 18, 20 to 29, 31, 33, 35
+   * - ``retimed_limit`` registers in the sample selector
+     - 4 flip-flops on ``clk_core``
+     - 14, 15, 16
+   * - stop compare and the join at the loop decision
+     - 2 OAI22, 2 AOI22, 1 NOR2, 1 NAND2, 2 INV, 1 BUFx2; three inputs of the decision logic moved
+     - 12
+   * - ``ID`` bit 0
+     - the readers moved from ``u_tie_low`` to ``u_tie_high`` of ``gen_revision[0]``
+     -
+
+The spare flip-flops kept their clock, scan input, scan enable and chain, so the chains and the clock trees are
+those of release 1.2. Of the spares that are not in the list, every input is still tied and every output open.
 
 Placement
 ---------
@@ -819,11 +900,13 @@ both edges through an open gate, you can add ``set_case_analysis 1`` on both por
      - +15.0
      - 12,586 of 12,586
 
-Every output is driven by a register through inverters and buffers alone, and no timed path runs from an input to
-a macro or to a macro clock gate, from a macro to an output or from an input to an output. This was checked at SS in
-``func`` and ``bist`` on the hand-off views of run r06 (commit c2fe18e), with the netlist, the SS parasitics and the
-mode's constraints. ``test_mode`` does reach the chip enable and the clock gate of every macro, but as a static pin
-that both modes hold at 0. The port arcs of the views therefore do not rest on the macro's typical-only Liberty
+Every output is driven by a register through inverters and buffers alone (two to seven cells on each of the 311
+outputs), and no path, timed or untimed, runs from an input to a macro or to a macro clock gate, from a macro to an
+output or from an input to an output. The project check ``port_paths`` checks this at SS in ``func`` and ``bist`` on
+the routed layout, with the sign-off extraction, propagated clocks and each mode's constraints in a session of its
+own. It passed on the layout of release 1.2 (the final DEF of run r09) and on that of release 1.3 (run r10).
+``test_mode`` does reach the chip enable of every macro and the enable and test enable of every macro clock gate, but
+as a static pin that both modes hold at 0. The port arcs of the views therefore do not rest on the macro's typical-only Liberty
 view. What does rest on it is every path into or out of a macro inside the block and every path into the enable of a
 macro clock gate, which the block's constraints derate by 10% at every corner and which must keep 47 ps of setup
 slack, and the power and IR figures above. These figures are estimates.
@@ -864,5 +947,5 @@ build/flow/final.def`` prints the pin spans, the supply straps, the macro row an
 insertion`` writes the insertion delays to ``build/flow/reports/clock_insertion.txt``. ``make check-macro_margin``
 gives the macro path slacks once sign-off has extracted the layout, and ``make handoff_timing`` the stand-alone
 timing of the hand-off views. The power, IR drop and hold figures come from
-the whole sign-off run, and the BIST cycle count from its testbench run. No project command checks the paths
-between the ports and the macros, so that statement names the run on which it was last checked.
+the whole sign-off run, and the BIST cycle count from its testbench run. ``make check-port_paths`` checks the
+paths between the ports and the macros.

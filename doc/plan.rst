@@ -107,6 +107,10 @@ model is valid and its cost is below the cost of ``best``. A candidate whose mod
 costs ``0xFFFF``. The result carries the model, cost and mask of ``best``. It is valid when ``best`` has a valid model,
 and it counts every candidate evaluated, the first one included.
 
+From release 1.3 the loop also ends after candidate ``n`` (the first is 1) when ``n`` is at least the candidate limit,
+which ``THRESH.MAX_CANDIDATES`` gives (1 to 9, with 0 and 10 to 15 read as 9). At 9 the limit never ends a loop that
+the rule above would go on with, because eight samples allow at most eight removals.
+
 Test coefficients
 ~~~~~~~~~~~~~~~~~
 
@@ -297,7 +301,7 @@ The first candidate of a block uses the inlier mask ``M``. When its cost returns
 (or zero parameters if the model is not valid) and the cost (``0xFFFF`` if not valid). Each later cost replaces
 ``best`` when its candidate has a valid model and a lower cost. The next candidate removes the lowest set bit of
 ``best`` above the last removed index (from bit 0 after the first candidate), provided ``best`` still has two bits
-or more. Otherwise the block is done and
+or more and, from release 1.3, the candidate just costed is below the limit. Otherwise the block is done and
 ``blk_valid`` offers its result. A block that receives ``cost_drop`` is freed at once, with no result.
 
 The solver takes jobs in this order of priority:
@@ -934,7 +938,7 @@ from there, so you see one slave with one response order.
      - cleared by
    * - ``THRESH``
      - AXI
-     - AXI reset (to 16)
+     - AXI reset (to 16, and ``MAX_CANDIDATES`` to 9 from release 1.3)
    * - ``COEF_INDEX``, ``STATUS`` flags, ``RESULTS``
      - core
      - core reset
@@ -2199,6 +2203,62 @@ After the first global placement ``flow/spares.tcl`` fixes the tie that drives t
 and the other tie on the next sites of the same row, so that a change of one metal connection moves the bit from
 one level to the other. Both ties and their nets are don't-touch.
 
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+Release 1.3 is the first metal revision of release 1.2. It adds ``THRESH.MAX_CANDIDATES`` and sets ``ID`` bit 0, and
+its base layers are those of release 1.2. The RTL, constraints and layout scripts of release 1.2 stay as they are, so
+``make`` still builds release 1.2's routed database, and the change is made on that database. ``eco/`` holds:
+
+* ``rtl.patch`` and ``bench.patch``, which ``make eco_sources`` applies to copies of the sources under
+  ``build/eco/src`` (with a design file that lists the copies),
+* ``metal1_functions.csv``, the gate-level change, with one row for each pin of each new function,
+* ``metal1.py``, which applies it to the final DEF of release 1.2, and ``metal1_route.tcl``, which routes the
+  changed nets,
+* ``metal1_changes.csv``, the change list that ``metal1.py`` writes, with the spare that makes each function.
+
+The RTL patch keeps the field in the AXI slave and, beside it, the number of candidates that it allows after the
+first (0 and 10 to 15 count as 9, so 8). Both are written together and set by the AXI reset to 9 and 8. The sample
+selector registers that count on every core edge in ``retimed_limit``, four ``clk_core`` registers, and ends the
+loop when the candidate number (``cand_first ? 1 : best_count + 1``) exceeds it. The field crosses the die, about
+330 um from the AXI slave at the east end to the selector at the west end. Driven from a register at each end, the
+crossing has a whole core cycle and no gate of the value map, and the stop compare starts from registers in the
+selector.
+
+The selector's ``more`` decision (found, more than one sample kept) had 85.9 ps of setup slack at SS on its worst
+path in run r09, to ``smp_ready``. The stop compare runs beside that path, from registers, and joins it through one
+NAND2 and one inverter, so the compare itself is not registered.
+
+The gate-level change was derived against a synthesis of the patched RTL. The value map and the stop compare were
+synthesized onto the spare kinds alone, and the write and read logic of the field reuses the nets of the ``THRESH``
+logic of release 1.2 (the write enable, the AXI reset and the read select). ``metal1.py`` starts only from the final
+DEF of release 1.2 (its sha256 of run r09), takes for each function the nearest free spare of its kind to the logic
+that it joins, flip-flops on the clock that the table names, moves their inputs off the tie nets and connects the
+new nets, and takes the wires off every changed net. ``metal1_route.tcl`` then routes the changed nets, and the
+router keeps every other wire unless it must make way. No cell is added, removed, resized or moved.
+
+The change uses 12 spare flip-flops and the gates below, and the twin tie of ``ID`` bit 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - ``max_candidates`` registers, write and reset
+     - 4 flip-flops (``clk_axi``), 4 OAI22, 2 NAND2, 2 NOR2
+   * - removal count registers, value map, write and reset
+     - 4 flip-flops (``clk_axi``), 19 gates
+   * - hold delay on ``s_axi_wdata[11:8]``
+     - 4 BUFx2
+   * - ``s_axi_rdata[11:8]`` read merge
+     - 1 NAND2, 4 INV, 4 OAI22
+   * - crossing repeaters, four for each bit
+     - 4 INV, 12 BUFx2
+   * - ``retimed_limit`` registers
+     - 4 flip-flops (``clk_core``)
+   * - stop compare and the join at ``more``
+     - 8 gates
+
 Layout check
 ~~~~~~~~~~~~
 
@@ -2500,6 +2560,16 @@ it judged. ``make checks`` goes on after a failure and fails at the end.
        the macros.
      - 47 ps on every path (an estimate, because the macro's Liberty is
        typical only)
+   * - ``port_paths``
+     - Paths at SS in ``func`` and ``bist``, each mode in a session of its
+       own, with the extracted parasitics of the sign-off run and propagated
+       clocks: from every input (the clocks aside) to the macro pins and the
+       enables of the macro clock gates, from the macro outputs to the
+       outputs, and from the inputs to the outputs. Each search has a control
+       that must find paths. Every output is traced back through buffers and
+       inverters.
+     - no such path, timed or untimed, and every output driven by a register
+       or a tie
    * - ``slvt_share``
      - Instances of each threshold voltage among the logic cells of the
        layout. Taps, fillers and decaps are not counted.
@@ -2525,18 +2595,22 @@ it judged. ``make checks`` goes on after a failure and fails at the end.
        spare flops on the chains, on the ``scan_en`` tree and on an ungated
        clock tree, the Manhattan distance from every standard cell to the
        nearest cluster centre, and the tie that drives each revision bit.
+       With a change list, each spare that it names is held to its rows
+       instead of the ties and open outputs, and so is every listed pin.
      - the plan's cells, within ``spare_spread`` (6 um) of the centre; reach
        within ``spare_reach`` (30 um) in the logic band and ends and
        ``spare_reach_channel`` (75 um) in the macro channels; chains within
        5%; each revision bit driven by the tie of its ``METAL_REVISION``
-       level, with the twin beside it and unloaded
+       level, with the twin beside it and unloaded; every listed pin on its
+       listed net
    * - ``metal_revision``
      - ``tests/revision_tb.sv`` reads ``ID`` over AXI4-Lite on the RTL and on
        the netlist written from the layout, and on copies of that netlist in
        which the readers of each revision bit, and of all eight at once, are
        moved to the bit's twin tie, as the metal change would do.
-     - ``0x4C57_0100`` on the RTL and the netlist, and exactly the moved bits
-       inverted on each copy
+     - the ``ID`` of the register file on the RTL and the netlist
+       (``0x4C57_0100`` in release 1.2, ``0x4C57_0101`` in release 1.3), and
+       exactly the moved bits inverted on each copy
 
 A check of the clock slew against the constraints was removed in release 1.2.
 No constraint file of the block sets a clock-path transition, so it had nothing
@@ -2567,6 +2641,32 @@ Before routing you can run the checks on another layout. Give
 placed layout with parasitics estimated from the placement and ideal clocks,
 and ``CHECK_SIGNOFF_DIR`` to read the bench logs of another sign-off run.
 
+Metal revision 1 is checked on its own layout, sign-off run and patched
+sources, with its change list::
+
+    make checks CHECK_LAYOUT_DIR=build/eco/flow CHECK_SIGNOFF_DIR=build/signoff/plaice_lwe_eco \
+      CHECK_DESIGN=build/eco/src/design.json CHECK_REGS=build/eco/src/rtl/lwe_axi_regs.sv \
+      CHECK_CHANGES=eco/metal1_changes.csv
+
+``CHECK_DESIGN`` gives the design file whose RTL the simulations read,
+``CHECK_REGS`` the register file that sets ``ID_RELEASE`` and
+``METAL_REVISION``, and ``CHECK_CHANGES`` the change list. The revision's flow
+writes no floorplan, so ``utilization`` compares its layout with the floorplan
+of release 1.2 in ``build/flow``. ``make eco_bench_run`` is ``make bench_run``
+on the patched sources and the revision's extra benches.
+
+The change list has the columns ``function,kind,instance,pin,net``, and lines
+that start with ``#`` are comments. Each row gives one signal pin whose
+connection the change sets and its net after the change, left empty for an
+open pin. ``kind`` is a kind of ``spare_cluster`` for a spare in use,
+``tiehi`` or ``tielo`` for a revision tie, or ``logic`` for an input of
+another cell that is moved to a new net. Every signal pin of a spare in use
+has a row, the inputs that stay on the tie net and a flip-flop's ``CLK``,
+``SI``, ``SE`` and ``QN`` included, and all rows of one cell give the same
+``function``. ``spare_cells`` fails on a line that it cannot read, a row that
+names no cell or pin, a pin listed twice, and a pin that is not on its listed
+net. Names may be written with or without the DEF's backslash escapes.
+
 ``make checks-selftest`` shows that each check can fail. It damages a copy of
 the placed layout, the floorplan, the constraints, the RTL or the bench logs
 (one flop's ``SE`` moved to ``bist_start``, 100 flops taken out of a chain,
@@ -2574,8 +2674,21 @@ every RVT cell made SLVT, two macros removed, the die widened, both periods
 shortened by 15%, the reset of ``bist_done`` removed, the worst-case figure
 raised to 333, a 60 ps clock slew limit added, one macro's ``ce_in`` moved onto
 ``scan_en``, bits 10 to 63 of one ``bypass_q`` fed from bit 10), and it gives
-some checks a missing file, a garbled line or a time-out. It passes only when
-every check fails on its bad input with the expected reason.
+some checks a missing file, a garbled line or a time-out. The simulation
+checks also take damaged RTL through a copy of the design file.
+
+The revision cases start from the routed layout and netlist. A copy of the
+layout uses one spare NAND2 and one spare flip-flop and moves revision bit 0 to
+its tie-high, as a change list beside it says, and a copy of the register file
+sets ``METAL_REVISION`` to 1. ``spare_cells`` must pass on that pair and fail
+when one more spare is rewired outside the list, when a row names a net that
+the layout does not have, when a pin of a spare in use is left out, when a row
+names no cell, when a pin is listed twice, when a line has three columns, and
+when the flop in use is moved behind a clock gate. ``metal_revision`` must fail
+when it expects ``0x4C57_0101`` on the netlist of release 1.2 and pass on a
+copy of it with the readers of bit 0 moved. The self-test passes only when
+every check fails on each bad input with the expected reason and passes on each
+good one.
 
 For the scan capture check it also synthesizes and places a copy of the RTL
 whose ``lwe_sram_256x64`` takes ``rdata`` from the macro in test mode too. That
