@@ -64,7 +64,7 @@ eco_final: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds
 $(ECO_BUILD)/change.sum: eco/metal1.py eco/metal1_functions.csv $(ECO_BASE_DEF) content_check
 	$(hash_stamp)
 
-$(ECO_BUILD)/route.sum: $(ECO_BUILD)/change.sum eco/metal1_route.tcl flow/settings.tcl content_check
+$(ECO_BUILD)/route.sum: $(ECO_BUILD)/change.sum eco/metal1_route.tcl eco/metal1_splice.py flow/settings.tcl content_check
 	$(hash_stamp)
 
 $(ECO_BUILD)/finish.sum: $(ECO_BUILD)/route.sum flow/finish.tcl flow/load_stage.tcl content_check
@@ -81,12 +81,21 @@ $(ECO_FLOW)/7_1_change.def: $(ECO_BUILD)/change.sum
 	@mv $@.new $@
 	@grep "^changed\|^base DEF" $(ECO_FLOW)/7_1_change.log
 
-# Route the changed nets
+# Route the changed nets with every other net held as fixed metal, splice
+# their wires into the rewired DEF, and check the whole
 $(ECO_FLOW)/7_2_route.odb: $(ECO_BUILD)/route.sum $(ECO_FLOW)/7_1_change.def
-	@echo "layout: eco/metal1_route.tcl"
-	@FLOW_BUILD=$(abspath $(ECO_FLOW)) $(PNR) $(PNR_FLAGS) eco/metal1_route.tcl > $(ECO_FLOW)/7_2_route.log 2>&1 \
+	@echo "layout: eco/metal1_route.tcl, holding the other nets"
+	@ECO_ROUTE_STEP=hold FLOW_BUILD=$(abspath $(ECO_FLOW)) $(PNR) $(PNR_FLAGS) eco/metal1_route.tcl \
+	  > $(ECO_FLOW)/7_2_route_held.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/7_2_route_held.log; echo "metal1_route.tcl failed, log in $(ECO_FLOW)/7_2_route_held.log"; exit 1; }
+	@grep -h "^held\|^routing check" $(ECO_FLOW)/7_2_route_held.log
+	python3 eco/metal1_splice.py --rewired $(ECO_FLOW)/7_1_change.def --routed $(ECO_FLOW)/7_2_held.def \
+	  --changed $(ECO_FLOW)/metal1_nets.txt --out $(ECO_FLOW)/7_2_spliced.def
+	@echo "layout: eco/metal1_route.tcl, checking the spliced layout"
+	@ECO_ROUTE_STEP=assemble FLOW_BUILD=$(abspath $(ECO_FLOW)) $(PNR) $(PNR_FLAGS) eco/metal1_route.tcl \
+	  > $(ECO_FLOW)/7_2_route.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/7_2_route.log; echo "metal1_route.tcl failed, log in $(ECO_FLOW)/7_2_route.log"; exit 1; }
-	@grep -h "^routing\|^routed" $(ECO_FLOW)/7_2_route.log
+	@grep -h "^routing check" $(ECO_FLOW)/7_2_route.log
 
 # Write the final database, netlist and parasitics, and stream the GDS
 $(ECO_FLOW)/final.def: $(ECO_BUILD)/finish.sum $(ECO_FLOW)/7_2_route.odb eco/metal1_wires.py

@@ -206,9 +206,9 @@ def run(args):
                     and is_clock_net(find_net(block, net)):
                 raise ChangeError(f"cell {name} pin {pin}: {net} is a clock net")
 
-    # Place each new cell at the mean of the logic that it joins. Cells that
-    # join only new cells, such as repeaters, take the mean of their
-    # neighbours, which spaces a chain evenly between its ends.
+    # Place each new cell at the mean of the logic of release 1.2 that it
+    # joins. Cells that join only new cells, such as repeaters, take the mean
+    # of their neighbours, which spaces a chain evenly between its ends.
     fixed_points = {}
     net_cells = defaultdict(set)
     for name in new_cells:
@@ -236,6 +236,9 @@ def run(args):
     for _ in range(400):
         for name in new_cells:
             points = list(fixed_points[name])
+            if points:
+                anchor[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                continue
             for pin, net in cells[name]["pins"].items():
                 key = net.split(":", 1)[1] if net.startswith("@chain:") else net
                 points += [anchor[other] for other in net_cells.get(key, ()) if other != name]

@@ -234,40 +234,47 @@ register u_sample_select.retimed_limit[3],retimed_3,dff,clk_core,QN,@chain:eco_r
 register u_sample_select.retimed_limit[3],retimed_3,dff,clk_core,CLK,@keep
 register u_sample_select.retimed_limit[3],retimed_3,dff,clk_core,SI,@keep
 register u_sample_select.retimed_limit[3],retimed_3,dff,clk_core,SE,@keep
-candidate limit reached,limit_stop_08,oai22,,Y,eco_limit_stop_01
-candidate limit reached,limit_stop_08,oai22,,A1,eco_retimed_limit_n_1
-candidate limit reached,limit_stop_08,oai22,,A2,u_sample_select._05252_
-candidate limit reached,limit_stop_08,oai22,,B1,eco_retimed_limit_n_2
-candidate limit reached,limit_stop_08,oai22,,B2,u_sample_select._05253_
-candidate limit reached,limit_stop_09,aoi22,,Y,eco_limit_stop_02
-candidate limit reached,limit_stop_09,aoi22,,A1,eco_retimed_limit_n_0
-candidate limit reached,limit_stop_09,aoi22,,A2,u_sample_select._05251_
-candidate limit reached,limit_stop_09,aoi22,,B1,eco_retimed_limit_n_1
-candidate limit reached,limit_stop_09,aoi22,,B2,u_sample_select._05252_
-candidate limit reached,limit_stop_10,nor2,,Y,eco_limit_stop_03
-candidate limit reached,limit_stop_10,nor2,,A,eco_limit_stop_01
-candidate limit reached,limit_stop_10,nor2,,B,eco_limit_stop_02
-candidate limit reached,limit_stop_11,aoi22,,Y,eco_limit_stop_04
-candidate limit reached,limit_stop_11,aoi22,,A1,eco_retimed_limit_n_2
-candidate limit reached,limit_stop_11,aoi22,,A2,u_sample_select._05253_
-candidate limit reached,limit_stop_11,aoi22,,B1,eco_retimed_limit_n_3
-candidate limit reached,limit_stop_11,aoi22,,B2,u_sample_select._05254_
-candidate limit reached,limit_stop_12,inv,,Y,eco_limit_stop_05
-candidate limit reached,limit_stop_12,inv,,A,eco_limit_stop_04
-candidate limit reached,limit_stop_13,oai22,,Y,eco_limit_stop_06
-candidate limit reached,limit_stop_13,oai22,,A1,eco_retimed_limit_n_3
-candidate limit reached,limit_stop_13,oai22,,A2,u_sample_select._05254_
-candidate limit reached,limit_stop_13,oai22,,B1,eco_limit_stop_03
-candidate limit reached,limit_stop_13,oai22,,B2,eco_limit_stop_05
-candidate limit reached,limit_stop_14,nand2,,Y,eco_limit_stop_07
-candidate limit reached,limit_stop_14,nand2,,A,eco_limit_stop_06
-candidate limit reached,limit_stop_14,nand2,,B,u_sample_select._08895_
-candidate limit reached,limit_stop_15,inv,,Y,eco_limit_stop_more
-candidate limit reached,limit_stop_drive,buf,,A,eco_limit_stop_more
-candidate limit reached,limit_stop_drive,buf,,Y,eco_more
-candidate limit reached,limit_stop_15,inv,,A,eco_limit_stop_07
+loop decision with the limit,limit_join_n,nand2,,A,u_sample_select._08895_
+loop decision with the limit,limit_join_n,nand2,,B,eco_limit_reached_n
+loop decision with the limit,limit_join_n,nand2,,Y,eco_more_n
+loop decision with the limit,limit_join,inv,,A,eco_more_n
+loop decision with the limit,limit_join,inv,,Y,eco_more_buffered_in
+loop decision with the limit,limit_join_drive,buf,,A,eco_more_buffered_in
+loop decision with the limit,limit_join_drive,buf,,Y,eco_more
 loop decision with the limit,u_sample_select._15332_,logic,,A,eco_more
 loop decision with the limit,u_sample_select._15355_,logic,,B,eco_more
 loop decision with the limit,u_sample_select._15362_,logic,,B,eco_more
+candidate limit reached,limit_compare_07,aoi22,,Y,eco_limit_compare_01
+candidate limit reached,limit_compare_07,aoi22,,A1,eco_retimed_limit_n_0
+candidate limit reached,limit_compare_07,aoi22,,A2,u_sample_select._05251_
+candidate limit reached,limit_compare_07,aoi22,,B1,eco_retimed_limit_n_1
+candidate limit reached,limit_compare_07,aoi22,,B2,u_sample_select._05252_
+candidate limit reached,limit_compare_08,oai22,,Y,eco_limit_compare_02
+candidate limit reached,limit_compare_08,oai22,,A1,eco_retimed_limit_n_1
+candidate limit reached,limit_compare_08,oai22,,A2,u_sample_select._05252_
+candidate limit reached,limit_compare_08,oai22,,B1,eco_retimed_limit_n_2
+candidate limit reached,limit_compare_08,oai22,,B2,u_sample_select._05253_
+candidate limit reached,limit_compare_09,nor2,,Y,eco_limit_compare_03
+candidate limit reached,limit_compare_09,nor2,,A,eco_limit_compare_01
+candidate limit reached,limit_compare_09,nor2,,B,eco_limit_compare_02
+candidate limit reached,limit_compare_10,aoi22,,Y,eco_limit_compare_04
+candidate limit reached,limit_compare_10,aoi22,,A1,eco_retimed_limit_n_2
+candidate limit reached,limit_compare_10,aoi22,,A2,u_sample_select._05253_
+candidate limit reached,limit_compare_10,aoi22,,B1,eco_retimed_limit_n_3
+candidate limit reached,limit_compare_10,aoi22,,B2,u_sample_select._05254_
+candidate limit reached,limit_compare_11,inv,,Y,eco_limit_compare_05
+candidate limit reached,limit_compare_11,inv,,A,eco_limit_compare_04
+candidate limit reached,limit_compare_12,oai22,,Y,eco_limit_compare_06
+candidate limit reached,limit_compare_12,oai22,,A1,eco_retimed_limit_n_3
+candidate limit reached,limit_compare_12,oai22,,A2,u_sample_select._05254_
+candidate limit reached,limit_compare_12,oai22,,B1,eco_limit_compare_05
+candidate limit reached,limit_compare_12,oai22,,B2,eco_limit_compare_03
+candidate limit reached,limit_compare_13,inv,,Y,eco_limit_reached_d
+candidate limit reached,limit_compare_13,inv,,A,eco_limit_compare_06
+register u_sample_select.limit_reached,limit_reached,dff,clk_core,D,eco_limit_reached_d
+register u_sample_select.limit_reached,limit_reached,dff,clk_core,QN,@chain:eco_limit_reached_n
+register u_sample_select.limit_reached,limit_reached,dff,clk_core,CLK,@keep
+register u_sample_select.limit_reached,limit_reached,dff,clk_core,SI,@keep
+register u_sample_select.limit_reached,limit_reached,dff,clk_core,SE,@keep
 ID bit 0 to its tie-high,u_axi_regs.gen_revision[0].u_bit.u_tie_high,tiehi,,H,u_axi_regs._0169_
 ID bit 0 tie-low unused,u_axi_regs.gen_revision[0].u_bit.u_tie_low,tielo,,L,eco_revision_bit_0_low

@@ -95,17 +95,23 @@
    logic       accept;
    logic [7:0] kept_mask;
    logic [3:0] search_from;
-@@ -364,6 +375,9 @@
+@@ -364,6 +375,15 @@
    logic       block_finished;
    logic       block_released;
  
 +  assign candidate_number = cand_first ? 4'd1 : best_count + 4'd1;
-+  assign limit_reached = candidate_number > retimed_limit;
++
++  // Compare the candidate number with the limit a cycle ahead of the decision
++  // The compare does not fit in front of the loop decision, so it is registered. Neither cand_first nor
++  // best_count changes in the cycle before a cost arrives, and the limit takes this stage into its latency.
++  always_ff @(posedge clk) begin
++    limit_reached <= candidate_number > retimed_limit;
++  end
 +
    always_comb begin
      accept = cand_first || (cand_model_ok && cost < best_cost);
      kept_mask = accept ? cand_mask : best_mask;
-@@ -378,7 +392,7 @@
+@@ -378,7 +398,7 @@
        end
        kept_count = kept_count + 4'(kept_mask[i]);
      end
@@ -114,7 +120,7 @@
      removal_mask = kept_mask & ~(8'd1 << next_index);
    end
  
-@@ -610,7 +624,7 @@
+@@ -610,7 +630,7 @@
        best_mask <= cand_mask;
        best_valid <= cand_model_ok;
      end
