@@ -541,8 +541,11 @@ Its findings are MR-1 to MR-4.
      - high
      - The RTL patch retimes the limit in four ``clk_core`` registers in the sample selector, and the specification
        counts that stage. The AXI slave also keeps the limit as a count of removals, written with the field, so that
-       the crossing starts at a register and no gate of the value map lies on it.
-     - sign-off ``equiv`` and ``rtl``, run r10; the new paths' slack in the run record
+       the crossing starts at a register and no gate of the value map lies on it. The stop compare missed the loop
+       decision by 143 ps on a dev layout, so it is registered too (``limit_reached``), and the specification counts
+       that cycle as well.
+     - sign-off ``equiv`` and ``rtl``, run r10; the new paths' slack in the run record; the bench's assertion that
+       the compare's inputs are stable in the cycle before each decision
    * - MR-4
      - The release 1.2 flow marks the spare gates, the ties and the tie nets don't-touch, and the change must
        reconnect exactly those.

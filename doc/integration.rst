@@ -57,7 +57,7 @@ release 1.2 runs unchanged as long as it writes zero above bit 7 of ``THRESH``. 
    * - GDS, netlists, SPEF
      - written again by ``make signoff SIGNOFF_CONFIG=signoff/plaice_lwe_eco.toml`` into ``build/eco/handoff/``
 
-The change uses 77 spare cells of 24 clusters and the twin tie of ``ID`` bit 0, and moves inputs of seven cells of
+The change uses 79 spare cells of 26 clusters and the twin tie of ``ID`` bit 0, and moves inputs of seven cells of
 release 1.2 to new nets. ``eco/metal1_changes.csv`` lists every pin that it connects.
 
 .. list-table:: The change as made (run r10)
@@ -72,21 +72,24 @@ release 1.2 to new nets. ``eco/metal1_changes.csv`` lists every pin that it conn
      - 39, 40, 43
    * - count of removals that the field allows, its registers, value map, write and reset
      - 4 flip-flops on ``clk_axi``, 4 OAI22, 2 AOI22, 5 NOR2, 2 NAND2, 5 INV, 1 XOR2
-     - 35, 39 to 43
+     - 39 to 44
    * - hold delay of ``s_axi_wdata[11:8]`` into the new logic
      - 4 BUFx2
      - 39, 40, 43, 44
    * - ``MAX_CANDIDATES`` into ``s_axi_rdata[11:8]``
      - 1 NAND2, 4 INV, 4 OAI22; the D pins of ``s_axi_rdata[11:8]`` moved
-     - 40, 42, 43, 44
+     - 35, 38, 40, 42, 43, 44
    * - the count across the die, about 330 um
      - 4 INV and 12 BUFx2, four a bit
-     - 18, 20 to 29, 31, 33, 35
+     - 18 to 20, 22 to 29, 31, 33, 35, 36
    * - ``retimed_limit`` registers in the sample selector
      - 4 flip-flops on ``clk_core``
-     - 14, 15, 16
-   * - stop compare and the join at the loop decision
-     - 2 OAI22, 2 AOI22, 1 NOR2, 1 NAND2, 2 INV, 1 BUFx2; three inputs of the decision logic moved
+     - 12, 14, 16
+   * - stop compare and its register ``limit_reached``
+     - 1 flip-flop on ``clk_core``, 2 OAI22, 2 AOI22, 1 NOR2, 2 INV
+     - 08, 12
+   * - the join at the loop decision
+     - 1 NAND2, 1 INV, 1 BUFx2; three inputs of the decision logic moved
      - 12
    * - ``ID`` bit 0
      - the readers moved from ``u_tie_low`` to ``u_tie_high`` of ``gen_revision[0]``

@@ -393,9 +393,10 @@ written. At 0 and at 9 every result equals that of a block without the field.
 
 The decision to evaluate another candidate is taken in the core cycle in which the cost of the current candidate
 arrives. Candidate ``n`` (the first is 1) is the last one when ``n`` is at least the limit. The field is held in the
-AXI domain and retimed by one core register stage before the decision reads it. A write that is answered with
-``s_axi_bvalid`` on AXI edge ``e`` therefore governs every decision taken in a core cycle that starts at or after
-the first core edge after ``e``, and the decisions in earlier cycles use the old value.
+AXI domain and retimed by one core register stage, and the compare of ``n`` with the limit is registered one cycle
+ahead of the decision. A write that is answered with ``s_axi_bvalid`` on AXI edge ``e`` therefore governs every
+decision taken in a core cycle that starts at or after the second core edge after ``e``, and the decisions in
+earlier cycles use the old value.
 
 Change the field only while ``STATUS.busy`` is 0. A write while a block is in flight changes the limit for the
 decisions that follow it, so that block still gets between 1 and 9 candidates, and at least as many as it had

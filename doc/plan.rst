@@ -2219,25 +2219,31 @@ its base layers are those of release 1.2. The RTL, constraints and layout script
 
 The RTL patch keeps the field in the AXI slave and, beside it, the number of candidates that it allows after the
 first (0 and 10 to 15 count as 9, so 8). Both are written together and set by the AXI reset to 9 and 8. The sample
-selector registers that count on every core edge in ``retimed_limit``, four ``clk_core`` registers, and ends the
-loop when the candidate number (``cand_first ? 1 : best_count + 1``) exceeds it. The field crosses the die, about
-330 um from the AXI slave at the east end to the selector at the west end. Driven from a register at each end, the
-crossing has a whole core cycle and no gate of the value map, and the stop compare starts from registers in the
-selector.
+selector registers that count on every core edge in ``retimed_limit``, four ``clk_core`` registers, and registers
+in ``limit_reached`` whether the candidate number (``cand_first ? 1 : best_count + 1``) exceeds it. The loop ends
+where ``limit_reached`` is set. The field crosses the die, about 330 um from the AXI slave at the east end to the
+selector at the west end. Driven from a register at each end, the crossing has a whole core cycle and no gate of the
+value map.
 
 The selector's ``more`` decision (found, more than one sample kept) had 85.9 ps of setup slack at SS on its worst
-path in run r09, to ``smp_ready``. The stop compare runs beside that path, from registers, and joins it through one
-NAND2 and one inverter, so the compare itself is not registered.
+path in run r09, to ``smp_ready``, by sign-off. The candidate number comes late, from ``cand_first`` through the
+increment of ``best_count`` (about 700 ps into the cycle at SS), and with the compare behind it the stop arrived
+after ``more`` and missed by 143 ps on a dev layout. The compare is therefore registered. Its value is the one that
+the decision would compute, because ``cand_first`` changes only when a candidate is loaded and ``best_count`` only
+when a cost arrives, and a cost never arrives in the cycle after either. The bench asserts this at every decision.
+A write of the field reaches the decision a core cycle later for it, as the interface specification states.
 
 The gate-level change was derived against a synthesis of the patched RTL. The value map and the stop compare were
 synthesized onto the spare kinds alone, and the write and read logic of the field reuses the nets of the ``THRESH``
 logic of release 1.2 (the write enable, the AXI reset and the read select). ``metal1.py`` starts only from the final
 DEF of release 1.2 (its sha256 of run r09), takes for each function the nearest free spare of its kind to the logic
 that it joins, flip-flops on the clock that the table names, moves their inputs off the tie nets and connects the
-new nets, and takes the wires off every changed net. ``metal1_route.tcl`` then routes the changed nets, and the
-router keeps every other wire unless it must make way. No cell is added, removed, resized or moved.
+new nets, and takes the wires off every changed net. ``metal1_route.tcl`` then makes every other net special, with
+its wires as special wires of the same shapes, routes the changed nets around them, and ``metal1_splice.py`` puts
+the new wires into the rewired DEF, so that no other wire moves. The whole is checked for routing violations before
+the final database is written. No cell is added, removed, resized or moved.
 
-The change uses 12 spare flip-flops and the gates below, and the twin tie of ``ID`` bit 0:
+The change uses 79 spare cells, 13 of them flip-flops, and the twin tie of ``ID`` bit 0:
 
 .. list-table::
    :header-rows: 1
@@ -2256,8 +2262,10 @@ The change uses 12 spare flip-flops and the gates below, and the twin tie of ``I
      - 4 INV, 12 BUFx2
    * - ``retimed_limit`` registers
      - 4 flip-flops (``clk_core``)
-   * - stop compare and the join at ``more``
-     - 8 gates
+   * - stop compare and ``limit_reached``
+     - 1 flip-flop (``clk_core``), 2 AOI22, 2 OAI22, 1 NOR2, 2 INV
+   * - the join at ``more``
+     - 1 NAND2, 1 INV, 1 BUFx2
 
 Layout check
 ~~~~~~~~~~~~
