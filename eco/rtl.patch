@@ -95,7 +95,7 @@
    logic       accept;
    logic [7:0] kept_mask;
    logic [3:0] search_from;
-@@ -364,6 +375,15 @@
+@@ -364,6 +375,18 @@
    logic       block_finished;
    logic       block_released;
  
@@ -108,10 +108,13 @@
 +    limit_reached <= candidate_number > retimed_limit;
 +  end
 +
++  // Check that the candidate number of each decision stood in the cycle before it
++  assert property (@(posedge clk) disable iff (rst) cost_valid && !cost_drop |-> $stable(candidate_number));
++
    always_comb begin
      accept = cand_first || (cand_model_ok && cost < best_cost);
      kept_mask = accept ? cand_mask : best_mask;
-@@ -378,7 +398,7 @@
+@@ -378,7 +401,7 @@
        end
        kept_count = kept_count + 4'(kept_mask[i]);
      end
@@ -120,7 +123,7 @@
      removal_mask = kept_mask & ~(8'd1 << next_index);
    end
  
-@@ -610,7 +630,7 @@
+@@ -610,7 +633,7 @@
        best_mask <= cand_mask;
        best_valid <= cand_model_ok;
      end

@@ -17,7 +17,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
     parser.add_argument("--prefix", required=True, help="folder that holds the patched copies")
-    parser.add_argument("--runs", help="file of extra bench runs, one line of plusargs each")
+    parser.add_argument("--runs", help="file of runs extended with new tests, one 'OLD => NEW' line each")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -31,11 +31,20 @@ def main():
     bench["data"] = [moved(path, args.prefix) for path in bench["data"]]
     design["model"] = moved(design["model"], args.prefix)
 
-    # Add the runs of the new tests
+    # Extend runs with the new tests. A line "OLD => NEW" gives a run its new
+    # plusargs, which keep the old ones, so that no run and no check is lost.
     if args.runs:
         with open(args.runs) as handle:
-            runs = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-        bench["plusargs"] += [run for run in runs if run not in bench["plusargs"]]
+            lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+        for line in lines:
+            if "=>" not in line:
+                sys.exit(f"eco_design: '{line}' in {args.runs} is not 'OLD => NEW'")
+            old, new = (part.strip() for part in line.split("=>", 1))
+            if old not in bench["plusargs"]:
+                sys.exit(f"eco_design: no bench run '{old}' to extend")
+            if not new.startswith(old + " "):
+                sys.exit(f"eco_design: '{new}' does not keep the plusargs of '{old}'")
+            bench["plusargs"][bench["plusargs"].index(old)] = new
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
