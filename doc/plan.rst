@@ -2267,6 +2267,14 @@ The change uses 79 spare cells, 13 of them flip-flops, and the twin tie of ``ID`
    * - the join at ``more``
      - 1 NAND2, 1 INV, 1 BUFx2
 
+``make eco_paths`` writes the worst slack through every output of the change in each mode, at SS for setup and at FF
+for hold, to ``build/eco/flow/reports/7_paths.txt``. ``make eco_equiv`` proves the revision's routed netlist equal to
+the synthesis of the patched RTL, and ``make eco_selftest`` gives ``metal1.py`` seven damaged inputs (a DEF with one
+byte changed, a net and a cell that the layout lacks, a spare kind that no cluster holds, a clock net on a data pin, a
+pin that the cell lacks and a spare pin left out of the table) and passes only when each stops the script with its
+reason. ``make signoff SIGNOFF_CONFIG=signoff/plaice_lwe_eco.toml`` runs all three after sign-off, with the project
+checks on the revision's own inputs.
+
 Layout check
 ~~~~~~~~~~~~
 
