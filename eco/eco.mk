@@ -119,9 +119,15 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/stream_gds.py
 $(ECO_FLOW)/final.sum: $(ECO_FLOW)/final.def
 	@sha256sum $< $(ECO_FLOW)/final.odb > $@
 
-eco_handoff: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.sum
+# Write them all again whenever the final database changes, because the rules
+# take the database as made and would keep views of an earlier one
+eco_handoff: $(ECO_BUILD)/handoff.stamp
+
+$(ECO_BUILD)/handoff.stamp: $(ECO_FLOW)/final.sum $(ECO_FLOW)/final.gds
+	@rm -rf $(ECO_BUILD)/views $(ECO_BUILD)/handoff
 	@$(MAKE) --no-print-directory FLOW_BUILD=$(abspath $(ECO_FLOW)) ECO_VIEWS=1 -o $(abspath $(ECO_FLOW))/final.def \
 	  -o $(abspath $(ECO_FLOW))/final.sum -o $(abspath $(ECO_FLOW))/final.gds handoff
+	@touch $@
 
 # Equivalence of the revision's routed netlist and the patched RTL
 .PHONY: eco_equiv eco_paths
