@@ -103,7 +103,7 @@ endif
 
 signoff: $(SIGNOFF_INPUTS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory $(SIGNOFF_EQUIV) || status=1; \
+	  $(MAKE) --no-print-directory -k $(SIGNOFF_EQUIV) || status=1; \
 	  $(MAKE) --no-print-directory checks $(SIGNOFF_CHECK_VARS) || status=1; exit $$status
 
 # Macro power at the specification's SRAM figures, from the access rates of a

@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import os
 import re
 import sys
 
@@ -38,6 +39,7 @@ def main():
         renamed += 1
     if renamed == 0:
         sys.exit("metal1_registers: the change list names no register")
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write(text)
     print(f"metal1_registers: named {renamed} spare flip-flops as their registers in {args.out}")
