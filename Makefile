@@ -92,8 +92,8 @@ equiv_final: $(FINAL_DEF)
 # Release 1.2 by default. With SIGNOFF_CONFIG=signoff/plaice_lwe_eco.toml, make
 # builds release 1.2 and then its metal revision 1, and judges the revision.
 ifeq ($(SIGNOFF_CONFIG),$(ECO_CONFIG))
-SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff eco_sources eco_synth eco_final eco_handoff eco_paths
-SIGNOFF_EQUIV := eco_equiv eco_selftest
+SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff eco_sources eco_synth eco_final eco_handoff
+SIGNOFF_EQUIV := eco_equiv eco_selftest eco_paths
 SIGNOFF_CHECK_VARS := $(ECO_CHECK_VARS)
 else
 SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff

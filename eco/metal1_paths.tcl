@@ -5,7 +5,7 @@
 set path_corner $::env(PATH_CORNER)
 set path_mode $::env(PATH_MODE)
 set stage_corners [dict get {SS slow FF fast} $path_corner]
-set stage_parasitics $::env(FLOW_BUILD)/final_$path_corner.spef
+set stage_parasitics $::env(PATH_PARASITICS)/$path_corner.spef
 set stage_sdc [file dirname [info script]]/../constraints/$path_mode.sdc
 set free_scan_en 0
 set ::clock_tree_built 1
