@@ -98,6 +98,12 @@ release 1.2 to new nets. ``eco/metal1_changes.csv`` lists every pin that it conn
 The spare flip-flops kept their clock, scan input, scan enable and chain, so the chains and the clock trees are
 those of release 1.2. Of the spares that are not in the list, every input is still tied and every output open.
 
+In run r10 sign-off found +4.8 ps of setup slack at SS (release 1.2: +34.9 ps), on the path through the loop
+decision and the new join to ``smp_ready`` inside the sample selector, and +13.8 ps of hold at FF, as in release
+1.2. The port budgets, the clock arrivals and the pins are release 1.2's within 1 ps, so the timing at the block's
+boundary does not change. The macro path margins of run r10 are 75.1 ps out of the macros, 175.5 ps into them and
+121.2 ps at the clock gate enables (estimates), and the power to plan with is within 0.1 mW of release 1.2's.
+
 Placement
 ---------
 

@@ -137,6 +137,31 @@ not judged and shows as a dash. Figures that rest on the typical-only macro view
      - 55,211 synthesized, 68,483 placed
      - 10,380 in cells, 58.8% with the macros
      - ``r09_spare_cells.rst``
+   * - r10a
+     - 449f83f
+     - metal revision 1 on release 1.2's routed database, whole sign-off of the revision from a clean clone:
+       ``SIGNOFF FAIL`` on ``rebuilt`` alone, the committed constraints of the revision being a dev layout's
+     - +4.8 (sign-off)
+     - 0
+     - +13.8 at FF
+     - 0
+     - 0
+     - 54,660 synthesized (patched RTL), 68,483 placed
+     - 10,380 in cells, 58.8% with the macros
+     - ``r10_metal_revision.rst``
+   * - r10
+     - 936da73
+     - r10a with the constraints written again, same final DEFs, whole sign-off of the revision from a clean clone:
+       ``SIGNOFF PASS``
+     - +4.8 (sign-off)
+     - 0
+     - +13.8 at FF
+     - 0
+     - 0
+     - 54,660 synthesized (patched RTL), 68,483 placed
+     - 10,380 in cells, 58.8% with the macros
+     - ``r10_metal_revision.rst``
 
-``signoff.csv`` is written by ``signoff run signoff/plaice_lwe.toml --record`` and holds the main figures of the
-last recorded run (r09), which every later sign-off run is held to within 2%.
+``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded run of each
+configuration (r09 for ``plaice_lwe``, r10 for ``plaice_lwe_eco``), which every later sign-off run is held to within
+2%.
