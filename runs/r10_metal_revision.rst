@@ -12,7 +12,10 @@ The run's own equivalence step then stopped before it began, on a folder that th
 self-test of the change script did not run after it, so ``make signoff`` exited with 1. Commit 91549d0 mends both.
 With it, ``make eco_equiv eco_selftest eco_paths`` in the same build proved the routed netlist equal to the
 synthesis of the patched RTL, saw the change script stop on each of its seven damaged inputs, and wrote the path
-report below (``r10_after.txt``).
+report below (``r10_after.txt``). Run r10c, a clean clone of commit 8f0819e with both mends and the path report
+moved after sign-off, ran the same command in 46 minutes: ``SIGNOFF PASS`` with 31 checks passed, the equivalence
+proof, the script's self-test (7 of 7 damaged inputs stopped) and all 13 project checks, with the same two final DEFs
+(``r10c_signoff.txt``).
 
 Change
 ------
