@@ -38,6 +38,7 @@ module lwe_axi_regs #(
   output logic                  core_open,
   output logic                  core_rst,
   output logic [7:0]            thresh,
+  output logic [3:0]            max_candidates,
 
   input  logic                  busy,
   input  logic                  tile_valid,
@@ -63,7 +64,7 @@ module lwe_axi_regs #(
   localparam int NMACROS = 12 + 2 * LANES;
 
   // ID: block code and release in bits 31:8, metal revision in bits 7:0
-  localparam logic [23:0] ID_RELEASE = 24'h4C57_01;
+  localparam logic [23:0] ID_RELEASE = 24'h4C57_02;
   localparam logic [7:0]  METAL_REVISION = 8'h00;
   localparam logic [7:0]  LAST_PHASE = 8'd192;
 
@@ -159,6 +160,7 @@ module lwe_axi_regs #(
       axi_state <= AXI_IDLE;
       request_toggle <= 1'b0;
       thresh <= 8'd16;
+      max_candidates <= 4'd9;
       s_axi_bresp <= RESP_OKAY;
       s_axi_rresp <= RESP_OKAY;
       s_axi_rdata <= 32'd0;
@@ -177,8 +179,10 @@ module lwe_axi_regs #(
           request_write <= 1'b1;
           request_strobe_ok <= strobe_ok;
           if (write_to_thresh) begin
-            if (strobe_ok)
+            if (strobe_ok) begin
               thresh <= s_axi_wdata[7:0];
+              max_candidates <= s_axi_wdata[11:8];
+            end
             s_axi_bresp <= strobe_ok ? RESP_OKAY : RESP_SLVERR;
             axi_state <= AXI_WRITE_RESPONSE;
           end else begin
@@ -191,7 +195,7 @@ module lwe_axi_regs #(
           request_addr <= s_axi_araddr[11:2];
           request_write <= 1'b0;
           if (read_from_thresh) begin
-            s_axi_rdata <= {24'd0, thresh};
+            s_axi_rdata <= {20'd0, max_candidates, thresh};
             s_axi_rresp <= RESP_OKAY;
             axi_state <= AXI_READ_RESPONSE;
           end else begin

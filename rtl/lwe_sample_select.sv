@@ -7,6 +7,7 @@ module lwe_sample_select (
   input  logic         intake_open,
   input  logic         framing_resync,
   input  logic [7:0]   thresh,
+  input  logic [3:0]   max_candidates,
   input  logic         smp_valid,
   output logic         smp_ready,
   input  logic         smp_last,
@@ -351,7 +352,17 @@ module lwe_sample_select (
     assign slot_header[k] = header;
   end
 
+  // Retime the candidate limit from the AXI domain
+  // The field crosses the die from the AXI slave, so it is registered here before the stop compare uses it.
+  logic [3:0] retimed_limit;
+
+  always_ff @(posedge clk) begin
+    retimed_limit <= max_candidates;
+  end
+
   // Cost of the candidate in flight and the next removal
+  logic [3:0] candidate_number;
+  logic       limit_reached;
   logic       accept;
   logic [7:0] kept_mask;
   logic [3:0] search_from;
@@ -363,6 +374,19 @@ module lwe_sample_select (
   logic       cost_job;
   logic       block_finished;
   logic       block_released;
+
+  assign candidate_number = cand_first ? 4'd1 : best_count + 4'd1;
+
+  // Compare the candidate number with the limit a cycle ahead of the decision
+  // The registered compare keeps the loop decision short. Neither cand_first nor best_count changes in the
+  // cycle before a cost arrives. A limit of 0 never stops the loop, which then ends where a limit of 9
+  // would, since no block has more than nine candidates.
+  always_ff @(posedge clk) begin
+    limit_reached <= retimed_limit != 4'd0 && candidate_number >= retimed_limit;
+  end
+
+  // Check that the candidate number of each decision stood in the cycle before it
+  assert property (@(posedge clk) disable iff (rst) cost_valid && !cost_drop |-> $stable(candidate_number));
 
   always_comb begin
     accept = cand_first || (cand_model_ok && cost < best_cost);
@@ -378,7 +402,7 @@ module lwe_sample_select (
       end
       kept_count = kept_count + 4'(kept_mask[i]);
     end
-    more = found && kept_count > 4'd1;
+    more = found && kept_count > 4'd1 && !limit_reached;
     removal_mask = kept_mask & ~(8'd1 << next_index);
   end
 
@@ -610,7 +634,7 @@ module lwe_sample_select (
       best_mask <= cand_mask;
       best_valid <= cand_model_ok;
     end
-    best_count <= cand_first ? 4'd1 : best_count + 4'd1;
+    best_count <= candidate_number;
     if (cand_first) begin
       best_header <= head_header;
       best_inliers <= inlier_count;

@@ -80,6 +80,7 @@ module plaice_lwe #(
 
   // Status and events
   logic [7:0]  thresh;
+  logic [3:0]  max_candidates;
   logic        coef_ready;
   logic        coef_lo_we;
   logic        coef_hi_we;
@@ -242,6 +243,7 @@ module plaice_lwe #(
     .core_open      (core_open),
     .core_rst       (core_rst),
     .thresh         (thresh),
+    .max_candidates (max_candidates),
     .busy           (front_busy | engine_busy),
     .tile_valid     (tile_valid),
     .source_valid   (source_valid),
@@ -297,6 +299,7 @@ module plaice_lwe #(
     .intake_open     (stream_open & core_open & axi_open & coef_ready),
     .framing_resync  (framing_resync),
     .thresh          (thresh),
+    .max_candidates  (max_candidates),
     .smp_valid       (smp_valid),
     .smp_ready       (smp_ready),
     .smp_last        (smp_last),
