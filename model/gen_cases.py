@@ -565,6 +565,11 @@ def scenario_rounding(coef):
     return thresh, [dict(number=1, tile=tile, src=src, blocks=blocks, header_extra=0)]
 
 
+# Scenarios whose results are also written at each candidate limit from 1 to 9 (THRESH.MAX_CANDIDATES), as
+# NAME.limits.res.hex, for the testbench runs of release 1.3. Write them with
+# python3 model/gen_cases.py --only workload
+LIMIT_SCENARIOS = ["workload"]
+
 SCENARIOS = [("workload", scenario_workload, 0x100), ("worst", scenario_worst, 0x200),
              ("edges", scenario_edges, 0x300), ("degenerate", scenario_degenerate, 0x400),
              ("short", scenario_short, 0x500), ("shear", scenario_shear, 0x600),
@@ -738,6 +743,25 @@ def trace_block(lines, header, samples, result, candidates):
     lines.append("  res_data %064x" % model.pack_result(result))
 
 
+# Add a block's results at the limits 1 to 9, and check that 0 and 10 to 15 act as 9 and that 9 is the result
+# without a limit
+def limit_results(header, samples, seen, thresh, result, limit_lines):
+    by_limit = {}
+    for limit in range(16):
+        by_limit[limit], _ = model.estimate_block(header, samples, seen["tile"], seen["src"], seen["coef"], thresh,
+                                                  limit)
+    if by_limit[model.MAX_CANDIDATES] != result:
+        raise AssertionError("tag 0x%03x: the result at limit 9 differs from the one without a limit" % header["tag"])
+    for limit in [0] + list(range(10, 16)):
+        if by_limit[limit] != result:
+            raise AssertionError("tag 0x%03x: limit %d does not act as 9" % (header["tag"], limit))
+    for limit in range(1, model.MAX_CANDIDATES + 1):
+        if by_limit[limit]["candidates"] != min(limit, result["candidates"]):
+            raise AssertionError("tag 0x%03x: limit %d gives %d candidates" % (
+                header["tag"], limit, by_limit[limit]["candidates"]))
+        limit_lines[limit - 1].append("%064x" % model.pack_result(by_limit[limit]))
+
+
 def run_scenario(name, build, tag_base, coef, out_dir):
     start = time.time()
     built = build(coef)
@@ -756,6 +780,7 @@ def run_scenario(name, build, tag_base, coef, out_dir):
     totals = dict(blocks=0, candidates=0, warped=0, valid=0, outside=0)
     results = []
     candidate_lists = []
+    limit_lines = [[] for _ in range(model.MAX_CANDIDATES)]
 
     for sb in superblocks:
         number = sb["number"]
@@ -786,6 +811,8 @@ def run_scenario(name, build, tag_base, coef, out_dir):
             if model.unpack_result(model.pack_result(result)) != result:
                 raise AssertionError("result of tag 0x%03x does not survive packing" % header["tag"])
             trace_block(trace, header, block["samples"], result, candidates)
+            if name in LIMIT_SCENARIOS:
+                limit_results(header, block["samples"], seen, thresh, result, limit_lines)
 
             totals["blocks"] += 1
             totals["candidates"] += len(candidates)
@@ -810,6 +837,8 @@ def run_scenario(name, build, tag_base, coef, out_dir):
     write_hex(out_dir / (name + ".len.hex"), ["%08x" % count for count in counts])
     write_hex(out_dir / (name + ".cfg.hex"), ["%02x" % thresh])
     write_hex(out_dir / (name + ".trace.txt"), trace)
+    if name in LIMIT_SCENARIOS:
+        write_hex(out_dir / (name + ".limits.res.hex"), [line for lines in limit_lines for line in lines])
 
     print("%-10s superblocks %d blocks %3d candidates %3d warped %3d valid results %3d "
           "clamped blocks %2d smp beats %4d (%.1f s)" % (

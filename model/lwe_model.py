@@ -10,6 +10,7 @@ ONE = 1 << PREC_BITS
 PHASES = 193
 TAPS = 8
 MAX_SAMPLES = 8
+MAX_CANDIDATES = 9
 BAD_COST = 0xFFFF
 TILE_SIZE = 128
 SOURCE_SIZE = 64
@@ -325,11 +326,17 @@ def evaluate(header, samples, mask, tile, src, coef):
                 valid=model["valid"], cost=cost)
 
 
-def estimate_block(header, samples, tile, src, coef, thresh):
+# THRESH.MAX_CANDIDATES of 0 or above 9 acts as 9
+def candidate_limit(max_candidates):
+    return max_candidates if 1 <= max_candidates <= MAX_CANDIDATES else MAX_CANDIDATES
+
+
+def estimate_block(header, samples, tile, src, coef, thresh, max_candidates=MAX_CANDIDATES):
     if isinstance(header, int):
         header = unpack_header(header)
     samples = list(samples[:MAX_SAMPLES])
     first_mask = inliers(samples, thresh)
+    limit = candidate_limit(max_candidates)
 
     # Evaluate all inliers first
     first = evaluate(header, samples, first_mask, tile, src, coef)
@@ -338,6 +345,8 @@ def estimate_block(header, samples, tile, src, coef, thresh):
 
     # Try each removal from the best subset
     for i in range(MAX_SAMPLES):
+        if len(candidates) >= limit:
+            break
         if not (best["mask"] >> i) & 1 or popcount(best["mask"]) < 2:
             continue
         trial = evaluate(header, samples, best["mask"] & ~(1 << i), tile, src, coef)
@@ -504,6 +513,12 @@ def _selftest():
     check("identity model on a flat tile costs 0", result["valid"] and result["cost"] == 0
           and near_identity and result["mask"] == 0xF)
     check("equal costs keep the first subset", result["candidates"] == 5)
+
+    # Check the candidate limit on the same block
+    limited = [estimate_block(header, samples, flat_tile, flat_src, coef, 16, limit)[0] for limit in range(16)]
+    check("limit n gives min(n, 5) candidates", all(limited[n]["candidates"] == min(n, 5) for n in range(1, 10)))
+    check("limits 0 and 10 to 15 act as 9", all(limited[n] == limited[9] for n in [0] + list(range(10, 16))))
+    check("limit 9 is the block without a limit", limited[9] == result)
 
     # Check that a valid model keeps every phase in range
     textured = [[(17 * x + 29 * y + (x * y) % 7) & 0xFF for x in range(TILE_SIZE)] for y in range(TILE_SIZE)]

@@ -15,7 +15,7 @@ module plaice_lwe_tb;
   localparam logic [11:0] ADDR_BIST_CYCLES = 12'h034;
   localparam logic [11:0] ADDR_RESULTS     = 12'h040;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C57_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4C57_0101;
   localparam logic [1:0]  OKAY     = 2'b00;
   localparam logic [1:0]  SLVERR   = 2'b10;
 
@@ -46,6 +46,12 @@ module plaice_lwe_tb;
   localparam int STALL_LIMIT   = 60000;
   localparam int RESYNC_WINDOW = 5 * 16;
   localparam int ISOLATED_LATENCY = 292;
+
+  // Candidate limit
+  localparam int MAX_CANDIDATES = 9;
+  localparam int LIMIT_DEPTH = MAX_CANDIDATES * 64;
+  localparam int LIMIT_SUPERBLOCK = 2;
+  localparam logic [31:0] THRESH_RESET = 32'h0000_0910;
 
   // Ports
   logic         clk_core = 1'b0;
@@ -182,6 +188,8 @@ module plaice_lwe_tb;
   logic [7:0]   first_sb = '0;
   logic [7:0]   sb_shift = '0;
   logic [7:0]   thresh_value = '0;
+  logic [255:0] limit_mem [0:LIMIT_DEPTH-1];
+  string        cases_dir = "tests/cases/";
   string        scenario_files [6] = '{".len.hex", ".cfg.hex", ".smp.hex", ".ref.hex", ".src.hex", ".res.hex"};
 
   // Stream drivers
@@ -228,6 +236,20 @@ module plaice_lwe_tb;
   int           test_mode_results = 0;
   bit           test_mode_checked = 1'b0;
   bit           scramble_idle = 1'b0;
+
+  // Candidate limit checker
+  int           result_limit = 0;
+  string        limit_test = "";
+  bit           limit_moving = 1'b0;
+  int           limit_now = MAX_CANDIDATES;
+  int           limit_written = MAX_CANDIDATES;
+  logic         limit_bvalid_last = 1'b0;
+  int           window_low [logic [19:0]];
+  int           window_high [logic [19:0]];
+  bit           smp_boundary = 1'b1;
+  int           stream_passes = 0;
+  int           limit_changed_blocks = 0;
+  int           limit_cut_blocks = 0;
 
   // Reset tracking
   bit           checks_on = 1'b0;
@@ -360,12 +382,12 @@ module plaice_lwe_tb;
     string coef_file;
     int packet_sb;
     int local_sb;
-    base = {"tests/cases/", name};
+    base = {cases_dir, name};
     missing = "";
     foreach (scenario_files[i])
       if (!file_exists({base, scenario_files[i]}))
         missing = {missing, " ", base, scenario_files[i]};
-    coef_file = file_exists({base, ".coef.hex"}) ? {base, ".coef.hex"} : "tests/cases/coef.hex";
+    coef_file = file_exists({base, ".coef.hex"}) ? {base, ".coef.hex"} : {cases_dir, "coef.hex"};
     if (!file_exists(coef_file))
       missing = {missing, " ", coef_file};
     if (missing != "") begin
@@ -480,6 +502,51 @@ module plaice_lwe_tb;
     result = res_mem[index % res_count];
     result[243:236] = result[243:236] + pass_offset(index, res_count);
     return result;
+  endfunction
+
+  // The model's result at a candidate limit of 1 to 9
+  function automatic logic [255:0] limit_result(int index, int limit);
+    logic [255:0] result;
+    result = limit_mem[(limit - 1) * res_count + index % res_count];
+    result[243:236] = result[243:236] + pass_offset(index, res_count);
+    return result;
+  endfunction
+
+  function automatic int effective_limit(int value);
+    return (value >= 1 && value <= MAX_CANDIDATES) ? value : MAX_CANDIDATES;
+  endfunction
+
+  // While the limit moves, take the model's result at the count that the block reports, after checking that
+  // count against the limits in force from its header beat to its result
+  function automatic logic [255:0] moving_limit_result(int index, logic [255:0] seen);
+    logic [255:0] unlimited;
+    logic [19:0] key;
+    int count;
+    int natural;
+    int low;
+    int high;
+    unlimited = limit_result(index, MAX_CANDIDATES);
+    key = seen[243:224];
+    count = int'(seen[219:216]);
+    natural = int'(unlimited[219:216]);
+    if (!window_low.exists(key)) begin
+      fail($sformatf("result of sb %0d tag %0h has no header beat on record", seen[243:236], seen[235:224]));
+      return unlimited;
+    end
+    low = window_low[key] < natural ? window_low[key] : natural;
+    high = window_high[key] < natural ? window_high[key] : natural;
+    if (window_low[key] != window_high[key])
+      limit_changed_blocks++;
+    if (count < natural)
+      limit_cut_blocks++;
+    window_low.delete(key);
+    window_high.delete(key);
+    if (count < low || count > high)
+      fail($sformatf("result of sb %0d tag %0h has %0d candidates, expected %0d to %0d from the limits in force",
+                     seen[243:236], seen[235:224], count, low, high));
+    if (count < 1 || count > MAX_CANDIDATES)
+      return unlimited;
+    return limit_result(index, count);
   endfunction
 
   // Stream positions of superblock s of the repeated vectors
@@ -655,6 +722,10 @@ module plaice_lwe_tb;
       return;
     end
     expected = expected_result(expect_next);
+    if (result_limit != 0)
+      expected = limit_result(expect_next, result_limit);
+    else if (limit_moving)
+      expected = moving_limit_result(expect_next, seen);
     if (seen !== expected)
       fail($sformatf("result %0d (sb %0d blk %0d) differs, expected/seen:%s", expect_next, expected[243:236],
                      expected[223:220], result_fields(seen, expected)));
@@ -684,6 +755,40 @@ module plaice_lwe_tb;
     res_hold_check = checks_on && res_valid && !res_ready && rst_core_n;
     res_hold_data = res_data;
     res_ready <= #(drive_ns) !res_hold && ($urandom_range(99) < res_ready_pct);
+  end
+
+  // Every result reports 1 to 9 candidates
+  property candidates_in_range;
+    @(posedge clk_core) disable iff (!checks_on || !rst_core_n)
+      res_valid |-> res_data[219:216] inside {[4'd1:4'd9]};
+  endproperty
+
+  assert property (candidates_in_range)
+  else fail_once(26, $sformatf("res_data reports %0d candidates, outside 1 to 9", res_data[219:216]));
+
+  // Track the limits in force while each block is held, from its header beat to its result. A write answered
+  // with s_axi_bvalid on AXI edge e governs the decisions from the second core edge after e on. That edge is the
+  // next AXI edge, where s_axi_bvalid is first sampled high.
+  always @(posedge clk_core) begin
+    if (limit_moving) begin
+      if (axi_phase) begin
+        if (s_axi_bvalid && !limit_bvalid_last)
+          limit_now = limit_written;
+        limit_bvalid_last = s_axi_bvalid;
+      end
+      foreach (window_low[key]) begin
+        if (limit_now < window_low[key])
+          window_low[key] = limit_now;
+        if (limit_now > window_high[key])
+          window_high[key] = limit_now;
+      end
+      if (smp_valid && smp_ready && smp_boundary) begin
+        window_low[smp_data[51:32]] = limit_now;
+        window_high[smp_data[51:32]] = limit_now;
+      end
+    end
+    if (smp_valid && smp_ready)
+      smp_boundary = smp_last;
   end
 
   // Reset monitors
@@ -2576,12 +2681,274 @@ module plaice_lwe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Candidate limit
+
+  // Load the model's results at the limits 1 to 9, one block of rows for each limit, and check them against
+  // the scenario's own results
+  task automatic load_limit_results(string name);
+    string path;
+    logic [255:0] row;
+    path = {cases_dir, name, ".limits.res.hex"};
+    if (!file_exists(path))
+      stop_run({"missing vector file ", path});
+    if (MAX_CANDIDATES * res_count > LIMIT_DEPTH)
+      stop_run($sformatf("%s holds %0d results for each limit, more than the bench's %0d", path, res_count,
+                         LIMIT_DEPTH / MAX_CANDIDATES));
+    $readmemh(path, limit_mem, 0, MAX_CANDIDATES * res_count - 1);
+    for (int i = 0; i < res_count; i++) begin
+      if (limit_mem[(MAX_CANDIDATES - 1) * res_count + i] !== res_mem[i])
+        fail($sformatf("%s: result %0d at limit 9 differs from %s.res.hex", path, i, name));
+      for (int limit = 1; limit <= MAX_CANDIDATES; limit++) begin
+        row = limit_mem[(limit - 1) * res_count + i];
+        if (row[219:216] < 4'd1 || int'(row[219:216]) > limit)
+          fail($sformatf("%s: result %0d at limit %0d has %0d candidates", path, i, limit, row[219:216]));
+      end
+    end
+    note($sformatf("results at the limits 1 to 9 loaded from %s", path));
+  endtask
+
+  // Write the scenario's threshold with the given MAX_CANDIDATES, and read THRESH back
+  task automatic write_limit(int value);
+    logic [31:0] word;
+    word = {20'h0, 4'(value), thresh_value};
+    write_reg(ADDR_THRESH, word);
+    expect_reg(ADDR_THRESH, word);
+  endtask
+
+  // Write the limit while blocks may be in flight. The window tracker applies it when the response comes.
+  task automatic move_limit(int value);
+    limit_written = effective_limit(value);
+    write_reg(ADDR_THRESH, {20'h0, 4'(value), thresh_value});
+  endtask
+
+  // Lead each stream with a flush beat again after a core reset, where none still waits
+  task automatic queue_missing_flush_beats();
+    if (smp_inject.size() == 0) begin
+      smp_inject.push_back({1'b1, 64'h0});
+      smp_inject_at = smp_next;
+    end
+    if (ref_inject.size() == 0) begin
+      ref_inject.push_back({1'b1, 128'h0});
+      ref_inject_at = ref_next;
+    end
+    if (src_inject.size() == 0) begin
+      src_inject.push_back({1'b1, 128'h0});
+      src_inject_at = src_next;
+    end
+  endtask
+
+  // Stream superblocks first to last - 1 of the scenario once more, numbered on from the previous pass, and
+  // count the core cycles from the first sample beat to the last result
+  task automatic stream_pass(int first, int last, output int cycles);
+    int base;
+    base = stream_passes * sb_count;
+    stream_passes++;
+    smp_next = smp_start(base + first);
+    ref_next = ref_start(base + first);
+    src_next = src_start(base + first);
+    expect_next = res_start(base + first);
+
+    // Send any flush beat that still waits ahead of the pass
+    if (smp_inject.size() != 0)
+      smp_inject_at = smp_next;
+    if (ref_inject.size() != 0)
+      ref_inject_at = ref_next;
+    if (src_inject.size() != 0)
+      src_inject_at = src_next;
+    first_sample_cycle = -1;
+    candidate_sum = 0;
+    set_stream_end(base + last);
+    wait_results(expect_limit, $sformatf("pass %0d", stream_passes));
+    cycles = last_result_cycle - first_sample_cycle;
+
+    // Let the tile and source streams finish their packets, which can end after the last result
+    wait_drivers_paused(1'b1, $sformatf("pass %0d", stream_passes));
+    wait_idle();
+  endtask
+
+  // Candidate limit from reset: THRESH reads 0x910 and reads every field value back, a refused write and a core
+  // reset keep the field, and an AXI reset alone restores 9 and 16. The workload then runs at the reset value
+  // and at 0, with no gaps or backpressure, in the same number of cycles.
+  task automatic test_limit_reset();
+    logic [31:0] word;
+    logic [31:0] config_word;
+    int cycles_reset;
+    int cycles_zero;
+    int candidates;
+    int budget;
+
+    load_scenario("workload");
+    begin_run(16, 8);
+    check_after_reset();
+    expect_reg(ADDR_THRESH, THRESH_RESET);
+
+    // Read back every value, with ones written to the reserved bits
+    for (int value = 0; value < 16; value++) begin
+      word = {20'hFFFFF, 4'(value), 4'(value), ~4'(value)};
+      write_reg(ADDR_THRESH, word);
+      expect_reg(ADDR_THRESH, {20'h0, word[11:0]});
+    end
+    note("MAX_CANDIDATES reads back 0 to 15 beside the threshold, and bits 31:12 read 0");
+
+    // Keep the field through a refused partial write and a core reset
+    write_reg(ADDR_THRESH, 32'h0000_0328);
+    write_reg(ADDR_THRESH, 32'h0000_0700, SLVERR, 4'b0010);
+    expect_reg(ADDR_THRESH, 32'h0000_0328);
+    pulse_core_reset(8);
+    queue_missing_flush_beats();
+    expect_reg(ADDR_THRESH, 32'h0000_0328);
+    note("MAX_CANDIDATES kept through a refused partial write and a core reset");
+
+    // Restore 9 and 16 with an AXI reset alone
+    pulse_axi_reset(4);
+    expect_reg(ADDR_THRESH, THRESH_RESET);
+    note("AXI reset alone restored THRESH to 0x910");
+
+    // Write the threshold and keep the field at its reset value
+    read_reg(ADDR_THRESH, word);
+    write_reg(ADDR_THRESH, {word[31:8], thresh_value});
+    expect_reg(ADDR_THRESH, {20'h0, 4'd9, thresh_value});
+    load_coefficients();
+    expect_status_bit(COEF_READY, 1'b1, "coef_ready");
+
+    // Run the workload at 9, then at 0
+    set_gaps(0, 100);
+    stream_pass(0, sb_count, cycles_reset);
+    candidates = candidate_sum;
+    note($sformatf("MAX_CANDIDATES 9: %0d candidates in %0d core cycles", candidates, cycles_reset));
+    write_limit(0);
+    stream_pass(0, sb_count, cycles_zero);
+    note($sformatf("MAX_CANDIDATES 0: %0d candidates in %0d core cycles", candidate_sum, cycles_zero));
+    if (cycles_zero != cycles_reset || candidate_sum != candidates)
+      fail($sformatf("the workload took %0d candidates in %0d cycles at MAX_CANDIDATES 0, %0d in %0d at 9",
+                     candidate_sum, cycles_zero, candidates, cycles_reset));
+
+    // Hold the rate at the reset value to 80 + 480 / LANES cycles a candidate
+    read_reg(ADDR_CONFIG, config_word);
+    $display("FIGURE reset_limit_candidate_cycles %0d", ceil_div(cycles_reset, candidates));
+    budget = config_word[3:0] != 0 ? 80 + 480 / int'(config_word[3:0]) : 0;
+    if (budget != 0 && ceil_div(cycles_reset, candidates) > budget)
+      fail($sformatf("%0d cycles a candidate at the reset value, above the limit of %0d",
+                     ceil_div(cycles_reset, candidates), budget));
+    expect_clean_end();
+  endtask
+
+  // Candidate limit at each value: the third superblock of the workload at the limits 1 to 9, 12 and 0, every
+  // result against the model's at that limit. At 12 and 0 the results and the cycle count equal those at 9.
+  task automatic test_limit_values();
+    int values [11] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 12, 0};
+    int cycles [16];
+
+    load_scenario("workload");
+    load_limit_results("workload");
+    begin_run(16, 8);
+    check_after_reset();
+    configure();
+    set_gaps(0, 100);
+    foreach (values[i]) begin
+      write_limit(values[i]);
+      result_limit = effective_limit(values[i]);
+      stream_pass(LIMIT_SUPERBLOCK, LIMIT_SUPERBLOCK + 1, cycles[values[i]]);
+      note($sformatf("MAX_CANDIDATES %0d: %0d candidates in %0d core cycles", values[i], candidate_sum,
+                     cycles[values[i]]));
+    end
+    result_limit = 0;
+    if (cycles[12] != cycles[9] || cycles[0] != cycles[9])
+      fail($sformatf("the superblock took %0d, %0d and %0d cycles at MAX_CANDIDATES 9, 12 and 0", cycles[9],
+                     cycles[12], cycles[0]));
+
+    // Spend no more cycles at a lower limit
+    for (int limit = 2; limit <= MAX_CANDIDATES; limit++)
+      if (cycles[limit] < cycles[limit - 1])
+        fail($sformatf("the superblock took %0d cycles at MAX_CANDIDATES %0d and %0d at %0d", cycles[limit - 1],
+                       limit - 1, cycles[limit], limit));
+    expect_clean_end();
+  endtask
+
+  // Candidate limit written at random times to random values while blocks are in flight: each result equals
+  // the model's at the count that it reports, within the limits in force while its block was held
+  task automatic test_limit_write();
+    int writes;
+
+    load_scenario("workload");
+    load_limit_results("workload");
+    begin_run(16, 8);
+    check_after_reset();
+    configure();
+    limit_now = MAX_CANDIDATES;
+    limit_written = MAX_CANDIDATES;
+    limit_bvalid_last = 1'b0;
+    limit_moving = 1'b1;
+    set_gaps(10, 90);
+    set_stream_end(sb_count);
+    note("streams open, MAX_CANDIDATES written at random");
+    writes = 0;
+    fork
+      wait_results(expect_limit, "limit_write");
+      begin
+        while (expect_next < expect_limit) begin
+          repeat ($urandom_range(100, 2500))
+            @(posedge clk_core);
+          move_limit($urandom_range(15));
+          writes++;
+        end
+      end
+    join
+    limit_moving = 1'b0;
+    note($sformatf("%0d writes, %0d blocks saw the limit change, %0d blocks cut short", writes,
+                   limit_changed_blocks, limit_cut_blocks));
+    if (limit_changed_blocks == 0 || limit_cut_blocks == 0)
+      fail("no block saw the limit change while it was held, or none was cut short");
+    expect_clean_end();
+  endtask
+
+  // Follow the run's own test with a candidate limit test. The test starts from a reset of both domains, once
+  // the streams have stopped, so that the run's own checks stand as they were.
+  task automatic run_limit_test(string name);
+    wait_drivers_paused(1'b1, "end of the run's own test");
+    if (smp_inject.size() != 0 || ref_inject.size() != 0 || src_inject.size() != 0)
+      stop_run("flush beats still wait at the end of the run's own test");
+    stop_background();
+    repeat (20)
+      @(posedge clk_core);
+    if (smp_valid || ref_valid || src_valid || res_valid)
+      stop_run($sformatf("valid still high at the end of the run's own test (smp %b ref %b src %b res %b)", smp_valid,
+                         ref_valid, src_valid, res_valid));
+
+    // Stop the drivers, then rewind them and the result checker
+    test_name = {test_name, "+limit=", name};
+    smp_limit = 0;
+    ref_limit = 0;
+    src_limit = 0;
+    expect_limit = 0;
+    sb_shift = '0;
+    smp_next = 0;
+    ref_next = 0;
+    src_next = 0;
+    expect_next = 0;
+    stream_passes = 0;
+    result_resync = 1'b0;
+    axi_skew = 1'b1;
+    axi_slow_ready = 1'b1;
+    note("candidate limit test follows");
+
+    case (name)
+      "reset":  test_limit_reset();
+      "values": test_limit_values();
+      "write":  test_limit_write();
+      default:  fail({"unknown candidate limit test '", name, "'"});
+    endcase
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace_axi = $test$plusargs("trace_axi");
+    if ($value$plusargs("cases=%s", cases_dir))
+      cases_dir = {cases_dir, "/"};
     $display("[0] %s: period %0.3f ns", test_name, period_ns);
     case (test_name)
       "workload":       test_throughput("workload", "candidate_cycles");
@@ -2600,6 +2967,8 @@ module plaice_lwe_tb;
       "bist_test_mode": test_bist_test_mode();
       default:          fail({"unknown test '", test_name, "'"});
     endcase
+    if ($value$plusargs("limit=%s", limit_test))
+      run_limit_test(limit_test);
     repeat (10)
       @(posedge clk_core);
     if (errors == 0)
