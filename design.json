@@ -57,14 +57,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=worst",
+      "+test=worst +limit=values",
       "+test=bist +sram_fault=gen_bank[5]",
       "+test=bist +sram_fault=u_macro",
       "+test=bist_pin",
       "+test=reset_core",
-      "+test=reset_axi",
+      "+test=reset_axi +limit=reset",
       "+test=reset_both +verilator+rand+reset+2",
-      "+test=collide",
+      "+test=collide +limit=write",
       "+test=edges +next=corner",
       "+test=degenerate +next=rounding +capture=test_mode",
       "+test=shear +next=taps"
