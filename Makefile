@@ -6,7 +6,6 @@ include tools/tools.mk
 
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/plaice_lwe.toml
-ECO_CONFIG := signoff/plaice_lwe_eco.toml
 SIGNOFF_FLAGS := -j 4
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -52,9 +51,6 @@ endif
 # Project checks of the targets that sign-off does not measure
 include scripts/checks.mk
 
-# Metal revision 1 on the routed database of release 1.2
-include eco/eco.mk
-
 # Equivalence of the last placed netlist and the RTL
 FLOW_LAST_DB ?= $(FLOW_BUILD)/3_place.odb
 
@@ -71,7 +67,7 @@ early: $(if $(filter %.v,$(EARLY_INPUT)),$(SYNTH_NETLIST),place)
 # Testbench on the RTL, with mutants once they join BENCH_CHECKS
 BENCH_CHECKS ?= lock,design,bench
 
-bench: $(if $(filter $(ECO_CONFIG),$(SIGNOFF_CONFIG)),eco_sources)
+bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --only $(BENCH_CHECKS) --out build/signoff/bench
 
 # Hand-off views of this build against the committed ones
@@ -89,22 +85,12 @@ FINAL_GDS ?= $(FLOW_BUILD)/final.gds
 equiv_final: $(FINAL_DEF)
 	$(EQUIV_RUN) $(FLOW_BUILD)/final.odb $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/stages build/equiv_final
 
-# Release 1.2 by default. With SIGNOFF_CONFIG=signoff/plaice_lwe_eco.toml, make
-# builds release 1.2 and then its metal revision 1, and judges the revision.
-ifeq ($(SIGNOFF_CONFIG),$(ECO_CONFIG))
-SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff eco_sources eco_synth eco_final eco_handoff
-SIGNOFF_EQUIV := eco_equiv eco_selftest eco_paths
-SIGNOFF_CHECK_VARS := $(ECO_CHECK_VARS)
-else
 SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff
-SIGNOFF_EQUIV := equiv_final
-SIGNOFF_CHECK_VARS :=
-endif
 
 signoff: $(SIGNOFF_INPUTS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory -k $(SIGNOFF_EQUIV) || status=1; \
-	  $(MAKE) --no-print-directory checks $(SIGNOFF_CHECK_VARS) || status=1; exit $$status
+	  $(MAKE) --no-print-directory equiv_final || status=1; \
+	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Macro power at the specification's SRAM figures, from the access rates of a
 # sign-off run's workload

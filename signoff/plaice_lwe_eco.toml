@@ -1,200 +1,0 @@
-# PLAICE-LWE metal revision 1 sign-off configuration
-
-include = "signoff/plaice_lwe_eco.limits.toml"
-name = "plaice_lwe_eco"
-design = "build/eco/src/design.json"
-
-# The AXI clock is the core clock divided by two outside the block
-related_clocks = [["core_clk", "axi_clk"]]
-
-# The layout that is judged; an earlier stage can be named with -D layout=...
-[vars]
-layout = "build/eco/flow/final"
-
-[files]
-synth = "build/eco/synth/plaice_lwe.v"
-def = "$layout.def"
-gds = "$layout.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Power at TT on the sustained workload that the design controls: power_mw less
-# the fixed 2.5 mW that the limits add to each of the 16 macros whatever their
-# accesses (the PLAICE-LWE requirements, section Floorplan, give that figure for a
-# macro accessed every cycle, for IR analysis). The charge stays in power_mw, where
-# the IR drop is judged, and is taken out here because no design can change it.
-# The bound is half of release 1.0's 59.4 mW on the same basis (99.4 - 40, run r03).
-[[goal]]
-figure = "power_less_fixed_macro_mw"
-value = "power_mw - 16 * 2.5"
-max = 29.7
-
-# Metal-only change: every cell of release 1.2 stays where it is, and only the
-# wires of the changed nets differ
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Start from the final DEF of release 1.2, rebuilt by make from the frozen
-# sources. The change uses the signal layers M1 to M7 and the vias V1 to V6
-# between them, and sign-off holds unchanged the wires, vias and fill of every
-# layer named here, so the table names the layers of the supply grid above them,
-# which the change leaves as they are.
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "Metal revision 1 rewires spare cells and one revision tie of release 1.2 in M1 to M7 and V1 to V6 alone"
-
-# Deliberate fault for the contents check of the test-mode bench: the last
-# March C- operation writes ones in place of its read
-[[fault]]
-name = "march_last_write"
-patch = "tests/faults/march_last_write.patch"
-command = "make --no-print-directory eco_bench_run BENCH_TOP=plaice_lwe_bypass_tb BENCH_PLUSARGS=+test=bist_test_mode"
-says = "after March C-, expected 0"
-
-# Hand-off views: the block's abstract, one timing view per corner and one
-# constraint file per mode, committed for the integrator and written again by
-# every build
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/handoff/*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built = "build/handoff/*.sdc"
-
-# Hand-off views of the revision: the abstract is release 1.2's file, and the
-# timing views and constraints are the revision's own
-[[rebuilt]]
-committed = "views/plaice_lwe.lef"
-built = "build/eco/handoff/plaice_lwe.lef"
-
-[[rebuilt]]
-committed = "views/metal1/*.lib"
-built = "build/eco/handoff/*.lib"
-
-[[rebuilt]]
-committed = "views/metal1/*.sdc"
-built = "build/eco/handoff/*.sdc"
-
-# Change list of the revision, written by the change script
-[[rebuilt]]
-committed = "eco/metal1_changes.csv"
-built = "build/eco/flow/metal1_changes.csv"
-
-# Scan test-mode runs, in a bench of their own because their checkers are bound
-# into the macro models and wrappers
-[[extra_bench]]
-top = "plaice_lwe_bypass_tb"
-files = ["build/eco/src/tb/fakeram_256x64.sv", "build/eco/src/tb/ICGx1_ASAP7_75t_R.sv", "build/eco/src/tb/plaice_lwe_tb.sv", "build/eco/src/tb/plaice_lwe_bypass_tb.sv"]
-plusargs = ["+test=bypass", "+test=bist_test_mode"]
-timescale = "1ns/1ps"
-
-# Macro clock gate runs, in a bench of their own because the checker is bound
-# into the macro models
-[[extra_bench]]
-top = "plaice_lwe_macro_clock_tb"
-files = ["build/eco/src/tb/fakeram_256x64.sv", "build/eco/src/tb/ICGx1_ASAP7_75t_R.sv", "build/eco/src/tb/plaice_lwe_tb.sv", "build/eco/src/tests/macro_clock_tb.sv"]
-plusargs = ["+test=reset_core", "+test=bist +sram_fault=gen_bank[5]", "+test=degenerate +next=rounding +capture=test_mode", "+test=bypass", "+test=bist_test_mode"]
-timescale = "1ns/1ps"
-
-# Macro accesses around core resets of the minimum length, in a bench of its own
-# because its checker is bound into the macro models
-[[extra_bench]]
-top = "plaice_lwe_macro_access_tb"
-files = ["build/eco/src/tb/fakeram_256x64.sv", "build/eco/src/tb/ICGx1_ASAP7_75t_R.sv", "build/eco/src/tests/macro_access_tb.sv"]
-plusargs = ["+test=reset_warp +case=workload"]
-timescale = "1ns/1ps"
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/eco/src/tb/fakeram_256x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "Scan flops, chains and lockup latches are added by the layout flow after synthesis"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "Lockup latches where a scan chain passes from the clk_core tree to the clk_axi tree"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
-reason = "The AXI4-Lite slave ignores the byte offset of word-aligned addresses and the protection bits"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_axi_n"]
-modes = ["func", "bist"]
-reason = "Each reset pin is taken through the two-flop synchronizer of its own domain (u_core_reset, u_axi_reset), for assertion and release alike"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["bist_start"]
-reason = "Asynchronous BIST start pin, taken through the two-flop synchronizer u_bist_sync"
-
-# The specification budgets the functional ports in func and bist and the scan
-# pins in shift. Keep the functional budgets on scan_clk in shift, time the scan
-# pins as core-clock ports in func and bist, and drive and load the clocks,
-# resets and static test pins like the other east pins, so that every port is
-# bounded in every mode.
-[[timing.port]]
-name = ["smp_*", "ref_*", "src_*", "res_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.420]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = ["s_axi_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.940]
-output_ns = [0.0, 0.940]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 6
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func", "bist"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.420]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = ["clk_core", "clk_axi", "rst_core_n", "rst_axi_n", "test_mode", "scan_en", "bist_start", "bist_done", "bist_fail"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
