@@ -79,16 +79,40 @@ set spare_grid {
   {{335.0 355.0}       {10.8 32.4}}
   {{388.0 408.0 425.0} {10.8 32.4 54.0 75.6}}
 }
-# Kind, cell and count of each cluster, and the tie that holds its inputs
+# Kind, cell and count of each cluster, and the tie that holds its inputs. The kit has
+# no MUX2 cell, so an AO22 serves as the multiplexer with an inverter on its select.
 set spare_cluster {
   dff   SDFHx1_ASAP7_75t_R  2 low
-  nand2 NAND2x1_ASAP7_75t_R 3 low
-  nor2  NOR2x1_ASAP7_75t_R  3 high
-  aoi22 AOI22x1_ASAP7_75t_R 2 low
-  oai22 OAI22x1_ASAP7_75t_R 2 high
-  xor2  XOR2x1_ASAP7_75t_R  2 high
+  nand2 NAND2x1_ASAP7_75t_R 2 low
+  nor2  NOR2x1_ASAP7_75t_R  2 high
+  and2  AND2x2_ASAP7_75t_R  1 low
+  or2   OR2x2_ASAP7_75t_R   1 high
+  ao21  AO21x1_ASAP7_75t_R  1 low
+  oa21  OA21x2_ASAP7_75t_R  1 high
+  aoi22 AOI22x1_ASAP7_75t_R 1 low
+  oai22 OAI22x1_ASAP7_75t_R 1 high
+  mux2  AO22x1_ASAP7_75t_R  1 low
+  xor2  XOR2x1_ASAP7_75t_R  1 high
   inv   INVx1_ASAP7_75t_R   2 low
+  invx3 INVx3_ASAP7_75t_R   1 low
   buf   BUFx2_ASAP7_75t_R   1 low
+  bufx4 BUFx4_ASAP7_75t_R   1 low
+  tiehi TIEHIx1_ASAP7_75t_R 1 -
+  tielo TIELOx1_ASAP7_75t_R 1 -
+}
+# Smaller cluster at mid-height in each macro pin channel
+set macro_channels 8
+set spare_channel_cluster {
+  dff   SDFHx1_ASAP7_75t_R  1 low
+  nand2 NAND2x1_ASAP7_75t_R 1 low
+  nor2  NOR2x1_ASAP7_75t_R  1 high
+  and2  AND2x2_ASAP7_75t_R  1 low
+  or2   OR2x2_ASAP7_75t_R   1 high
+  ao21  AO21x1_ASAP7_75t_R  1 low
+  oa21  OA21x2_ASAP7_75t_R  1 high
+  mux2  AO22x1_ASAP7_75t_R  1 low
+  inv   INVx1_ASAP7_75t_R   1 low
+  bufx4 BUFx4_ASAP7_75t_R   1 low
   tiehi TIEHIx1_ASAP7_75t_R 1 -
   tielo TIELOx1_ASAP7_75t_R 1 -
 }
@@ -96,9 +120,10 @@ set spare_cluster {
 set spare_spread 6.0
 # Largest distance from a standard cell to the nearest cluster centre (um,
 # Manhattan): half the widest column gap (35 um) and half the row gap (21.6 um)
-# make 28.3 um in the band, and the channels reach up to 53 um above the upper row
+# make 28.3 um in the band, and half the channel height (21 um) and half its
+# width make about 23 um in the channels
 set spare_reach 30.0
-set spare_reach_channel 75.0
+set spare_reach_channel 25.0
 
 # Placement
 set place_density 0.62

@@ -111,16 +111,14 @@ set spare_cells {}
 set spare_flops {}
 set spare_nets {}
 set domains [dict create clk_core 0 clk_axi 0]
-set index 0
-foreach centre $centres {
-  lassign $centre centre_x centre_y
-  set prefix [format "spare_%02d" $index]
-  set x [expr {[$core xMin] + round($centre_x * $units)}]
-  set y [expr {[$core yMin] + round($centre_y * $units)}]
+
+# Make one cluster of the given content around a point in database units
+proc add_cluster {prefix x y content} {
+  global block db units row_height spare_cells spare_flops spare_nets domains scan_enable_net
 
   # Make the ties first, since every other cell's inputs hang on them
   set tie_nets [dict create]
-  foreach {kind cell count tie} $spare_cluster {
+  foreach {kind cell count tie} $content {
     if {$kind ni {tiehi tielo}} continue
     set inst [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_${kind}_0]
     set level [expr {$kind eq "tiehi" ? "high" : "low"}]
@@ -132,7 +130,7 @@ foreach centre $centres {
 
   # Make the flops and gates with every input on the tie of their kind
   set domain [nearest_domain $x $y]
-  foreach {kind cell count tie} $spare_cluster {
+  foreach {kind cell count tie} $content {
     if {$kind in {tiehi tielo}} continue
     for {set number 0} {$number < $count} {incr number} {
       set inst [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_${kind}_$number]
@@ -159,7 +157,7 @@ foreach centre $centres {
 
   # Place the cluster in three rows centred on its point, the flops first
   set members {}
-  foreach {kind cell count tie} $spare_cluster {
+  foreach {kind cell count tie} $content {
     set total [expr {$kind in {tiehi tielo} ? 1 : $count}]
     for {set number 0} {$number < $total} {incr number} {
       lappend members [$block findInst ${prefix}_${kind}_$number]
@@ -189,10 +187,51 @@ foreach centre $centres {
     incr filled [[$inst getMaster] getWidth]
     lappend spare_cells $inst
   }
+}
+
+# Add the clusters of the logic band
+set index 0
+foreach centre $centres {
+  lassign $centre centre_x centre_y
+  add_cluster [format "spare_%02d" $index] [expr {[$core xMin] + round($centre_x * $units)}] \
+    [expr {[$core yMin] + round($centre_y * $units)}] $spare_cluster
   incr index
 }
-puts [format "added %d spare clusters of %d cells, %d flops on clk_core and %d on clk_axi" \
-  $index [llength $spare_cells] [dict get $domains clk_core] [dict get $domains clk_axi]]
+set band_clusters $index
+
+# Find the macro pin channels, one between each pair of macros whose pin sides face
+set channels [dict create]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $macro_master} continue
+  set box [$macro getBBox]
+  lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
+  set east [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2}]
+  set edge [expr {$east ? [$box xMax] : [$box xMin]}]
+  set facing ""
+  foreach other [$block getInsts] {
+    if {$other eq $macro || [[$other getMaster] getName] ne $macro_master} continue
+    set other_box [$other getBBox]
+    set gap [expr {$east ? [$other_box xMin] - $edge : $edge - [$other_box xMax]}]
+    if {$gap > 0 && $gap <= round(2 * $channel_width * $units)} {
+      set facing [expr {$east ? [$other_box xMin] : [$other_box xMax]}]
+    }
+  }
+  if {$facing eq ""} continue
+  set x [expr {($edge + $facing) / 2}]
+  dict set channels $x [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+if {[dict size $channels] != $macro_channels} {
+  error "found [dict size $channels] macro pin channels, not $macro_channels"
+}
+
+# Add a small cluster at mid-height in each channel, ahead of the collars and hold buffers
+foreach x [lsort -integer [dict keys $channels]] {
+  add_cluster [format "spare_%02d" $index] $x [dict get $channels $x] $spare_channel_cluster
+  incr index
+}
+puts [format "added %d spare clusters (%d in the band, %d in the macro channels) of %d cells, %d flops on clk_core and %d on clk_axi" \
+  $index $band_clusters [expr {$index - $band_clusters}] [llength $spare_cells] \
+  [dict get $domains clk_core] [dict get $domains clk_axi]]
 
 # Set each metal revision bit's ties side by side where placement put the driving one
 set revision_cells {}
