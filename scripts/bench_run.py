@@ -9,30 +9,26 @@ import subprocess
 import time
 import tomllib
 
-from check_common import RTL_KIT_CELLS, CheckError, kit_models, run, shown_path, step
+from check_common import RTL_KIT_CELLS, CheckError, kit_models, run, step
 
 NAME = "bench_run"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DESIGN = os.path.join(ROOT, "design.json")
 CONFIG = os.path.join(ROOT, "signoff", "plaice_lwe.toml")
 
 
-def bench_files(top, design_path, config_path):
-    for path in (design_path, config_path):
-        if not os.path.isfile(path):
-            raise CheckError(f"{path} is missing")
-    with open(design_path) as handle:
+def bench_files(top):
+    with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
     if top == design["bench"]["top"]:
         return design["files"] + design["bench"]["files"], design["bench"]["timescale"]
 
     # Take an extra bench's files from the sign-off configuration
-    with open(config_path, "rb") as handle:
+    with open(CONFIG, "rb") as handle:
         config = tomllib.load(handle)
     for bench in config.get("extra_bench", []):
         if bench["top"] == top:
             return design["files"] + bench["files"], bench.get("timescale", design["bench"]["timescale"])
-    raise CheckError(f"no bench with top {top} in {shown_path(design_path)} or {shown_path(config_path)}")
+    raise CheckError(f"no bench with top {top} in design.json or the sign-off configuration")
 
 
 def main():
@@ -41,18 +37,15 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--plusargs", required=True, help="the run's plusargs, as one string")
     parser.add_argument("--build", required=True)
-    parser.add_argument("--design", default=DESIGN, help="design file with the RTL files and the main bench")
-    parser.add_argument("--config", default=CONFIG, help="sign-off configuration with the extra benches")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the run")
     args = parser.parse_args()
 
-    files, timescale = bench_files(args.top, args.design, args.config)
+    files, timescale = bench_files(args.top)
     missing = [name for name in files if not os.path.isfile(os.path.join(ROOT, name))]
     if missing:
         raise CheckError(f"{missing[0]} is missing")
-    step(NAME, f"{args.top} {args.plusargs}: {len(files)} source files of {shown_path(args.design)} and "
-               f"{shown_path(args.config)}")
+    step(NAME, f"{args.top} {args.plusargs}: {len(files)} source files")
 
     # Set the bench's time unit ahead of every source
     build = os.path.abspath(args.build)
@@ -91,7 +84,7 @@ def main():
         raise CheckError(f"{len(failed)} failure lines, first: {failed[0]}, log in {where}")
     if not own or own[-1] != "BENCH PASS":
         raise CheckError(f"the bench did not end with BENCH PASS, log in {where}")
-    return f"{args.top} {args.plusargs} passed on the RTL of {shown_path(args.design)}"
+    return f"{args.top} {args.plusargs} passed on the RTL of design.json"
 
 
 if __name__ == "__main__":

@@ -7,8 +7,7 @@ CHECK_LAYOUT_TOOL = $(PNR) $(PNR_FLAGS)
 
 CHECK_LAYOUT_DIR ?= build/flow
 CHECK_DEF ?= $(CHECK_LAYOUT_DIR)/final.def
-# A metal revision keeps the floorplan of its base, and its own flow writes none
-CHECK_FLOORPLAN_DEF ?= $(firstword $(wildcard $(CHECK_LAYOUT_DIR)/2_floorplan.def) build/flow/2_floorplan.def)
+CHECK_FLOORPLAN_DEF ?= $(CHECK_LAYOUT_DIR)/2_floorplan.def
 CHECK_PLACED_DEF ?= $(CHECK_LAYOUT_DIR)/3_place.def
 CHECK_SIGNOFF_DIR ?= build/signoff/plaice_lwe
 
@@ -19,18 +18,12 @@ CHECK_PARASITICS ?= $(CHECK_SIGNOFF_DIR)/parasitics
 # Flops that stay out of the chains
 CHECK_UNCHAINED ?= u_bist_sync.*
 
-# Design file, register file and change list that are judged; a metal
-# revision names its patched copies under build/eco/src and eco/metal1_changes.csv
-CHECK_DESIGN ?= design.json
-CHECK_REGS ?= rtl/lwe_axi_regs.sv
-CHECK_CHANGES ?=
-
 CHECKS := scan_shift scan_capture reset_xcheck macro_clock read_repeat macro_margin port_paths slvt_share chain_lengths utilization candidate_rate spare_cells metal_revision
 
 # Layout of the wrapper copy whose read data stays on the macro in test mode
 CAPTURE_BAD_BUILD ?= build/capture_bad
 
-.PHONY: checks checks-selftest capture-selftest bench_run eco_bench_run spare_map $(addprefix check-,$(CHECKS))
+.PHONY: checks checks-selftest capture-selftest bench_run spare_map spare_uses $(addprefix check-,$(CHECKS))
 
 # Run every check, even after a failure, and fail at the end
 checks:
@@ -51,16 +44,16 @@ check-scan_capture:
 	  --sim "$(SIM) $(SIM_FLAGS)" --layout-tool "$(CHECK_LAYOUT_TOOL)" --threads $(CHECKS_THREADS)
 
 check-reset_xcheck:
-	$(CHECK_PYTHON) scripts/reset_xcheck.py --sim "$(SIM) $(SIM_FLAGS)" --design $(CHECK_DESIGN) \
-	  --build $(CHECKS_BUILD)/reset_xcheck --threads $(CHECKS_THREADS)
+	$(CHECK_PYTHON) scripts/reset_xcheck.py --sim "$(SIM) $(SIM_FLAGS)" --build $(CHECKS_BUILD)/reset_xcheck \
+	  --threads $(CHECKS_THREADS)
 
 check-macro_clock:
-	$(CHECK_PYTHON) scripts/macro_clock.py --sim "$(SIM) $(SIM_FLAGS)" --design $(CHECK_DESIGN) \
-	  --build $(CHECKS_BUILD)/macro_clock --threads $(CHECKS_THREADS)
+	$(CHECK_PYTHON) scripts/macro_clock.py --sim "$(SIM) $(SIM_FLAGS)" --build $(CHECKS_BUILD)/macro_clock \
+	  --threads $(CHECKS_THREADS)
 
 check-read_repeat:
-	$(CHECK_PYTHON) scripts/read_repeat.py --sim "$(SIM) $(SIM_FLAGS)" --design $(CHECK_DESIGN) \
-	  --build $(CHECKS_BUILD)/read_repeat --threads $(CHECKS_THREADS)
+	$(CHECK_PYTHON) scripts/read_repeat.py --sim "$(SIM) $(SIM_FLAGS)" --build $(CHECKS_BUILD)/read_repeat \
+	  --threads $(CHECKS_THREADS)
 
 check-macro_margin:
 	$(CHECK_PYTHON) scripts/macro_margin.py --def $(CHECK_DEF) --parasitics $(CHECK_PARASITICS) \
@@ -87,25 +80,27 @@ check-utilization:
 check-candidate_rate:
 	$(CHECK_PYTHON) scripts/candidate_rate.py --logs '$(CHECK_SIGNOFF_DIR)/bench/run.*.log'
 
-# Netlist of the layout, whose revision ties the metal change moves
+# Netlist of the layout, whose revision ties a metal change would move
 CHECK_NETLIST ?= $(CHECK_LAYOUT_DIR)/final.v
 
 check-metal_revision:
 	$(CHECK_PYTHON) scripts/metal_revision.py --sim "$(SIM) $(SIM_FLAGS)" --netlist $(CHECK_NETLIST) \
-	  --registers $(CHECK_REGS) --design $(CHECK_DESIGN) --build $(CHECKS_BUILD)/metal_revision \
-	  --threads $(CHECKS_THREADS)
+	  --build $(CHECKS_BUILD)/metal_revision --threads $(CHECKS_THREADS)
 
 check-spare_cells:
-	$(CHECK_PYTHON) scripts/spare_cells.py --def $(CHECK_DEF) --settings flow/settings.tcl --rtl $(CHECK_REGS) \
-	  $(if $(CHECK_CHANGES),--changes $(CHECK_CHANGES))
+	$(CHECK_PYTHON) scripts/spare_cells.py --def $(CHECK_DEF) --settings flow/settings.tcl --rtl rtl/lwe_axi_regs.sv
 
 # Map of the spare cells for the integration notes, written by the same check
 SPARE_MAP ?= build/handoff/plaice_lwe_spares.csv
 
 spare_map:
 	@mkdir -p $(dir $(SPARE_MAP))
-	$(CHECK_PYTHON) scripts/spare_cells.py --def $(CHECK_DEF) --settings flow/settings.tcl --rtl $(CHECK_REGS) \
-	  $(if $(CHECK_CHANGES),--changes $(CHECK_CHANGES)) --map $(SPARE_MAP)
+	$(CHECK_PYTHON) scripts/spare_cells.py --def $(CHECK_DEF) --settings flow/settings.tcl --rtl rtl/lwe_axi_regs.sv \
+	  --map $(SPARE_MAP)
+
+# Distances from the loop decision and the limit crossing to the spares, for a run record
+spare_uses:
+	$(CHECK_PYTHON) scripts/spare_uses.py --def $(CHECK_DEF) --settings flow/settings.tcl
 
 # One run of a bench on the RTL, named by its top and plusargs
 BENCH_TOP ?= plaice_lwe_bypass_tb
@@ -115,16 +110,10 @@ bench_run:
 	$(CHECK_PYTHON) scripts/bench_run.py --sim "$(SIM) $(SIM_FLAGS)" --top $(BENCH_TOP) --plusargs "$(BENCH_PLUSARGS)" \
 	  --build $(CHECKS_BUILD)/bench_run --threads $(CHECKS_THREADS)
 
-# The same run on the patched sources of the metal revision
-eco_bench_run: eco_sources
-	$(CHECK_PYTHON) scripts/bench_run.py --sim "$(SIM) $(SIM_FLAGS)" --top $(BENCH_TOP) --plusargs "$(BENCH_PLUSARGS)" \
-	  --design $(ECO_SRC)/design.json --config signoff/plaice_lwe_eco.toml --build $(CHECKS_BUILD)/eco_bench_run \
-	  --threads $(CHECKS_THREADS)
-
 # Run each check on a damaged or missing input and expect it to fail
 checks-selftest:
 	$(CHECK_PYTHON) scripts/selftest.py --build $(CHECKS_BUILD)/selftest --placed $(CHECK_PLACED_DEF) \
-	  --floorplan $(CHECK_FLOORPLAN_DEF) --routed $(CHECK_DEF) --netlist $(CHECK_NETLIST) --constraints constraints --bench $(CHECK_SIGNOFF_DIR)/bench \
+	  --floorplan $(CHECK_FLOORPLAN_DEF) --netlist $(CHECK_NETLIST) --constraints constraints --bench $(CHECK_SIGNOFF_DIR)/bench \
 	  --sim "$(SIM) $(SIM_FLAGS)" --layout-tool "$(CHECK_LAYOUT_TOOL)" --threads $(CHECKS_THREADS) \
 	  --capture-build $(CAPTURE_BAD_BUILD) $(if $(SELFTEST_ONLY),--only $(SELFTEST_ONLY))
 

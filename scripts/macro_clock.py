@@ -9,7 +9,7 @@ import shlex
 import subprocess
 import time
 
-from check_common import RTL_KIT_CELLS, kit_models, CheckError, run, shown_path, step
+from check_common import RTL_KIT_CELLS, kit_models, CheckError, run, step
 
 NAME = "macro_clock"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -35,11 +35,9 @@ def limit_threads(count):
     return lambda: os.sched_setaffinity(0, allowed[:count])
 
 
-def collect_sources(design, replacements, bench):
-    if not os.path.isfile(design):
-        raise CheckError(f"{design} is missing")
-    with open(design) as handle:
-        description = json.load(handle)
+def collect_sources(replacements, bench):
+    with open(os.path.join(ROOT, "design.json")) as design:
+        description = json.load(design)
     files = description["files"]
 
     # Swap in the replacement files
@@ -85,8 +83,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True, help="simulator command, as the tool include gives it")
     parser.add_argument("--build", required=True)
-    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
-                        help="design file with the RTL and bench file lists")
     parser.add_argument("--bench", default=os.path.join(ROOT, "tests", "macro_clock_tb.sv"))
     parser.add_argument("--replace", action="append", default=[], metavar="NAME=PATH",
                         help="simulate PATH in place of the design file NAME (rtl/...)")
@@ -95,11 +91,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each run")
     args = parser.parse_args()
 
-    sources, swapped, timescale = collect_sources(args.design, args.replace, args.bench)
+    sources, swapped, timescale = collect_sources(args.replace, args.bench)
     for name, path in swapped.items():
         step(NAME, f"{name} replaced by {path}")
-    step(NAME, f"{len(sources)} source files of {shown_path(args.design)}, {len(args.runs)} runs, "
-               f"bench {os.path.relpath(args.bench, ROOT)}")
+    step(NAME, f"{len(sources)} source files, {len(args.runs)} runs, bench {os.path.relpath(args.bench, ROOT)}")
 
     # Set the bench's time unit ahead of every source, since none of them sets one
     build = os.path.abspath(args.build)
@@ -168,7 +163,7 @@ def main():
     unclocked = sorted(path for path, count in test_edges.items() if count == 0)
     if unclocked:
         raise CheckError(f"{len(unclocked)} macros saw no edge in test mode, first {unclocked[0]}")
-    design = shown_path(args.design) + (f" with {', '.join(swapped)} replaced" if swapped else "")
+    design = f"design.json with {', '.join(swapped)} replaced" if swapped else "design.json"
     return (f"{len(args.runs)} runs, {len(accessed)} macros: {totals['cycles']} macro cycles, {totals['accesses']} "
             f"accesses each with its own edge, {totals['test_edges']} test-mode edges in {totals['windows']} windows, "
             f"{totals['held']} idle cycles with the output held, RTL of {design}")

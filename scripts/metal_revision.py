@@ -21,6 +21,9 @@ BENCH = os.path.join(ROOT, "tests", "revision_tb.sv")
 MODELS = ["fakeram_256x64.sv", "ICGx1_ASAP7_75t_R.sv"]
 BITS = 8
 
+# Release 2.0 with metal revision 00
+RELEASE_ID = 0x4C57_0200
+
 # Tie cell and output pin of each level
 TIES = {"high": ("TIEHIx1", "H"), "low": ("TIELOx1", "L")}
 TWIN = {"high": "low", "low": "high"}
@@ -265,10 +268,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True, help="simulator command, as the tool include gives it")
     parser.add_argument("--netlist", default=os.path.join(ROOT, "build", "flow", "final.v"))
-    parser.add_argument("--registers", default=REGISTERS, help="register file, source of ID_RELEASE and METAL_REVISION")
-    parser.add_argument("--design", default=DESIGN, help="design file whose RTL files the RTL run simulates")
     parser.add_argument("--build", required=True)
-    parser.add_argument("--expect", help="ID of the RTL and the netlist in hex (default: from the RTL)")
+    parser.add_argument("--expect", default=f"{RELEASE_ID:08x}", help="ID of the RTL and the netlist in hex")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each simulation")
     args = parser.parse_args()
@@ -277,34 +278,31 @@ def main():
     os.makedirs(build, exist_ok=True)
     netlist = os.path.abspath(args.netlist)
     shown = os.path.relpath(netlist, ROOT) if netlist.startswith(ROOT + os.sep) else args.netlist
-    registers_path = os.path.abspath(args.registers)
-    design_path = os.path.abspath(args.design)
     cell_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
-    for path in (registers_path, design_path, BENCH, netlist):
+    for path in (REGISTERS, DESIGN, BENCH, netlist):
         if not os.path.isfile(path):
             raise CheckError(f"{path} is missing")
 
-    # Take the expected ID from the register file
-    with open(registers_path) as handle:
+    # Hold the register file's ID to the expected one
+    if not re.fullmatch(r"(0x)?[0-9a-fA-F_]{1,10}", args.expect):
+        raise CheckError(f"can't read --expect {args.expect}")
+    expected = int(args.expect.replace("_", ""), 16)
+    with open(REGISTERS) as handle:
         registers = handle.read()
-    registers_shown = shown_path(registers_path)
+    registers_shown = shown_path(REGISTERS)
     release = read_localparam(registers, "ID_RELEASE", 24, registers_shown)
     revision = read_localparam(registers, "METAL_REVISION", BITS, registers_shown)
-    if args.expect:
-        if not re.fullmatch(r"(0x)?[0-9a-fA-F_]{1,10}", args.expect):
-            raise CheckError(f"can't read --expect {args.expect}")
-        expected = int(args.expect.replace("_", ""), 16)
-    else:
-        expected = release << 8 | revision
     step(NAME, f"ID_RELEASE 0x{release:06x}, METAL_REVISION 0x{revision:02x} in {registers_shown}; "
                f"expecting 0x{expected:08x}, and 0x{expected ^ ((1 << BITS) - 1):08x} with every revision bit changed")
+    if release << 8 | revision != expected:
+        raise CheckError(f"{registers_shown} sets ID 0x{release << 8 | revision:08x}, expected 0x{expected:08x}")
 
     # Take the RTL files and the macro and clock gate models from the design file
-    with open(design_path) as handle:
+    with open(DESIGN) as handle:
         design = json.load(handle)
-    design_shown = shown_path(design_path)
+    design_shown = shown_path(DESIGN)
     rtl = [os.path.join(ROOT, name) for name in design["files"]]
-    if os.path.realpath(registers_path) not in (os.path.realpath(path) for path in rtl):
+    if os.path.realpath(REGISTERS) not in (os.path.realpath(path) for path in rtl):
         raise CheckError(f"{registers_shown} is not in the file list of {design_shown}")
     models = []
     for model in MODELS:

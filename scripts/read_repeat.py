@@ -9,7 +9,7 @@ import shlex
 import subprocess
 import time
 
-from check_common import CheckError, run, shown_path, step
+from check_common import CheckError, run, step
 from macro_clock import limit_threads
 
 NAME = "read_repeat"
@@ -31,21 +31,15 @@ MATCHES = re.compile(r"^read_repeat: (\d+) test-mode edges with a held match$")
 ERROR_LINE = re.compile(r"^ERROR cycle (\d+): (.*)$")
 
 
-def find_file(name, files, what):
-    # Take a file from a list by its name, wherever a copy of the design keeps it
-    found = [path for path in files if os.path.basename(path) == os.path.basename(name)]
-    if len(found) != 1:
-        raise CheckError(f"{name} is in the {what} {len(found)} times, not once")
-    return found[0]
-
-
-def collect_sources(design, replacements, bench):
-    if not os.path.isfile(design):
-        raise CheckError(f"{design} is missing")
-    with open(design) as handle:
-        description = json.load(handle)
-    design_files = {name: find_file(name, description["files"], "design's file list") for name in DESIGN_FILES}
-    model_files = [find_file(name, description["bench"]["files"], "bench's file list") for name in MODEL_FILES]
+def collect_sources(replacements, bench):
+    with open(os.path.join(ROOT, "design.json")) as design:
+        description = json.load(design)
+    for name in DESIGN_FILES:
+        if name not in description["files"]:
+            raise CheckError(f"{name} is not in the design's file list")
+    for name in MODEL_FILES:
+        if name not in description["bench"]["files"]:
+            raise CheckError(f"{name} is not in the bench's file list")
 
     # Swap in the replacement files
     swapped = {}
@@ -54,8 +48,8 @@ def collect_sources(design, replacements, bench):
         if name not in DESIGN_FILES or not path:
             raise CheckError(f"--replace {item}: give NAME=PATH with NAME one of {', '.join(DESIGN_FILES)}")
         swapped[name] = os.path.abspath(path)
-    sources = [swapped.get(name, os.path.join(ROOT, design_files[name])) for name in DESIGN_FILES]
-    sources += [os.path.join(ROOT, name) for name in model_files]
+    sources = [swapped.get(name, os.path.join(ROOT, name)) for name in DESIGN_FILES]
+    sources += [os.path.join(ROOT, name) for name in MODEL_FILES]
     sources.append(os.path.abspath(bench))
     for source in sources:
         if not os.path.isfile(source):
@@ -115,8 +109,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True, help="simulator command, as the tool include gives it")
     parser.add_argument("--build", required=True)
-    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
-                        help="design file with the RTL and bench file lists")
     parser.add_argument("--bench", default=os.path.join(ROOT, "tests", "read_repeat_tb.sv"))
     parser.add_argument("--replace", action="append", default=[], metavar="NAME=PATH",
                         help="simulate PATH in place of the design file NAME (rtl/...)")
@@ -125,11 +117,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=120, help="seconds for each run")
     args = parser.parse_args()
 
-    sources, swapped, timescale = collect_sources(args.design, args.replace, args.bench)
+    sources, swapped, timescale = collect_sources(args.replace, args.bench)
     for name, path in swapped.items():
         step(NAME, f"{name} replaced by {path}")
-    step(NAME, f"{len(sources)} source files of {shown_path(args.design)}, {len(args.runs)} runs, "
-               f"bench {os.path.relpath(args.bench, ROOT)}")
+    step(NAME, f"{len(sources)} source files, {len(args.runs)} runs, bench {os.path.relpath(args.bench, ROOT)}")
 
     # Set the bench's time unit ahead of every source
     build = os.path.abspath(args.build)
@@ -196,7 +187,7 @@ def main():
                          f"first error in {first[0]}: {first[1]}, log in {first[2]}")
 
     held, plain = totals[1], totals[0]
-    design = shown_path(args.design) + (f" with {', '.join(swapped)} replaced" if swapped else "")
+    design = f"design.json with {', '.join(swapped)} replaced" if swapped else "design.json"
     return (f"{len(args.runs)} runs: {held['requests']} requests ({held['reads']} reads, {held['writes']} writes), "
             f"{held['skipped']} of {held['repeats']} repeated reads skipped with the hold, {held['edges']} macro "
             f"edges with it and {plain['edges']} without, {held['bist']} BIST accesses, {held['windows']} test-mode "

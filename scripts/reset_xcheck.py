@@ -7,7 +7,7 @@ import os
 import shlex
 import subprocess
 
-from check_common import RTL_KIT_CELLS, kit_models, CheckError, run, shown_path, step
+from check_common import RTL_KIT_CELLS, kit_models, CheckError, run, step
 
 NAME = "reset_xcheck"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -22,8 +22,7 @@ def limit_threads(count):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True, help="simulator command, as the tool include gives it")
-    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="design file with the RTL file list")
-    parser.add_argument("--rtl", default=None, help="folder that holds the RTL files of the design (default: their paths)")
+    parser.add_argument("--rtl", default=None, help="folder that holds the RTL files of design.json (default: the project)")
     parser.add_argument("--bench", default=os.path.join(ROOT, "tests", "reset_xcheck_tb.sv"))
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -31,9 +30,7 @@ def main():
     args = parser.parse_args()
 
     # Collect the sources
-    if not os.path.isfile(args.design):
-        raise CheckError(f"{args.design} is missing")
-    with open(args.design) as design:
+    with open(os.path.join(ROOT, "design.json")) as design:
         files = json.load(design)["files"]
     if args.rtl:
         rtl_root = os.path.abspath(args.rtl)
@@ -47,7 +44,7 @@ def main():
     for source in sources:
         if not os.path.isfile(source):
             raise CheckError(f"{source} is missing")
-    step(NAME, f"{len(files)} RTL files of {shown_path(args.design)} from {os.path.relpath(rtl_root, ROOT)}")
+    step(NAME, f"{len(files)} RTL files from {os.path.relpath(rtl_root, ROOT)}")
 
     # Simulate in four states from an all-X start
     build = os.path.abspath(args.build)
@@ -78,7 +75,7 @@ def main():
         raise CheckError(f"the simulation exited with {result.returncode}, log in {log_path}")
     if verdicts != ["reset_xcheck_tb: PASS"] or len(summary) != 1:
         raise CheckError(f"the bench did not report a pass, log in {log_path}")
-    return summary[0].split(": ", 1)[1] + f", RTL of {shown_path(args.design)}"
+    return summary[0].split(": ", 1)[1]
 
 
 if __name__ == "__main__":

@@ -314,10 +314,12 @@ def remove_spare(placed, out):
     return write(out, text), spare
 
 
-def connect_spare_output(placed, out):
+def connect_spare_output(placed, out, spare=None):
     # Add one spare gate's output to the D net of a working flop
     layout = Layout(placed)
-    spare = middle_spare(layout, False)
+    spare = spare or middle_spare(layout, False)
+    if spare not in layout.components:
+        raise CheckError(f"no spare {spare} in {placed}")
     pins = read_lef_cells(kit_lefs())[layout.components[spare]]["pins"]
     pin = next(name for name, direction in pins.items() if direction == "OUTPUT")
     flop = next(name for name, master in sorted(layout.components.items())
@@ -441,96 +443,78 @@ def swap_revision_bits(netlist, out, first, second):
     return write(out, pieces[0] + tie_a.group(0) + pieces[1] + tie_b.group(0) + pieces[2])
 
 
-def revision_copy(out):
-    # Set bit 0 of the metal revision in a copy of the register file
-    registers = os.path.join(ROOT, "rtl", "lwe_axi_regs.sv")
-    text = replace_once(read(registers), "METAL_REVISION = 8'h00;", "METAL_REVISION = 8'h01;", registers)
+def cluster_cells(layout, cluster):
+    members = sorted(name for name in layout.components if name.startswith(f"spare_{cluster:02d}_"))
+    if not members:
+        raise CheckError(f"no spare cluster {cluster:02d} in {layout.path}")
+    return members
+
+
+def remove_cluster(placed, out, cluster):
+    # Delete every cell of one spare cluster and its connections
+    layout = Layout(placed)
+    members = cluster_cells(layout, cluster)
+    text = read(placed)
+    for name in members:
+        line = re.search(rf"\n    - {re.escape(name)} [^;]*;", text)
+        text = text.replace(line.group(0), "", 1)
+    count = int(re.search(r"\nCOMPONENTS (\d+) ;", text).group(1))
+    text = replace_once(text, f"\nCOMPONENTS {count} ;", f"\nCOMPONENTS {count - len(members)} ;", placed)
+    for inst, pin in layout.pin_connections():
+        if inst in members:
+            text = drop_connection(text, f"( {inst} {pin} )")
+    return write(out, text), len(members)
+
+
+def move_cluster(placed, out, cluster, shift_x, shift_y):
+    # Move every cell of one spare cluster by the given distances in um
+    layout = Layout(placed, nets=False)
+    text = read(placed)
+    for name in cluster_cells(layout, cluster):
+        line = re.search(rf"\n    - {re.escape(name)} [^;]*;", text).group(0)
+        x, y = layout.locations[name][:2]
+        moved = line.replace(f"( {x} {y} )", f"( {x + round(shift_x * layout.units)} "
+                                             f"{y + round(shift_y * layout.units)} )", 1)
+        if moved == line:
+            raise CheckError(f"can't move {name}: '{line.strip()}'")
+        text = text.replace(line, moved, 1)
     return write(out, text)
 
 
-def design_copy(out, replacements):
-    # Point a copy of the design file at other copies of some of its files
-    design = json.loads(read(os.path.join(ROOT, "design.json")))
-    for name, path in replacements.items():
-        if name not in design["files"]:
-            raise CheckError(f"{name} is not in the design's file list")
-        design["files"] = [os.path.abspath(path) if entry == name else entry for entry in design["files"]]
-    return write(out, json.dumps(design, indent=2) + "\n")
+def move_spare_input(placed, out, spare, pin, onto):
+    # Move one spare input onto the D net of a working flop, or onto a named net
+    layout = Layout(placed)
+    if (spare, pin) not in layout.pin_connections():
+        raise CheckError(f"{spare}/{pin} is on no net in {placed}")
+    if onto is None:
+        flop = next(name for name, master in sorted(layout.components.items())
+                    if SCAN_FLOP.match(master) and not name.startswith("spare_"))
+        onto_token = f"( {flop} D )"
+    else:
+        if not layout.nets.get(onto):
+            raise CheckError(f"no net {onto} in {placed}")
+        onto_token = "( {} {} )".format(*layout.nets[onto][0])
+    return write(out, move_connection(read(placed), f"( {spare} {pin} )", onto_token))
 
 
-def add_net(text, name, tokens):
-    # Add a net that connects the given pins
-    count = int(re.search(r"\nNETS (\d+) ;", text).group(1))
-    text = replace_once(text, f"\nNETS {count} ;", f"\nNETS {count + 1} ;", "the NETS count")
-    statement = f"    - {name} {' '.join(tokens)} + USE SIGNAL ;\n"
-    return replace_once(text, "\nEND NETS", "\n" + statement.rstrip("\n") + "\nEND NETS", "the end of NETS")
+def rename_setting(settings, out, old, new):
+    # Change one line of a copy of the settings
+    return write(out, replace_once(read(settings), old, new, settings))
 
 
-def rewire_spares(routed):
-    # Use one spare NAND2 and one spare flop of a cluster, and move revision bit 0 to its tie-high
-    layout = Layout(routed)
-    connected = layout.pin_connections()
-    flop = middle_spare(layout, True)
-    cluster = flop.split("_")[1]
-    gate = f"spare_{cluster}_nand2_0"
-    if layout.components.get(gate) != "NAND2x1_ASAP7_75t_R":
-        raise CheckError(f"no spare NAND2 {gate} in {routed}")
-    source = next(name for name, master in sorted(layout.components.items())
-                  if SCAN_FLOP.match(master) and not name.startswith("spare_"))
-    output = "selftest_spare_y"
-    text = read(routed)
-
-    # Feed the NAND2 from a working net and its output to the flop's D
-    text = move_connection(text, f"( {gate} A )", f"( {source} D )")
-    text = drop_connection(text, f"( {flop} D )")
-    text = add_net(text, output, [f"( {gate} Y )", f"( {flop} D )"])
-
-    # Move the readers of revision bit 0 onto the net of its tie-high
-    low = "u_axi_regs.gen_revision\\[0\\].u_bit.u_tie_low"
-    high = "u_axi_regs.gen_revision\\[0\\].u_bit.u_tie_high"
-    low_net, high_net = connected[(low, "L")], connected[(high, "H")]
-    readers = [(inst, pin) for inst, pin in layout.nets[low_net] if (inst, pin) != (low, "L")]
-    if not readers:
-        raise CheckError(f"{low} drives no reader in {routed}")
-    for inst, pin in readers:
-        text = move_connection(text, f"( {inst} {pin} )", f"( {high} H )")
-
-    # List every changed pin, with the revision names unescaped as a netlist gives them
-    rows = [("selftest gate", "nand2", gate, "A", connected[(source, "D")]),
-            ("selftest gate", "nand2", gate, "B", connected[(gate, "B")]),
-            ("selftest gate", "nand2", gate, "Y", output)]
-    rows += [("selftest register", "dff", flop, pin, output if pin == "D" else connected[(flop, pin)])
-             for pin in ("CLK", "D", "SE", "SI", "QN")]
-    unescaped = lambda name: name.replace("\\", "")
-    rows += [("metal revision bit 0", "logic", unescaped(inst), pin, unescaped(high_net)) for inst, pin in readers]
-    rows += [("metal revision bit 0", "tiehi", unescaped(high), "H", unescaped(high_net)),
-             ("metal revision bit 0", "tielo", unescaped(low), "L", unescaped(low_net))]
-    clock_gate = next((name for name, master in sorted(layout.components.items())
-                       if master.startswith("ICG") and (name, "GCLK") in connected), None)
-    if clock_gate is None:
-        raise CheckError(f"no clock gate drives a net in {routed}")
-    return text, rows, {"gate": gate, "flop": flop, "cluster": cluster, "output": output, "clock_gate": clock_gate,
-                        "gated_net": connected[(clock_gate, "GCLK")]}
-
-
-def change_list(out, rows, extra=""):
-    lines = ["# Change list of the spare cells self-test", ",".join(("function", "kind", "instance", "pin", "net"))]
-    lines += [",".join(row) for row in rows]
-    return write(out, "\n".join(lines) + "\n" + extra)
-
-
-def move_revision_bit(netlist, out, bit):
-    # Move the readers of one revision bit from its tie-low to its tie-high net, as the metal revision does
-    text = read(netlist)
-    tie, readers, constant = revision_tie(text, bit)
-    if constant != "1'b0":
-        raise CheckError(f"revision bit {bit} is not read from its tie-low in {netlist}")
-    twin = re.search(rf"\\u_axi_regs\.gen_revision\[{bit}\]\.u_bit\.u_tie_high\s*\(\s*\.H\s*\(\s*(\\\S+|[\w$]+)\s*\)"
-                     r"\s*\)\s*;", text)
-    if not twin:
-        raise CheckError(f"no u_tie_high of revision bit {bit} in {netlist}")
-    moved = lambda match: f"({twin.group(1)} )"
-    return write(out, readers.sub(moved, text[:tie.start()]) + tie.group(0) + readers.sub(moved, text[tie.end():]))
+def checkout_copy(out_dir, old, new):
+    # Copy the scripts, RTL, benches and design file, and change one line of the register file of the copy
+    if os.path.isdir(out_dir):
+        shutil.rmtree(out_dir)
+    for name in ("scripts", "rtl", "tb"):
+        shutil.copytree(os.path.join(ROOT, name), os.path.join(out_dir, name),
+                        ignore=shutil.ignore_patterns("__pycache__"))
+    os.makedirs(os.path.join(out_dir, "tests"))
+    shutil.copy(os.path.join(ROOT, "tests", "revision_tb.sv"), os.path.join(out_dir, "tests"))
+    shutil.copy(os.path.join(ROOT, "design.json"), out_dir)
+    path = os.path.join(out_dir, "rtl", "lwe_axi_regs.sv")
+    write(path, replace_once(read(path), old, new, path))
+    return os.path.join(out_dir, "scripts", "metal_revision.py")
 
 
 def expect_failure(name, arguments, reason):
@@ -564,7 +548,6 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--routed", required=True, help="routed DEF of the layout")
     parser.add_argument("--netlist", required=True, help="routed netlist of the layout")
     parser.add_argument("--constraints", required=True)
     parser.add_argument("--bench", nargs="+", required=True, help="folders of bench logs, the first complete one is used")
@@ -622,11 +605,6 @@ def main():
             cases.append(("reset_xcheck", "bist_done without reset",
                           [*python, script("reset_xcheck"), "--sim", args.sim, "--rtl", rtl, *common],
                           "with an unknown control output"))
-            design = design_copy(os.path.join(folder, "design.json"),
-                                 {"rtl/lwe_mbist.sv": os.path.join(rtl, "lwe_mbist.sv")})
-            cases.append(("reset_xcheck", "design file with bist_done without reset",
-                          [*python, script("reset_xcheck"), "--sim", args.sim, "--design", design, *common],
-                          "with an unknown control output"))
             cases.append(("reset_xcheck", "simulation time-out",
                           [*python, script("reset_xcheck"), "--sim", args.sim, "--timeout", "0", *common], "timed out"))
             cases.append(("reset_xcheck", "missing simulator",
@@ -643,12 +621,6 @@ def main():
                               [*python, script("macro_clock"), "--sim", args.sim, "--replace",
                                f"rtl/lwe_sram_256x64.sv={wrapper}", "--build", os.path.join(folder, key),
                                "--threads", str(args.threads)], reason))
-            wrapper = os.path.join(folder, "enabled", "lwe_sram_256x64.sv")
-            design = design_copy(os.path.join(folder, "design", "design.json"), {"rtl/lwe_sram_256x64.sv": wrapper})
-            cases.append(("macro_clock", "design file with the gate enable stuck at 1",
-                          [*python, script("macro_clock"), "--sim", args.sim, "--design", design,
-                           "--build", os.path.join(folder, "design"), "--threads", str(args.threads)],
-                          "edge with ce_in 0 outside test mode"))
             cases.append(("macro_clock", "missing simulator",
                           [*python, script("macro_clock"), "--sim", absent, "--build", os.path.join(folder, "absent"),
                            "--threads", str(args.threads)], "could not start"))
@@ -674,12 +646,6 @@ def main():
                               [*python, script("read_repeat"), "--sim", args.sim, "--replace",
                                f"rtl/lwe_sram_256x64.sv={wrapper}", "--build", os.path.join(folder, key),
                                "--threads", str(args.threads)], reason))
-            wrapper = os.path.join(folder, "write_kept", "lwe_sram_256x64.sv")
-            design = design_copy(os.path.join(folder, "design", "design.json"), {"rtl/lwe_sram_256x64.sv": wrapper})
-            cases.append(("read_repeat", "design file where a write keeps held_valid",
-                          [*python, script("read_repeat"), "--sim", args.sim, "--design", design,
-                           "--build", os.path.join(folder, "design"), "--threads", str(args.threads)],
-                          "after a write got no macro edge"))
             cases.append(("read_repeat", "missing simulator",
                           [*python, script("read_repeat"), "--sim", absent, "--build", os.path.join(folder, "absent"),
                            "--threads", str(args.threads)], "could not start"))
@@ -808,55 +774,59 @@ def main():
             cases.append(("spare_cells", "layout cut short", command(layout), "has no end|can't read"))
             cases.append(("spare_cells", "missing layout", command(absent + ".def"), "is missing"))
 
-            # Judge a metal revision by its change list, on copies of the routed layout
-            registers = revision_copy(os.path.join(folder, "revision", "lwe_axi_regs.sv"))
-            text, rows, used = rewire_spares(args.routed)
-            gate, flop, cluster, output = used["gate"], used["flop"], used["cluster"], used["output"]
-            layout = write(os.path.join(folder, "revision", "changed.def"), text)
-            changes = change_list(os.path.join(folder, "revision", "changes.csv"), rows)
-            print(f"selftest spare_cells: {gate} and {flop} in use, revision bit 0 on its tie-high, "
-                  f"listed in {changes}", flush=True)
-            revised = lambda layout, changes: [*python, script("spare_cells"), "--def", layout, *plan[:2],
-                                               "--rtl", registers, "--changes", changes]
-            cases.append(("spare_cells", "revision as its change list says", revised(layout, changes), None))
-
-            # Rewire one more spare, which the list leaves out
-            extra = f"spare_{cluster}_nor2_1"
-            damaged = write(os.path.join(folder, "revision", "extra.def"),
-                            move_connection(text, f"( {extra} A )", f"( {gate} Y )"))
-            print(f"selftest spare_cells: {extra}/A moved onto {output} outside the change list", flush=True)
-            cases.append(("spare_cells", "one more spare rewired outside the change list", revised(damaged, changes),
-                          rf"1 spare inputs or ties not on their tie net \({extra}/A on {output}, "))
-
-            # Damage the list: a stale net, a missing pin, an absent cell, a repeated row, a short line
-            stale = [row[:4] + (f"spare_{cluster}_low",) if row[2:4] == (gate, "A") else row for row in rows]
-            listed = change_list(os.path.join(folder, "revision", "stale.csv"), stale)
-            cases.append(("spare_cells", "listed net differs from the layout", revised(layout, listed),
-                          rf"1 listed pins are not on their listed net \({gate}/A on "))
-            partial = [row for row in rows if row[2:4] != (gate, "B")]
-            listed = change_list(os.path.join(folder, "revision", "partial.csv"), partial)
-            cases.append(("spare_cells", "pin of a spare in use missing from the change list", revised(layout, listed),
-                          rf"1 spare cells in use have pins missing from the change list \({gate} without B\)"))
-            listed = change_list(os.path.join(folder, "revision", "unknown.csv"),
-                                 rows + [("selftest gate", "nand2", "spare_99_nand2_0", "A", output)])
-            cases.append(("spare_cells", "change list names no cell", revised(layout, listed),
-                          r"1 rows of the change list name no cell or pin \(line \d+: no cell spare_99_nand2_0\)"))
-            listed = change_list(os.path.join(folder, "revision", "twice.csv"), rows + rows[:1])
-            cases.append(("spare_cells", "change list holds a pin twice", revised(layout, listed),
-                          rf"1 pins are listed twice \({gate}/A on lines "))
-            listed = change_list(os.path.join(folder, "revision", "garbled.csv"), rows, f"selftest gate,nand2,{gate}\n")
-            cases.append(("spare_cells", "change list line of three columns", revised(layout, listed),
-                          r"1 lines of \S+ can't be read"))
-
-            # Gate the clock of the flop in use, and list the gated net
-            clock_gate = used["clock_gate"]
-            damaged = write(os.path.join(folder, "revision", "gated.def"),
-                            move_connection(text, f"( {flop} CLK )", f"( {clock_gate} GCLK )"))
-            gated_rows = [row[:4] + (used["gated_net"],) if row[2:4] == (flop, "CLK") else row for row in rows]
-            listed = change_list(os.path.join(folder, "revision", "gated.csv"), gated_rows)
-            print(f"selftest spare_cells: CLK of {flop} in use moved behind {clock_gate}, as listed", flush=True)
-            cases.append(("spare_cells", "spare flop in use behind a clock gate", revised(damaged, listed),
-                          rf"{flop}/CLK gated by {re.escape(clock_gate)}"))
+            # Damage the new kinds and the channel clusters
+            cases.append(("spare_cells", "placed layout as built", command(args.placed), None))
+            layout, count = remove_cluster(args.placed, os.path.join(folder, "no_channel_cluster.def"), 47)
+            print(f"selftest spare_cells: the {count} cells of channel cluster 47 removed", flush=True)
+            cases.append(("spare_cells", "channel cluster 47 removed", command(layout),
+                          rf"{count} planned spare cells are missing \(spare_47_"))
+            for spare in ("spare_48_ao21_0", "spare_20_mux2_0"):
+                layout, output, flop = connect_spare_output(args.placed, os.path.join(folder, f"{spare}.def"), spare)
+                print(f"selftest spare_cells: {output} added to the D net of {flop}", flush=True)
+                cases.append(("spare_cells", f"output of {spare} on a working net", command(layout),
+                              rf"1 spare outputs are connected \({re.escape(output)} on "))
+            layout = move_spare_input(args.placed, os.path.join(folder, "input.def"), "spare_49_oa21_0", "B", None)
+            print("selftest spare_cells: spare_49_oa21_0/B moved onto the D net of a working flop", flush=True)
+            cases.append(("spare_cells", "input of spare_49_oa21_0 on a working net", command(layout),
+                          r"1 spare inputs or ties not on their tie net \(spare_49_oa21_0/B on "))
+            layout = move_spare_input(args.placed, os.path.join(folder, "neighbour.def"), "spare_30_and2_0", "A",
+                                      "spare_31_low")
+            print("selftest spare_cells: spare_30_and2_0/A moved onto spare_31_low", flush=True)
+            cases.append(("spare_cells", "input of spare_30_and2_0 on the tie of cluster 31", command(layout),
+                          r"spare_30_and2_0/A on spare_31_low, not spare_30_low.*"
+                          r"1 pins on the tie nets are not the cluster's own spare inputs \(spare_31_low holds "
+                          r"spare_30_and2_0/A\)"))
+            layout = move_cluster(args.placed, os.path.join(folder, "east.def"), 51, 6.0, 0.0)
+            print("selftest spare_cells: channel cluster 51 moved 6 um east", flush=True)
+            cases.append(("spare_cells", "channel cluster 51 moved out of its channel", command(layout),
+                          r"1 channel clusters are not inside their macro pin channel \(cluster 51 has spare_51_"))
+            layout = move_cluster(args.placed, os.path.join(folder, "north.def"), 52, 0.0, 10.8)
+            print("selftest spare_cells: channel cluster 52 moved 10.8 um north", flush=True)
+            cases.append(("spare_cells", "channel cluster 52 moved to the north end of its channel", command(layout),
+                          r"1 channel clusters are more than 3.0 um from the channel's middle height \(cluster 52 "))
+            settings = os.path.join(ROOT, "flow", "settings.tcl")
+            changed = rename_setting(settings, os.path.join(folder, "nine_channels", "settings.tcl"),
+                                     "set macro_channels 8\n", "set macro_channels 9\n")
+            cases.append(("spare_cells", "settings with nine macro channels",
+                          [*python, script("spare_cells"), "--def", args.placed, "--settings", changed,
+                           "--rtl", plan[3]], "8 macro pin channels in the layout, macro_channels is 9"))
+            changed = rename_setting(settings, os.path.join(folder, "no_channel_mix", "settings.tcl"),
+                                     "set spare_channel_cluster {", "set spare_channel_group {")
+            cases.append(("spare_cells", "channel mix missing from the settings",
+                          [*python, script("spare_cells"), "--def", args.placed, "--settings", changed,
+                           "--rtl", plan[3]], "does not set spare_channel_cluster"))
+            cases.append(("spare_cells", "spare area limit lowered to 1.0%",
+                          [*command(args.placed), "--area-share", "1.0"], r"of the standard cell area, over 1.0%"))
+        if case("spare_uses"):
+            folder = os.path.join(build, "spare_uses")
+            text = read(args.placed)
+            renamed = re.sub(r"\bu_sample_select\.limit_reached\b", "u_sample_select.stop_flag", text)
+            if renamed == text:
+                raise CheckError(f"no u_sample_select.limit_reached in {args.placed}")
+            layout = write(os.path.join(folder, "renamed.def"), renamed)
+            cases.append(("spare_uses", "stop compare renamed",
+                          [*python, script("spare_uses"), "--def", layout, "--settings",
+                           os.path.join(ROOT, "flow", "settings.tcl")], "no register u_sample_select.limit_reached"))
         if case("metal_revision"):
             folder = os.path.join(build, "metal_revision")
             common = ["--sim", args.sim, "--build", folder, "--threads", str(args.threads)]
@@ -872,24 +842,23 @@ def main():
                           r"bit 2 changed: ID 0x\w+, expected"))
             cases.append(("metal_revision", "wrong expected ID",
                           [*python, script("metal_revision"), "--netlist", args.netlist, "--expect", "0", *common],
-                          r"RTL: ID 0x\w+, expected 0x00000000"))
+                          r"sets ID 0x4c570200, expected 0x00000000"))
             cases.append(("metal_revision", "missing netlist",
                           [*python, script("metal_revision"), "--netlist", absent + ".v", *common], "is missing"))
 
-            # Expect 0x4C57_0101 from a copy of the register file with bit 0 of the revision set
-            registers = revision_copy(os.path.join(folder, "revision", "lwe_axi_regs.sv"))
-            design = design_copy(os.path.join(folder, "revision", "design.json"), {"rtl/lwe_axi_regs.sv": registers})
-            revised = ["--registers", registers, "--design", design]
-            cases.append(("metal_revision", "revision RTL on the base netlist",
-                          [*python, script("metal_revision"), "--netlist", args.netlist, *revised, *common],
-                          "bit 0 is read from u_tie_low, while METAL_REVISION sets it high"))
-            cases.append(("metal_revision", "revision register file outside the design's file list",
-                          [*python, script("metal_revision"), "--netlist", args.netlist, "--registers", registers,
-                           *common], "is not in the file list of design.json"))
-            netlist = move_revision_bit(args.netlist, os.path.join(folder, "revision", "moved.v"), 0)
-            print(f"selftest metal_revision: readers of revision bit 0 moved to its tie-high in {netlist}", flush=True)
-            cases.append(("metal_revision", "revision RTL on a netlist with bit 0 moved",
-                          [*python, script("metal_revision"), "--netlist", netlist, *revised, *common], None))
+            # Give copies of the checkout another ID, in the register file and in the read path
+            copy = checkout_copy(os.path.join(folder, "release_01"), "ID_RELEASE = 24'h4C57_02;",
+                                 "ID_RELEASE = 24'h4C57_01;")
+            print(f"selftest metal_revision: ID_RELEASE 0x4C5701 in the checkout copy of {copy}", flush=True)
+            cases.append(("metal_revision", "register file of release 01",
+                          [*python, copy, "--netlist", args.netlist, *common],
+                          r"sets ID 0x4c570100, expected 0x4c570200"))
+            copy = checkout_copy(os.path.join(folder, "read_01"), "ADDR_ID: read_value = {ID_RELEASE, metal_revision};",
+                                 "ADDR_ID: read_value = {ID_RELEASE ^ 24'h000003, metal_revision};")
+            print(f"selftest metal_revision: ID read as release 01 in the checkout copy of {copy}", flush=True)
+            cases.append(("metal_revision", "ID read path giving release 01",
+                          [*python, copy, "--netlist", args.netlist, *common],
+                          r"RTL: ID 0x4c570100, expected 0x4c570200"))
     except CheckError as error:
         print(f"selftest: can't make a bad input: {error}", flush=True)
         return 1

@@ -2,14 +2,13 @@
 # Spare cells and metal revision
 
 import argparse
-import csv
 import math
 import os
 import re
 
 from check_common import CheckError, run, step
-from layout_data import (BUFFER, INVERTER, SCAN_FLOP, Layout, kit_lefs, layout_path, read_lef_cells, read_lef_sizes,
-                         trace_chains)
+from layout_data import (BUFFER, INVERTER, SCAN_FLOP, Layout, kit_lefs, layout_path, open_text, read_lef_cells,
+                         read_lef_sizes, trace_chains)
 
 NAME = "spare_cells"
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -18,8 +17,6 @@ CLOCK_PORTS = ("clk_core", "clk_axi")
 SCAN_ENABLE = "scan_en"
 REVISION_CELL = "u_axi_regs.gen_revision\\[{bit}\\].u_bit.u_tie_{level}"
 REVISION_SCOPE = "u_axi_regs."
-CHANGE_COLUMNS = ["function", "kind", "instance", "pin", "net"]
-REVISION_KINDS = {"tiehi": "high", "tielo": "low"}
 
 
 def settings_value(text, name, path):
@@ -79,6 +76,22 @@ def numbers(text, what):
         raise CheckError(f"can't read {what}: '{text.strip()}' is not a list of numbers")
 
 
+def read_mix(text, name, path):
+    # Read the kind, cell, count and tie of every row of a cluster
+    words = tcl_list(text, name)
+    if not words or len(words) % 4:
+        raise CheckError(f"{path}: {name} is not a list of kind, cell, count and tie")
+    kinds = []
+    for index in range(0, len(words), 4):
+        kind, cell, count, tie = words[index:index + 4]
+        if not count.isdigit() or tie not in ("low", "high", "-") or not re.fullmatch(r"[A-Za-z0-9]+", kind):
+            raise CheckError(f"{path}: can't read the {name} row '{' '.join(words[index:index + 4])}'")
+        if kind in (row[0] for row in kinds):
+            raise CheckError(f"{path}: {name} lists {kind} twice")
+        kinds.append((kind, cell, int(count), tie))
+    return kinds
+
+
 def read_plan(path):
     if not os.path.isfile(path):
         raise CheckError(f"{path} is missing")
@@ -103,28 +116,84 @@ def read_plan(path):
     if not centres:
         raise CheckError(f"{path}: spare_grid holds no cluster")
 
-    # Read the kinds of a cluster
-    words = tcl_list(value("spare_cluster"), "spare_cluster")
-    if not words or len(words) % 4:
-        raise CheckError(f"{path}: spare_cluster is not a list of kind, cell, count and tie")
-    kinds = []
-    for index in range(0, len(words), 4):
-        kind, cell, count, tie = words[index:index + 4]
-        if not count.isdigit() or tie not in ("low", "high", "-") or not re.fullmatch(r"[A-Za-z0-9]+", kind):
-            raise CheckError(f"{path}: can't read the spare_cluster row '{' '.join(words[index:index + 4])}'")
-        if kind in (row[0] for row in kinds):
-            raise CheckError(f"{path}: spare_cluster lists {kind} twice")
-        kinds.append((kind, cell, int(count), tie))
-
+    band = read_mix(value("spare_cluster"), "spare_cluster", path)
+    channel = read_mix(value("spare_channel_cluster"), "spare_channel_cluster", path)
     try:
+        channels = int(value("macro_channels"))
         spread = float(value("spare_spread"))
         margin = float(value("core_margin"))
         chains = int(value("scan_chains"))
+        channel_width = float(value("channel_width"))
         reach = {name: settings_value(text, name, path) for name in ("spare_reach", "spare_reach_channel")}
         reach = {name: None if bound is None else float(bound) for name, bound in reach.items()}
     except ValueError as error:
         raise CheckError(f"{path}: {error}")
-    return {"centres": centres, "kinds": kinds, "spread": spread, "margin": margin, "chains": chains, "reach": reach}
+    return {"centres": centres, "mixes": {"band": band, "channel": channel}, "channels": channels,
+            "spread": spread, "margin": margin, "chains": chains, "channel_width": channel_width,
+            "macro": value("macro_master"), "reach": reach}
+
+
+def pin_side(paths, master):
+    # Find the edge of a macro that holds its signal pins, from the middle of their shapes in the LEF
+    xs, width = [], None
+    for path in paths:
+        inside, signal = False, False
+        with open_text(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    inside = len(words) > 1 and words[1] == master
+                elif not inside:
+                    continue
+                elif words[0] == "SIZE":
+                    width = float(words[1])
+                elif words[0] == "PIN":
+                    signal = True
+                elif words[0] == "USE" and len(words) > 1 and words[1] in ("POWER", "GROUND"):
+                    signal = False
+                elif words[0] == "OBS":
+                    signal = False
+                elif words[0] == "RECT" and signal:
+                    xs.append((float(words[1]) + float(words[3])) / 2)
+                elif words[0] == "END" and len(words) > 1:
+                    inside = inside and words[1] != master
+                    signal = False
+    if width is None or not xs:
+        raise CheckError(f"no signal pin shapes of {master} in the kit's LEF")
+    middle = sum(xs) / len(xs)
+    if abs(middle - width / 2) < width / 4:
+        raise CheckError(f"the signal pins of {master} are not along its west or east edge")
+    return "west" if middle < width / 2 else "east"
+
+
+def find_channels(layout, macros, sizes, side, channel_width):
+    # Pair each macro whose pins face east with the nearest macro east of it whose pins face west
+    boxes = []
+    for inst, master in sorted(macros.items()):
+        location = layout.locations.get(inst)
+        if location is None:
+            raise CheckError(f"{layout.path}: macro {inst} is not placed")
+        x, y, orientation = location[0] / layout.units, location[1] / layout.units, location[2]
+        if orientation not in ("N", "S", "FN", "FS"):
+            raise CheckError(f"{layout.path}: macro {inst} is turned {orientation}, so its pin side is unknown")
+        mirrored = orientation in ("S", "FN")
+        facing = {"west": "east", "east": "west"}[side[master]] if mirrored else side[master]
+        width, height = sizes[master]
+        boxes.append((inst, x, y, x + width, y + height, facing))
+    channels = []
+    for inst, _, low, east_edge, high, facing in boxes:
+        if facing != "east":
+            continue
+        across = [(other_west - east_edge, other, other_west, max(low, other_low), min(high, other_high))
+                  for other, other_west, other_low, _, other_high, other_facing in boxes
+                  if other_facing == "west" and 0 < other_west - east_edge <= 2 * channel_width
+                  and min(high, other_high) > max(low, other_low)]
+        if across:
+            _, other, west_edge, bottom, top = min(across)
+            channels.append({"west": inst, "east": other, "box": (east_edge, bottom, west_edge, top)})
+    return sorted(channels, key=lambda channel: channel["box"][0])
 
 
 def read_revision(path):
@@ -179,117 +248,13 @@ def first(items, count=1):
     return shown + (f" and {len(items) - count} more" if len(items) > count else "")
 
 
-def plain(name):
-    # Compare DEF names without their escapes
-    return name.replace("\\", "")
-
-
-def read_changes(path):
-    # Read the change list, one row a pin, with an optional header
-    if not os.path.isfile(path):
-        raise CheckError(f"{path} is missing")
-    with open(path, newline="") as handle:
-        lines = handle.read().splitlines()
-    rows, unread = [], []
-    for number, line in enumerate(lines, start=1):
-        if not line.strip() or line.lstrip().startswith("#"):
-            continue
-        try:
-            fields = [field.strip() for field in next(csv.reader([line]))]
-        except csv.Error as error:
-            unread.append(f"line {number}: {error}")
-            continue
-        if fields == CHANGE_COLUMNS and not rows and not unread:
-            continue
-        if len(fields) != len(CHANGE_COLUMNS) or not all(fields[:4]):
-            unread.append(f"line {number} '{line.strip()}'")
-            continue
-        rows.append(dict(zip(CHANGE_COLUMNS, fields), line=number))
-    return rows, unread
-
-
-def check_changes(path, layout, cells, connected, planned, kinds, revision_ties, misses):
-    # Hold every listed pin to its net and name the spares in use
-    rows, unread = read_changes(path)
-    if not rows:
-        misses.append(f"{path} holds no change")
-    if unread:
-        misses.append(f"{len(unread)} lines of {path} can't be read as {','.join(CHANGE_COLUMNS)} ({first(unread)})")
-    instances = {plain(name): name for name in layout.components}
-    spare_kinds = [kind for kind, (_, _, tie) in kinds.items() if tie != "-"]
-    unknown, wrong, duplicates, mismatched = [], [], [], []
-    seen, listed = {}, {}
-    for row in rows:
-        where = f"line {row['line']}"
-        inst = instances.get(plain(row["instance"]))
-        if inst is None:
-            unknown.append(f"{where}: no cell {row['instance']}")
-            continue
-        master = layout.components[inst]
-        pins = cells.get(master, {"pins": {}})["pins"]
-        pin = row["pin"]
-        if pin not in pins:
-            unknown.append(f"{where}: {inst} ({master}) has no signal pin {pin}")
-            continue
-        if (inst, pin) in seen:
-            duplicates.append(f"{inst}/{pin} on lines {seen[(inst, pin)]} and {row['line']}")
-            continue
-        seen[(inst, pin)] = row["line"]
-
-        # Hold the kind to the cell that the row names
-        kind = row["kind"]
-        if kind in spare_kinds:
-            if planned.get(inst, (None, None))[1] != kind:
-                wrong.append(f"{where}: {inst} is not a spare {kind}")
-        elif kind in REVISION_KINDS:
-            if revision_ties.get(inst) != REVISION_KINDS[kind]:
-                wrong.append(f"{where}: {inst} is not a revision tie {REVISION_KINDS[kind]} cell")
-        elif kind == "logic":
-            if inst in planned or inst in revision_ties:
-                wrong.append(f"{where}: {inst} is a spare or revision cell, not logic")
-            elif pins[pin] != "INPUT":
-                wrong.append(f"{where}: {inst}/{pin} is not an input")
-        else:
-            wrong.append(f"{where}: kind {kind} is none of {', '.join(spare_kinds + list(REVISION_KINDS))}, logic")
-            continue
-        cell = listed.setdefault(inst, {"kind": kind, "function": row["function"], "pins": {}})
-        if (cell["kind"], cell["function"]) != (kind, row["function"]):
-            wrong.append(f"{where}: {inst} is listed as {kind} '{row['function']}' and as {cell['kind']} "
-                         f"'{cell['function']}'")
-        cell["pins"][pin] = row["net"]
-
-        # Compare the net with the layout
-        net = connected.get((inst, pin))
-        if plain(net or "") != plain(row["net"]):
-            mismatched.append(f"{inst}/{pin} on {net or 'no net'}, listed on {row['net'] or 'no net'}")
-
-    # Require every signal pin of a spare in use
-    used = {inst: cell["function"] for inst, cell in listed.items() if cell["kind"] in spare_kinds and inst in planned}
-    partial = []
-    for inst in sorted(used):
-        pins = cells[layout.components[inst]]["pins"]
-        absent = [pin for pin in pins if pin not in listed[inst]["pins"]]
-        if absent:
-            partial.append(f"{inst} without {', '.join(absent)}")
-        shown = ", ".join(f"{pin} {listed[inst]['pins'].get(pin) or '-'}" for pin in pins)
-        step(NAME, f"in use: {inst} for {used[inst]}: {shown}")
-    counts = {}
-    for cell in listed.values():
-        counts[cell["kind"]] = counts.get(cell["kind"], 0) + 1
-    step(NAME, f"change list {path}: {len(rows)} rows, {len(listed)} cells ("
-               + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())) + f"), "
-               f"{len(mismatched)} pins not as listed, {len(unknown) + len(wrong) + len(duplicates)} rows rejected")
-    if unknown:
-        misses.append(f"{len(unknown)} rows of the change list name no cell or pin ({first(unknown)})")
-    if wrong:
-        misses.append(f"{len(wrong)} rows of the change list do not fit their cell ({first(wrong)})")
-    if duplicates:
-        misses.append(f"{len(duplicates)} pins are listed twice ({first(duplicates)})")
-    if partial:
-        misses.append(f"{len(partial)} spare cells in use have pins missing from the change list ({first(partial)})")
-    if mismatched:
-        misses.append(f"{len(mismatched)} listed pins are not on their listed net ({first(mismatched)})")
-    return used, {(inst, pin) for inst, cell in listed.items() for pin in cell["pins"]}
+def cell_box(layout, sizes, name):
+    # Give a placed cell's box in um
+    x, y, orientation = layout.locations[name]
+    width, height = sizes[layout.components[name]]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x / layout.units, y / layout.units, x / layout.units + width, y / layout.units + height
 
 
 def main():
@@ -299,8 +264,11 @@ def main():
     parser.add_argument("--rtl", default="rtl/lwe_axi_regs.sv", help="source of METAL_REVISION")
     parser.add_argument("--spread", type=float, default=5.0, help="allowed spread of chain lengths in percent")
     parser.add_argument("--revision-pair", type=float, default=2.0, help="largest distance of a revision bit's ties (um)")
+    parser.add_argument("--channel-middle", type=float, default=3.0,
+                        help="largest distance of a channel cluster's middle from the channel's middle height (um)")
+    parser.add_argument("--area-share", type=float, default=1.5,
+                        help="largest spare share of the standard cell area in percent")
     parser.add_argument("--map", help="write the spare cells as a CSV table for the integration notes")
-    parser.add_argument("--changes", help="change list of a metal revision, whose spares are held to their rows")
     args = parser.parse_args()
 
     # Read the plan, the kit and the layout
@@ -314,13 +282,21 @@ def main():
     units = layout.units
     misses = []
 
-    centres = plan["centres"]
-    kinds = {kind: (cell, count, tie) for kind, cell, count, tie in plan["kinds"]}
-    for kind, (cell, _, _) in kinds.items():
-        if cell not in cells or cell not in sizes:
-            raise CheckError(f"spare kind {kind}: {cell} is not in the kit's LEF")
-    step(NAME, f"plan: {len(centres)} clusters of " + ", ".join(f"{count} {kind}" for kind, (_, count, _) in kinds.items())
-         + f", {plan['spread']:.1f} um around each centre")
+    mixes = {area: {kind: (cell, count, tie) for kind, cell, count, tie in rows}
+             for area, rows in plan["mixes"].items()}
+    for area, kinds in mixes.items():
+        for kind, (cell, _, _) in kinds.items():
+            if cell not in cells or cell not in sizes:
+                raise CheckError(f"spare kind {kind} of the {area} cluster: {cell} is not in the kit's LEF")
+    band_count, channel_count = len(plan["centres"]), plan["channels"]
+    clusters = [mixes["band"]] * band_count + [mixes["channel"]] * channel_count
+    for area, setting, count in (("band", "spare_cluster", band_count), ("channel", "spare_channel_cluster",
+                                                                          channel_count)):
+        step(NAME, f"plan: {count} {area} clusters ({setting}) of "
+                   + ", ".join(f"{number} {kind}" for kind, (_, number, _) in mixes[area].items()))
+    step(NAME, f"plan: clusters 00 to {band_count - 1:02d} in the band, {band_count:02d} to "
+               f"{band_count + channel_count - 1:02d} in the macro pin channels west to east, "
+               f"{plan['spread']:.1f} um around each centre")
 
     # Find the core origin
     x0, y0, _, _ = layout.core_box()
@@ -328,33 +304,64 @@ def main():
     if abs(x0 - die_x - plan["margin"]) > 0.001 or abs(y0 - die_y - plan["margin"]) > 0.001:
         misses.append(f"the rows start at ({x0:.3f}, {y0:.3f}) um, not at the die origin plus core_margin "
                       f"{plan['margin']:.3f}")
-    centres_die = [(x0 + x, y0 + y) for x, y in centres]
     step(NAME, f"core origin ({x0:.3f}, {y0:.3f}) um")
 
-    # Find the tie cell of each level
-    drivers = {}
-    for kind, (cell, _, tie) in kinds.items():
-        if tie != "-":
+    # Sort the cells into spares, macros and standard cells
+    macros, standard = {}, []
+    for inst, master in layout.components.items():
+        if PHYSICAL.match(master):
             continue
-        level = {"TIEHIGH": "high", "TIELOW": "low"}.get(cells[cell]["class"].split()[-1])
-        if level is None or level in drivers:
-            raise CheckError(f"spare kind {kind}: {cell} is not the only tie cell of its level")
-        drivers[level] = (kind, output_pin(cells, cell, kind))
-    for kind, (_, _, tie) in kinds.items():
-        if tie != "-" and tie not in drivers:
-            raise CheckError(f"spare kind {kind} is tied {tie}, and no cluster kind is a tie {tie} cell")
+        if master not in cells or master not in sizes:
+            raise CheckError(f"{layout.path}: no LEF cell {master} ({inst})")
+        if cells[master]["class"].startswith("BLOCK"):
+            macros[inst] = master
+        elif not inst.startswith("spare_"):
+            standard.append(inst)
+
+    # Find the macro pin channels
+    memories = {inst: master for inst, master in macros.items() if master == plan["macro"]}
+    side = {master: pin_side(lefs, master) for master in set(memories.values())}
+    channels = find_channels(layout, memories, sizes, side, plan["channel_width"])
+    for number, channel in enumerate(channels):
+        left, bottom, right, top = channel["box"]
+        step(NAME, f"channel {number}: {channel['west']} and {channel['east']}, x {left - x0:.2f} to "
+                   f"{right - x0:.2f} um, y {bottom - y0:.2f} to {top - y0:.2f} um in the core")
+    if len(channels) != channel_count:
+        misses.append(f"{len(channels)} macro pin channels in the layout, macro_channels is {channel_count}")
+
+    # Place each cluster's centre, on the grid in the band and at the middle of its channel
+    centres = [(x0 + x, y0 + y) for x, y in plan["centres"]]
+    for channel in channels[:channel_count]:
+        left, bottom, right, top = channel["box"]
+        centres.append(((left + right) / 2, (bottom + top) / 2))
+
+    # Find the tie cell of each level in each mix
+    drivers = {}
+    for area, kinds in mixes.items():
+        drivers[area] = {}
+        for kind, (cell, _, tie) in kinds.items():
+            if tie != "-":
+                continue
+            level = {"TIEHIGH": "high", "TIELOW": "low"}.get(cells[cell]["class"].split()[-1])
+            if level is None or level in drivers[area]:
+                raise CheckError(f"spare kind {kind} of the {area} cluster: {cell} is not the only tie cell of its level")
+            drivers[area][level] = (kind, output_pin(cells, cell, kind))
+        for kind, (_, _, tie) in kinds.items():
+            if tie != "-" and tie not in drivers[area]:
+                raise CheckError(f"spare kind {kind} of the {area} cluster is tied {tie}, and that cluster holds no "
+                                 f"tie {tie} cell")
 
     # Hold each cluster to the plan
     planned = {}
-    for cluster in range(len(centres)):
+    for cluster, kinds in enumerate(clusters):
         for kind, (_, count, _) in kinds.items():
             for index in range(count):
                 planned[f"spare_{cluster:02d}_{kind}_{index}"] = (cluster, kind)
     spares = {name for name in layout.components if name.startswith("spare_")}
     missing = sorted(set(planned) - spares)
     extra = sorted(spares - set(planned))
-    wrong, far, loose = [], [], {}
-    for cluster, (cx, cy) in enumerate(centres_die):
+    wrong, far, loose, unplaced_spares = [], [], {}, []
+    for cluster, kinds in enumerate(clusters):
         counts, farthest = [], 0.0
         for kind, (cell, count, _) in kinds.items():
             names = [name for index in range(count) if (name := f"spare_{cluster:02d}_{kind}_{index}") in spares]
@@ -368,13 +375,18 @@ def main():
                     loose.setdefault(status, []).append(name)
                 location = layout.locations.get(name)
                 if location is None:
+                    unplaced_spares.append(name)
                     continue
+                if cluster >= len(centres):
+                    continue
+                cx, cy = centres[cluster]
                 distance = math.hypot(location[0] / units - cx, location[1] / units - cy)
                 farthest = max(farthest, distance)
                 if distance > plan["spread"]:
                     far.append(f"{name} {distance:.2f} um")
-        step(NAME, f"cluster {cluster:02d} at ({centres[cluster][0]:.1f}, {centres[cluster][1]:.1f}): "
-                   + ", ".join(counts) + f", farthest {farthest:.2f} um")
+        where = (f"({centres[cluster][0] - x0:.1f}, {centres[cluster][1] - y0:.1f})" if cluster < len(centres)
+                 else "without a channel")
+        step(NAME, f"cluster {cluster:02d} at {where}: " + ", ".join(counts) + f", farthest {farthest:.2f} um")
     if missing:
         misses.append(f"{len(missing)} planned spare cells are missing ({first(missing, 3)})")
     if extra:
@@ -386,48 +398,48 @@ def main():
     for status, names in sorted(loose.items()):
         misses.append(f"{len(names)} spare cells are {status}, not FIXED ({first(names)})")
 
-    # Hold the spares in use to the change list
-    used, listed = {}, set()
-    if args.changes:
-        revision_ties = {REVISION_CELL.format(bit=bit, level=level): level
-                         for bit in range(width) for level in ("low", "high")}
-        used, listed = check_changes(args.changes, layout, cells, connected, planned, kinds, revision_ties, misses)
+    # Hold each channel cluster inside its channel and at its middle height
+    outside, off_middle = [], []
+    for number, channel in enumerate(channels[:channel_count]):
+        cluster = band_count + number
+        left, bottom, right, top = channel["box"]
+        boxes = {name: cell_box(layout, sizes, name) for name, (owner, _) in planned.items()
+                 if owner == cluster and name in spares and layout.locations.get(name)}
+        if not boxes:
+            step(NAME, f"cluster {cluster:02d}: no placed cell in channel {number}")
+            continue
+        out = [name for name, (cell_left, cell_bottom, cell_right, cell_top) in sorted(boxes.items())
+               if cell_left < left - 0.001 or cell_right > right + 0.001
+               or cell_bottom < bottom - 0.001 or cell_top > top + 0.001]
+        middle = (min(box[1] for box in boxes.values()) + max(box[3] for box in boxes.values())) / 2
+        offset = middle - (bottom + top) / 2
+        step(NAME, f"cluster {cluster:02d} in channel {number}: {len(boxes) - len(out)} of {len(boxes)} cells inside, "
+                   f"middle at y {middle - y0:.2f} um, {offset:+.2f} um from the channel's middle")
+        if out:
+            outside.append(f"cluster {cluster:02d} has {first(out)} outside channel {number}")
+        if abs(offset) > args.channel_middle:
+            off_middle.append(f"cluster {cluster:02d} {offset:+.2f} um")
+    if outside:
+        misses.append(f"{len(outside)} channel clusters are not inside their macro pin channel ({first(outside)})")
+    if off_middle:
+        misses.append(f"{len(off_middle)} channel clusters are more than {args.channel_middle:.1f} um from the "
+                      f"channel's middle height ({first(off_middle)})")
 
-    # Sum the spare and standard-cell area
-    macros, standard = {}, []
-    spare_area = standard_area = 0.0
-    for inst, master in layout.components.items():
-        if PHYSICAL.match(master):
-            continue
-        if master not in cells or master not in sizes:
-            raise CheckError(f"{layout.path}: no LEF cell {master} ({inst})")
-        if cells[master]["class"].startswith("BLOCK"):
-            macros[inst] = master
-            continue
-        area = sizes[master][0] * sizes[master][1]
-        standard_area += area
-        if inst in spares:
-            spare_area += area
-        else:
-            standard.append(inst)
+    # Sum the spare and standard cell area
+    spare_area = sum(sizes[layout.components[name]][0] * sizes[layout.components[name]][1] for name in spares)
+    standard_area = spare_area + sum(sizes[layout.components[name]][0] * sizes[layout.components[name]][1]
+                                     for name in standard)
     placed_spares = len(spares & set(planned))
     share = 100.0 * spare_area / standard_area if standard_area else 0.0
-    step(NAME, f"total: {len(centres)} clusters, {placed_spares} spare cells, {spare_area:.2f} um2, "
-               f"{share:.2f}% of {standard_area:.0f} um2 of standard cells")
+    step(NAME, f"total: {len(clusters)} clusters, {placed_spares} spare cells, {spare_area:.2f} um2, "
+               f"{share:.2f}% of {standard_area:.0f} um2 of standard cells (limit {args.area_share:.1f}%)")
+    if share > args.area_share:
+        misses.append(f"the spare cells take {share:.2f}% of the standard cell area, over {args.area_share:.1f}%")
 
     # Find the macro row
-    row_bottom, row_left, row_right = None, None, None
-    for inst, master in macros.items():
-        location = layout.locations.get(inst)
-        if location is None:
-            raise CheckError(f"{layout.path}: macro {inst} is not placed")
-        width_um, height_um = sizes[master]
-        if location[2] in ("E", "W", "FE", "FW"):
-            width_um, height_um = height_um, width_um
-        x, y = location[0] / units, location[1] / units
-        row_bottom = y if row_bottom is None else min(row_bottom, y)
-        row_left = x if row_left is None else min(row_left, x)
-        row_right = x + width_um if row_right is None else max(row_right, x + width_um)
+    row_bottom = min((cell_box(layout, sizes, inst)[1] for inst in macros), default=None)
+    row_left = min((cell_box(layout, sizes, inst)[0] for inst in macros), default=None)
+    row_right = max((cell_box(layout, sizes, inst)[2] for inst in macros), default=None)
 
     # Measure the reach from every standard cell to the nearest centre
     reach = {"band": [0, 0.0, None, None], "channel": [0, 0.0, None, None]}
@@ -439,7 +451,7 @@ def main():
             continue
         x, y = location[0] / units, location[1] / units
         area = "channel" if row_bottom is not None and y > row_bottom and row_left <= x <= row_right else "band"
-        distance, cluster = min((abs(x - cx) + abs(y - cy), index) for index, (cx, cy) in enumerate(centres_die))
+        distance, cluster = min((abs(x - cx) + abs(y - cy), index) for index, (cx, cy) in enumerate(centres))
         record = reach[area]
         record[0] += 1
         if distance > record[1]:
@@ -454,37 +466,32 @@ def main():
         bound = plan["reach"][setting]
         where = f"{inst} to cluster {cluster:02d}" if inst else "no cell"
         limit = f"limit {bound:.1f} um" if bound is not None else f"no {setting} in the settings"
-        step(NAME, f"reach in the {'macro channels' if area == 'channel' else 'logic band and ends'}: "
+        step(NAME, f"reach in the {'macro pin channels' if area == 'channel' else 'logic band and ends'}: "
                    f"{count} cells, farthest {distance:.2f} um ({where}, Manhattan, cell origin), {limit}")
         if bound is None:
             misses.append(f"{args.settings} does not set {setting}, the bound of the {area} reach")
         elif distance > bound:
             misses.append(f"{inst} is {distance:.2f} um from the nearest cluster, over {setting} {bound:.1f} um")
 
-    # Check that spare inputs are tied and outputs open, apart from the spares in use
-    tie_level = {kind: level for level, (kind, _) in drivers.items()}
+    # Check that spare inputs are tied and outputs open
     untied, live = [], []
     tie_nets = {}
     flops = []
     for name in sorted(set(planned) & spares):
         cluster, kind = planned[name]
-        cell, _, tie = kinds[kind]
+        area = "band" if cluster < band_count else "channel"
+        cell, _, tie = mixes[area][kind]
+        tie_level = {driver_kind: level for level, (driver_kind, _) in drivers[area].items()}
         pins = cells[layout.components[name]]["pins"] if layout.components[name] in cells else {}
-        if name in used:
-            if SCAN_FLOP.match(cell):
-                flops.append(name)
-            continue
         if tie == "-":
-            tied = []
             level = tie_level[kind]
             tie_net = f"spare_{cluster:02d}_{level}"
-            if name == f"spare_{cluster:02d}_{kind}_0":
-                pin = drivers[level][1]
-                tie_nets.setdefault(tie_net, set()).add((name, pin))
-                if connected.get((name, pin)) != tie_net:
-                    untied.append(f"{name}/{pin} drives {connected.get((name, pin)) or 'no net'}, not {tie_net}")
-                continue
-        elif SCAN_FLOP.match(cell):
+            pin = drivers[area][level][1]
+            tie_nets.setdefault(tie_net, set()).add((name, pin))
+            if connected.get((name, pin)) != tie_net:
+                untied.append(f"{name}/{pin} drives {connected.get((name, pin)) or 'no net'}, not {tie_net}")
+            continue
+        if SCAN_FLOP.match(cell):
             flops.append(name)
             tied = ["D"]
         else:
@@ -501,9 +508,6 @@ def main():
             others = [f"{inst}/{other}" for inst, other in layout.nets.get(net, []) if (inst, other) != (name, pin)]
             if others:
                 live.append(f"{name}/{pin} on {net} with {first(others)}")
-    for key in listed:
-        if connected.get(key) in tie_nets:
-            tie_nets[connected[key]].add(key)
     foreign = []
     for net, expected in sorted(tie_nets.items()):
         if net not in layout.nets:
@@ -627,34 +631,29 @@ def main():
             table.write(f"# Generated by make spare_map from {args.def_path}; x and y of each cell's origin from the "
                         f"die origin (um)\n")
             table.write("cluster,centre_x,centre_y,instance,kind,cell,x,y,inputs\n")
-            for name in sorted(planned, key=lambda name: (planned[name][0], list(kinds).index(planned[name][1]),
-                                                          name)):
+            for name in sorted(planned, key=lambda name: (planned[name][0], list(clusters[planned[name][0]])
+                                                          .index(planned[name][1]), name)):
                 cluster, kind = planned[name]
                 location = layout.locations.get(name)
-                if location is None:
+                if location is None or cluster >= len(centres):
                     continue
-                cell, _, tie = kinds[kind]
-                if name in used:
-                    inputs = f"in use for {used[name]}"
-                elif kind in ("dff",):
+                cell, _, tie = clusters[cluster][kind]
+                if SCAN_FLOP.match(cell):
                     inputs = f"D on spare_{cluster:02d}_{tie}; CLK on {flop_clocks.get(name, 'unknown')}; SI and SE on the chain"
                 elif tie == "-":
                     inputs = f"drives spare_{cluster:02d}_{'high' if cells[cell]['class'].endswith('TIEHIGH') else 'low'}"
                 else:
                     inputs = f"all on spare_{cluster:02d}_{tie}"
-                table.write(f"{cluster:02d},{centres_die[cluster][0]:.2f},{centres_die[cluster][1]:.2f},{name},{kind},"
+                table.write(f"{cluster:02d},{centres[cluster][0]:.2f},{centres[cluster][1]:.2f},{name},{kind},"
                             f"{cell},{location[0] / units:.3f},{location[1] / units:.3f},{inputs}\n")
         step(NAME, f"wrote the spare map to {args.map}")
 
     if misses:
         raise CheckError("; ".join(misses))
-    rule = "inputs tied, outputs open"
-    if args.changes:
-        rule = f"{len(used)} in use and held to {args.changes}, the others with {rule}"
-    return (f"{len(centres)} clusters of {placed_spares} FIXED spare cells ({share:.2f}% of the cell area), {rule}, "
-            f"{len(flops)} flops on the chains and the {' and '.join(CLOCK_PORTS)} trees, reach "
-            f"{reach['band'][1]:.1f} and {reach['channel'][1]:.1f} um, revision {revision:#04x} traced, in {args.def_path}")
-
+    return (f"{band_count} band and {channel_count} channel clusters of {placed_spares} FIXED spare cells "
+            f"({share:.2f}% of the standard cell area), inputs tied and outputs open, {len(flops)} flops on the chains "
+            f"and the {' and '.join(CLOCK_PORTS)} trees, reach {reach['band'][1]:.1f} um in the band and "
+            f"{reach['channel'][1]:.1f} um in the macro pin channels, revision {revision:#04x} traced, in {args.def_path}")
 
 if __name__ == "__main__":
     run(NAME, main)
