@@ -60,7 +60,7 @@
       "+test=worst +limit=values",
       "+test=bist +sram_fault=gen_bank[5]",
       "+test=bist +sram_fault=u_macro",
-      "+test=bist_pin",
+      "+test=bist_pin +reads=late",
       "+test=reset_core",
       "+test=reset_axi +limit=reset",
       "+test=reset_both +verilator+rand+reset+2",

@@ -46,6 +46,30 @@ patch = "tests/faults/march_last_write.patch"
 command = "make --no-print-directory bench_run BENCH_TOP=plaice_lwe_bypass_tb BENCH_PLUSARGS=+test=bist_test_mode"
 says = "after March C-, expected 0"
 
+# Deliberate faults of a consumer that takes macro read data a cycle late, where
+# only the macro's held output keeps it right. The reference banks and the
+# coefficient copies are accessed again on the next edge, which the late read
+# test ensures for every one of them. A source macro never is, so the late
+# source consumer shows only in the test-mode scenario, whose bypass words
+# change on every edge.
+[[fault]]
+name = "late_span_read"
+patch = "tests/faults/late_span_read.patch"
+command = "make --no-print-directory bench_run BENCH_TOP=plaice_lwe_tb BENCH_PLUSARGS='+test=bist_pin +reads=late'"
+says = "differs, expected/seen"
+
+[[fault]]
+name = "late_tap_read"
+patch = "tests/faults/late_tap_read.patch"
+command = "make --no-print-directory bench_run BENCH_TOP=plaice_lwe_tb BENCH_PLUSARGS='+test=bist_pin +reads=late'"
+says = "differs, expected/seen"
+
+[[fault]]
+name = "late_source_read"
+patch = "tests/faults/late_source_read.patch"
+command = "make --no-print-directory bench_run BENCH_TOP=plaice_lwe_tb BENCH_PLUSARGS='+test=degenerate +next=rounding +capture=test_mode'"
+says = "differs, expected/seen"
+
 # Hand-off views: the block's abstract, one timing view per corner and one
 # constraint file per mode, committed for the integrator and written again by
 # every build

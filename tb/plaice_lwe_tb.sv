@@ -2941,6 +2941,128 @@ module plaice_lwe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Late read data
+
+  string        reads_test = "";
+
+  // Count macro reads in functional operation only, switched at the falling edge so that no macro edge races it
+  always @(negedge clk_core)
+    fakeram_256x64_reads::counting = checks_on && rst_core_n && !test_mode && !bist_window;
+
+  // Print what followed each macro's reads on the next core edge
+  task automatic report_macro_reads();
+    string line;
+    foreach (fakeram_256x64_reads::names[i]) begin
+      line = $sformatf("macro_reads: %s: %0d reads, %0d back-to-back reads of another address, %0d of another word, ",
+                       fakeram_256x64_reads::names[i], fakeram_256x64_reads::reads[i],
+                       fakeram_256x64_reads::next_reads[i], fakeram_256x64_reads::next_read_changes[i]);
+      line = {line, $sformatf("%0d writes of another word on the next edge",
+                              fakeram_256x64_reads::next_write_changes[i])};
+      $display("%s", line);
+    end
+  endtask
+
+  function automatic bit has_text(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  // Require every coefficient copy and reference bank to have changed its output on the edge after a read, by a
+  // read of another word or by a write. A source macro is read by one lane every eighth cycle and never written
+  // while its buffer is read. Nothing follows a read there, so a source macro only has to have been read.
+  task automatic check_late_reads(int macros);
+    int changes;
+    int fewest;
+    int missing;
+    int source_macros;
+    string path;
+    if (fakeram_256x64_reads::names.size() != macros)
+      fail($sformatf("%0d macro models counted reads, CONFIG gives %0d macros", fakeram_256x64_reads::names.size(),
+                     macros));
+    fewest = -1;
+    missing = 0;
+    source_macros = 0;
+    foreach (fakeram_256x64_reads::names[i]) begin
+      path = fakeram_256x64_reads::names[i];
+      changes = fakeram_256x64_reads::next_read_changes[i] + fakeram_256x64_reads::next_write_changes[i];
+      if (has_text(path, "u_src_buffer")) begin
+        source_macros++;
+        if (fakeram_256x64_reads::reads[i] == 0) begin
+          missing++;
+          fail($sformatf("%s was never read", path));
+        end
+      end else if (changes == 0) begin
+        missing++;
+        fail($sformatf("%s never changed its output on the edge after a read (%0d reads)", path,
+                       fakeram_256x64_reads::reads[i]));
+      end else if (fewest < 0 || changes < fewest) begin
+        fewest = changes;
+      end
+    end
+    if (source_macros != 4)
+      fail($sformatf("%0d source macros counted, expected 4", source_macros));
+    else if (missing == 0)
+      note($sformatf("every coefficient copy and reference bank changed its output on the edge after a read, %s",
+                     $sformatf("at least %0d times each", fewest)));
+  endtask
+
+  // Run the worst case again with random gaps, the tile stream the slowest, so that each superblock's tile loads
+  // while its first blocks read it. The test starts from a reset of both domains once the streams have stopped,
+  // and counts only its own macro reads.
+  task automatic test_late_reads();
+    logic [31:0] config_word;
+    if (reads_test != "late") begin
+      fail({"unknown read test '", reads_test, "'"});
+      return;
+    end
+    wait_drivers_paused(1'b1, "end of the run's own test");
+    if (smp_inject.size() != 0 || ref_inject.size() != 0 || src_inject.size() != 0)
+      stop_run("flush beats still wait at the end of the run's own test");
+    stop_background();
+    repeat (20)
+      @(posedge clk_core);
+
+    // Stop the drivers, then rewind them and the result checker
+    test_name = {test_name, "+reads=", reads_test};
+    smp_limit = 0;
+    ref_limit = 0;
+    src_limit = 0;
+    expect_limit = 0;
+    sb_shift = '0;
+    smp_next = 0;
+    ref_next = 0;
+    src_next = 0;
+    expect_next = 0;
+    result_resync = 1'b0;
+    axi_skew = 1'b1;
+    axi_slow_ready = 1'b1;
+    report_macro_reads();
+    foreach (fakeram_256x64_reads::names[i]) begin
+      fakeram_256x64_reads::reads[i] = 0;
+      fakeram_256x64_reads::next_reads[i] = 0;
+      fakeram_256x64_reads::next_read_changes[i] = 0;
+      fakeram_256x64_reads::next_write_changes[i] = 0;
+    end
+    note("late read data test follows, macro read counts start again");
+
+    // Stream the worst case and check every result
+    load_scenario("worst");
+    begin_run(16, 8);
+    check_after_reset();
+    configure();
+    set_gaps(25, 70);
+    ref_gap_pct = 50;
+    set_stream_end(sb_count);
+    note("streams open, the tile stream with gaps in half of its cycles");
+    wait_results(expect_limit, "late reads");
+    expect_clean_end();
+    read_reg(ADDR_CONFIG, config_word);
+    check_late_reads(int'(config_word[12:8]));
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -2969,8 +3091,11 @@ module plaice_lwe_tb;
     endcase
     if ($value$plusargs("limit=%s", limit_test))
       run_limit_test(limit_test);
+    if ($value$plusargs("reads=%s", reads_test))
+      test_late_reads();
     repeat (10)
       @(posedge clk_core);
+    report_macro_reads();
     if (errors == 0)
       $display("BENCH PASS");
     else
