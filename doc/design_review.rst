@@ -280,10 +280,13 @@ requirements were given to one reviewer who had no part in it before the RTL was
      - With no edge on idle cycles the macro model no longer drives unknown read data after the cycle of a read,
        so a consumer that took read data a cycle late would pass every bench.
      - low
-     - None in the design. The macro clock bench checks that the output holds between accesses, but no bench
-       now catches a late consumer, which the benches of release 1.0 did with every macro clocked. This stays
-       open as a weakness of the testbench.
-     - none
+     - None in the design. Release 2.0 adds the design bench test ``+reads=late`` after ``+test=bist_pin``,
+       which requires a change of each coefficient copy's and reference bank's output on the edge after a read,
+       and three planted faults with a late consumer at each kind of macro. The coefficient and reference
+       faults fail in normal operation. A source macro is never accessed on consecutive cycles, so its late
+       consumer fails only in the test-mode scenario.
+     - ``+test=bist_pin +reads=late``, sign-off ``faults`` (``late_tap_read``, ``late_span_read``,
+       ``late_source_read``)
    * - DR-38
      - In scan test the gate's enable logic after the ``test_mode`` AND, its latch and its output cannot be
        observed, and nothing but March C- would find a gate stuck closed.
@@ -450,9 +453,9 @@ project check.
      - The macro channels hold no cluster. A fix to a collar or a macro clock gate takes a spare 57 to 70 um away,
        which costs 160 to 200 ps, more than the reference read path has to spare.
      - medium
-     - None in the layout, because the channel rows are full. The plan limits such changes to paths with that
-       much slack. Open.
-     - ``spare_cells`` channel reach, run r09
+     - None in release 1.2, because the channel rows are full. The plan limited such changes to paths with that
+       much slack. Release 2.0 puts a small cluster at mid-height in each channel (BR-4).
+     - ``spare_cells`` channel reach, runs r09 and r11
    * - DR-58
      - A spare flop takes the clock of most of its 16 nearest flops, so nothing ensures that a unit has spare flops
        of its own clock near it.
@@ -507,7 +510,7 @@ Metal revision 1 review
 
 Release 1.3 changes release 1.2 in the metal layers alone. The plan's section "Metal revision 1 (release 1.3)" was read
 once against the release 1.2 project for faults that would stop the change from being made or signed off as written.
-Its findings are MR-1 to MR-4.
+Its findings are MR-1 to MR-4. Their covers ran on the revision flow, which builds from commit 1a67794.
 
 .. list-table::
    :header-rows: 1
@@ -555,6 +558,67 @@ Its findings are MR-1 to MR-4.
        flow does.
      - the script's log (``7_1_change.log``); sign-off ``frozen``, run r10
 
+Base revision 2 review
+----------------------
+
+Release 2.0 is a new base-layer revision. It carries the candidate limit of release 1.3 in the RTL and changes the
+spare provisions. One reviewer who had no part in it read the requirements and the plan of release 2.0, with the
+sections that it relies on, and reported five faults. Each was checked against the plan and against release 1.3 as
+built, and each is fixed in the plan. Its findings are BR-1 to BR-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - BR-1
+     - Release 1.2's RTL, constraints and design file were locked so that make could rebuild the base of the metal
+       revision. Release 2.0 edits ``lwe_axi_regs``, ``lwe_sample_select`` and the design file, so the lock check
+       would fail on every landing and no work could land.
+     - high
+     - The lock of release 1.2's sources, of the benches and of the revision's limits is released before the work
+       starts. Only the block's limits file stays locked.
+     - the sign-off ``lock`` check in CI on the first landing of release 2.0
+   * - BR-2
+     - ``metal_revision`` read the patched RTL that make built from ``eco/`` and expected ``0x4C57_0101``, and
+       ``spare_cells`` read the change list in ``eco/`` and knew only release 1.2's mix. Without ``eco/`` both fail,
+       and pointed at the new RTL they would read the wrong ``ID`` and reject the new kinds and the channel clusters.
+     - high
+     - ``metal_revision`` reads the RTL of the checkout and expects ``0x4C57_0200``. ``spare_cells`` holds every
+       spare of the new mix, channel clusters included, to the rule of unused spares.
+     - both checks in run r11, and their cases in ``make checks-selftest``, each seen to fail on a bad input
+   * - BR-3
+     - Release 1.3 has one ``clk_core`` stage between the field and the stop compare, and its benches count it in
+       the write latency. With a register at each end of the crossing, a write that lands two core cycles before a
+       decision would govern it in release 1.3 and miss it in release 2.0, and the bench would see one candidate
+       too many.
+     - medium
+     - The write latency stays release 1.3's. The RTL keeps one retiming stage (``retimed_limit``) and the
+       registered compare (``limit_reached``), and a later change may move them along the path but not change
+       their number.
+     - ``+test=collide +limit=write`` on the RTL (sign-off ``bench``) and on the routed netlist (sign-off
+       ``gatesim``), run r11
+   * - BR-4
+     - The collars and hold buffers fill a channel over the macros' whole 42 um height. A cluster at the mouth of the
+       channel leaves its north end 42 um away, no better than the band's row edge, and a fix there would run about
+       85 um out and back on a path that must keep 47 ps.
+     - medium
+     - Each channel cluster sits at mid-height, and takes its sites before the collars and hold buffers get their
+       final places. The farthest channel cell is then about 23 um away, bounded at 25 um.
+     - channel reach of ``spare_cells`` in run r11 (22.7 um)
+   * - BR-5
+     - No block has more than nine candidates, so a limit of 10 to 15 stops no block sooner than 9 does, with or
+       without a clamp to 9. A mutant that removes the clamp or moves its bound survives every bench, and the
+       clamp's cells serve no function.
+     - low
+     - The RTL compares the candidate number with the field as written. Only 0 has a term of its own, which keeps
+       the loop running.
+     - the mutant draws of release 2.0, with no survivor in the limit logic (one limit mutant in the three draws, caught, and 67 hand-made mutants of the limit logic, each caught)
+
 Mutation review draws
 ---------------------
 
@@ -571,6 +635,20 @@ on commit 04d662c (release 1.1) and on the RTL of release 1.2 (commit a2cab32) w
 which now includes every bench run, and gave the same counts and the same survivors each time. Seed 2's 25 of 30 is below the
 26 of 30 that the bars ask of the default draw; its five survivors over all modules are in DR-51.
 
+On the RTL of release 2.0, with the candidate limit in the AXI slave and the sample selector and the limit tests
+in the design bench, the three draws gave the same counts and the same survivors. The new logic moved three
+numbers. The default draw's survivor 105 is now 106, seed 2's survivor 97 is now 98, and seed 2's mutant 99 of
+DR-48 is now 100. Counted on the design bench alone, as at a release, the draws catch 30, 25 and 28 of 30 over all
+modules and 19, 18 and 15 of 20 in control logic. One of the 150 mutants lies in the candidate limit logic
+(seed 2, mutant 92, the write decode of ``max_candidates`` stuck at 1), and ``+test=shear`` caught it.
+
+Because the draws reach the limit logic so rarely, 67 mutants of the same kinds were also applied by hand to a copy
+of the RTL. They cover every bit of ``retimed_limit``'s input, of the stop compare, its enable and its constant,
+of ``limit_reached`` as the loop reads it, of ``candidate_number`` and its constants, and of the field's reset
+value, write data, write condition and read-back, and the field's lost AXI reset. Every one failed at least one
+of the runs ``+test=worst +limit=values``, ``+test=reset_axi +limit=reset``, ``+test=collide +limit=write`` and
+``+test=workload``, and the unchanged copy passed all four. The mutated copy is not part of the project.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 32 24
@@ -581,15 +659,15 @@ which now includes every bench run, and gave the same counts and the same surviv
      - fix
      - cover
    * - DR-48
-     - Reference bank 3 enabled on every cycle (seed 2, mutant 99) and the repeated-read skip lost in coefficient
-       copy 1 (seed 3, mutant 95) change only macro power, so no result showed them.
+     - Reference bank 3 enabled on every cycle (seed 2, mutant 99, or 100 on release 2.0) and the repeated-read
+       skip lost in coefficient copy 1 (seed 3, mutant 95) change only macro power, so no result showed them.
      - low
      - None in the design. A bench checks the macro pins against the plan's rules: no access in a core reset,
        and no read that repeats the last functional read in a reference bank or coefficient copy.
      - extra bench ``plaice_lwe_macro_access_tb`` (``+test=reset_warp +case=workload``)
    * - DR-49
-     - Lost resets of ``stage_valid`` in the cost unit (seed 2, mutant 97), ``access_lane`` in the reference tile
-       (seed 3, mutant 15) and ``horizontal_count`` in lane 1 (seed 3, mutant 91) survive.
+     - Lost resets of ``stage_valid`` in the cost unit (seed 2, mutant 97, or 98 on release 2.0), ``access_lane``
+       in the reference tile (seed 3, mutant 15) and ``horizontal_count`` in lane 1 (seed 3, mutant 91) survive.
      - low
      - None in the design. ``stage_valid`` and ``access_lane`` refill from reset-cleared inputs within four
        edges, and ``horizontal_count`` is read only behind valid bits and reloads at each job start. The
@@ -598,9 +676,9 @@ which now includes every bench run, and gave the same counts and the same surviv
      - extra bench ``plaice_lwe_macro_access_tb`` (six 8-cycle resets while the units are busy, no failure),
        argument
    * - DR-50
-     - The cost unit's two-entry tag queue: ``count == 2`` stuck at 1 (default draw, mutant 105), ``job_start``
-       inverted for lane 1's ``second`` (seed 3, mutant 93) and the pop lost for lane 1's ``first`` (seed 3,
-       mutant 98) survive.
+     - The cost unit's two-entry tag queue: ``count == 2`` stuck at 1 (default draw, mutant 105, or 106 on release
+       2.0), ``job_start`` inverted for lane 1's ``second`` (seed 3, mutant 93) and the pop lost for lane 1's
+       ``first`` (seed 3, mutant 98) survive.
      - low
      - None in the design. At one and two lanes a lane's queue holds two jobs for exactly 9 cycles after a job
        start, and in every design bench run no job start and no change of ``job_tag`` came while it did, with at
@@ -610,7 +688,9 @@ which now includes every bench run, and gave the same counts and the same surviv
        branch never runs. With each mutant applied to its drawn lane and to every lane, the block's outputs matched
        the design's on every clock edge of all twelve design bench runs at one, two and four lanes in Verilator,
        and of the eleven that the project's simulator completes (DR-53). The probes and the mutated copies are not
-       part of the project.
+       part of the project. On release 2.0 a probe of both queues at two lanes, in all twelve design bench runs,
+       saw every two-job hold last exactly 9 cycles with no job start and no change of ``job_tag`` in it, and
+       the lane's next job start at least 141 cycles after the pop.
      - argument, probes and mutant runs at one, two and four lanes
    * - DR-51
      - ``rows_done`` kept over a tile release (seed 2, mutant 2), a bit below the coefficient address of the
@@ -623,7 +703,9 @@ which now includes every bench run, and gave the same counts and the same surviv
        the header clears ``rows_done``. ``gamma`` and ``delta`` are multiples of 64, so bit 1 of the phase never
        carries into bits 17:10. The extra loads of the source word are never read. ``job_index`` of a first job
        reaches only ``cand_index``, which is read when ``cand_first`` is 0. After a core reset the tile is empty,
-       and the write of row 0 clears ``held_valid`` before any read. At 13 both compares give 13. The collar's
-       ``compare_pending`` is high in the cycle after the last March C- access, so the idle clocking loads only
-       zeros.
+       and the write of row 0 clears ``held_valid`` before any read. In a reset during traffic the macro is
+       clocked only by a request registered before it, which sets ``held_addr`` and ``held_valid`` to match, so
+       the macro's output still holds the word at ``held_addr`` and a skipped read would return it. At 13 both
+       compares give 13. The collar's ``compare_pending`` is high in the cycle after the last March C- access, so
+       the idle clocking loads only zeros.
      - argument

@@ -9,100 +9,48 @@ the floorplan, clocking and port budgets in the PLAICE-LWE plan. These notes giv
 clock, time and test the block.
 
 The measured figures come from the routed layout of run r09, a rebuild of commit a2cab32 from a clean checkout, and
-each table names its run. Release 1.2 is that layout. Besides the macro clock gates, the repeated-read hold at the
-macro output and the gated register banks of release 1.1, it carries 46 clusters of spare cells and a metal
-revision in ``ID`` for a change in the metal layers alone. Release 1.3 is its first metal revision, with the same
-base layers, pins and abstract (section "Release 1.3"). The figures that depend on the layout are kept in tables,
-and the last section gives the commands that measure them again.
+each table names its run. That layout is release 1.2, and release 1.3 changed only its metal. Release 2.0 is placed
+and routed again (section "Release 2.0"), so the tables that name run r09 give release 1.2's figures until run r11
+measures release 2.0. The last section gives the commands that measure them again.
 
-Release 1.3
+Release 2.0
 -----------
 
-Release 1.3 adds the candidate limit ``THRESH.MAX_CANDIDATES`` and reads ``0x4C57_0101`` in ``ID``. It was made on
-the routed layout of release 1.2 with spare cells and new wires alone, so every cell, pin and supply strap stands
-where release 1.2 has it, and the masks of the base layers, M8, M9, V7 and V8 are release 1.2's. The interface
-specification gives the field and the latency of a write.
+Release 2.0 is a new base-layer revision of the block. It carries the candidate limit ``THRESH.MAX_CANDIDATES`` of
+release 1.3 in its RTL and reads ``0x4C57_0200`` in ``ID`` (release byte 02, metal revision 00). Its spare cells
+have a new mix and a small cluster in each macro pin channel (section "Spare cells and metal changes"). The clocks,
+modes, outline, floorplan and port budgets are those of release 1.2. The interface specification gives the field
+and the latency of a write, which are release 1.3's.
 
 .. list-table:: Register changes
    :header-rows: 1
-   :widths: 12 28 30 30
+   :widths: 10 12 26 26 26
 
    * - address
      - register
      - release 1.2
      - release 1.3
+     - release 2.0
    * - 0x000
      - ``ID``
      - ``0x4C57_0100``
      - ``0x4C57_0101`` (metal revision 1)
+     - ``0x4C57_0200``
    * - 0x010
      - ``THRESH``
-     - 7:0 outlier threshold, reset 16; 31:8 read 0
-     - 7:0 as before; 11:8 ``MAX_CANDIDATES``, reset 9, also after an AXI reset; 31:12 read 0
+     - 7:0 outlier threshold, reset 16. 31:8 read 0.
+     - 7:0 as before. 11:8 ``MAX_CANDIDATES``, reset 9, also after an AXI reset. 31:12 read 0.
+     - as release 1.3
 
-With ``MAX_CANDIDATES`` at 9 (its reset value) or 0, every result equals release 1.2's, so software written for
-release 1.2 runs unchanged as long as it writes zero above bit 7 of ``THRESH``. Write the field only while
-``STATUS.busy`` is 0.
+With ``MAX_CANDIDATES`` at 9 (its reset value), at 0 or at 10 to 15, every result equals release 1.2's, so software
+written for release 1.2 runs unchanged as long as it writes zero above bit 7 of ``THRESH``. Write the field only
+while ``STATUS.busy`` is 0.
 
-.. list-table:: Hand-off views of release 1.3
-   :header-rows: 1
-   :widths: 34 66
+Every hand-off view of release 2.0 is written again from its own layout by ``make handoff``. The abstract is byte-identical to release 1.2's, pins included, and the timing views and constraints were written again.
 
-   * - view
-     - against release 1.2
-   * - LEF abstract
-     - the same file (``views/plaice_lwe.lef``)
-   * - Liberty at SS, TT and FF, constraints of each mode
-     - written again from the revision (``views/metal1/``), with arcs within a few ps of release 1.2's
-   * - GDS, netlists, SPEF
-     - written again by ``make signoff SIGNOFF_CONFIG=signoff/plaice_lwe_eco.toml`` into ``build/eco/handoff/``
-
-The change uses 79 spare cells of 26 clusters and the twin tie of ``ID`` bit 0, and moves inputs of seven cells of
-release 1.2 to new nets. ``eco/metal1_changes.csv`` lists every pin that it connects.
-
-.. list-table:: The change as made (run r10)
-   :header-rows: 1
-   :widths: 40 36 24
-
-   * - function
-     - cells
-     - clusters
-   * - ``MAX_CANDIDATES`` registers, write and reset
-     - 4 flip-flops on ``clk_axi``, 4 OAI22, 2 NAND2, 2 NOR2
-     - 39, 40, 43
-   * - count of removals that the field allows, its registers, value map, write and reset
-     - 4 flip-flops on ``clk_axi``, 4 OAI22, 2 AOI22, 5 NOR2, 2 NAND2, 5 INV, 1 XOR2
-     - 39 to 44
-   * - hold delay of ``s_axi_wdata[11:8]`` into the new logic
-     - 4 BUFx2
-     - 39, 40, 43, 44
-   * - ``MAX_CANDIDATES`` into ``s_axi_rdata[11:8]``
-     - 1 NAND2, 4 INV, 4 OAI22; the D pins of ``s_axi_rdata[11:8]`` moved
-     - 35, 38, 40, 42, 43, 44
-   * - the count across the die, about 330 um
-     - 4 INV and 12 BUFx2, four a bit
-     - 18 to 20, 22 to 29, 31, 33, 35, 36
-   * - ``retimed_limit`` registers in the sample selector
-     - 4 flip-flops on ``clk_core``
-     - 12, 14, 16
-   * - stop compare and its register ``limit_reached``
-     - 1 flip-flop on ``clk_core``, 2 OAI22, 2 AOI22, 1 NOR2, 2 INV
-     - 08, 12
-   * - the join at the loop decision
-     - 1 NAND2, 1 INV, 1 BUFx2; three inputs of the decision logic moved
-     - 12
-   * - ``ID`` bit 0
-     - the readers moved from ``u_tie_low`` to ``u_tie_high`` of ``gen_revision[0]``
-     -
-
-The spare flip-flops kept their clock, scan input, scan enable and chain, so the chains and the clock trees are
-those of release 1.2. Of the spares that are not in the list, every input is still tied and every output open.
-
-In run r10 sign-off found +4.8 ps of setup slack at SS (release 1.2: +34.9 ps), on the path through the loop
-decision and the new join to ``smp_ready`` inside the sample selector, and +13.8 ps of hold at FF, as in release
-1.2. The port budgets, the clock arrivals and the pins are release 1.2's within 1 ps, so the timing at the block's
-boundary does not change. The macro path margins of run r10 are 75.1 ps out of the macros, 175.5 ps into them and
-121.2 ps at the clock gate enables (estimates), and the power to plan with is within 0.1 mW of release 1.2's.
+Release 1.3 was made on the routed layout of release 1.2 with spare cells and new wires alone, so every cell, pin
+and supply strap of it stands where release 1.2 has it. It builds from commit 1a67794, whose integration notes give
+the change as made, and the record of run r10 gives its timing. The flow of that change is not part of release 2.0.
 
 Placement
 ---------
@@ -734,12 +682,13 @@ y 44.4 to 86.4 um.
 Spare cells and metal changes
 -----------------------------
 
-The block carries 46 clusters of spare cells for a functional change after its base layers are frozen, and the low
-byte of ``ID`` is a metal revision. ``views/plaice_lwe_spares.csv`` lists every spare cell with its cluster, kind,
-cell, origin from the die origin and the net that holds its inputs. ``make spare_map`` writes it from the routed
-layout (run r09).
+The block carries spare cells for a functional change after its base layers are frozen, and the low byte of ``ID`` is
+a metal revision. Release 2.0 has 46 clusters over the logic band and the ends, and a smaller cluster at mid-height
+in each of the eight macro pin channels. ``views/plaice_lwe_spares.csv`` lists every spare cell with its cluster,
+kind, cell, origin from the die origin and the net that holds its inputs. ``make spare_map`` writes it from the
+routed layout.
 
-.. list-table:: Spare clusters
+.. list-table:: Band clusters
    :header-rows: 1
    :widths: 28 30 12 30
 
@@ -772,30 +721,142 @@ layout (run r09).
      - 34 to 45
      - AXI slave and lane 1
 
-Each cluster holds two ``SDFHx1`` flip-flops, three ``NAND2x1``, three ``NOR2x1``, two ``AOI22x1``, two
-``OAI22x1``, two ``XOR2x1``, two ``INVx1``, one ``BUFx2``, one ``TIEHIx1`` and one ``TIELOx1``, all RVT. A cell is
-named ``spare_NN_KIND_K``, and the ties drive the nets ``spare_NN_high`` and ``spare_NN_low``. Every gate input is on
-one of them, and every gate output is open. The flip-flops of clusters 39 to 43 are clocked by ``clk_axi``, the
-others by ``clk_core``. All are ungated leaves of their clock tree, with D on ``spare_NN_low`` and SI, SE and QN in a
-scan chain. The cells are fixed in place, and the gates and ties are don't-touch in the database.
+.. list-table:: Channel clusters, at the middle of each channel and the macros' mid-height
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - cluster
+     - macro positions
+     - macros on either side
+   * - 46
+     - 1 and 2
+     - ``u_src_buffer.gen_bank[0]`` and ``gen_bank[1]``
+   * - 47
+     - 3 and 4
+     - ``u_src_buffer.gen_bank[2]`` and ``gen_bank[3]``
+   * - 48
+     - 5 and 6
+     - ``u_coef_store.gen_copy[0]`` and ``gen_copy[1]``
+   * - 49
+     - 7 and 8
+     - ``u_ref_tile.gen_bank[0]`` and ``gen_bank[1]``
+   * - 50
+     - 9 and 10
+     - ``u_ref_tile.gen_bank[2]`` and ``gen_bank[3]``
+   * - 51
+     - 11 and 12
+     - ``u_ref_tile.gen_bank[4]`` and ``gen_bank[5]``
+   * - 52
+     - 13 and 14
+     - ``u_ref_tile.gen_bank[6]`` and ``gen_bank[7]``
+   * - 53
+     - 15 and 16
+     - ``u_coef_store.gen_copy[2]`` and ``gen_copy[3]``
+
+Macro positions count from the west end of the row, as in the table of ``BIST_FAIL`` bits.
+
+.. list-table:: Cells of each cluster, all RVT
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - cell
+     - band
+     - channel
+     - kind in the cell name
+   * - ``SDFHx1``
+     - 2
+     - 1
+     - ``dff``
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 1 each
+     - ``nand2``, ``nor2``
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - 1 each
+     - ``and2``, ``or2``
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - 1 each
+     - ``ao21``, ``oa21``
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 1 each
+     -
+     - ``aoi22``, ``oai22``, ``xor2``
+   * - ``AO22x1``, used as a 2:1 multiplexer
+     - 1
+     - 1
+     - ``mux2``
+   * - ``INVx1``
+     - 2
+     - 1
+     - ``inv``
+   * - ``INVx3``
+     - 1
+     -
+     - ``invx3``
+   * - ``BUFx2``
+     - 1
+     -
+     - ``buf``
+   * - ``BUFx4``
+     - 1
+     - 1
+     - ``bufx4``
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 1 each
+     - ``tiehi``, ``tielo``
+
+A cell is named ``spare_NN_KIND_K``, and the ties drive the nets ``spare_NN_high`` and ``spare_NN_low``. Every gate
+input is on one of them, and every gate output is open. A spare flip-flop takes the clock of the logic around it and
+is an ungated leaf of that clock tree, with D on ``spare_NN_low`` and SI, SE and QN in a scan chain. The cells are
+fixed in place, and the gates and ties are don't-touch in the database.
+
+.. list-table:: Spare figures (run r11, ``spare_cells`` check)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - measured
+     - limit
+   * - spare cells, of them flip-flops
+     - 1,062 and 100, in 46 band and 8 channel clusters
+     - 1,062 and 100 planned
+   * - spare cell area, share of the standard cell area
+     - 1.20%
+     - 1.5%
+   * - farthest standard cell of the band and the ends from a cluster centre
+     - 28.3 um
+     - 30 um
+   * - farthest standard cell of a macro channel from a cluster centre
+     - 22.7 um
+     - 25 um
+   * - clusters whose flip-flops are on ``clk_axi``
+     - 6 (36 and 39 to 43)
+     -
 
 To make a change in metal:
 
 - Synthesize the changed RTL and find the logic that it adds. Take the spares of the two clusters nearest to it,
-  or of up to four clusters of the east end for a new AXI register.
+  or of up to four clusters of the east end for a new AXI register. A change at a collar, a hold buffer or a macro
+  clock gate takes the cluster of its channel.
 - Cut each used gate input from its tie net and connect it to the new signal. Connect the output to its loads.
+- Join a new term into existing logic with one gate where you can (``AND2x2``, ``OR2x2``, ``AO21x1`` or
+  ``OA21x2``). In release 1.3 a NAND2, an inverter and a buffer in series took 90.5 ps at SS on the worst path of
+  the block.
 - For a register bit, move the spare flip-flop's D from ``spare_NN_low`` to the new next-state logic and take the
   value from QN, which is inverted (``SDFHx1`` has no Q). Leave CLK, SI, SE and the QN connection to the next SI as
-  they are, so the clock tree and the chain stay whole. An enable or a synchronous reset goes in front of D through
-  an ``AOI22x1``.
-- Route a signal between units through the clusters between them, buffering at least every 70 um.
-- Keep the change off the macro channels where you can. Their cells lie up to 70 um from a cluster, which costs
-  about 93 ps at SS for each wire.
+  they are, so the clock tree and the chain stay whole. A write with hold goes in front of D through the ``mux2``
+  cell, with the cluster's ``INVx1`` on its select, since the kit has no MUX2 cell.
+- Route a signal between units through the clusters between them, with a ``BUFx4`` or ``INVx3`` at least every
+  70 um.
 - Raise the metal revision. For each bit that changes, move the wire of ``u_axi_regs.gen_revision[k].u_bit`` from
   the output of ``u_tie_low`` to ``u_tie_high``, which stands on the next sites of the same row.
 
 Write the RTL change as a patch, rebuild the layout only up to the routed database of this release, and sign the
-change off with a configuration of its own that holds the base layers, the pins and the outline frozen.
+change off with a configuration of its own that holds the base layers, the pins and the outline frozen. Release 1.3
+was made that way, at commit 1a67794.
 
 Timing views
 ------------

@@ -326,8 +326,8 @@ register returns 0 with OKAY. A sticky flag whose event comes in the same cycle 
    * - 0x000
      - ``ID``
      - RO
-     - 31:8 block code and release ``0x4C5701``, 7:0 metal revision (1 in release 1.3), so the register reads
-       ``0x4C57_0101``
+     - 31:16 block code ``0x4C57``, 15:8 release ``0x02``, 7:0 metal revision (0 in release 2.0), so the
+       register reads ``0x4C57_0200``
    * - 0x004
      - ``CONFIG``
      - RO
@@ -379,24 +379,58 @@ each level, placed side by side, and the bit reads the level of the one that its
 in the metal layers alone can move that wire to the other tie, so a later metal revision of the block reads a new
 value there while every other register stays as described here.
 
-Release 1.2, the base layers of release 1.3, reads ``0x4C57_0100`` in ``ID`` and has no ``MAX_CANDIDATES``
-field: its ``THRESH`` bits 31:8 read 0 and writes to them are ignored, and every block is limited to 9 candidates
-only by its samples.
+Earlier releases read other values in ``ID`` and ``THRESH``, as the table below shows. Software tells the releases
+apart by ``ID``, except releases 1.0 to 1.2, which read the same value.
+
+.. list-table:: ``ID`` and ``MAX_CANDIDATES`` by release
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - release
+     - ``ID``
+     - ``THRESH`` bits 11:8
+   * - 1.0, 1.1, 1.2
+     - ``0x4C57_0100``
+     - no field. Bits 31:8 read 0 and writes to them are ignored, so a block is limited to 9 candidates by its
+       samples alone.
+   * - 1.3
+     - ``0x4C57_0101``
+     - ``MAX_CANDIDATES``, made in the metal layers of release 1.2 (metal revision 1). It behaves as in release
+       2.0, with the same reset value and write latency.
+   * - 2.0
+     - ``0x4C57_0200``
+     - ``MAX_CANDIDATES``, as described below
 
 Candidate limit
 ~~~~~~~~~~~~~~~
 
-``THRESH.MAX_CANDIDATES`` bounds the candidates of each block, the first one included, so that a faster encoder
-preset can trade estimation effort for warp cycles. The loop still ends earlier where the samples end it (no sample
-left to remove, or one sample kept). The values 1 to 9 are the limit, and 0 and 10 to 15 act as 9 but read back as
-written. At 0 and at 9 every result equals that of a block without the field.
+``THRESH.MAX_CANDIDATES`` (bits 11:8) bounds the candidates of each block, the first one included, so that a
+faster encoder preset can trade estimation effort for warp cycles. It resets to 9 with the AXI reset and keeps its
+value through a core reset. The loop still ends earlier where the samples end it (no sample left to remove, or one
+sample kept).
+
+.. list-table:: Values of ``MAX_CANDIDATES``
+   :header-rows: 1
+   :widths: 16 84
+
+   * - value
+     - effect
+   * - 1 to 9
+     - a block evaluates at most this many candidates
+   * - 0
+     - the limit never ends the loop, so a block ends where it would at 9
+   * - 10 to 15
+     - compared as written. No block has more than nine candidates, so a block ends where it would at 9.
+
+Every value reads back as written. At 0, at 9 and at 10 to 15 every result equals that of a block without the
+field, and these values cannot be told apart at the ports.
 
 The decision to evaluate another candidate is taken in the core cycle in which the cost of the current candidate
-arrives. Candidate ``n`` (the first is 1) is the last one when ``n`` is at least the limit. The field is held in the
-AXI domain and retimed by one core register stage, and the compare of ``n`` with the limit is registered one cycle
-ahead of the decision. A write that is answered with ``s_axi_bvalid`` on AXI edge ``e`` therefore governs every
-decision taken in a core cycle that starts at or after the second core edge after ``e``, and the decisions in
-earlier cycles use the old value.
+arrives. Candidate ``n`` (the first is 1) is the last one when the limit is not 0 and ``n`` is at least the limit.
+The field is held in the AXI domain and retimed by one core register stage, and the compare of ``n`` with the limit
+is registered one cycle ahead of the decision. A write that is answered with ``s_axi_bvalid`` on AXI edge ``e``
+therefore governs every decision taken in a core cycle that starts at or after the second core edge after ``e``,
+and the decisions in earlier cycles use the old value. Release 1.3 has the same latency.
 
 Change the field only while ``STATUS.busy`` is 0. A write while a block is in flight changes the limit for the
 decisions that follow it, so that block still gets between 1 and 9 candidates, and at least as many as it had

@@ -107,9 +107,10 @@ model is valid and its cost is below the cost of ``best``. A candidate whose mod
 costs ``0xFFFF``. The result carries the model, cost and mask of ``best``. It is valid when ``best`` has a valid model,
 and it counts every candidate evaluated, the first one included.
 
-From release 1.3 the loop also ends after candidate ``n`` (the first is 1) when ``n`` is at least the candidate limit,
-which ``THRESH.MAX_CANDIDATES`` gives (1 to 9, with 0 and 10 to 15 read as 9). At 9 the limit never ends a loop that
-the rule above would go on with, because eight samples allow at most eight removals.
+The loop also ends after candidate ``n`` (the first is 1) when the candidate limit ``THRESH.MAX_CANDIDATES`` is not 0
+and ``n`` is at least the limit. At 9 the limit never ends a loop that the rule above would go on with, because eight
+samples allow at most eight removals, so no block has more than nine candidates. A limit of 0, or of 10 to 15, then
+never ends a loop either, and these values need no map to 9 (see "Candidate sequencing").
 
 Test coefficients
 ~~~~~~~~~~~~~~~~~
@@ -301,8 +302,28 @@ The first candidate of a block uses the inlier mask ``M``. When its cost returns
 (or zero parameters if the model is not valid) and the cost (``0xFFFF`` if not valid). Each later cost replaces
 ``best`` when its candidate has a valid model and a lower cost. The next candidate removes the lowest set bit of
 ``best`` above the last removed index (from bit 0 after the first candidate), provided ``best`` still has two bits
-or more and, from release 1.3, the candidate just costed is below the limit. Otherwise the block is done and
-``blk_valid`` offers its result. A block that receives ``cost_drop`` is freed at once, with no result.
+or more and the candidate limit has not been reached (below). Otherwise the block is done and ``blk_valid`` offers
+its result. A block that receives ``cost_drop`` is freed at once, with no result.
+
+The candidate limit comes from ``max_candidates`` in ``lwe_axi_regs``, a ``clk_axi`` register that the AXI reset
+sets to 9. The field crosses the die from the AXI slave at the east end to the selector at the west end, about
+330 um, so the selector first takes it into ``retimed_limit``, four ``clk_core`` registers loaded on every edge. The
+stop compare is registered as well, because the candidate number comes late in the cycle (from ``cand_first``
+through the increment of ``best_count``):
+
+* ``candidate_number = cand_first ? 1 : best_count + 1``
+* ``limit_reached <= retimed_limit != 0 && candidate_number >= retimed_limit``
+* ``more = found && kept_count > 1 && !limit_reached``
+
+The registered compare holds the value that the decision would compute, because ``cand_first`` changes only when a
+candidate is loaded and ``best_count`` only when a cost arrives, and a cost never arrives in the cycle after either.
+The RTL asserts this at every decision. The two stages set the write latency that the interface specification
+states, which is release 1.3's. They may move along the path in a later layout, but their number must stay, since
+the benches check that latency (BR-3).
+
+The field is compared as written. No block has more than nine candidates, so a limit of 10 to 15 stops no block
+sooner than 9 does, and a clamp of those values to 9 would be logic that changes no output. Its mutants could not be
+caught, so the RTL has none (BR-5). Only 0 needs a term of its own, which keeps the loop running.
 
 The solver takes jobs in this order of priority:
 
@@ -938,7 +959,7 @@ from there, so you see one slave with one response order.
      - cleared by
    * - ``THRESH``
      - AXI
-     - AXI reset (to 16, and ``MAX_CANDIDATES`` to 9 from release 1.3)
+     - AXI reset (bits 7:0 to 16, ``MAX_CANDIDATES`` to 9)
    * - ``COEF_INDEX``, ``STATUS`` flags, ``RESULTS``
      - core
      - core reset
@@ -1911,7 +1932,8 @@ Channels
 ~~~~~~~~
 
 Each pin channel is 5.0 um wide (4.99 um after snapping to the site grid) and holds 4 um of rows once the halos are
-taken off. These rows carry the collars and the hold buffers of the macro inputs, whose pins reach the logic on M4.
+taken off. These rows carry the collars and the hold buffers of the macro inputs, whose pins reach the logic on M4,
+and a small cluster of spare cells at mid-height (see "Spare cells").
 ``tapcell`` cuts the rows around every macro with the 0.5 um halo and puts an end cap, which is a tap cell, at each
 end of every row segment, so the short rows in the channels are tapped too. Taps stand 25 um apart in the long
 rows. ``flow/floorplan.tcl`` adds a tap to any row segment that is still without one.
@@ -2044,66 +2066,131 @@ Spare cells
 The block carries spare cells so that a functional fix can be made after the base layers are frozen, in the metal
 layers alone. The size to plan for is a change of about four flip-flops and twenty gates inside any one unit, for
 example a 4-bit register field in the AXI slave and a 4-bit compare in the loop controller. The spares stand in
-46 equal clusters spread over the logic, and ``flow/spares.tcl`` inserts them after the first global placement,
-before the scan chains are stitched and before the clock trees are built.
+46 clusters spread over the logic band and the ends, and in a smaller cluster at mid-height in each of the eight
+macro pin channels. ``flow/spares.tcl`` inserts them after the first global placement, before the collars and hold
+buffers get their final places, before the scan chains are stitched and before the clock trees are built.
 
-Each cluster holds the cells below, all RVT for the lowest leakage. Two clusters give 4 flip-flops and 30 gates,
-so a change of the planned size takes the two clusters nearest to the logic that it changes.
+Release 2.0 changes the mix of release 1.2 where metal revision 1 (release 1.3) found it short:
+
+- The candidate limit joined the loop decision as one AND with a fanout of three. The mix had no AND gate, so the
+  join took a ``NAND2x1``, an ``INVx1`` and a ``BUFx2`` in series, 90.5 ps at SS on the worst path of run r10
+  (19.6, 15.3 and 55.6 ps), and setup slack fell from 34.9 to 4.8 ps. ``AND2x2`` and ``OR2x2`` make such a join in
+  one stage and can drive three loads. ``AO21x1`` and ``OA21x2`` join a new term into an AND-OR or OR-AND condition
+  in one stage as well.
+- Each bit of the new field needed a write with hold and a reset in front of its flip-flop, and a read merge into
+  ``s_axi_rdata``. These took 8 ``OAI22x1``, 3 ``NAND2x1``, 2 ``NOR2x1`` and 4 ``INVx1`` for four bits. A 2:1
+  multiplexer makes the write and hold of a bit, or one bit of a read merge, in one cell. The kit has no MUX2 cell,
+  so an ``AO22x1`` stands for it, with a spare inverter on its select.
+- The field crossed about 330 um of the die through 16 repeaters of x1 and x2 drive, four for each bit. ``INVx3``
+  and ``BUFx4`` drive a longer wire for each stage, so a crossing needs fewer of them.
+
+To keep the area near 1% of the cell area, the band cluster holds one ``NAND2x1`` and one ``NOR2x1`` fewer, and one
+``AOI22x1``, ``OAI22x1`` and ``XOR2x1`` each instead of two. Every spare is RVT for the lowest leakage.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 8 10 22 42
 
    * - cell
-     - count
+     - band
+     - channel
      - inputs tied to
      - use in a change
    * - ``SDFHx1``
      - 2
+     - 1
      - D low, SI and SE on the chain
-     - a register bit; a scan flop, so that a used spare stays on its chain and testable
+     - a register bit. It is a scan flop, so that a used spare stays on its chain and testable.
    * - ``NAND2x1``
-     - 3
+     - 2
+     - 1
      - low
-     - any decode or compare, built from one kind of gate where needed
+     - any decode or compare
    * - ``NOR2x1``
-     - 3
+     - 2
+     - 1
      - high
      - the same, and the reduction of a compare's differences
-   * - ``AOI22x1``
-     - 2
+   * - ``AND2x2``
+     - 1
+     - 1
      - low
-     - a 2:1 mux bit with an inverter, or an enable that holds a register
-   * - ``OAI22x1``
-     - 2
+     - a join into an enable or a decision, in one stage
+   * - ``OR2x2``
+     - 1
+     - 1
      - high
-     - the complement form of the same terms
+     - the same for an OR term
+   * - ``AO21x1``
+     - 1
+     - 1
+     - low
+     - a term joined into an AND-OR condition
+   * - ``OA21x2``
+     - 1
+     - 1
+     - high
+     - a term joined into an OR-AND condition
+   * - ``AOI22x1``
+     - 1
+     -
+     - low
+     - the inverted form of two AND terms
+   * - ``OAI22x1``
+     - 1
+     -
+     - high
+     - the inverted form of two OR terms
+   * - ``AO22x1`` (kind ``mux2``)
+     - 1
+     - 1
+     - low
+     - a 2:1 multiplexer with an ``INVx1`` on its select
    * - ``XOR2x1``
-     - 2
+     - 1
+     -
      - high
      - one bit of an equality compare
    * - ``INVx1``
      - 2
-     - low
-     - a polarity or a mux select
-   * - ``BUFx2``
      - 1
      - low
-     - a long wire or a fanout of a few loads
+     - a polarity or a multiplexer select
+   * - ``INVx3``
+     - 1
+     -
+     - low
+     - a repeater or a fanout of several loads
+   * - ``BUFx2``
+     - 1
+     -
+     - low
+     - a short repeater or a hold delay
+   * - ``BUFx4``
+     - 1
+     - 1
+     - low
+     - a repeater on a long wire, or a fanout of several loads
    * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
      - 1 each
      -
      - hold the spare inputs, and give a change its constants
 
-The x1 drive is used because a spare drives at most one cluster distance of wire (below) and a few loads. The
-spare inputs split about evenly between the two ties (19 on ``spare_NN_low``, 18 on ``spare_NN_high``), so
-neither tie net carries more than 19 pins.
+``spare_cluster`` and ``spare_channel_cluster`` in ``flow/settings.tcl`` hold these lists. A band cluster has 21
+cells and 2.464 um2, and a channel cluster 12 cells and 1.268 um2 (the kit's LEF sizes). The 54 clusters therefore
+hold 1,062 cells, 100 of them flip-flops, and 123.5 um2, which is 1.19% of the 10,380 um2 of standard cells of
+release 1.2 in run r09 (its 46 clusters had 874 cells and 112.0 um2). The ``spare_cells`` check holds the share to
+at most 1.5%. Two band clusters give 4 flip-flops and 34 gates, so a change of the planned size takes the two
+clusters nearest to the logic that it changes. The spare inputs of a band cluster put 24 pins on ``spare_NN_low``
+and 15 on ``spare_NN_high``.
 
 Clusters
 ^^^^^^^^
 
-``spare_grid`` in ``flow/settings.tcl`` holds the cluster centres as groups of columns and rows, in core
-coordinates. They were set from the floorplan and from the placed units of run r06 (``runs/r06_units.png``), and
-they are denser over the control logic than over the datapath.
+``spare_grid`` in ``flow/settings.tcl`` holds the centres of the band clusters as groups of columns and rows, in
+core coordinates. They were set from the floorplan and from the placed units of run r06 (``runs/r06_units.png``),
+and they are denser over the control logic than over the datapath.
 
 .. list-table::
    :header-rows: 1
@@ -2144,19 +2231,16 @@ they are denser over the control logic than over the datapath.
      - 12
      - 410
 
-A cluster is numbered from 00 in that order, group by group, column by column and row by row, and its cells are
-named ``spare_NN_KIND_K`` (for example ``spare_07_nand2_2``). The script places them in three rows around the
-centre, at the free sites nearest to it, with placement status FIRM.
+A cluster is numbered from 00 in that order, group by group, column by column and row by row, and the channel
+clusters follow from 46 to 53, west to east. Its cells are named ``spare_NN_KIND_K`` (for example
+``spare_07_nand2_1``). The script places them in three rows around the centre, at the free sites nearest to it,
+with placement status FIRM.
 
 On the placed layout of run r06 the farthest standard cell of the logic band and the ends lies 28.3 um from the
-nearest cluster centre (Manhattan distance), and 39.9 um from the second nearest. In the macro channels, whose
-4 um of rows are filled by the collars, the macro clock gates and their hold buffers, the farthest cell lies
-70.3 um from a cluster. A ``NAND2x1`` adds about 6.5 ps for each fF of load at SS (its Liberty table at a 20 ps
-input slew), and the kit's wire estimate is 0.173 fF and 32 ohm per um. The 28.3 um wire therefore costs about
-34 ps at SS (32 ps of drive into 4.9 fF and 2 ps of wire delay), and the 70.3 um wire about 93 ps. These are
-estimates from the wire model, not from an extracted change.
-
-The 46 clusters hold 874 cells and 112.0 um2, which is 1.1% of the 10,110 um2 of standard cells of run r06.
+nearest cluster centre (Manhattan distance), and 39.9 um from the second nearest. A ``NAND2x1`` adds about 6.5 ps
+for each fF of load at SS (its Liberty table at a 20 ps input slew), and the kit's wire estimate is 0.173 fF and
+32 ohm per um. The 28.3 um wire therefore costs about 34 ps at SS (32 ps of drive into 4.9 fF and 2 ps of wire
+delay). This is an estimate from the wire model, not from an extracted change.
 
 A change inside a unit takes the two clusters nearest to it. A new 4-bit register at a free AXI address needs more
 than two clusters, because it also decodes the write and read addresses (about 20 gates) and merges its bits into the
@@ -2165,20 +2249,33 @@ the register file. A change between units, such as a field in the AXI slave that
 away, is routed through the clusters between them, whose buffers and gates serve as repeaters no more than two
 cluster gaps apart. An x1 gate reaches the kit's 320 ps slew limit at about 120 um of wire.
 
-The macro channels hold no cluster. A change to a collar or a macro clock gate there takes a spare 57 to 70 um away
-and two wires of up to 93 ps, so it suits only a path with that much slack. The reference read path, for one, has
-too little.
+Channel clusters
+^^^^^^^^^^^^^^^^
+
+A pin channel lies between the two macros of each mirrored pair (row positions 1 and 2, 3 and 4, and so on up to
+15 and 16). Its rows are 4 um wide and 42 um long, and the collars, the hold buffers of the macro inputs and the
+macro clock gates fill them along the macros' whole pin side. Release 1.2 had no cluster there, so a change to a
+collar or a macro clock gate took a spare up to 70 um away, at about 93 ps for each wire (DR-57).
+
+``flow/spares.tcl`` finds each channel as the gap between two macros whose pin sides face, and puts a cluster of
+``spare_channel_cluster`` at the middle of the gap and at the macros' mid-height. It stops unless it finds exactly
+``macro_channels`` (8) channels. The cluster takes its sites before the collars and hold buffers get their final
+places, so that they are placed around it. A cluster at the mouth of the channel would leave its north end 42 um
+away, no nearer than the band (BR-4). At mid-height the farthest cell of a channel lies about half the channel
+height and half its width from the centre, about 23 um, which costs about 28 ps at SS by the estimate above.
+``spare_reach_channel`` bounds it at 25 um.
 
 Clocks and scan
 ^^^^^^^^^^^^^^^
 
 A spare flip-flop is ungated. Its clock pin is connected to the root of the clock of the logic around it, which
 is the clock of most of the 16 nearest scan flops, and the tree builder then takes it as one more sink of that
-tree. Clusters 39 to 43, at the east end near the AXI side of the slave, thereby get ``clk_axi`` flops, and the
-other 41 get ``clk_core`` flops. The slave's register file and the BIST engine are in the core clock domain, so the
-core clusters of the east end and of the BIST and AXI column serve a register field there. A change that uses a spare flop moves only its D pin from the tie to the new logic and takes the new
-register's value from QN, which keeps its clock and chain connections. A register that needs an enable gets it
-through a spare ``AOI22x1`` in front of D, since the flop has no gate of its own.
+tree. Clusters at the east end near the AXI side of the slave thereby get ``clk_axi`` flops (clusters 39 to 43 in
+run r09), and the others get ``clk_core`` flops. The slave's register file and the BIST engine are in the core clock
+domain, so the core clusters of the east end and of the BIST and AXI column serve a register field there. A change
+that uses a spare flop moves only its D pin from the tie to the new logic and takes the new register's value from
+QN, which keeps its clock and chain connections. A register that needs an enable gets it through a spare ``AO22x1``
+multiplexer in front of D, since the flop has no gate of its own.
 
 The spare flip-flops are scan flops of the same kind as the others, so ``flow/scan_stitch.tcl`` takes them into the
 chains by their place, and the eight chains stay within one flop of each other.
@@ -2201,79 +2298,24 @@ Bits 7:0 of ``ID`` are the metal revision. Each bit is an instance of ``lwe_revi
 cells carry the keep attribute, so synthesis keeps both and does not fold their levels into the read multiplexer.
 After the first global placement ``flow/spares.tcl`` fixes the tie that drives the readers where placement put it,
 and the other tie on the next sites of the same row, so that a change of one metal connection moves the bit from
-one level to the other. Both ties and their nets are don't-touch.
+one level to the other. Both ties and their nets are don't-touch. Release 2.0 is metal revision 0, so every bit is
+driven by its tie-low.
 
-Metal revision 1
-~~~~~~~~~~~~~~~~
+Metal revision 1 (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 is the first metal revision of release 1.2. It adds ``THRESH.MAX_CANDIDATES`` and sets ``ID`` bit 0, and
-its base layers are those of release 1.2. The RTL, constraints and layout scripts of release 1.2 stay as they are, so
-``make`` still builds release 1.2's routed database, and the change is made on that database. ``eco/`` holds:
+Release 1.3 is the first metal revision of release 1.2, and it added ``THRESH.MAX_CANDIDATES``. It was made on
+release 1.2's routed database with spare cells and new wires alone. An RTL and bench patch was applied to copies of
+the frozen sources, a script rewired the spares of a gate-level change list on the routed DEF, the changed nets were
+routed with every other net held in place, and a sign-off configuration of its own held the base layers, the pins
+and the outline frozen. That flow rebuilds release 1.2 from the RTL in the checkout, so it left the main line when
+release 2.0 changed that RTL. It builds and is signed off from commit 1a67794 with the command that the README
+gives, and the record of run r10 gives the change as made.
 
-* ``rtl.patch`` and ``bench.patch``, which ``make eco_sources`` applies to copies of the sources under
-  ``build/eco/src`` (with a design file that lists the copies),
-* ``metal1_functions.csv``, the gate-level change, with one row for each pin of each new function,
-* ``metal1.py``, which applies it to the final DEF of release 1.2, and ``metal1_route.tcl``, which routes the
-  changed nets,
-* ``metal1_changes.csv``, the change list that ``metal1.py`` writes, with the spare that makes each function.
-
-The RTL patch keeps the field in the AXI slave and, beside it, the number of candidates that it allows after the
-first (0 and 10 to 15 count as 9, so 8). Both are written together and set by the AXI reset to 9 and 8. The sample
-selector registers that count on every core edge in ``retimed_limit``, four ``clk_core`` registers, and registers
-in ``limit_reached`` whether the candidate number (``cand_first ? 1 : best_count + 1``) exceeds it. The loop ends
-where ``limit_reached`` is set. The field crosses the die, about 330 um from the AXI slave at the east end to the
-selector at the west end. Driven from a register at each end, the crossing has a whole core cycle and no gate of the
-value map.
-
-The selector's ``more`` decision (found, more than one sample kept) had 85.9 ps of setup slack at SS on its worst
-path in run r09, to ``smp_ready``, by sign-off. The candidate number comes late, from ``cand_first`` through the
-increment of ``best_count`` (about 700 ps into the cycle at SS), and with the compare behind it the stop arrived
-after ``more`` and missed by 143 ps on a dev layout. The compare is therefore registered. Its value is the one that
-the decision would compute, because ``cand_first`` changes only when a candidate is loaded and ``best_count`` only
-when a cost arrives, and a cost never arrives in the cycle after either. The bench asserts this at every decision.
-A write of the field reaches the decision a core cycle later for it, as the interface specification states.
-
-The gate-level change was derived against a synthesis of the patched RTL. The value map and the stop compare were
-synthesized onto the spare kinds alone, and the write and read logic of the field reuses the nets of the ``THRESH``
-logic of release 1.2 (the write enable, the AXI reset and the read select). ``metal1.py`` starts only from the final
-DEF of release 1.2 (its sha256 of run r09), takes for each function the nearest free spare of its kind to the logic
-that it joins, flip-flops on the clock that the table names, moves their inputs off the tie nets and connects the
-new nets, and takes the wires off every changed net. ``metal1_route.tcl`` then makes every other net special, with
-its wires as special wires of the same shapes, routes the changed nets around them, and ``metal1_splice.py`` puts
-the new wires into the rewired DEF, so that no other wire moves. The whole is checked for routing violations before
-the final database is written. No cell is added, removed, resized or moved.
-
-The change uses 79 spare cells, 13 of them flip-flops, and the twin tie of ``ID`` bit 0:
-
-.. list-table::
-   :header-rows: 1
-
-   * - function
-     - cells
-   * - ``max_candidates`` registers, write and reset
-     - 4 flip-flops (``clk_axi``), 4 OAI22, 2 NAND2, 2 NOR2
-   * - removal count registers, value map, write and reset
-     - 4 flip-flops (``clk_axi``), 19 gates
-   * - hold delay on ``s_axi_wdata[11:8]``
-     - 4 BUFx2
-   * - ``s_axi_rdata[11:8]`` read merge
-     - 1 NAND2, 4 INV, 4 OAI22
-   * - crossing repeaters, four for each bit
-     - 4 INV, 12 BUFx2
-   * - ``retimed_limit`` registers
-     - 4 flip-flops (``clk_core``)
-   * - stop compare and ``limit_reached``
-     - 1 flip-flop (``clk_core``), 2 AOI22, 2 OAI22, 1 NOR2, 2 INV
-   * - the join at ``more``
-     - 1 NAND2, 1 INV, 1 BUFx2
-
-``make eco_paths`` writes the worst slack through every output of the change in each mode, at SS for setup and at FF
-for hold, to ``build/eco/flow/reports/7_paths.txt``. ``make eco_equiv`` proves the revision's routed netlist equal to
-the synthesis of the patched RTL, and ``make eco_selftest`` gives ``metal1.py`` seven damaged inputs (a DEF with one
-byte changed, a net and a cell that the layout lacks, a spare kind that no cluster holds, a clock net on a data pin, a
-pin that the cell lacks and a spare pin left out of the table) and passes only when each stops the script with its
-reason. ``make signoff SIGNOFF_CONFIG=signoff/plaice_lwe_eco.toml`` runs all three after sign-off, with the project
-checks on the revision's own inputs.
+The change used 79 spares of 26 clusters (13 flip-flops and 66 gates) and the twin tie of ``ID`` bit 0. Its RTL
+has the function of release 2.0, with one difference. The AXI slave also kept the number of removals that the field
+allows (0 and 10 to 15 counted as 9), so that the crossing started at a register with no gate of that map in front
+of it. Release 2.0 compares the field as written and has no map.
 
 Layout check
 ~~~~~~~~~~~~
@@ -2525,7 +2567,8 @@ RTL freeze
 
 The RTL is frozen from commit d50917b, the RTL of run r02. The runs of the first full pass called for no RTL
 change. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and its commit
-message must give it. The outline was frozen at the same time (see "Outline").
+message must give it. The outline was frozen at the same time (see "Outline"). Release 2.0 changes ``lwe_axi_regs``,
+``lwe_sample_select`` and the top level to carry the candidate limit of release 1.3 in the RTL, and the outline stays.
 
 Project checks
 ~~~~~~~~~~~~~~
@@ -2605,28 +2648,31 @@ it judged. ``make checks`` goes on after a failure and fails at the end.
        sources must be those of the checkout.
      - 80 + 480 / ``LANES`` cycles, 320 at two lanes
    * - ``spare_cells``
-     - The spare clusters in the final DEF against ``spare_grid`` and
-       ``spare_cluster``: the cells of each cluster, their masters, places and
-       FIXED status, the ties of every spare input and the open outputs, the
-       spare flops on the chains, on the ``scan_en`` tree and on an ungated
-       clock tree, the Manhattan distance from every standard cell to the
-       nearest cluster centre, and the tie that drives each revision bit.
-       With a change list, each spare that it names is held to its rows
-       instead of the ties and open outputs, and so is every listed pin.
-     - the plan's cells, within ``spare_spread`` (6 um) of the centre; reach
-       within ``spare_reach`` (30 um) in the logic band and ends and
-       ``spare_reach_channel`` (75 um) in the macro channels; chains within
-       5%; each revision bit driven by the tie of its ``METAL_REVISION``
-       level, with the twin beside it and unloaded; every listed pin on its
-       listed net
+     - The spare clusters in the final DEF against ``spare_grid``,
+       ``spare_cluster``, ``spare_channel_cluster`` and ``macro_channels``:
+       the cells of each band and channel cluster, their masters, places and
+       FIXED status, the place of each channel cluster in its channel, the
+       ties of every spare input and the open outputs, the spare flops on the
+       chains, on the ``scan_en`` tree and on an ungated clock tree, the
+       Manhattan distance from every standard cell to the nearest cluster
+       centre, the spare area against the standard cell area, and the tie
+       that drives each revision bit. No spare is in use, so every spare is
+       held to the rule of unused spares.
+     - the plan's cells, within ``spare_spread`` (6 um) of the centre; one
+       cluster at mid-height in each of the 8 channels; reach within
+       ``spare_reach`` (30 um) in the logic band and ends and
+       ``spare_reach_channel`` (25 um) in the macro channels; spare area at
+       most 1.5% of the standard cells; chains within 5%, none ending on a
+       spare flop; each revision bit driven by the tie of its
+       ``METAL_REVISION`` level, with the twin beside it and unloaded
    * - ``metal_revision``
-     - ``tests/revision_tb.sv`` reads ``ID`` over AXI4-Lite on the RTL and on
-       the netlist written from the layout, and on copies of that netlist in
-       which the readers of each revision bit, and of all eight at once, are
-       moved to the bit's twin tie, as the metal change would do.
-     - the ``ID`` of the register file on the RTL and the netlist
-       (``0x4C57_0100`` in release 1.2, ``0x4C57_0101`` in release 1.3), and
-       exactly the moved bits inverted on each copy
+     - ``tests/revision_tb.sv`` reads ``ID`` over AXI4-Lite on the RTL of the
+       checkout and on the netlist written from the layout, and on copies of
+       that netlist in which the readers of each revision bit, and of all
+       eight at once, are moved to the bit's twin tie, as a metal change would
+       do.
+     - ``0x4C57_0200`` on the RTL and the netlist, and exactly the moved bits
+       inverted on each copy
 
 A check of the clock slew against the constraints was removed in release 1.2.
 No constraint file of the block sets a clock-path transition, so it had nothing
@@ -2657,32 +2703,6 @@ Before routing you can run the checks on another layout. Give
 placed layout with parasitics estimated from the placement and ideal clocks,
 and ``CHECK_SIGNOFF_DIR`` to read the bench logs of another sign-off run.
 
-Metal revision 1 is checked on its own layout, sign-off run and patched
-sources, with its change list::
-
-    make checks CHECK_LAYOUT_DIR=build/eco/flow CHECK_SIGNOFF_DIR=build/signoff/plaice_lwe_eco \
-      CHECK_DESIGN=build/eco/src/design.json CHECK_REGS=build/eco/src/rtl/lwe_axi_regs.sv \
-      CHECK_CHANGES=eco/metal1_changes.csv
-
-``CHECK_DESIGN`` gives the design file whose RTL the simulations read,
-``CHECK_REGS`` the register file that sets ``ID_RELEASE`` and
-``METAL_REVISION``, and ``CHECK_CHANGES`` the change list. The revision's flow
-writes no floorplan, so ``utilization`` compares its layout with the floorplan
-of release 1.2 in ``build/flow``. ``make eco_bench_run`` is ``make bench_run``
-on the patched sources and the revision's extra benches.
-
-The change list has the columns ``function,kind,instance,pin,net``, and lines
-that start with ``#`` are comments. Each row gives one signal pin whose
-connection the change sets and its net after the change, left empty for an
-open pin. ``kind`` is a kind of ``spare_cluster`` for a spare in use,
-``tiehi`` or ``tielo`` for a revision tie, or ``logic`` for an input of
-another cell that is moved to a new net. Every signal pin of a spare in use
-has a row, the inputs that stay on the tie net and a flip-flop's ``CLK``,
-``SI``, ``SE`` and ``QN`` included, and all rows of one cell give the same
-``function``. ``spare_cells`` fails on a line that it cannot read, a row that
-names no cell or pin, a pin listed twice, and a pin that is not on its listed
-net. Names may be written with or without the DEF's backslash escapes.
-
 ``make checks-selftest`` shows that each check can fail. It damages a copy of
 the placed layout, the floorplan, the constraints, the RTL or the bench logs
 (one flop's ``SE`` moved to ``bist_start``, 100 flops taken out of a chain,
@@ -2693,18 +2713,13 @@ raised to 333, a 60 ps clock slew limit added, one macro's ``ce_in`` moved onto
 some checks a missing file, a garbled line or a time-out. The simulation
 checks also take damaged RTL through a copy of the design file.
 
-The revision cases start from the routed layout and netlist. A copy of the
-layout uses one spare NAND2 and one spare flip-flop and moves revision bit 0 to
-its tie-high, as a change list beside it says, and a copy of the register file
-sets ``METAL_REVISION`` to 1. ``spare_cells`` must pass on that pair and fail
-when one more spare is rewired outside the list, when a row names a net that
-the layout does not have, when a pin of a spare in use is left out, when a row
-names no cell, when a pin is listed twice, when a line has three columns, and
-when the flop in use is moved behind a clock gate. ``metal_revision`` must fail
-when it expects ``0x4C57_0101`` on the netlist of release 1.2 and pass on a
-copy of it with the readers of bit 0 moved. The self-test passes only when
-every check fails on each bad input with the expected reason and passes on each
-good one.
+The spare and revision cases start from the routed layout and the RTL.
+``spare_cells`` must fail on copies of the layout with a channel cluster
+removed, with the output of a spare of a new kind connected, with a spare
+input moved off its tie net, and with a channel cluster moved out of its
+channel. ``metal_revision`` must fail on a copy of the RTL whose register file
+gives another ``ID``. The self-test passes only when every check fails on each
+bad input with the expected reason and passes on each good one.
 
 For the scan capture check it also synthesizes and places a copy of the RTL
 whose ``lwe_sram_256x64`` takes ``rdata`` from the macro in test mode too. That
@@ -2748,6 +2763,12 @@ The sign-off bench entry lists twelve runs. Each prints ``[cycle] run: step`` li
 ``BENCH PASS`` or ``BENCH FAIL``. A run stops after 20 errors, past 400,000 core cycles, or when no beat, result
 or AXI response has been seen for 60,000 core cycles.
 
+Three runs end with a test of the candidate limit, given by ``+limit=NAME``. Once the run's own test has stopped
+its streams, the bench resets both domains, rewinds the drivers and the result checker, and runs the limit test on
+the workload scenario, so the run's own checks stand as they were. The model writes the results of the workload at
+every limit from 1 to 9 (``tests/cases/workload.limits.res.hex``). In every run, an assertion holds every result to
+1 to 9 candidates.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -2758,14 +2779,17 @@ or AXI response has been seen for 60,000 core cycles.
      - The workload with the north valids always high and ``res_ready`` high 94% of the time. Every result,
        ``RESULTS`` and the final ``STATUS`` are checked, and the candidate rate must be within
        80 + 480 / ``LANES`` cycles. Prints ``candidate_cycles`` and ``lanes``, and gives the activity for power.
-   * - ``+test=worst``
+   * - ``+test=worst +limit=values``
      - The single-sample superblocks back to back, measured the same way (``worst_candidate_cycles``). The first
        superblock is then replayed one block at a time into an idle engine, each block ending on a different
        cycle modulo 8. Every block must take the same number of cycles from its last sample beat to its result,
        because the launch phase restarts when no lane is busy. At two lanes that number must be 292, counted
        from the edge that takes the last sample beat to the edge that takes the result: 23 cycles to the edge
        that takes the first candidate, the engine's 267 to ``cost_valid`` and two for the result register. The
-       run prints a note instead of comparing when ``CONFIG`` gives another lane count.
+       run prints a note instead of comparing when ``CONFIG`` gives another lane count. The limit test then
+       streams the third superblock of the workload at ``MAX_CANDIDATES`` 1 to 9, 12 and 0, each result against
+       the model's at that limit. At 12 and at 0 the superblock must take as many cycles as at 9, and no limit may
+       take fewer cycles than the limit below it.
    * - ``+test=bist +sram_fault=gen_bank[5]``
      - March C- from ``CTRL.bist_start`` with reference bank 5 faulty. ``BIST_FAIL`` is exactly bit 5,
        ``BIST_CYCLES`` reads 2,564, ``bist_done`` rises 2,568 core edges after the AXI edge that took the write,
@@ -2789,14 +2813,18 @@ or AXI response has been seen for 60,000 core cycles.
        three streams inside packets and both AXI channels busy, and twice while a candidate is in the warp.
        ``THRESH`` survives, ``STATUS`` and ``RESULTS`` are cleared, and the streams realign so that at least one
        full superblock of later results is correct.
-   * - ``+test=reset_axi``
-     - An AXI reset alone in mid-traffic with a read in flight. ``THRESH`` reads 16 in the first AXI cycle after
-       it, and the core keeps its coefficients and blocks with no result lost.
+   * - ``+test=reset_axi +limit=reset``
+     - An AXI reset alone in mid-traffic with a read in flight. ``THRESH`` reads 16 in bits 7:0 in the first AXI
+       cycle after it, and the core keeps its coefficients and blocks with no result lost. The limit test then
+       reads back every value of ``MAX_CANDIDATES`` with ones written to the reserved bits, keeps the field
+       through a refused partial write and a core reset, and sees an AXI reset alone set ``THRESH`` to ``0x910``
+       again. It runs the whole workload at 9 and at 0, which must take the same candidates and cycles, and prints
+       ``reset_limit_candidate_cycles``, held to 80 + 480 / ``LANES``.
    * - ``+test=reset_both +verilator+rand+reset+2``
      - From a random start state, both resets at their minimum length (8 core cycles, 4 AXI cycles), each alone,
        and both overlapping in either order. A core reset, an AXI reset and both are each swept over every core
        cycle of one ``COEF_HI`` write. A superblock is then estimated and checked.
-   * - ``+test=collide``
+   * - ``+test=collide +limit=write``
      - Unmapped accesses and partial strobes get SLVERR, writes to read-only registers are ignored, write-only
        registers read 0, and ``COEF_INDEX`` above 192 and ``COEF_HI`` past phase 192 are refused. A write and a
        read offered together, and a second write offered before the first response, are ordered as specified.
@@ -2805,7 +2833,12 @@ or AXI response has been seen for 60,000 core cycles.
        still show for one cycle, and the block must be dropped with no result once the next tile arrives.
        Coefficient writes during a block and under backpressure are refused. A tile of an older superblock is
        then stopped inside its packet. The next superblock's first block must discard it with ``sb_drop`` alone
-       and no ``framing_error``, and that superblock's results must match.
+       and no ``framing_error``, and that superblock's results must match. The limit test then streams the
+       workload with 10% gaps and writes random values of ``MAX_CANDIDATES`` at random times, 100 to 2,500 core
+       cycles apart. The limits in force change on the second core edge after the AXI edge that raises the
+       write's ``s_axi_bvalid``, as the interface specification states. Each result must report a candidate count
+       within the limits in force from its header beat to its result, and equal the model's result at that
+       count. At least one block must see the limit change and one must be cut short.
    * - ``+test=edges +next=corner``
      - The largest motions at every tile edge, and warped spans that start at every position from 15 pixels
        outside each edge of the tile up to the edge. Then eight superblocks of four blocks that end on
@@ -2866,7 +2899,14 @@ A run fails where a macro was never checked. Its runs are ``+test=reset_core``, 
 +sram_fault=gen_bank[5]``, ``+test=degenerate +next=rounding +capture=test_mode``, ``+test=bypass`` and
 ``+test=bist_test_mode``, which together access every macro and take every macro through test mode. The check's
 self-test ties the gate's enable to 1 and to 0 and its test enable low, and the check fails on each. A consumer
-that took read data a cycle late is no longer caught by any bench (DR-37).
+that took read data a cycle late is not caught by these benches. The design bench run ``+test=bist_pin
++reads=late`` is for that (DR-37). It replays the worst-case vectors with random stream gaps after the run's own
+test, checks every result, and requires each coefficient copy to be read at two different words on consecutive
+cycles and each reference bank to be written on the edge after a read. The macro models count these events for each
+macro and the bench prints them. Source macros are never accessed on consecutive cycles in normal operation, and a
+late source consumer shows only in the test-mode scenario of ``+test=degenerate +next=rounding
++capture=test_mode``. Three planted faults (``late_tap_read``, ``late_span_read``, ``late_source_read``) remove
+the register after a macro of each kind, and sign-off's ``faults`` check sees each fail.
 
 Monitors
 ~~~~~~~~
@@ -3130,7 +3170,7 @@ Unit tests import the model and call these functions.
      - the 8 rows of 8 predicted pixels ``P``
    * - ``sad(pred16x16, src, blk)``
      - the cost of a 16x16 prediction against the 64x64 source block
-   * - ``estimate_block(header, samples, tile, src, coef, thresh)``
+   * - ``estimate_block(header, samples, tile, src, coef, thresh, max_candidates=9)``
      - the result dict and the list of candidates (``mask``, ``det``, ``params``, ``shear``, ``valid``, ``cost``)
    * - ``pack_result``, ``pack_header``, ``pack_sample`` and their ``unpack_`` forms
      - ``res_data`` and the sample stream beats as integers, and back
@@ -3371,6 +3411,10 @@ The other lines hold one hexadecimal item each.
    * - ``NAME.res.hex``
      - 64
      - the expected ``res_data`` of each result, in order
+   * - ``NAME.limits.res.hex``
+     - 64
+     - the same at ``MAX_CANDIDATES`` 1 to 9, one after another (``workload`` only). The generator stops unless
+       the results at 0 and at 10 to 15 equal those at 9.
    * - ``NAME.len.hex``
      - 8
      - four counts: sample beats, reference beats, source beats and results
