@@ -161,7 +161,19 @@ not judged and shows as a dash. Figures that rest on the typical-only macro view
      - 54,660 synthesized (patched RTL), 68,483 placed
      - 10,380 in cells, 58.8% with the macros
      - ``r10_metal_revision.rst``
+   * - r11
+     - 0a78197
+     - release 2.0: candidate limit in the RTL, new spare mix and channel clusters, new placement, routed, GDS, all
+       hand-off views, whole sign-off from a clean clone: ``SIGNOFF PASS``
+     - +31.5 (sign-off), +20.4 (flow)
+     - 0
+     - +14.2 at FF
+     - 0
+     - 0
+     - 54,544 synthesized, 68,015 placed
+     - 10,309 in cells, 58.2% with the macros
+     - ``r11_base_revision.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded run of each
-configuration (r09 for ``plaice_lwe``, r10 for ``plaice_lwe_eco``), which every later sign-off run is held to within
+configuration (r11 for ``plaice_lwe``, r10 for ``plaice_lwe_eco``, whose configuration lives at release 1.3's commit), which every later sign-off run is held to within
 2%.
