@@ -386,7 +386,15 @@ module lwe_sample_select (
   end
 
   // Check that the candidate number of each decision stood in the cycle before it
-  assert property (@(posedge clk) disable iff (rst) cost_valid && !cost_drop |-> $stable(candidate_number));
+  // The check waits for the first core reset, since the state before it is arbitrary. Nothing reads
+  // reset_seen but the assertion, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) cost_valid && !cost_drop |-> $stable(candidate_number));
 
   always_comb begin
     accept = cand_first || (cand_model_ok && cost < best_cost);
