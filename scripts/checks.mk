@@ -102,6 +102,12 @@ spare_map:
 spare_uses:
 	$(CHECK_PYTHON) scripts/spare_uses.py --def $(CHECK_DEF) --settings flow/settings.tcl
 
+# Prove the surviving mutants under tests/proofs equivalent, and see the wrong ones fail
+PROOFS_ONLY ?=
+.PHONY: mutant_proofs
+mutant_proofs:
+	$(CHECK_PYTHON) scripts/mutant_proof.py --build $(CHECKS_BUILD)/mutant_proofs $(if $(PROOFS_ONLY),--only $(PROOFS_ONLY))
+
 # One run of a bench on the RTL, named by its top and plusargs
 BENCH_TOP ?= plaice_lwe_bypass_tb
 BENCH_PLUSARGS ?= +test=bist_test_mode
