@@ -41,7 +41,7 @@ HANDOFF_VIEWS := plaice_lwe.gds plaice_lwe.lef plaice_lwe_SS.lib plaice_lwe_TT.l
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/units.png
 cts: $(FLOW_BUILD)/4_cts.odb
-route: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/routed.png
+route: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/routed.png $(FLOW_BUILD)/routed_small.png
 eco: $(FLOW_BUILD)/5_eco_shift.odb
 final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 views: $(VIEWS_BUILD)/plaice_lwe.lef
@@ -268,6 +268,11 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/5_route.odb $(FLOW_SCRIPTS)/picture.tcl 
 	  > $(FLOW_BUILD)/routed_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }
 	$(KLAYOUT) -zz -r $(FLOW_SCRIPTS)/mark_spares.py -rd def_file=$(FLOW_BUILD)/5_route.def \
 	  -rd png_in=$(FLOW_BUILD)/routed_plain.png -rd png_out=$@ -rd margin=$(PICTURE_MARGIN) \
+	  >> $(FLOW_BUILD)/routed_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }
+
+# Halve the routed picture for the README
+$(FLOW_BUILD)/routed_small.png: $(FLOW_BUILD)/routed.png $(FLOW_SCRIPTS)/shrink_picture.py
+	$(KLAYOUT) -zz -r $(FLOW_SCRIPTS)/shrink_picture.py -rd png_in=$< -rd png_out=$@ -rd shrink=2 \
 	  >> $(FLOW_BUILD)/routed_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }
 
 # Draw the placed cells in one color for each unit
