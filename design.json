@@ -69,6 +69,10 @@
       "+test=degenerate +next=rounding +capture=test_mode",
       "+test=shear +next=taps"
     ],
+    "defines": {
+      "LWE_FIRST_CANDIDATE_CYCLES": 22,
+      "LWE_ENGINE_CYCLES": 267
+    },
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",

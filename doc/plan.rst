@@ -2781,15 +2781,15 @@ every limit from 1 to 9 (``tests/cases/workload.limits.res.hex``). In every run,
        80 + 480 / ``LANES`` cycles. Prints ``candidate_cycles`` and ``lanes``, and gives the activity for power.
    * - ``+test=worst +limit=values``
      - The single-sample superblocks back to back, measured the same way (``worst_candidate_cycles``). The first
-       superblock is then replayed one block at a time into an idle engine, each block ending on a different
-       cycle modulo 8. Every block must take the same number of cycles from its last sample beat to its result,
-       because the launch phase restarts when no lane is busy. At two lanes that number must be 292, counted
-       from the edge that takes the last sample beat to the edge that takes the result: 23 cycles to the edge
-       that takes the first candidate, the engine's 267 to ``cost_valid`` and two for the result register. The
-       run prints a note instead of comparing when ``CONFIG`` gives another lane count. The limit test then
-       streams the third superblock of the workload at ``MAX_CANDIDATES`` 1 to 9, 12 and 0, each result against
-       the model's at that limit. At 12 and at 0 the superblock must take as many cycles as at 9, and no limit may
-       take fewer cycles than the limit below it.
+       superblock is then replayed one block at a time into an idle engine, each block ending on a different cycle
+       modulo 8. Every block must take the same number of cycles from its last sample beat to its result, because
+       the launch phase restarts when no lane is busy. At two lanes that number must match the depths that
+       ``design.json`` declares (see below), which give 292 in this release, counted from the edge that takes the
+       last sample beat to the edge that takes the result: 23 cycles to the edge that takes the first candidate, the
+       engine's 267 to ``cost_valid`` and two for the result register. The run prints a note instead of comparing
+       when ``CONFIG`` gives another lane count. The limit test then streams the third superblock of the workload at
+       ``MAX_CANDIDATES`` 1 to 9, 12 and 0, each result against the model's at that limit. At 12 and at 0 the
+       superblock must take as many cycles as at 9, and no limit may take fewer cycles than the limit below it.
    * - ``+test=bist +sram_fault=gen_bank[5]``
      - March C- from ``CTRL.bist_start`` with reference bank 5 faulty. ``BIST_FAIL`` is exactly bit 5,
        ``BIST_CYCLES`` reads 2,564, ``bist_done`` rises 2,568 core edges after the AXI edge that took the write,
@@ -2855,6 +2855,17 @@ every limit from 1 to 9 (``tests/cases/workload.limits.res.hex``). In every run,
    * - ``+test=shear +next=taps``
      - Sheared models, and first candidates within 7 of both shear limits on either side, followed by a
        superblock filtered with a random coefficient set of its own.
+
+The bench cannot read the depth of the candidate loop from the block, so ``design.json`` declares it as two bench
+defines. ``LWE_FIRST_CANDIDATE_CYCLES`` (22) counts the cycles from the edge that takes a block's last sample beat
+to ``cand_valid``, and ``LWE_ENGINE_CYCLES`` (267) those from taking a candidate to ``cost_valid`` at two lanes. A
+register stage added in the solver raises the first, and one on the reference read path raises the second. If you
+add a stage, raise the figure in the bench entry of ``design.json`` and in the two extra benches of the sign-off
+configuration that hold this bench, because sign-off passes the bench defines to the design bench alone.
+``make bench_run`` and the ``macro_clock`` check take them from the same places. The isolated latency of
+``+test=worst`` is the only check that reads them, and it fails when they are missing. The candidate rate limit and
+the write latency of ``MAX_CANDIDATES`` are budgets of the specification and stay fixed. The ``corner`` vectors are
+timed for the loop of this release (see "Test vectors").
 
 Scan test mode is checked by a second bench, ``plaice_lwe_bypass_tb`` in ``tb/plaice_lwe_bypass_tb.sv``. It holds
 ``plaice_lwe_tb`` as ``bench`` and binds a checker into every macro model and every ``lwe_sram_256x64``, and the
@@ -3338,6 +3349,11 @@ second block reads banks 6 and 7 first, 871 idle cycles after their write. The f
 also have an invalid second candidate, which moves the first reads of banks 0 to 4 there to the other parity. A
 read that the macro skipped after an odd count would return the previous tile's word, and in superblocks 2, 4, 6
 and 8 that word changes the cost of the second block.
+
+These counts hold for the loop of this release (section "Testbench"). One more cycle in the solver or on the
+reference read path makes the 871 idle cycles even, so a read skipped only after an odd count in banks 6 and 7 is
+then missed, although every run still passes. A deeper design therefore needs new timing figures in the generator
+and a new superblock order for this scenario.
 
 Banks 0 to 5 are last written a few beats before banks 6 and 7, at times that the stream gaps decide, so the count
 before their first read cannot be set from the vectors. The scenario reads each of them first in a block whose

@@ -9,25 +9,35 @@ import subprocess
 import time
 import tomllib
 
-from check_common import RTL_KIT_CELLS, CheckError, kit_models, run, step
+from check_common import RTL_KIT_CELLS, CheckError, defines_of, kit_models, run, step, unit_prelude
 
 NAME = "bench_run"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CONFIG = os.path.join(ROOT, "signoff", "plaice_lwe.toml")
 
 
-def bench_files(top):
+def bench_build(top):
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
-    if top == design["bench"]["top"]:
-        return design["files"] + design["bench"]["files"], design["bench"]["timescale"]
+    main_bench = design["bench"]
+    if top == main_bench["top"]:
+        return (design["files"] + main_bench["files"], main_bench["timescale"],
+                defines_of(design) + defines_of(main_bench))
 
-    # Take an extra bench's files from the sign-off configuration
+    # Take an extra bench's files and defines from the sign-off configuration, as sign-off does
     with open(CONFIG, "rb") as handle:
         config = tomllib.load(handle)
     for bench in config.get("extra_bench", []):
-        if bench["top"] == top:
-            return design["files"] + bench["files"], bench.get("timescale", design["bench"]["timescale"])
+        if bench["top"] != top:
+            continue
+
+        # Hold a bench that contains the design bench to the pipeline depths of design.json
+        holds_main = set(main_bench["files"]) <= set(bench["files"])
+        if holds_main and sorted(defines_of(bench)) != sorted(defines_of(main_bench)):
+            raise CheckError(f"extra bench {top} holds the design bench with defines {defines_of(bench)}, "
+                             f"design.json gives {defines_of(main_bench)}")
+        return (design["files"] + bench["files"], bench.get("timescale", main_bench["timescale"]),
+                defines_of(design) + defines_of(bench))
     raise CheckError(f"no bench with top {top} in design.json or the sign-off configuration")
 
 
@@ -41,18 +51,18 @@ def main():
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the run")
     args = parser.parse_args()
 
-    files, timescale = bench_files(args.top)
+    files, timescale, defines = bench_build(args.top)
     missing = [name for name in files if not os.path.isfile(os.path.join(ROOT, name))]
     if missing:
         raise CheckError(f"{missing[0]} is missing")
-    step(NAME, f"{args.top} {args.plusargs}: {len(files)} source files")
+    step(NAME, f"{args.top} {args.plusargs}: {len(files)} source files, defines {' '.join(defines) or 'none'}")
 
-    # Set the bench's time unit ahead of every source
+    # Set the bench's time unit and defines ahead of every source
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
-    unit_file = os.path.join(build, "timescale.sv")
+    unit_file = os.path.join(build, "prelude.sv")
     with open(unit_file, "w") as unit:
-        unit.write(f"`timescale {timescale}\n")
+        unit.write(unit_prelude(timescale, defines))
 
     # Simulate from the checkout, where the bench finds its vectors
     log_path = os.path.join(build, "run.log")

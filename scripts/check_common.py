@@ -36,6 +36,23 @@ def shown_path(path):
     return os.path.relpath(path, ROOT) if path.startswith(ROOT + os.sep) else path
 
 
+def defines_of(table):
+    # Read the defines of a design or bench entry, given as a table or as NAME=VALUE words
+    defines = table.get("defines") or {}
+    if isinstance(defines, dict):
+        return [f"{name}={value}" for name, value in defines.items()]
+    return [str(word) for word in ([defines] if isinstance(defines, str) else defines)]
+
+
+def unit_prelude(timescale, defines):
+    # Set the time unit and the defines in a file that goes ahead of every source
+    lines = [f"`timescale {timescale}"]
+    for word in defines:
+        name, _, value = word.partition("=")
+        lines.append(f"`define {name} {value}".rstrip())
+    return "\n".join(lines) + "\n"
+
+
 def kit_models(cells):
     # Find the kit's simulation models that define the cells which the RTL instantiates
     import re

@@ -9,7 +9,7 @@ import shlex
 import subprocess
 import time
 
-from check_common import RTL_KIT_CELLS, kit_models, CheckError, run, step
+from check_common import RTL_KIT_CELLS, kit_models, CheckError, defines_of, run, step, unit_prelude
 
 NAME = "macro_clock"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -54,7 +54,8 @@ def collect_sources(replacements, bench):
     for source in sources:
         if not os.path.isfile(source):
             raise CheckError(f"{source} is missing")
-    return sources, swapped, description["bench"]["timescale"]
+    defines = defines_of(description) + defines_of(description["bench"])
+    return sources, swapped, description["bench"]["timescale"], defines
 
 
 def read_log(log_path):
@@ -91,17 +92,17 @@ def main():
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each run")
     args = parser.parse_args()
 
-    sources, swapped, timescale = collect_sources(args.replace, args.bench)
+    sources, swapped, timescale, defines = collect_sources(args.replace, args.bench)
     for name, path in swapped.items():
         step(NAME, f"{name} replaced by {path}")
     step(NAME, f"{len(sources)} source files, {len(args.runs)} runs, bench {os.path.relpath(args.bench, ROOT)}")
 
-    # Set the bench's time unit ahead of every source, since none of them sets one
+    # Set the bench's time unit and the design bench's defines ahead of every source, since none of them sets them
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
-    unit_file = os.path.join(build, "timescale.sv")
+    unit_file = os.path.join(build, "prelude.sv")
     with open(unit_file, "w") as unit:
-        unit.write(f"`timescale {timescale}\n")
+        unit.write(unit_prelude(timescale, defines))
 
     # Simulate each run from the checkout, where the bench finds its vectors
     accessed = {}

@@ -86,11 +86,14 @@ committed = "views/*.sdc"
 built = "build/handoff/*.sdc"
 
 # Scan test-mode runs, in a bench of their own because their checkers are bound
-# into the macro models and wrappers
+# into the macro models and wrappers. Sign-off gives the bench defines of
+# design.json to the design bench alone, so the two benches that hold it repeat
+# its pipeline depths.
 [[extra_bench]]
 top = "plaice_lwe_bypass_tb"
 files = ["tb/fakeram_256x64.sv", "tb/ICGx1_ASAP7_75t_R.sv", "tb/plaice_lwe_tb.sv", "tb/plaice_lwe_bypass_tb.sv"]
 plusargs = ["+test=bypass", "+test=bist_test_mode"]
+defines = { LWE_FIRST_CANDIDATE_CYCLES = 22, LWE_ENGINE_CYCLES = 267 }
 timescale = "1ns/1ps"
 
 # Macro clock gate runs, in a bench of their own because the checker is bound
@@ -99,6 +102,7 @@ timescale = "1ns/1ps"
 top = "plaice_lwe_macro_clock_tb"
 files = ["tb/fakeram_256x64.sv", "tb/ICGx1_ASAP7_75t_R.sv", "tb/plaice_lwe_tb.sv", "tests/macro_clock_tb.sv"]
 plusargs = ["+test=reset_core", "+test=bist +sram_fault=gen_bank[5]", "+test=degenerate +next=rounding +capture=test_mode", "+test=bypass", "+test=bist_test_mode"]
+defines = { LWE_FIRST_CANDIDATE_CYCLES = 22, LWE_ENGINE_CYCLES = 267 }
 timescale = "1ns/1ps"
 
 # Macro accesses around core resets of the minimum length, in a bench of its own

@@ -45,7 +45,24 @@ module plaice_lwe_tb;
   localparam int AXI_TIMEOUT   = 6000;
   localparam int STALL_LIMIT   = 60000;
   localparam int RESYNC_WINDOW = 5 * 16;
-  localparam int ISOLATED_LATENCY = 292;
+
+  // Pipeline depths at two lanes, from the bench defines of design.json: cycles from the edge that takes a
+  // block's last sample beat to cand_valid, and from taking a candidate to cost_valid. An isolated block adds
+  // the edge that takes its candidate and two cycles of the result register.
+`ifdef LWE_FIRST_CANDIDATE_CYCLES
+  localparam int FIRST_CANDIDATE_CYCLES = `LWE_FIRST_CANDIDATE_CYCLES;
+`else
+  localparam int FIRST_CANDIDATE_CYCLES = 0;
+`endif
+`ifdef LWE_ENGINE_CYCLES
+  localparam int ENGINE_CYCLES = `LWE_ENGINE_CYCLES;
+`else
+  localparam int ENGINE_CYCLES = 0;
+`endif
+  localparam int ISOLATED_LATENCY = FIRST_CANDIDATE_CYCLES + 1 + ENGINE_CYCLES + 2;
+
+  // Solve budget from the last sample beat to a candidate at the filter
+  localparam int SOLVE_LIMIT = 24;
 
   // Candidate limit
   localparam int MAX_CANDIDATES = 9;
@@ -1499,9 +1516,15 @@ module plaice_lwe_tb;
     if (config_word[3:0] != 4'd2)
       note($sformatf("isolated latency not compared: a figure is stated only for 2 lanes, CONFIG gives %0d",
                      config_word[3:0]));
+    else if (FIRST_CANDIDATE_CYCLES <= 0 || ENGINE_CYCLES <= 0)
+      fail("isolated latency not compared: no LWE_FIRST_CANDIDATE_CYCLES or LWE_ENGINE_CYCLES in design.json");
+    else if (FIRST_CANDIDATE_CYCLES + 1 > SOLVE_LIMIT)
+      fail($sformatf("LWE_FIRST_CANDIDATE_CYCLES of %0d puts the first candidate at the filter %0d cycles after the last sample beat, over the %0d-cycle solve budget",
+                     FIRST_CANDIDATE_CYCLES, FIRST_CANDIDATE_CYCLES + 1, SOLVE_LIMIT));
     else if (latency != ISOLATED_LATENCY)
-      fail($sformatf("isolated blocks take %0d cycles from the last sample beat to the result, expected %0d", latency,
-                     ISOLATED_LATENCY));
+      fail($sformatf("isolated blocks take %0d cycles from the last sample beat to the result, expected %0d%s",
+                     latency, ISOLATED_LATENCY,
+                     $sformatf(" (%0d + 1 + %0d + 2)", FIRST_CANDIDATE_CYCLES, ENGINE_CYCLES)));
   endtask
 
   // Replay the first superblock one block at a time into an idle engine, ending each block on a different
