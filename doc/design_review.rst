@@ -662,9 +662,15 @@ of the runs ``+test=worst +limit=values``, ``+test=reset_axi +limit=reset``, ``+
      - Reference bank 3 enabled on every cycle (seed 2, mutant 99, or 100 on release 2.0) and the repeated-read
        skip lost in coefficient copy 1 (seed 3, mutant 95) change only macro power, so no result showed them.
      - low
-     - None in the design. A bench checks the macro pins against the plan's rules: no access in a core reset,
-       and no read that repeats the last functional read in a reference bank or coefficient copy.
-     - extra bench ``plaice_lwe_macro_access_tb`` (``+test=reset_warp +case=workload``)
+     - None in the design. The macro models check their pins in every run of the design bench, as the plan's section
+       "Monitors" states: no clock edge without an access, no access on edges 8 to R+7 of a core reset (edge 8 may
+       carry the last March C- operation of a run that the reset stops), and no read that repeats the held read of a
+       reference bank or coefficient copy. Applied by hand to a copy of the RTL, mutant 100 failed all twelve runs,
+       where bank 3 is accessed on edge R+1 of the first reset, and mutant 95 failed the ten runs that estimate, at
+       the first repeated read of copy 1. The mutated copies are not part of the project. With the check, the draws
+       of ``--seed 2`` and ``--seed 3`` catch both on the design bench alone, 19 and 16 of 20 in control logic.
+     - design bench, every run (``macro_access:`` line), and the extra bench ``plaice_lwe_macro_access_tb``
+       (``+test=reset_warp +case=workload``)
    * - DR-49
      - Lost resets of ``stage_valid`` in the cost unit (seed 2, mutant 97, or 98 on release 2.0), ``access_lane``
        in the reference tile (seed 3, mutant 15) and ``horizontal_count`` in lane 1 (seed 3, mutant 91) survive.

@@ -2961,6 +2961,16 @@ the run goes on to check results. Edge N counts from the last edge of the domain
        hold at least one read and one write request at each wrapper. All 16 macro checkers must be present, and
        either all 16 wrapper checkers or none.
 
+The macro models (``tb/fakeram_256x64.sv``) also check their own pins in every run, from edge R+1 of the first core
+reset on. Outside test mode a macro clock edge must come with ``ce_in`` high, and in test mode every core edge must
+reach every macro with ``ce_in`` low. No macro may be accessed on core edges 8 to R+7 of a core reset, except on
+edge 8 of a reset that stops a BIST run, because the collar registers the run's last March C- operation once more.
+Edge 7 still carries the last request registered before the units enter reset (DR-44). A reference bank or
+coefficient copy must not be read at the address of its previous access when that access was a read, unless a core
+reset (edges 7 to R+6), a test-mode edge or the last March C- access of a run, two edges before ``bist_done`` rises,
+came between. Each run prints its counts on a ``macro_access:`` line and fails on the first fault of each macro, or
+when it checked no access.
+
 Results
 ~~~~~~~
 

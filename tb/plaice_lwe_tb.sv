@@ -3086,6 +3086,21 @@ module plaice_lwe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Macro access rules
+
+  // Describe each coming core edge to the macro models, between edges
+  always @(negedge clk_core)
+    fakeram_256x64_access::plan_edge(cycle + 1, checks_on, rst_core_n, test_mode, bist_window, bist_done);
+
+  // Fail on the macro faults of the run, and on a run that judged no access
+  task automatic check_macro_accesses();
+    string faults [$];
+    fakeram_256x64_access::close_run(faults);
+    foreach (faults[i])
+      fail(faults[i]);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -3119,6 +3134,7 @@ module plaice_lwe_tb;
     repeat (10)
       @(posedge clk_core);
     report_macro_reads();
+    check_macro_accesses();
     if (errors == 0)
       $display("BENCH PASS");
     else
