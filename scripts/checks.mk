@@ -106,7 +106,8 @@ spare_uses:
 PROOFS_ONLY ?=
 .PHONY: mutant_proofs
 mutant_proofs:
-	$(CHECK_PYTHON) scripts/mutant_proof.py --build $(CHECKS_BUILD)/mutant_proofs $(if $(PROOFS_ONLY),--only $(PROOFS_ONLY))
+	$(CHECK_PYTHON) scripts/mutant_proof.py --build $(CHECKS_BUILD)/mutant_proofs --threads $(CHECKS_THREADS) \
+	  $(if $(PROOFS_ONLY),--only $(PROOFS_ONLY))
 
 # One run of a bench on the RTL, named by its top and plusargs
 BENCH_TOP ?= plaice_lwe_bypass_tb
