@@ -18,7 +18,7 @@ CHECK_PARASITICS ?= $(CHECK_SIGNOFF_DIR)/parasitics
 # Flops that stay out of the chains
 CHECK_UNCHAINED ?= u_bist_sync.*
 
-CHECKS := scan_shift scan_capture reset_xcheck macro_clock read_repeat macro_margin port_paths slvt_share chain_lengths utilization candidate_rate spare_cells metal_revision
+CHECKS := scan_shift scan_capture reset_xcheck macro_clock read_repeat macro_margin port_paths slvt_share chain_lengths utilization candidate_rate spare_cells metal_revision mutant_proofs
 
 # Layout of the wrapper copy whose read data stays on the macro in test mode
 CAPTURE_BAD_BUILD ?= build/capture_bad
@@ -104,8 +104,8 @@ spare_uses:
 
 # Prove the surviving mutants under tests/proofs equivalent, and see the wrong ones fail
 PROOFS_ONLY ?=
-.PHONY: mutant_proofs
-mutant_proofs:
+.PHONY: mutant_proofs check-mutant_proofs
+mutant_proofs check-mutant_proofs:
 	$(CHECK_PYTHON) scripts/mutant_proof.py --build $(CHECKS_BUILD)/mutant_proofs --threads $(CHECKS_THREADS) \
 	  $(if $(PROOFS_ONLY),--only $(PROOFS_ONLY))
 
