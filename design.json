@@ -59,15 +59,15 @@
       "+test=workload",
       "+test=worst +limit=values",
       "+test=bist +sram_fault=gen_bank[5]",
-      "+test=bist +sram_fault=u_macro",
+      "+test=bist +sram_fault=u_macro +reset=min +verilator+rand+reset+2 +verilator+seed+8",
       "+test=bist_pin +reads=late",
-      "+test=reset_core",
+      "+test=reset_core +reset=min +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_axi +limit=reset",
-      "+test=reset_both +verilator+rand+reset+2",
-      "+test=collide +limit=write",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=collide +limit=write +reset=min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=edges +next=corner",
       "+test=degenerate +next=rounding +capture=test_mode",
-      "+test=shear +next=taps"
+      "+test=shear +next=taps +reset=min +verilator+rand+reset+2 +verilator+seed+9"
     ],
     "defines": {
       "LWE_FIRST_CANDIDATE_CYCLES": 22,

@@ -1444,7 +1444,14 @@ module plaice_lwe_tb;
   endtask
 
   // Bring the block out of its first reset from whatever state the simulator gave it
+  // +reset=min shortens the first reset to the specified minimum (8 core and 4 AXI cycles) for the random-start
+  // runs, so that it clears whatever state the start left.
   task automatic begin_run(int core_cycles, int axi_cycles, bit flush = 1'b1);
+    if ($test$plusargs("reset=min")) begin
+      core_cycles = 8;
+      axi_cycles = 4;
+    end
+    note($sformatf("first reset: %0d core cycles, %0d AXI cycles", core_cycles, axi_cycles));
     repeat (3)
       @(posedge clk_core);
     pulse_both_resets(core_cycles, axi_cycles, 0);
