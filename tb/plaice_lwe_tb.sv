@@ -1443,11 +1443,13 @@ module plaice_lwe_tb;
       fail($sformatf("bist_done/bist_fail %b/%b after reset", bist_done, bist_fail));
   endtask
 
-  // Bring the block out of its first reset from whatever state the simulator gave it
-  // +reset=min shortens the first reset to the specified minimum (8 core and 4 AXI cycles) for the random-start
-  // runs, so that it clears whatever state the start left.
+  // Bring the block out of its first reset from whatever state the simulator gave it. With +reset=min both
+  // resets take their minimum lengths, for the runs that start from a random state.
   task automatic begin_run(int core_cycles, int axi_cycles, bit flush = 1'b1);
-    if ($test$plusargs("reset=min")) begin
+    string reset_length;
+    if ($value$plusargs("reset=%s", reset_length)) begin
+      if (reset_length != "min")
+        fail({"unknown opening reset '", reset_length, "'"});
       core_cycles = 8;
       axi_cycles = 4;
     end
@@ -2473,19 +2475,25 @@ module plaice_lwe_tb;
     note($sformatf("RESULTS %0d after the AXI reset", data[15:0]));
   endtask
 
-  // Assert the chosen resets at minimum length, offset core cycles after the next write starts
-  task automatic reset_during_write(int offset, bit core, bit axi);
-    int mark;
-    mark = write_starts;
+  // Assert the chosen resets at minimum length, offset core cycles after the first write to start once
+  // write_starts has moved on from mark. The caller takes mark before it forks the write, so the reset falls on
+  // the same edge whichever branch runs first.
+  task automatic reset_during_write(int mark, int offset, bit core, bit axi);
+    int asserted;
     wait (write_starts != mark);
-    repeat (offset)
+
+    // Count edges by cycle number, because the write and the AXI reset's own drives can return later in the
+    // cycle in one simulator than in another
+    while (cycle < write_start_cycle + offset)
       @(posedge clk_core);
     #(period_ns / 4.0);
+    asserted = cycle;
     if (core)
       assert_core_reset();
     if (axi)
       assert_axi_reset();
-    repeat (8)
+
+    while (cycle < asserted + 8)
       @(posedge clk_core);
     #(period_ns / 4.0);
     if (core)
@@ -2498,6 +2506,7 @@ module plaice_lwe_tb;
   // core cycle of a COEF_HI write. No access may be lost or answered wrongly, and a superblock is estimated last.
   task automatic test_reset_both();
     int access_cycles;
+    int mark;
     logic [1:0] resp;
     bit completed;
     logic [31:0] data;
@@ -2539,6 +2548,7 @@ module plaice_lwe_tb;
     for (int offset = 0; offset <= access_cycles + 1; offset++) begin
       write_reg(ADDR_COEF_INDEX, 32'(offset));
       write_reg(ADDR_COEF_LO, coef_mem[offset][31:0]);
+      mark = write_starts;
       fork
         begin
           axi_write(ADDR_COEF_HI, coef_mem[offset][63:32], 4'hF, resp, completed);
@@ -2546,7 +2556,7 @@ module plaice_lwe_tb;
             fail($sformatf("COEF_HI write with a core reset %0d cycles in: completed %b, response %b", offset,
                            completed, resp));
         end
-        reset_during_write(offset, 1'b1, 1'b0);
+        reset_during_write(mark, offset, 1'b1, 1'b0);
       join
       write_reg(ADDR_COEF_INDEX, 32'(offset + 50));
       expect_reg(ADDR_COEF_INDEX, 32'(offset + 50), 32'hFF);
@@ -2561,13 +2571,14 @@ module plaice_lwe_tb;
       for (int offset = 0; offset <= access_cycles + 1; offset++) begin
         write_reg(ADDR_COEF_INDEX, 32'(offset + 60));
         write_reg(ADDR_COEF_LO, coef_mem[offset + 60][31:0]);
+        mark = write_starts;
         fork
           begin
             axi_write(ADDR_COEF_HI, coef_mem[offset + 60][63:32], 4'hF, resp, completed);
             if (completed && resp !== OKAY)
               fail($sformatf("COEF_HI write with an AXI reset %0d cycles in: response %b", offset, resp));
           end
-          reset_during_write(offset, both == 1, 1'b1);
+          reset_during_write(mark, offset, both == 1, 1'b1);
         join
         expect_reg(ADDR_THRESH, 32'd16, 32'hFF);
         write_reg(ADDR_THRESH, 32'(thresh_value));
