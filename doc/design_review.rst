@@ -679,8 +679,8 @@ of the runs ``+test=worst +limit=values``, ``+test=reset_axi +limit=reset``, ``+
        edges, and ``horizontal_count`` is read only behind valid bits and reloads at each job start. The
        specification holds ``rst_core_n`` low for at least 8 cycles. With a reset of 3 cycles or less, mutant 97
        leaves ``STATUS.busy`` set.
-     - extra bench ``plaice_lwe_macro_access_tb`` (six 8-cycle resets while the units are busy, no failure),
-       argument
+     - proofs ``seed2_98`` and ``seed3_15`` (section "Answers of release 2.1"); ``horizontal_count`` (seed 3,
+       mutant 91) has no proof and stays an argument
    * - DR-50
      - The cost unit's two-entry tag queue: ``count == 2`` stuck at 1 (default draw, mutant 105, or 106 on release
        2.0), ``job_start`` inverted for lane 1's ``second`` (seed 3, mutant 93) and the pop lost for lane 1's
@@ -697,7 +697,8 @@ of the runs ``+test=worst +limit=values``, ``+test=reset_axi +limit=reset``, ``+
        part of the project. On release 2.0 a probe of both queues at two lanes, in all twelve design bench runs,
        saw every two-job hold last exactly 9 cycles with no job start and no change of ``job_tag`` in it, and
        the lane's next job start at least 141 cycles after the pop.
-     - argument, probes and mutant runs at one, two and four lanes
+     - proofs ``default_106`` and ``seed3_98`` at two lanes (section "Answers of release 2.1"); mutant 93 has no
+       proof and stays an argument, with the probes and mutant runs at one, two and four lanes
    * - DR-51
      - ``rows_done`` kept over a tile release (seed 2, mutant 2), a bit below the coefficient address of the
        vertical phase stuck (seed 2, mutant 22), the source read word loaded on every cycle (seed 2, mutant 25),
@@ -713,5 +714,107 @@ of the runs ``+test=worst +limit=values``, ``+test=reset_axi +limit=reset``, ``+
        clocked only by a request registered before it, which sets ``held_addr`` and ``held_valid`` to match, so
        the macro's output still holds the word at ``held_addr`` and a skipped read would return it. At 13 both
        compares give 13. The collar's ``compare_pending`` is high in the cycle after the last March C- access, so
-       the idle clocking loads only zeros.
-     - argument
+       the idle clocking loads only zeros, unless a core reset shorter than the specified 8 cycles follows a
+       BIST start (found by the proof of release 2.1).
+     - proofs ``seed2_2``, ``seed2_22``, ``seed2_25``, ``seed2_26``, ``seed3_29`` and ``seed3_99`` (section "Answers
+       of release 2.1"); ``held_valid`` of reference bank 1 (seed 2, mutant 27) has no proof and stays an argument
+
+Answers of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 answers the survivors with tests and proofs instead of arguments. The three draws were run again on
+release 2.0's RTL with the benches of commit ac046a6, which include ``+test=bist_pin +reads=late``, and gave the
+survivors of the table below: mutant 106 in the default draw, 2, 22, 25, 26, 27 and 98 with seed 2, and 15, 29,
+91, 93, 98 and 99 with seed 3. Reference bank 3 enabled on every cycle (seed 2, mutant 100) and the lost skip in
+coefficient copy 1 (seed 3, mutant 95) were caught only by the extra bench ``plaice_lwe_macro_access_tb``, which a
+release does not run. The design bench's macro access check (DR-48) now catches both.
+
+The other survivors change no result that a bench can see, so they are answered by proofs. ``make mutant_proofs``
+applies each mutant of ``tests/proofs`` to a copy of the RTL and proves that the unit that contains it gives the
+same outputs as the design on every cycle after the first reset. Both copies start from one arbitrary state, every
+reset lasts at least 8 core cycles, and every macro is cut out, so that its pins are compared at each access and
+both copies read the same arbitrary data. The method ``induct`` matches the copies' signals by name and proves them
+equal by induction. The method ``pdr`` searches the states from reset with ``abc pdr`` and shares the registers that
+the mutant can't reach, and the method ``merge`` shares every register that the proof does not name and proves that
+each shared register takes the same next value in both copies. A proof that times out or ends undecided fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 34 30
+
+   * - mutant
+     - unit and method
+     - constraints and conditions
+     - answer
+   * - default, 106
+     - ``lwe_cost``, pdr
+     - each lane's job rules and row timing, ``scan_en`` low
+     - proof ``default_106``, with ``loop_job_rules`` and ``lane_row_timing``
+   * - seed 2, 2
+     - ``lwe_ref_tile``, pdr
+     - ``rows_done`` compared only while ``tile_present`` is set
+     - proof ``seed2_2``; that the loop controller reads ``rows_done`` only in ``rows_ready``, together with
+       ``tile_present``, is read from the code and not proved
+   * - seed 2, 22
+     - one lane with its coefficient copies, merge
+     - ``test_mode`` low, ``gamma`` and ``delta`` of each job multiples of 4
+     - proof ``seed2_22``, with ``shear_kept.sby`` on the loop controller, whose candidates' shears have six low
+       zero bits by construction in the sample selector
+   * - seed 2, 25
+     - source buffer and cost unit, merge
+     - none
+     - proof ``seed2_25``
+   * - seed 2, 26
+     - ``lwe_sample_select``, merge
+     - none
+     - proof ``seed2_26``
+   * - seed 2, 27
+     - ``lwe_ref_tile``, pdr
+     - none found
+     - listed: the proof at the tile's ports is refuted in 18 s, because the mutant skips a macro read that a
+       tile can receive before its first write. A proof needs a macro model that holds its read word and a rule
+       that the loop controller reads no tile before its first write. The mutant in every reference bank and coefficient copy passed the five random-start runs of the design bench and ``+test=workload`` and ``+test=worst`` from random starts (seeds 11 and 12), in sign-off's simulator.
+   * - seed 2, 98
+     - ``lwe_cost``, pdr
+     - ``sum_busy`` compared only outside core reset
+     - proof ``seed2_98``; that ``sum_busy`` in a core reset reaches only units in reset, ``STATUS`` and the
+       coefficient lock, none of which the AXI side serves in a core reset, is read from the code and not proved
+   * - seed 3, 15
+     - ``lwe_ref_tile``, pdr
+     - ``span_request`` low in the cycle after a reset cycle
+     - proof ``seed3_15``, with ``loop_job_rules``
+   * - seed 3, 29
+     - ``lwe_ref_tile``, induct
+     - none
+     - proof ``seed3_29``
+   * - seed 3, 91
+     - one lane with its coefficient copies, merge
+     - none found
+     - listed: ``abc pdr`` reached frame 78 and timed out at 300 s. The reset moves ``span_operand`` by the stale
+       ``stage2_count``, so the lane matches only if each row's span comes before it is used, and that timing is
+       not stated as a constraint yet. The mutant in both lanes passed the same seven random-start runs.
+   * - seed 3, 93
+     - ``lwe_cost``, pdr
+     - each lane's job rules, row timing and tag rule
+     - listed: five runs with three models of the lanes, the longest about 20 minutes, timed out with no
+       counterexample
+   * - seed 3, 98
+     - ``lwe_cost``, pdr
+     - as for default 106
+     - proof ``seed3_98``, with ``loop_job_rules`` and ``lane_row_timing``
+   * - seed 3, 99
+     - BIST engine with one collar without the read hold, merge
+     - every core reset at least 8 cycles
+     - proof ``seed3_99``. Without the constraint the prover finds a one-cycle core reset right after a BIST start
+       that leaves the mutant's ``sel_q`` high. The reset synchronizer asserts ``core_rst`` with ``rst_core_n``
+       and releases it two edges after, so a reset of the specified length gives at least 8 cycles of
+       ``core_rst``, which is read from the code and not proved.
+
+The job rules are those of ``tests/proofs/lane_jobs.sv``. A lane's jobs start at least 120 cycles apart and never in
+the cycle after a reset cycle, and a job's tag is set at least three cycles before its start and holds for 117
+cycles after it. ``loop_job_rules`` proves them on ``lwe_loop_ctrl`` with ``scan_en`` low, and ``lane_row_timing``
+proves that a lane with such starts gives row ``r`` of a job exactly 72 + 8r cycles after its start. The proofs
+``window_clamp_wrong``, ``tag_first_wrong``, ``lane_row_late_wrong`` and ``source_word_early`` hold deliberately
+wrong mutants or timings and must not be proved, which shows that the methods, the constraints and the property
+proofs can fail. Every proof is taken at two lanes, with the macros of one kind, and where a wrapper holds one
+coefficient copy or one collar, the other copies are the same code, which is an argument and not a proof.
