@@ -841,6 +841,8 @@ def main():
             raise CheckError(f"no proof named {sorted(wanted - {os.path.basename(p) for p in paths})}")
     if not paths:
         raise CheckError(f"no proofs under {shown_path(PROOF_DIR)}")
+    # Start the proofs with the longest budgets first, so that they don't wait behind short ones
+    paths.sort(key=lambda path: -load_proof(path).get("timeout_s", 600))
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
 
