@@ -404,9 +404,13 @@ plan before the RTL and the RTL diff afterwards.
        the run stops on the watchdog at core cycle 60,278 with the design unchanged. Sign-off's simulator runs the
        other branch first and passes.
      - low
-     - None in the design. The bench file is locked as in release 1.0, so the race stays. The run counts only in
-       sign-off's simulator, and the project's own simulations do not use it.
-     - sign-off ``bench`` (``+test=reset_both``)
+     - None in the design. In release 2.1 the sweep takes its write mark before it forks the write, and the reset
+       branch counts core edges from the cycle in which that write started, so the reset falls on the same edge
+       whichever branch runs first. ``+test=reset_both`` now ends in ``BENCH PASS`` at core cycle 12,982 in the
+       project's simulator (``make bench_run``, which passes the random-start plusargs on but does not start from a
+       random state), and passes in
+       sign-off's bench run of run r12.
+     - sign-off ``bench`` (``+test=reset_both +verilator+rand+reset+2 +verilator+seed+5``), ``make bench_run``
 
 Spare cell and metal revision review
 ------------------------------------

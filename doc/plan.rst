@@ -2769,6 +2769,11 @@ the workload scenario, so the run's own checks stand as they were. The model wri
 every limit from 1 to 9 (``tests/cases/workload.limits.res.hex``). In every run, an assertion holds every result to
 1 to 9 candidates.
 
+Five runs start from a random state, each with its own seed of the simulator (5 to 9). They take the first
+reset at its minimum length in both domains (``+reset=min``, 8 core and 4 AXI cycles), and the other runs take
+16 and 8. The RTL assertion on the candidate number waits for the first core reset, so the random start itself
+can't fire it.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -2796,7 +2801,7 @@ every limit from 1 to 9 (``tests/cases/workload.limits.res.hex``). In every run,
        ``STATUS`` shows no coefficients, tile or source, and the north readies stay low during the run. No
        sample is then taken before new coefficients, and nothing is estimated without a new source block.
        Prints ``bist_cycles``.
-   * - ``+test=bist +sram_fault=u_macro``
+   * - ``+test=bist +sram_fault=u_macro +reset=min +verilator+rand+reset+2 +verilator+seed+8``
      - The same with every macro faulty, so ``BIST_FAIL`` has one bit for each macro of ``CONFIG``.
    * - ``+test=bist_pin``
      - With no fault: a start during traffic is refused and flagged and the results stay correct. Starts inside
@@ -2808,7 +2813,7 @@ every limit from 1 to 9 (``tests/cases/workload.limits.res.hex``). In every run,
        superblock is replayed and checked after new coefficients and a new tile. Before the tile is sent, with
        the replayed source held, a short source packet and a header-only one must leave the second buffer free,
        so that a full source packet of the next superblock is taken at once.
-   * - ``+test=reset_core``
+   * - ``+test=reset_core +reset=min +verilator+rand+reset+2 +verilator+seed+6``
      - Core resets alone: during the coefficient load with the tile and source stopped inside packets, with all
        three streams inside packets and both AXI channels busy, and twice while a candidate is in the warp.
        ``THRESH`` survives, ``STATUS`` and ``RESULTS`` are cleared, and the streams realign so that at least one
@@ -2820,11 +2825,11 @@ every limit from 1 to 9 (``tests/cases/workload.limits.res.hex``). In every run,
        through a refused partial write and a core reset, and sees an AXI reset alone set ``THRESH`` to ``0x910``
        again. It runs the whole workload at 9 and at 0, which must take the same candidates and cycles, and prints
        ``reset_limit_candidate_cycles``, held to 80 + 480 / ``LANES``.
-   * - ``+test=reset_both +verilator+rand+reset+2``
+   * - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+5``
      - From a random start state, both resets at their minimum length (8 core cycles, 4 AXI cycles), each alone,
        and both overlapping in either order. A core reset, an AXI reset and both are each swept over every core
        cycle of one ``COEF_HI`` write. A superblock is then estimated and checked.
-   * - ``+test=collide +limit=write``
+   * - ``+test=collide +limit=write +reset=min +verilator+rand+reset+2 +verilator+seed+7``
      - Unmapped accesses and partial strobes get SLVERR, writes to read-only registers are ignored, write-only
        registers read 0, and ``COEF_INDEX`` above 192 and ``COEF_HI`` past phase 192 are refused. A write and a
        read offered together, and a second write offered before the first response, are ordered as specified.
@@ -2852,7 +2857,7 @@ every limit from 1 to 9 (``tests/cases/workload.limits.res.hex``). In every run,
        point, so that an error of one in the rounded product changes every cost. Then the ``test_mode``
        superblock in test mode, where every macro read returns a bypass word, with the same gaps and changing
        data on idle streams. All 16 results must match.
-   * - ``+test=shear +next=taps``
+   * - ``+test=shear +next=taps +reset=min +verilator+rand+reset+2 +verilator+seed+9``
      - Sheared models, and first candidates within 7 of both shear limits on either side, followed by a
        superblock filtered with a random coefficient set of its own.
 

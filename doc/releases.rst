@@ -130,7 +130,22 @@ the rest.
 Release 2.1
 -----------
 
-Release 2.1 is in preparation and has no commit or figures yet.
+Release 2.1 keeps the layout of release 2.0 and changes its benches, so that they can be locked for
+a later job that raises the core clock. The synthesized netlist and the final DEF are those of run r11, so every
+figure of the targets table stands as run r11 gave it, and run r12 measured them again. What changes for you:
+
+- The RTL assertion on the candidate number waits for the first core reset. No cell changes.
+- Five design bench runs start from a random state, with the first reset at its minimum length in both domains.
+- The main bench checks every macro's pins in every run: no clock edge without an access, no access in a core
+  reset, and no repeated read that the held word should serve.
+- ``+test=reset_both`` has no scheduling race and passes in the project's simulator as well.
+- The candidate loop's depths are bench defines in ``design.json``. A design one stage deeper in the solver or on
+  the reference read path declares them there and keeps today's checks, as strict as before.
+- ``make mutant_proofs`` proves ten of the thirteen surviving mutants of sign-off's three draws equivalent from
+  reset, and CI runs it.
+
+Release 2.1 leaves open the three survivors with neither test nor proof, the links of the proofs that are read from
+the code, and the ``corner`` vectors, which are timed for today's loop. The README lists them.
 
 Release 2.0
 -----------
