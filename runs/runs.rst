@@ -173,7 +173,20 @@ not judged and shows as a dash. Figures that rest on the typical-only macro view
      - 54,544 synthesized, 68,015 placed
      - 10,309 in cells, 58.2% with the macros
      - ``r11_base_revision.rst``
+   * - r12
+     - 0005595
+     - release 2.1: benches ready to lock, candidate assertion after the first reset, mutant proofs; same synthesized
+       netlist and final DEF as r11, whole sign-off from a clean clone: ``SIGNOFF PASS``, 13 of 14 project checks
+       (one proof timed out)
+     - +31.5 (sign-off)
+     - 0
+     - +14.2 at FF
+     - 0
+     - 0
+     - 54,544 synthesized, 68,015 placed
+     - 10,309 in cells, 58.2% with the macros
+     - ``r12_benches.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded run of each
-configuration (r11 for ``plaice_lwe``, r10 for ``plaice_lwe_eco``, whose configuration lives at release 1.3's commit), which every later sign-off run is held to within
+configuration (r12 for ``plaice_lwe``, the same as r11's, r10 for ``plaice_lwe_eco``, whose configuration lives at release 1.3's commit), which every later sign-off run is held to within
 2%.
