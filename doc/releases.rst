@@ -64,6 +64,14 @@ the RTL. For release 1.3 the revision was proved equal to the patched RTL, and t
      - 13
      - run r11's (sha256 77bd356e...)
      - ``runs/r11_release.txt``
+   * - 2.1
+     - e44dad8
+     - 40
+     - 31
+     - 22
+     - 14
+     - run r11's (and r12's)
+     - ``runs/r12_release.txt``
 
 Figures by release
 ------------------
@@ -130,7 +138,7 @@ the rest.
 Release 2.1
 -----------
 
-Release 2.1 keeps the layout of release 2.0 and changes its benches, so that they can be locked for
+Release 2.1 (commit e44dad8) keeps the layout of release 2.0 and changes its benches, so that they can be locked for
 a later job that raises the core clock. The synthesized netlist and the final DEF are those of run r11, so every
 figure of the targets table stands as run r11 gave it, and run r12 measured them again. What changes for you:
 

@@ -237,6 +237,16 @@ The five random-start runs, the macro access check and the new ``reset_both`` pa
 16 items) and in gate simulation on the synthesized and final netlists (24 of 24). The planted faults still fail
 (``faults`` 4 of 4). The layout pictures of run r11 stand for this run.
 
+Release run
+-----------
+
+The release run is ``make signoff SIGNOFF_FLAGS="-j 8 --release"`` on a clean clone of commit e44dad8 (40
+minutes, ``r12_release.txt``). It ended in ``SIGNOFF PASS`` with 31 checks passed, ``record`` 22 of 22 and
+``faults`` 4 of 4. Equivalence passed, all 14 project checks passed with every proof decided, and the final DEF is
+run r11's (77bd356e). A first release run of the same commit at ``-j 6`` stopped at ``faults`` with an ERROR,
+because the machine's disk filled while sign-off copied the project for its planted faults. Its other 30 checks
+had passed. The second run started from a fresh clone after old build folders were removed.
+
 What failed or went unchecked
 -----------------------------
 
