@@ -64,7 +64,7 @@ module lwe_axi_regs #(
   localparam int NMACROS = 12 + 2 * LANES;
 
   // ID: block code and release in bits 31:8, metal revision in bits 7:0
-  localparam logic [23:0] ID_RELEASE = 24'h4C57_02;
+  localparam logic [23:0] ID_RELEASE = 24'h4C57_03;
   localparam logic [7:0]  METAL_REVISION = 8'h00;
   localparam logic [7:0]  LAST_PHASE = 8'd192;
 
@@ -173,7 +173,11 @@ module lwe_axi_regs #(
             axi_state <= AXI_TAKE_READ;
         end
 
-        AXI_TAKE_WRITE: begin
+        // The readies were raised on the edge before; an access is taken only where its valids are still
+        // high on this edge, since a master in reset drops them and the bus then carries nothing
+        AXI_TAKE_WRITE: if (!write_waiting) begin
+          axi_state <= AXI_IDLE;
+        end else begin
           request_addr <= s_axi_awaddr[11:2];
           request_wdata <= s_axi_wdata;
           request_write <= 1'b1;
@@ -191,7 +195,9 @@ module lwe_axi_regs #(
           end
         end
 
-        AXI_TAKE_READ: begin
+        AXI_TAKE_READ: if (!s_axi_arvalid) begin
+          axi_state <= AXI_IDLE;
+        end else begin
           request_addr <= s_axi_araddr[11:2];
           request_write <= 1'b0;
           if (read_from_thresh) begin
@@ -239,8 +245,8 @@ module lwe_axi_regs #(
       s_axi_rvalid <= 1'b0;
     end else begin
       case (axi_state)
-        AXI_TAKE_WRITE: s_axi_bvalid <= write_to_thresh;
-        AXI_TAKE_READ: s_axi_rvalid <= read_from_thresh;
+        AXI_TAKE_WRITE: s_axi_bvalid <= write_waiting & write_to_thresh;
+        AXI_TAKE_READ: s_axi_rvalid <= s_axi_arvalid & read_from_thresh;
         AXI_WAIT_CORE: begin
           s_axi_bvalid <= answered & request_write;
           s_axi_rvalid <= answered & ~request_write;
@@ -278,7 +284,7 @@ module lwe_axi_regs #(
     coef_refusal = 1'b0;
     case (request_addr)
       ADDR_ID, ADDR_CONFIG, ADDR_CTRL, ADDR_STATUS, ADDR_BIST_FAIL, ADDR_BIST_CYCLES, ADDR_RESULTS: ;
-      ADDR_COEF_INDEX: coef_refusal = coef_blocked | (request_wdata > 32'(LAST_PHASE));
+      ADDR_COEF_INDEX: coef_refusal = coef_blocked | (request_wdata[7:0] > LAST_PHASE);
       ADDR_COEF_LO: coef_refusal = coef_blocked;
       ADDR_COEF_HI: coef_refusal = coef_blocked | (coef_index > LAST_PHASE);
       default: write_error = 1'b1;
