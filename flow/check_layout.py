@@ -12,8 +12,8 @@ PORT_SIDES = [
     ("ref_", "north"),
     ("src_", "north"),
     ("res_", "south"),
-    ("clk_core", "south"),
-    ("rst_core_n", "south"),
+    ("clk_core", "east"),
+    ("rst_core_n", "east"),
     ("s_axi_", "east"),
     ("clk_axi", "east"),
     ("rst_axi_n", "east"),
@@ -30,7 +30,7 @@ MACRO_COUNT = 16
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.05
 CHANNEL_TOLERANCE = 0.5
-CENTER_TOLERANCE = 0.05
+CLOCK_PAIR_SPAN = 1.0
 CHAIN_SPREAD = 0.05
 BUFFER_DEPTH = 64
 ROW_HEIGHT = 0.27
@@ -332,7 +332,6 @@ def check_keepouts(checker, design, masters, keepouts):
 
 def check_pins(checker, design):
     die = design["die"]
-    width = die[2] - die[0]
     misplaced = []
     unplaced = []
     counted = 0
@@ -357,13 +356,14 @@ def check_pins(checker, design):
                    "; ".join(misplaced[:5] + [f"{len(unplaced)} pins unplaced"] * bool(unplaced))
                    if misplaced or unplaced else f"{counted} signal pins on their planned edges")
 
-    center = (die[0] + die[2]) / 2
-    for port in ("clk_core", "rst_core_n"):
-        shape = design["pins"].get(port, [{"x": None}])[0]
-        ok = shape["x"] is not None and abs(shape["x"] - center) <= CENTER_TOLERANCE * width
-        checker.report(f"{port} at center", ok,
-                       f"x {shape['x']} um against the center {center:.2f} um" if shape["x"] is not None
-                       else f"{port} is missing")
+    # Each core pin stands beside its AXI twin, so that the chip reaches both clocks and both resets together
+    for port, twin in (("clk_core", "clk_axi"), ("rst_core_n", "rst_axi_n")):
+        shape = design["pins"].get(port, [{"y": None}])[0]
+        other = design["pins"].get(twin, [{"y": None}])[0]
+        ok = shape["y"] is not None and other["y"] is not None and abs(shape["y"] - other["y"]) <= CLOCK_PAIR_SPAN
+        checker.report(f"{port} beside {twin}", ok,
+                       f"y {shape['y']} um against {other['y']} um, {CLOCK_PAIR_SPAN} um allowed"
+                       if shape["y"] is not None and other["y"] is not None else f"{port} or {twin} is missing")
 
 
 def check_layers(checker, design, settings):

@@ -156,7 +156,6 @@ def main():
     # Give each port group its edge and span
     source = group_spans[0]
     reference = group_spans[2]
-    center = round(die_width / 2, 3)
     pin_regions = [
         ("top", "smp_*", 0.0, row_x0),
         ("top", "src_*", source["x0"], source["x1"]),
@@ -165,9 +164,11 @@ def main():
         ("right", "s_axi_*", 0.0, die_height),
         ("right", "clk_axi rst_axi_n test_mode scan_en scan_in* scan_out* bist_*", 0.0, die_height),
     ]
+    # The core clock and reset enter on the east edge beside the AXI clock and reset, two tracks from each, on
+    # the same layers and in the same pin shapes, so that the chip reaches all four from outside the outline
     fixed_pins = [
-        ("clk_core", center - 1.0, 0.0),
-        ("rst_core_n", center + 1.0, 0.0),
+        ("clk_core", "M4", round(die_width - 0.084, 3), 40.128, die_width, 40.152),
+        ("rst_core_n", "M6", round(die_width - 0.069, 3), 34.816, die_width, 34.848),
     ]
 
     out = Path(args.out)
@@ -187,7 +188,7 @@ def main():
         "macros": placed,
         "groups": group_spans,
         "pins": [{"side": s, "ports": p, "from": round(a, 3), "to": round(b, 3)} for s, p, a, b in pin_regions],
-        "fixed_pins": [{"port": p, "x": round(px, 3), "y": py} for p, px, py in fixed_pins],
+        "fixed_pins": [{"port": p, "layer": layer, "box": [x0, y0, x1, y1]} for p, layer, x0, y0, x1, y1 in fixed_pins],
     }
     (out / "floorplan.json").write_text(json.dumps(plan, indent=2) + "\n")
 
@@ -208,8 +209,8 @@ def main():
             tcl.write(f"  {{{side} {{{ports}}} {round(low, 3)} {round(high, 3)}}}\n")
         tcl.write("}\n")
         tcl.write("set fixed_pins {\n")
-        for port, px, py in fixed_pins:
-            tcl.write(f"  {{{port} {round(px, 3)} {py}}}\n")
+        for port, layer, x0, y0, x1, y1 in fixed_pins:
+            tcl.write(f"  {{{port} {layer} {x0} {y0} {x1} {y1}}}\n")
         tcl.write("}\n")
     print(f"floorplan: wrote {out / 'floorplan.json'}, macros.tcl and pin_plan.tcl")
 

@@ -3,30 +3,49 @@
 source [file dirname [info script]]/load_design.tcl
 source $build_dir/pin_plan.tcl
 
-# Keep every pin where the last release placed it, when its positions are
-# given, so that the abstract of the block does not change between releases
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set units [$block getDbUnitsPerMicron]
+
+# Give a port one pin of the given layer and box in um
+proc set_pin_shape {port layer x_low y_low x_high y_high} {
+  global block tech units
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port in the design"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x_low $y_low $x_high $y_high] {
+    expr {round($value * $units)}
+  }]
+  $bpin setPlacementStatus PLACED
+}
+
+# Place the ports whose pins the floorplan fixes
+set fixed_ports {}
+foreach entry $fixed_pins {
+  set_pin_shape {*}$entry
+  lappend fixed_ports [lindex $entry 0]
+}
+puts "[llength $fixed_ports] ports placed by the floorplan: $fixed_ports"
+
+# Keep every other pin where the last release placed it, when its positions
+# are given, so that the abstract of the block keeps them between releases
 set position_file [file dirname [info script]]/pin_positions.tsv
 if {[file exists $position_file]} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set units [$block getDbUnitsPerMicron]
   set channel [open $position_file]
-  set placed {}
+  set placed $fixed_ports
   foreach line [split [read $channel] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     lassign [split $line "\t"] port layer x_low y_low x_high y_high
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL"} {
+    if {$port in $fixed_ports} continue
+    if {[$block findBTerm $port] eq "NULL"} {
       error "$position_file names $port, which the design does not have"
     }
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x_low $y_low $x_high $y_high] {
-      expr {round($value * $units)}
-    }]
-    $bpin setPlacementStatus PLACED
+    set_pin_shape $port $layer $x_low $y_low $x_high $y_high
     lappend placed $port
   }
   close $channel
@@ -40,21 +59,18 @@ if {[file exists $position_file]} {
   if {[llength $missing]} {
     error "no position for [llength $missing] ports in $position_file: [lrange $missing 0 9]"
   }
-  puts "[llength $placed] ports placed from $position_file"
+  puts "[expr {[llength $placed] - [llength $fixed_ports]}] ports placed from $position_file"
 } else {
-  # Fix the core clock and reset at the south center
-  foreach entry $fixed_pins {
-    lassign $entry port x y
-    place_pin -pin_name $port -layer M5 -location [list $x $y] -pin_size {0.024 0.192} -force_to_die_boundary
-  }
-
-  # Hold each port group to its edge and span
+  # Hold each other port group to its edge and span
   foreach entry $pin_regions {
     lassign $entry side patterns low high
     set names {}
     foreach pattern $patterns {
       foreach port [get_ports $pattern] {
-        lappend names [get_full_name $port]
+        set name [get_full_name $port]
+        if {$name ni $fixed_ports} {
+          lappend names $name
+        }
       }
     }
     set_io_pin_constraint -pin_names $names -region $side:$low-$high
