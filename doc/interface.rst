@@ -26,12 +26,12 @@ All ports are synchronous to ``clk_core`` except the AXI4-Lite ports (``clk_axi`
    * - ``clk_core``
      - in
      - 1
-     - south
+     - east
      - core clock, 943 ps
    * - ``rst_core_n``
      - in
      - 1
-     - south
+     - east
      - core domain reset, active low, asynchronous to both clocks
    * - ``smp_valid``, ``smp_ready``, ``smp_last``
      - in, out, in
@@ -128,7 +128,8 @@ All ports are synchronous to ``clk_core`` except the AXI4-Lite ports (``clk_axi`
      - in
      - 1
      - east
-     - asynchronous memory BIST start, acts on its rising edge
+     - asynchronous memory BIST start, acts on its rising edge. Hold it high for at least two core cycles, and
+       low for at least two core cycles before each rising edge.
    * - ``bist_done``, ``bist_fail``
      - out
      - 1
@@ -149,7 +150,8 @@ Sample stream
 ~~~~~~~~~~~~~
 
 A block packet is one header beat followed by 0 to 8 sample beats, and ``smp_last`` is high on its final beat
-(on the header itself for a block with no samples). Sample beats past the eighth are taken and ignored.
+(on the header itself for a block with no samples). Sample beats past the eighth are taken and ignored. A
+superblock may have any number of blocks, in any order of positions, repeats included.
 
 .. list-table:: Block header beat
    :header-rows: 1
@@ -220,9 +222,12 @@ the superblock number. Pixel beat ``k`` holds row ``k / 4`` of the superblock, p
 Packets of the wrong length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A tile or source packet whose ``*_last`` comes before or after its last pixel beat is discarded whole: the beats up
-to and including the next ``*_last`` are taken and dropped, the sticky flag ``STATUS.framing_error`` is set, and the
-next beat is read as a header.
+A tile or source packet whose ``*_last`` comes before or after its last pixel beat is discarded. The beats up to and
+including the next ``*_last`` are taken and dropped, the sticky flag ``STATUS.framing_error`` is set, and the next
+beat is read as a header. A tile that is released while it loads drops the rest of its packet unchecked and sets no
+flag. A tile that is found bad after warps have read its first rows has already given those blocks their costs.
+Whether the superblock's last result then releases its retransmission, and so ``sb_drop`` and ``tile_valid``
+afterwards, depends on timing, and the estimator may then wait until a core reset.
 
 Order between the streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,10 +243,13 @@ item of each stream (the block at the head of the sample stream, the tile being 
 source block) is compared with the newest of the three. Whatever is older than the newest is discarded: a block is
 dropped with no result, and a tile or source block is released. The sticky flag ``STATUS.sb_drop`` is set. In normal
 operation the numbers agree and nothing is discarded. After a core reset they realign the three streams on the
-first superblock that all three still hold in full, and a stream that already stands there loses nothing.
+first superblock that all three still hold in full, and a stream that already stands there loses nothing. The
+superblock numbers that the three streams hold at once must lie within 127 of one another. Otherwise the outcome
+is undefined until a core reset.
 
 After a core reset each north stream discards the beats up to and including its next ``*_last`` before it reads a
-header, because the neighbor may be in the middle of a packet. This holds for the power-on reset too, so a neighbor
+header, because the neighbor may be in the middle of a packet. The tile and source streams discard at once, and the
+sample stream discards only once the coefficients are loaded. This holds for the power-on reset too, so a neighbor
 that starts its streams at a packet boundary must lead each stream with one beat that has ``*_last`` set. That beat is
 discarded.
 
@@ -307,13 +315,17 @@ AXI4-Lite slave
 ---------------
 
 The slave has one 32-bit data bus and 12-bit byte addresses. Addresses are word aligned, and bits 1:0 are ignored.
-It serves one access at a time. A write is taken when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and
-``s_axi_awready`` and ``s_axi_wready`` are then raised together for one cycle. A read is taken with
-``s_axi_arready``. When a write and a read are both waiting, the write is taken first. The response waits for its
-ready, and the next access is taken after the response has been accepted. A write with ``s_axi_wstrb`` other than
-``4'b1111`` is refused with SLVERR and changes nothing. Every access to an unmapped address returns SLVERR, and a read
-of one returns 0. A write to a read-only register returns OKAY and changes nothing, and a read of a write-only
-register returns 0 with OKAY. A sticky flag whose event comes in the same cycle as ``CTRL.clear_flags`` stays set.
+It serves one access at a time. A write waits only when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, so a
+read is taken before a write whose address or data has not arrived. When a write and a read are both waiting, the
+write is taken first. The slave raises ``s_axi_awready`` and ``s_axi_wready`` together, or ``s_axi_arready``, for one
+cycle, and takes the access only if its valids are still high on that edge. Otherwise nothing is taken, and the
+slave waits for the next access. ``s_axi_bvalid`` or ``s_axi_rvalid`` rises on the handshake edge of a ``THRESH``
+access, and one AXI edge later for every other address. The response waits for its ready, and the next access is
+taken after the response has been accepted. A write with ``s_axi_wstrb`` other than ``4'b1111`` is refused with
+SLVERR and changes nothing. Every access to an unmapped address returns SLVERR, and a read of one returns 0. A write
+to a read-only register returns OKAY and changes nothing, and a read of a write-only register returns 0 with OKAY. A
+sticky flag whose event comes in the same cycle as ``CTRL.clear_flags`` stays set. Bits that the table does not name
+read 0.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -326,8 +338,8 @@ register returns 0 with OKAY. A sticky flag whose event comes in the same cycle 
    * - 0x000
      - ``ID``
      - RO
-     - 31:16 block code ``0x4C57``, 15:8 release ``0x02``, 7:0 metal revision (0 in release 2.0), so the
-       register reads ``0x4C57_0200``
+     - 31:16 block code ``0x4C57``, 15:8 release ``0x03``, 7:0 metal revision (0 in release 3.0), so the
+       register reads ``0x4C57_0300``
    * - 0x004
      - ``CONFIG``
      - RO
@@ -340,14 +352,19 @@ register returns 0 with OKAY. A sticky flag whose event comes in the same cycle 
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0 ``coef_ready``, 1 ``busy`` (a block or candidate is held by the estimator), 2 ``tile_valid``,
-       3 ``source_valid``, 4 ``bist_running``, 5 ``bist_done``, 6 ``bist_fail``, 7 ``bist_refused`` (sticky),
-       8 ``sb_drop`` (sticky), 9 ``coef_refused`` (sticky), 10 ``framing_error`` (sticky)
+     - 0 ``coef_ready``, 1 ``busy``, 2 ``tile_valid``, 3 ``source_valid``, 4 ``bist_running``, 5 ``bist_done``,
+       6 ``bist_fail``, 7 ``bist_refused`` (sticky), 8 ``sb_drop`` (sticky), 9 ``coef_refused`` (sticky),
+       10 ``framing_error`` (sticky). ``busy`` is set from the edge that takes a block header until the block's
+       result enters the result register or the block is dropped, and while a candidate is in the warp engine. A
+       result that only waits at the result port does not count. ``tile_valid`` is set while a complete tile is
+       held (0 while a tile loads), and ``source_valid`` while a complete source block is held (0 while one only
+       loads).
    * - 0x010
      - ``THRESH``
      - RW
-     - 7:0 outlier threshold on the MV distance, 1/8 pixel, reset value 16. 11:8 ``MAX_CANDIDATES``, the
-       candidate limit, reset value 9. 31:12 reserved, read 0.
+     - 7:0 outlier threshold on the MV distance, 1/8 pixel, reset value 16. A write applies to every sample beat
+       taken on or after the AXI edge on which its ``s_axi_bvalid`` rises, and earlier beats use the old value.
+       11:8 ``MAX_CANDIDATES``, the candidate limit, reset value 9.
    * - 0x020
      - ``COEF_INDEX``
      - RW
@@ -355,7 +372,7 @@ register returns 0 with OKAY. A sticky flag whose event comes in the same cycle 
    * - 0x024
      - ``COEF_LO``
      - WO
-     - taps 0 to 3 of the staged coefficient word
+     - taps 0 to 3 of the staged coefficient word, kept after a commit
    * - 0x028
      - ``COEF_HI``
      - WO
@@ -368,7 +385,8 @@ register returns 0 with OKAY. A sticky flag whose event comes in the same cycle 
    * - 0x034
      - ``BIST_CYCLES``
      - RO
-     - 15:0 core cycles of the last BIST run, from start to ``bist_done``
+     - 15:0 core cycles of the last BIST run, from start to ``bist_done``. While a run is in progress it reads
+       the cycles so far.
    * - 0x040
      - ``RESULTS``
      - RO
@@ -399,6 +417,9 @@ apart by ``ID``, except releases 1.0 to 1.2, which read the same value.
        2.0, with the same reset value and write latency.
    * - 2.0
      - ``0x4C57_0200``
+     - ``MAX_CANDIDATES``, as described below
+   * - 3.0
+     - ``0x4C57_0300``
      - ``MAX_CANDIDATES``, as described below
 
 Candidate limit
@@ -443,9 +464,10 @@ Coefficient writes
 ~~~~~~~~~~~~~~~~~~
 
 Writes to ``COEF_INDEX``, ``COEF_LO`` and ``COEF_HI`` while ``STATUS.busy`` or ``STATUS.bist_running`` is set are
-refused with SLVERR, change nothing and set ``STATUS.coef_refused``. A write of a value above 192 to ``COEF_INDEX``,
-and a write to ``COEF_HI`` while ``COEF_INDEX`` is above 192 (after phase 192 has been committed), are refused the
-same way. While the estimator is idle, the committed word is written to every copy in the same cycle.
+refused with SLVERR, change nothing and set ``STATUS.coef_refused``. A ``COEF_INDEX`` write ignores bits 31:8, and
+one whose bits 7:0 exceed 192 is refused the same way, as is a write to ``COEF_HI`` while ``COEF_INDEX`` is above 192
+(after phase 192 has been committed). A write with a bad strobe sets no flag, even while ``STATUS.busy`` is set.
+While the estimator is idle, the committed word is written to every copy in the same cycle.
 
 Macro numbering
 ~~~~~~~~~~~~~~~
@@ -461,7 +483,9 @@ closes ``smp_ready``, ``ref_ready`` and ``src_ready`` for two cycles and then ch
 candidate, superblock, tile or source block and that no stream is in the middle of a packet. If so, March C- runs on
 every macro in parallel at the core clock: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0),
 with all-zero and all-one words. Otherwise the request is refused, ``STATUS.bist_refused`` is set and the streams
-open again. A request while a run is in progress is refused.
+open again. A request while a run is in progress is refused. A result that waits at the result port does not count,
+and it stays there through the run. A stream that is only discarding up to its first ``*_last`` after a core reset
+counts as idle, the reference stream only if no beat is taken on the edge on which the request lowers ``ref_ready``.
 
 During a run ``STATUS.bist_running`` is set and the north readies stay low. At its end ``bist_done`` rises,
 ``bist_fail`` is the OR of ``BIST_FAIL``, and both stay as they are until the next run or a core reset. The run takes
@@ -535,5 +559,5 @@ and overlap in any way.
    * - both
      - as both rows above.
 
-After a core reset the readies rise only after every core unit has left reset, and sample intake then waits for
-coefficients (``STATUS.coef_ready``).
+After a core reset ``ref_ready`` and ``src_ready`` can rise on the seventh core edge after the release, and
+``smp_ready`` only once the coefficients are loaded (``STATUS.coef_ready``).
