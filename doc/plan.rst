@@ -814,17 +814,19 @@ The table gives one candidate inside a block at ``LANES`` = 2, as measured in si
 The engine's part is 267 cycles from taking a candidate to its cost. The front end keeps one candidate in flight.
 ``cand_busy`` is set when a candidate is loaded and cleared by ``cost_valid``, and the first candidate of the next
 block, once solved, waits in the hold register until then. Candidates therefore never overlap in the engine,
-whether they belong to one block or to two. An isolated single-candidate block takes 292 cycles from its last
-sample beat to the result, and the sustained workload averages 285 cycles a candidate, invalid candidates included
-(bench runs ``+test=worst`` and ``+test=workload`` of the release 1.0 sign-off). ``lwe_cost`` reads the source word
-of a predicted row when ``pred_valid`` arrives, so the engine needs no statement of the lane latency.
+whether they belong to one block or to two. In an isolated single-candidate block, ``res_valid`` rises on the 291st
+core edge after the edge that takes the last sample beat, so the result can be taken on the 292nd (bench run
+``+test=worst``). ``lwe_cost`` reads the source word of a predicted row when ``pred_valid`` arrives, so the engine
+needs no statement of the lane latency.
 
 Throughput
 ~~~~~~~~~~
 
-The figures below count every cycle from the first stream beat after the coefficient load to the last result, tile
-and source loads included. They come from Verilator runs of the whole top with the vectors of ``tests/cases``, and
-every result matched the reference model.
+The figures below hold for superblocks of 16 blocks. They count every cycle from the first stream beat after the
+coefficient load to the last result, with the tile and source loads and the invalid candidates included. They come
+from Verilator runs of the whole top with the ``workload`` and ``worst`` vectors of ``tests/cases``, three
+superblocks each, and every result matched the reference model. A tile takes 1,025 beats to load, so a superblock
+with few candidates is bound by that load and not by the candidate loop.
 
 .. list-table::
    :header-rows: 1
@@ -906,7 +908,8 @@ eighth beat of each row.
 
 ``ref_ready`` also stays low after a packet end until that beat has been processed, so a beat of the next tile is
 never taken while the current one is held. A tile intake that is only waiting for the first ``ref_last`` after a
-reset counts as idle for a BIST request.
+reset (``skip_after_resync``) counts as idle for a BIST request once its buffer is empty, so a beat taken on the edge
+that closes ``ref_ready`` makes the request refused.
 
 Source intake
 ~~~~~~~~~~~~~
@@ -937,8 +940,8 @@ Limits
 
 These points were seen and not changed:
 
-* A tile found to have the wrong length after warps have started on its first rows has already given those blocks
-  their costs, and only ``framing_error`` shows it.
+* A tile found to have the wrong length after warps have started on its first rows is not undone. The interface
+  specification, section "Packets of the wrong length", gives what follows.
 * After every core reset, the power-on reset included, each north stream drops its first packet, as the interface
   specification requires. When you drive the block from a testbench, send one short packet on each stream first.
 
@@ -1003,8 +1006,7 @@ The core side resolves requests that meet on one resource as follows:
 * A ``COEF_HI`` commit that is served in the cycle in which a BIST run starts is reported with OKAY, but the run
   clears ``STATUS.coef_ready`` and overwrites the copies. You must load the coefficients again after every run.
 * ``COEF_INDEX`` steps one cycle after each ``COEF_HI`` commit, because the coefficient store writes at the old index.
-  After phase 192 it reads 193. A further ``COEF_HI`` write is not refused and commits at 193 and above, which the
-  filters never read. ``COEF_INDEX`` wraps at 256.
+  After phase 192 it reads 193, and a ``COEF_HI`` write while ``COEF_INDEX`` is above 192 is refused.
 * A write with ``s_axi_wstrb`` other than ``4'hF`` returns SLVERR and sets no flag. Bits 31:8 of a ``COEF_INDEX``
   write are ignored, and only bits 7:0 are compared with 192.
 * A write to a read-only register (``ID``, ``CONFIG``, ``STATUS``, ``BIST_FAIL``, ``BIST_CYCLES``, ``RESULTS``) is
@@ -1063,7 +1065,8 @@ first edge after it rises again.
    * - R+6
      - ``core_rst`` falls, and the units run normally from edge R+7
    * - R+7
-     - ``core_open`` rises, and the readies can rise on the following edge
+     - ``core_open``, ``ref_ready`` and ``src_ready`` rise. The AXI readies can rise on the next AXI edge, and
+       ``smp_ready`` once the coefficients are loaded.
 
 .. list-table:: AXI reset
    :header-rows: 1
@@ -1109,8 +1112,8 @@ rising edge of ``bist_start`` after ``u_bist_sync``. A pin that is already high 
 a run. ``lwe_mbist`` raises ``hold`` on the next edge, which closes the north readies. After two cycles it samples
 ``all_idle``. If the estimator and the loads are idle, the run starts on that edge. Otherwise ``refused`` is pulsed,
 ``hold`` falls, and ``bist_done`` and ``bist_fail`` keep the result of the previous run. A second request during the
-two hold cycles joins the first. A request from the start edge up to and including the edge on which ``bist_done``
-rises is refused.
+two hold cycles joins the first. A ``CTRL.bist_start`` write reaches ``lwe_mbist`` on the core edge after the one that
+serves it, and a request from the start edge up to and including the edge on which ``bist_done`` rises is refused.
 
 The run applies March C- to all macros in parallel through the broadcast, one operation per core cycle.
 
@@ -1202,10 +1205,11 @@ Each ``lwe_sram_256x64`` therefore takes ``test_mode`` and does the following wh
 * ``rdata``, and the collar's BIST compare, take ``bypass_q`` in place of the macro's read data. The word that the
   units see one cycle after a request is then the bypass word of that request, as it would be the macro's.
 
-Between writes, each unit keeps its last write data in front of its macros. The reference tile presents the
-last beat that it wrote, the source buffers the last beat taken from the source stream (a header included), and
-the coefficient store the last word committed. The bypass word of a read is therefore that word with the read's
-address XORed into bits 0 to 7 and bit 8 inverted, and the testbench relies on this to check results in test mode.
+Between writes, each unit keeps its last write data in front of its macros. The reference tile presents the last
+pixel beat that it wrote to every bank, bits 63:0 to the even banks and bits 127:64 to the odd banks. The source
+buffers present the last beat taken from the source stream (a header included), and the coefficient store the last
+word committed. The bypass word of a read is therefore the macro's share of that word with the read's address XORed
+into bits 0 to 7 and bit 8 inverted, and the testbench relies on this to check results in test mode.
 
 ``bypass_q`` is clocked through a clock gate of its own, enabled by ``test_mode`` (and, like every gate, during
 reset), so it is idle in functional use and in BIST. Its test enable is tied low, because the interface
@@ -1963,8 +1967,8 @@ and M7, which the macros leave free.
      - south
      - under the source macros, over the cost unit
    * - ``clk_core``, ``rst_core_n``
-     - south
-     - center, 2 um apart
+     - east
+     - beside ``clk_axi`` and ``rst_axi_n``
    * - ``s_axi_*``, ``clk_axi``, ``rst_axi_n``, ``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``, ``bist_*``
      - east
      - whole edge
@@ -2339,8 +2343,8 @@ check. It exits with 1 when a check fails or a file cannot be read.
    * - keep-outs
      - every macro has a 0.5 um halo, and no cell other than a tap lies in it
    * - pins
-     - every signal pin on the edge of its prefix, ``clk_core`` and ``rst_core_n`` within 5% of the die width from
-       the center, signal pins on M7 or below, supply pins on M9
+     - every signal pin on the edge of its prefix, ``clk_core`` and ``rst_core_n`` within 1 um of ``clk_axi`` and
+       ``rst_axi_n`` along the east edge, signal pins on M7 or below, supply pins on M9
    * - routing layers
      - the flow's signal layers lie within M1 to M7
    * - scan chains
