@@ -71,19 +71,18 @@ around it.
      - ``smp_*``, ``ref_*``, ``src_*``
    * - south
      - mode decision, abutted
-     - ``res_*``, and ``clk_core`` and ``rst_core_n`` at the center
+     - ``res_*``
    * - east
      - chip
-     - ``s_axi_*``, ``clk_axi``, ``rst_axi_n`` and the test pins
+     - ``s_axi_*``, both clocks, both resets and the test pins
    * - west
      - none
      - no pins
 
-Every signal pin is a stub that ends on the outline, 0.024 x 0.084 um on M4 and M5 (0.024 x 0.192 um for
-``clk_core`` and ``rst_core_n``) and 0.032 x 0.069 um on M6 and M7. North and south pins are on M5 and M7, and east
-pins on M4 and M6. The top reaches each pin from outside the outline on the pin's own layer. The table gives the span
-of each group along its edge, measured from the origin at the southwest corner of the die. Take the exact
-positions from the LEF abstract.
+Every signal pin is a stub that ends on the outline, 0.024 x 0.084 um on M4 and M5 and 0.032 x 0.069 um on M6 and
+M7. North and south pins are on M5 and M7, and east pins on M4 and M6. The top reaches each pin from outside the
+outline on the pin's own layer. The table gives the span of each group along its edge, measured from the origin at
+the southwest corner of the die. Take the exact positions from the LEF abstract.
 
 Releases 1.1 and 1.2 keep every pin where release 1.0 placed it, on the same layer and with the same shape. The
 LEF abstract of run r09 is the same file as release 1.0's, so a top that was floorplanned around release 1.0 needs
@@ -317,8 +316,8 @@ Both clocks come from one root. ``clk_axi`` is ``clk_core`` divided by two outsi
 of ``clk_axi`` must fall on a rising edge of ``clk_core`` (the PLAICE-LWE interface specification, section "Clocks
 and resets"). The block times the two as one synchronous pair, with no synchronizer between them. Its constraints add
 20 ps to the uncertainty between the two clocks for the skew of your divider and your trees at the two pins, so you
-must keep the rising edges at ``clk_core`` and ``clk_axi`` within 20 ps of each other at every corner. Note that
-the two pins lie on different edges, ``clk_core`` at the south center and ``clk_axi`` halfway up the east edge.
+must keep the rising edges at ``clk_core`` and ``clk_axi`` within 20 ps of each other at every corner. The two pins
+lie side by side halfway up the east edge, and the core clock tree runs from there to its root inside the block.
 
 The block's own trees are balanced against each other. When the trees are built, the AXI root is delayed until its
 mean arrival at SS matches the core tree's. On the routed layout, equal arrival at the two pins gives mean
@@ -442,9 +441,9 @@ one domain alone does.
 
 After every core reset, the power-on reset included, each north stream discards the beats up to and including its
 next ``*_last``. The motion-search block must therefore lead each stream with one beat that has ``*_last`` set, as
-the interface specification explains in section "Order between the streams". Sample intake then waits until the
-coefficients have been loaded over AXI4-Lite (``STATUS.coef_ready``), so your boot code must load them before the
-first block.
+the interface specification explains in section "Order between the streams". The reference and source streams
+discard at once. The sample stream takes no beat, and so discards nothing, until the coefficients have been loaded
+over AXI4-Lite (``STATUS.coef_ready``), so your boot code must load them before the first block.
 
 Test
 ----
@@ -500,9 +499,11 @@ The block has full scan with eight chains and a March C- memory BIST on all sixt
 bypass words (see "Test mode at the macros") instead of the macros, ends with every bit of ``BIST_FAIL`` set and
 ``bist_fail`` high, and says nothing about the macros.
 
-``bist_start`` is asynchronous and enters through a two-flop synchronizer. ``bist_done`` and ``bist_fail`` are
-registers that are static once the test ends. Their paths to and from the pins are bounded to one core period
-(943 ps) and are not timed against any clock, so sample them only after they have settled.
+``bist_start`` is asynchronous and enters through a two-flop synchronizer and an edge detector. Hold it high for at
+least two core cycles, and low for at least two core cycles before each rising edge, or the request can be missed.
+``bist_done`` and ``bist_fail`` are registers that are static once the test ends. Their paths to and from the pins
+are bounded to one core period (943 ps) and are not timed against any clock, so sample them only after they have
+settled.
 
 Scan chains
 ~~~~~~~~~~~
