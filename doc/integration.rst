@@ -8,49 +8,9 @@ on its south edge. The ports, registers and their behavior are given in the PLAI
 the floorplan, clocking and port budgets in the PLAICE-LWE plan. These notes give what you need to place, power,
 clock, time and test the block.
 
-The measured figures come from the routed layout of run r09, a rebuild of commit a2cab32 from a clean checkout, and
-each table names its run. That layout is release 1.2, and release 1.3 changed only its metal. Release 2.0 is placed
-and routed again (section "Release 2.0"), so the tables that name run r09 give release 1.2's figures until run r11
-measures release 2.0. The last section gives the commands that measure them again.
-
-Release 2.0
------------
-
-Release 2.0 is a new base-layer revision of the block. It carries the candidate limit ``THRESH.MAX_CANDIDATES`` of
-release 1.3 in its RTL and reads ``0x4C57_0200`` in ``ID`` (release byte 02, metal revision 00). Its spare cells
-have a new mix and a small cluster in each macro pin channel (section "Spare cells and metal changes"). The clocks,
-modes, outline, floorplan and port budgets are those of release 1.2. The interface specification gives the field
-and the latency of a write, which are release 1.3's.
-
-.. list-table:: Register changes
-   :header-rows: 1
-   :widths: 10 12 26 26 26
-
-   * - address
-     - register
-     - release 1.2
-     - release 1.3
-     - release 2.0
-   * - 0x000
-     - ``ID``
-     - ``0x4C57_0100``
-     - ``0x4C57_0101`` (metal revision 1)
-     - ``0x4C57_0200``
-   * - 0x010
-     - ``THRESH``
-     - 7:0 outlier threshold, reset 16. 31:8 read 0.
-     - 7:0 as before. 11:8 ``MAX_CANDIDATES``, reset 9, also after an AXI reset. 31:12 read 0.
-     - as release 1.3
-
-With ``MAX_CANDIDATES`` at 9 (its reset value), at 0 or at 10 to 15, every result equals release 1.2's, so software
-written for release 1.2 runs unchanged as long as it writes zero above bit 7 of ``THRESH``. Write the field only
-while ``STATUS.busy`` is 0.
-
-Every hand-off view of release 2.0 is written again from its own layout by ``make handoff``. The abstract is byte-identical to release 1.2's, pins included, and the timing views and constraints were written again.
-
-Release 1.3 was made on the routed layout of release 1.2 with spare cells and new wires alone, so every cell, pin
-and supply strap of it stands where release 1.2 has it. It builds from commit 1a67794, whose integration notes give
-the change as made, and the record of run r10 gives its timing. The flow of that change is not part of release 2.0.
+They describe release 3.0, whose ``ID`` reads ``0x4C57_0300``. The interface specification, section
+"AXI4-Lite slave", gives the ``ID`` of every release. The measured figures come from the routed layout of run r13
+(commit cad8cc9) and its sign-off, and the last section gives the commands that measure them again.
 
 Placement
 ---------
@@ -84,11 +44,11 @@ M7. North and south pins are on M5 and M7, and east pins on M4 and M6. The top r
 outline on the pin's own layer. The table gives the span of each group along its edge, measured from the origin at
 the southwest corner of the die. Take the exact positions from the LEF abstract.
 
-Releases 1.1 and 1.2 keep every pin where release 1.0 placed it, on the same layer and with the same shape. The
-LEF abstract of run r09 is the same file as release 1.0's, so a top that was floorplanned around release 1.0 needs
-no change.
+Release 3.0's abstract differs from that of releases 2.0 and 2.1 only in ``clk_core`` and ``rst_core_n``, which
+moved from the center of the south edge to the east edge beside ``clk_axi`` and ``rst_axi_n``. A top that was
+floorplanned around release 2.x must move those two connections.
 
-.. list-table:: Pin spans, unchanged since release 1.0 (run r09, commit a2cab32)
+.. list-table:: Pin spans
    :header-rows: 1
    :widths: 20 10 22 48
 
@@ -113,13 +73,13 @@ no change.
      - M5 152, M7 106
      - x 61.344 to 139.168
    * - ``clk_core``
-     - south
-     - M5
-     - x 215.280 to 215.304
+     - east
+     - M4
+     - y 40.128 to 40.152
    * - ``rst_core_n``
-     - south
-     - M5
-     - x 217.248 to 217.272
+     - east
+     - M6
+     - y 34.816 to 34.848
    * - ``s_axi_*``
      - east
      - M4 62, M6 50
@@ -176,7 +136,7 @@ inside the outline and are not pins, so you connect to the block on M9 only. Con
 with your own straps of the same width at the same x, and keep your M8 straps on the same 21.6 um pitch, in line
 with the block's, so that the grid stays regular across the block.
 
-.. list-table:: Supply straps, x and y from the die origin (run r09, commit a2cab32)
+.. list-table:: Supply straps, x and y from the die origin
    :header-rows: 1
    :widths: 10 10 40 40
 
@@ -204,37 +164,33 @@ with the block's, so that the grid stays regular across the block.
 The static IR drop inside the block is limited to 3% of the supply on each rail. It is measured from the M9 pins,
 with ideal supplies there and every macro at 2.5 mW, as in BIST, where all of them are accessed every cycle. That
 3% is the block's share of the IR budget. The drop in the chip's grid down to the M9 pins adds to it, so your grid
-must keep its own drop within the chip's budget less 3%. In run r09 (commit a2cab32) the block's drop was 0.90% on
-``VDD`` (6.3 mV) and 0.89% on ``VSS`` (6.2 mV), both at a buffer of the macro clock trunk at x 354.8 um, at the top of
-the pin channel between the two coefficient macros of lane 1 (positions 15 and 16 of the macro row).
+must keep its own drop within the chip's budget less 3%. The block's drop is 0.96% on ``VDD`` (6.7 mV) and 0.94% on
+``VSS`` (6.5 mV), both at the north end of a macro pin channel. The worst ``VDD`` point is the buffer that drives
+the clock pin of coefficient copy 1, at x 160.7 um between macro positions 5 and 6, and the worst ``VSS`` point the
+clock gate of reference bank 5 and an input buffer of ``ref_data`` beside it, at x 279.0 um between positions 11 and
+12.
 
-In run r09 (commit a2cab32) the block drew 60.1 mW at TT on the sustained workload of the testbench, in ``func``
-at 943 ps and 1886 ps. Release 1.1 drew 59.4 mW (runs r06 and r08), and the 0.7 mW more come mostly from the clock
-network, which now also drives the 92 ungated spare flip-flops. With the macro clock gates alone it drew 62.2 mW
-on the same workload (run r04), and
-release 1.0, whose macros were
-clocked on every edge, 99.4 mW. Against run r04, the part that the macros' Liberty view charges fell from 11.2 to
-9.6 mW, because a repeated read no longer clocks its macro, and the registers fell from 5.2 to 4.2 mW with the gated
-banks. The figure is an estimate, because most of it rests on the macro figures. The macro has a typical Liberty
-view only, and the sign-off power analysis adds to that view's own power the 2.5 mW that the specification gives
-for a macro accessed every cycle. It adds it for each of the 16 macros whatever its accesses, so that part is 40 mW
-in every run and falls neither with the gated clocks nor with the skipped reads. The block's power goal therefore
-bounds the sign-off figure less those 40 mW, 20.1 mW in run r09 against a goal of 29.7 mW.
+The block draws 59.97 mW at TT on the sustained workload of the testbench, in ``func`` at 943 ps and 1886 ps. The
+figure is an estimate, because most of it rests on the macro figures. The macro has a typical Liberty view only, and
+the sign-off power analysis adds to that view's own power the 2.5 mW that the specification gives for a macro
+accessed every cycle. It adds it for each of the 16 macros whatever its accesses, so that part is always 40 mW and
+falls neither with the gated clocks nor with the skipped reads. The block's power goal therefore bounds the sign-off
+figure less those 40 mW, which is 19.97 mW against a goal of 29.7 mW.
 
-.. list-table:: Power at TT, workload, from the sign-off run (run r09, commit a2cab32)
+.. list-table:: Power at TT, workload, from the sign-off run
    :header-rows: 1
    :widths: 60 20
 
    * - part
      - mW
-   * - standard cells (clock network 3.6, registers 4.3, logic 2.6)
-     - 10.5
+   * - standard cells (clock network 3.48, registers 4.37, logic 2.49)
+     - 10.34
    * - macros, from the typical Liberty view (estimate)
-     - 9.6
+     - 9.63
    * - macros, 2.5 mW for each of 16 (estimate)
-     - 40.0
-   * - total (estimate, parts rounded)
-     - 60.1
+     - 40.00
+   * - total (estimate)
+     - 59.97
 
 Power for planning
 ~~~~~~~~~~~~~~~~~~
@@ -254,10 +210,10 @@ it is accessed (see "Clocks"), so the two counts are equal. The rates are averag
 be accessed up to about 6% more often, which adds at most 0.4 mW. During a BIST run every macro is accessed in
 every cycle, so the estimate then gives the macros 40 mW.
 
-The two tables are generated by ``make macro_power`` from the sign-off run r09 (commit a2cab32, release 1.2).
-The macro rows are those of release 1.1 (run r08). The last column of the first table is the power of the macros' own Liberty view,
-which the sign-off figure includes and the estimate replaces. By default the command reads the sign-off run in
-``build/signoff/plaice_lwe``, and ``make macro_power MACRO_POWER_RUN=<folder>`` reads another.
+``make macro_power`` generates the two tables from the sign-off run. The last column of the first table is the
+power of the macros' own Liberty view, which the sign-off figure includes and the estimate replaces. By default the
+command reads the sign-off run in ``build/signoff/plaice_lwe``, and ``make macro_power MACRO_POWER_RUN=<folder>``
+reads another.
 
 .. list-table:: Macro power at TT on the sustained workload, estimate (make macro_power)
    :header-rows: 1
@@ -301,13 +257,13 @@ which the sign-off figure includes and the estimate replaces. By default the com
    * - part
      - mW
    * - rest of the block, from the sign-off power report
-     - 10.47
+     - 10.34
    * - macros, estimate from their accesses
      - 7.93
    * - planning figure
-     - 18.41
+     - 18.27
    * - sign-off figure, with the Liberty view and 2.5 mW for each macro
-     - 60.10
+     - 59.97
 
 Clocks
 ------
@@ -317,20 +273,24 @@ of ``clk_axi`` must fall on a rising edge of ``clk_core`` (the PLAICE-LWE interf
 and resets"). The block times the two as one synchronous pair, with no synchronizer between them. Its constraints add
 20 ps to the uncertainty between the two clocks for the skew of your divider and your trees at the two pins, so you
 must keep the rising edges at ``clk_core`` and ``clk_axi`` within 20 ps of each other at every corner. The two pins
-lie side by side halfway up the east edge, and the core clock tree runs from there to its root inside the block.
+lie side by side halfway up the east edge.
 
-The block's own trees are balanced against each other. When the trees are built, the AXI root is delayed until its
-mean arrival at SS matches the core tree's. On the routed layout, equal arrival at the two pins gives mean
-arrivals at the registers 15.9 ps apart at SS, 298.4 ps for ``clk_core`` and 314.3 ps for ``clk_axi`` (run r09,
-commit a2cab32). That is within the 20 ps that the constraints allow between the two clocks, and sign-off timed every
-crossing path with it. The table gives the rising-edge arrival at the register clock pins of each clock and, apart, at the
-16 macro clock pins, measured from each pin driven by a ``BUFx4_ASAP7_75t_R`` as in the constraints, with the
-extracted parasitics and without the 5% OCV derate of the constraints. The ``clk_core`` register rows include the
-lockup latch. Balance your tree to the mean of each clock's registers, because the block's port budgets count from
-the mean clock arrival at its registers. The hand-off SDC files hold that mean with the 5% OCV derate, the late
-arrival in each ``-max`` and the early one in each ``-min`` (313.3 and 267.8 ps for ``clk_core`` at SS).
+The core tree starts at its pin. Two buffers carry ``clk_core`` about 165 um west to the point where the tree first
+branches, at x 267 um at the foot of the macro row, so every core insertion delay below includes that wire. The AXI
+tree serves the AXI slave beside its pin. When the trees are built, the AXI root is delayed until its mean arrival
+at SS matches the core tree's, so the two trees are balanced against each other. On the routed layout, equal
+arrival at the two pins gives mean arrivals at the registers 7.8 ps apart at SS, 360.4 ps for ``clk_core`` and
+368.2 ps for ``clk_axi``. At TT they are 2.8 ps apart, and at FF 2.7 ps with ``clk_axi`` the earlier. That is within
+the 20 ps that the constraints allow between the two clocks, and sign-off timed every crossing path with it.
 
-.. list-table:: Clock insertion delay, ps (run r09, commit a2cab32, make insertion)
+The table gives the rising-edge arrival at the register clock pins of each clock and, apart, at the 16 macro clock
+pins, measured from each pin driven by a ``BUFx4_ASAP7_75t_R`` as in the constraints, with the extracted parasitics
+and without the 5% OCV derate of the constraints. The ``clk_core`` register rows include the lockup latch. Balance
+your tree to the mean of each clock's registers, because the block's port budgets count from the mean clock arrival
+at its registers. The hand-off SDC files hold that mean with the 5% OCV derate, the late arrival in each ``-max``
+and the early one in each ``-min`` (378.5 and 325.2 ps for ``clk_core`` at SS).
+
+.. list-table:: Clock insertion delay, ps (make insertion)
    :header-rows: 1
    :widths: 10 14 22 14 12 12 12
 
@@ -344,77 +304,75 @@ arrival in each ``-max`` and the early one in each ``-min`` (313.3 and 267.8 ps 
    * - SS
      - ``clk_core``
      - registers
-     - 12,458
-     - 286.9
-     - 298.4
-     - 312.3
+     - 12,469
+     - 345.4
+     - 360.4
+     - 377.9
    * - SS
      - ``clk_core``
      - macros
      - 16
-     - 288.7
-     - 293.2
-     - 298.4
+     - 368.1
+     - 373.3
+     - 378.5
    * - SS
      - ``clk_axi``
      - registers
-     - 113
-     - 311.9
-     - 314.3
-     - 315.5
+     - 119
+     - 365.4
+     - 368.2
+     - 369.5
    * - TT
      - ``clk_core``
      - registers
-     - 12,458
-     - 213.5
-     - 221.8
-     - 231.7
+     - 12,469
+     - 259.4
+     - 268.9
+     - 281.2
    * - TT
      - ``clk_core``
      - macros
      - 16
-     - 209.8
-     - 214.6
-     - 219.4
+     - 272.1
+     - 274.2
+     - 277.2
    * - TT
      - ``clk_axi``
      - registers
-     - 113
-     - 229.9
-     - 231.6
-     - 232.7
+     - 119
+     - 269.5
+     - 271.7
+     - 272.9
    * - FF
      - ``clk_core``
      - registers
-     - 12,458
-     - 170.6
-     - 178.8
-     - 187.6
+     - 12,469
+     - 205.7
+     - 217.2
+     - 227.2
    * - FF
      - ``clk_core``
      - macros
      - 16
-     - 165.9
-     - 170.7
-     - 175.4
+     - 215.6
+     - 218.5
+     - 222.5
    * - FF
      - ``clk_axi``
      - registers
-     - 113
-     - 181.2
-     - 182.6
-     - 183.7
+     - 119
+     - 212.5
+     - 214.5
+     - 215.5
 
 The kit has one set of extraction rules, so the three corners differ only in their cell delays.
 
-The 16 macro clocks leave the core tree at one point and run along the foot of the macro row as a trunk of
-buffers, in which every path from the trunk's root to a gate has the same length and the same number of buffers.
-Behind the trunk each macro has a clock gate of its own and one buffer that drives its clock pin. At SS the macro
-clock pins see the edge between 288.7 and 298.4 ps, a spread of 9.7 ps, and their mean is 5.2 ps earlier than the
-registers' (run r09, commit a2cab32, ``make insertion`` on the routed layout with extracted parasitics). The macro
-paths are timed and closed inside the block with these arrivals and need nothing from you. The clock tree stage's
-own report gives the same figures on the same basis, the corner's delays without the derates, with wires estimated
-from the placement.
+The 16 macro clocks leave the core tree at two of its leaves, in the pin channels at x 121 and 279 um, and run
+through a trunk of buffers at the north end of the channels. Every path from the ``clk_core`` pin to a macro's
+clock gate passes the same number of buffers. Behind the trunk each macro has a clock gate of its own and one
+buffer that drives its clock pin. At SS the macro clock pins see the edge between 368.1 and 378.5 ps, a spread of
+10.4 ps, and their mean is 12.9 ps later than the registers'. The macro paths are timed and closed inside the block
+with these arrivals and need nothing from you.
 
 Every macro clock is gated. Outside test mode a macro sees a rising edge only in the core cycles in which it is
 accessed, by a functional read or write, a coefficient commit or a March C- operation, and in no other cycle. In
@@ -514,7 +472,7 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The chains shift at 100
 polarity from ``scan_in[i]`` to ``scan_out[i]``. The port budgets of the scan pins (4.0 ns in and out on the
 10 ns scan clock) are given in the PLAICE-LWE plan, section "Port budgets".
 
-.. list-table:: Scan chains (run r09, commit a2cab32)
+.. list-table:: Scan chains
    :header-rows: 1
    :widths: 8 12 40 20 20
 
@@ -524,49 +482,54 @@ polarity from ``scan_in[i]`` to ``scan_out[i]``. The port budgets of the scan pi
      - lockup latch
      - end to end
    * - 0
-     - 1,571
+     - 1,574
      - ``clk_core``
      - none
-     - inverted
+     - not inverted
    * - 1
-     - 1,571
+     - 1,573
      - ``clk_core``
      - none
      - inverted
    * - 2
-     - 1,571
+     - 1,573
      - ``clk_core``
      - none
      - inverted
    * - 3
-     - 1,571
+     - 1,573
      - ``clk_core``
      - none
      - inverted
    * - 4
-     - 1,571
+     - 1,573
      - ``clk_core``
      - none
      - inverted
    * - 5
-     - 1,571
+     - 1,573
      - ``clk_core``
      - none
      - inverted
    * - 6
-     - 1,571
+     - 1,573
      - ``clk_core``
      - none
      - inverted
    * - 7
-     - 1,571
-     - ``clk_core`` (1,458 flops), then ``clk_axi`` (113 flops)
-     - ``scan_lockup_0``, on ``clk_core``, after flop 1,458
+     - 1,573
+     - ``clk_core`` (1,454 flops), then ``clk_axi`` (119 flops)
+     - ``scan_lockup_0``, on ``clk_core``, after flop 1,454
      - inverted
 
+Chain 0 has an even number of flops, so ``scan_out[0]`` gives the data of ``scan_in[0]`` unchanged. Chains 1 to 7
+have an odd number and invert. No inverter stands between the flops of any chain, and the lockup latch of chain 7
+neither inverts nor adds a shift cycle. The project check ``scan_shift`` shifts a pattern through every chain of the
+routed netlist and finds the length and polarity of each chain that the table gives.
+
 Every flop is in a chain except the two flops of the ``bist_start`` synchronizer (``u_bist_sync``), which follow
-``bist_start`` on every core clock edge. The chains hold 12,568 flops, among them the 64-bit bypass register of
-every macro (below) and the 92 spare flip-flops. Every chain has 1,571 flops, an odd number, so every chain inverts.
+``bist_start`` on every core clock edge. The chains hold 12,585 flops, among them the 64-bit bypass register of
+every macro (below) and the 100 spare flip-flops.
 
 Test mode at the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,14 +563,13 @@ taken only while the estimator and the streams are idle, and is otherwise refuse
 ``STATUS``, ``BIST_FAIL`` (0x030) and ``BIST_CYCLES`` (0x034) hold the result until the next run or a core reset.
 The run takes 2,564 core cycles from its start to ``bist_done``, which ``BIST_CYCLES`` reads, and 2,568 from the
 ``CTRL`` write, against the limit of 3,000. The sign-off testbench measured 2,565 cycles from the response to the
-``CTRL`` write in run r09 (commit a2cab32). A run overwrites every macro, so you must load the coefficients, a
-tile and a source block again afterwards. The PLAICE-LWE interface specification, section "Memory BIST", gives the
-full behavior.
+``CTRL`` write. A run overwrites every macro, so you must load the coefficients, a tile and a source block again
+afterwards. The PLAICE-LWE interface specification, section "Memory BIST", gives the full behavior.
 
 Each bit of ``BIST_FAIL`` belongs to one macro. Position 1 is the west end of the macro row, and every macro spans
 y 44.4 to 86.4 um.
 
-.. list-table:: BIST_FAIL bits (run r09, commit a2cab32)
+.. list-table:: BIST_FAIL bits
    :header-rows: 1
    :widths: 8 52 14 26
 
@@ -684,7 +646,7 @@ Spare cells and metal changes
 -----------------------------
 
 The block carries spare cells for a functional change after its base layers are frozen, and the low byte of ``ID`` is
-a metal revision. Release 2.0 has 46 clusters over the logic band and the ends, and a smaller cluster at mid-height
+a metal revision. The block has 46 clusters over the logic band and the ends, and a smaller cluster at mid-height
 in each of the eight macro pin channels. ``views/plaice_lwe_spares.csv`` lists every spare cell with its cluster,
 kind, cell, origin from the die origin and the net that holds its inputs. ``make spare_map`` writes it from the
 routed layout.
@@ -814,7 +776,7 @@ input is on one of them, and every gate output is open. A spare flip-flop takes 
 is an ungated leaf of that clock tree, with D on ``spare_NN_low`` and SI, SE and QN in a scan chain. The cells are
 fixed in place, and the gates and ties are don't-touch in the database.
 
-.. list-table:: Spare figures (run r11, ``spare_cells`` check)
+.. list-table:: Spare figures (``spare_cells`` check)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -825,16 +787,16 @@ fixed in place, and the gates and ties are don't-touch in the database.
      - 1,062 and 100, in 46 band and 8 channel clusters
      - 1,062 and 100 planned
    * - spare cell area, share of the standard cell area
-     - 1.20%
+     - 1.19%
      - 1.5%
    * - farthest standard cell of the band and the ends from a cluster centre
-     - 28.3 um
+     - 28.5 um
      - 30 um
    * - farthest standard cell of a macro channel from a cluster centre
-     - 22.7 um
+     - 22.6 um
      - 25 um
    * - clusters whose flip-flops are on ``clk_axi``
-     - 6 (36 and 39 to 43)
+     - 6 (39, 40 and 42 to 45)
      -
 
 To make a change in metal:
@@ -844,8 +806,7 @@ To make a change in metal:
   clock gate takes the cluster of its channel.
 - Cut each used gate input from its tie net and connect it to the new signal. Connect the output to its loads.
 - Join a new term into existing logic with one gate where you can (``AND2x2``, ``OR2x2``, ``AO21x1`` or
-  ``OA21x2``). In release 1.3 a NAND2, an inverter and a buffer in series took 90.5 ps at SS on the worst path of
-  the block.
+  ``OA21x2``).
 - For a register bit, move the spare flip-flop's D from ``spare_NN_low`` to the new next-state logic and take the
   value from QN, which is inverted (``SDFHx1`` has no Q). Leave CLK, SI, SE and the QN connection to the next SI as
   they are, so the clock tree and the chain stay whole. A write with hold goes in front of D through the ``mux2``
@@ -856,8 +817,7 @@ To make a change in metal:
   the output of ``u_tie_low`` to ``u_tie_high``, which stands on the next sites of the same row.
 
 Write the RTL change as a patch, rebuild the layout only up to the routed database of this release, and sign the
-change off with a configuration of its own that holds the base layers, the pins and the outline frozen. Release 1.3
-was made that way, at commit 1a67794.
+change off with a configuration of its own that holds the base layers, the pins and the outline frozen.
 
 Timing views
 ------------
@@ -923,15 +883,14 @@ functional constraints without the ports' driving cells, so your own drivers and
 session of the plain timer that reads only the kit's Liberty of the corner, ``plaice_lwe.v``, that corner's SPEF
 and the mode's SDC. It writes the worst slacks and the number of clocked registers to ``build/handoff/timing.txt``,
 and it fails where a register has no rising clock edge. To time ``shift``, read the netlist, the corner's SPEF and
-``plaice_lwe_shift.sdc`` as you would for the other modes. Every one of the 12,586 registers, the 16 macros among
+``plaice_lwe_shift.sdc`` as you would for the other modes. Every one of the 12,603 registers, the 16 macros among
 them, is then clocked. The file holds the SE pin of every scan flop at 1 in place of ``scan_en`` and leaves
 ``test_mode`` free, so it times more paths than sign-off does in ``shift``. This is needed because either pin held
 at 1 holds some of the kit's clock gates open. A timer that turns off a gate's default clock arc while one of its
 conditional arcs applies then passes only the falling edge to the registers behind the gate. If your timer passes
 both edges through an open gate, you can add ``set_case_analysis 1`` on both ports after reading the file.
 
-.. list-table:: Stand-alone timing of the hand-off views, worst slack in ps (run r09, commit a2cab32, make
-   handoff_timing)
+.. list-table:: Stand-alone timing of the hand-off views, worst slack in ps (make handoff_timing)
    :header-rows: 1
    :widths: 14 14 18 18 36
 
@@ -942,47 +901,46 @@ both edges through an open gate, you can add ``set_case_analysis 1`` on both por
      - clocked registers
    * - ``func``
      - SS
-     - +28.6
-     - +39.4
-     - 12,586 of 12,586
+     - +44.4
+     - +39.1
+     - 12,603 of 12,603
    * - ``func``
      - FF
-     - +269.1
-     - +15.1
-     - 12,586 of 12,586
-   * - ``bist``
-     - SS
-     - +28.6
-     - +39.4
-     - 12,586 of 12,586
-   * - ``bist``
-     - FF
-     - +269.1
-     - +15.1
-     - 12,586 of 12,586
-   * - ``shift``
-     - SS
-     - +622.8
-     - +39.4
-     - 12,586 of 12,586
-   * - ``shift``
-     - FF
-     - +794.1
+     - +288.6
      - +15.0
-     - 12,586 of 12,586
+     - 12,603 of 12,603
+   * - ``bist``
+     - SS
+     - +44.4
+     - +39.1
+     - 12,603 of 12,603
+   * - ``bist``
+     - FF
+     - +288.6
+     - +15.0
+     - 12,603 of 12,603
+   * - ``shift``
+     - SS
+     - +663.4
+     - +39.1
+     - 12,603 of 12,603
+   * - ``shift``
+     - FF
+     - +814.8
+     - +15.0
+     - 12,603 of 12,603
 
-Every output is driven by a register through inverters and buffers alone (two to seven cells on each of the 311
+Every output is driven by a register through inverters and buffers alone (two to five cells on each of the 311
 outputs), and no path, timed or untimed, runs from an input to a macro or to a macro clock gate, from a macro to an
 output or from an input to an output. The project check ``port_paths`` checks this at SS in ``func`` and ``bist`` on
 the routed layout, with the sign-off extraction, propagated clocks and each mode's constraints in a session of its
-own. It passed on the layout of release 1.2 (the final DEF of run r09) and on that of release 1.3 (run r10).
-``test_mode`` does reach the chip enable of every macro and the enable and test enable of every macro clock gate, but
-as a static pin that both modes hold at 0. The port arcs of the views therefore do not rest on the macro's typical-only Liberty
-view. What does rest on it is every path into or out of a macro inside the block and every path into the enable of a
-macro clock gate, which the block's constraints derate by 10% at every corner and which must keep 47 ps of setup
-slack, and the power and IR figures above. These figures are estimates.
+own. ``test_mode`` does reach the chip enable of every macro and the enable and test enable of every macro clock
+gate, but as a static pin that both modes hold at 0. The port arcs of the views therefore do not rest on the
+macro's typical-only Liberty view. What does rest on it is every path into or out of a macro inside the block and
+every path into the enable of a macro clock gate, which the block's constraints derate by 10% at every corner and
+which must keep 47 ps of setup slack, and the power and IR figures above. These figures are estimates.
 
-.. list-table:: Worst setup slack of the macro paths at SS, estimate (run r09, commit a2cab32)
+.. list-table:: Worst setup slack of the macro paths at SS, estimate
    :header-rows: 1
    :widths: 20 52 12 16
 
@@ -991,32 +949,34 @@ slack, and the power and IR figures above. These figures are estimates.
      - end points
      - slack (ps)
    * - into the macros
-     - ``u_coef_store.commit_word[30]`` to ``u_coef_store.gen_copy[1].u_sram.u_macro/wd_in[30]``
+     - ``u_coef_store.commit_valid`` to ``u_coef_store.gen_copy[0].u_sram.u_macro/ce_in``
      - 1,184
-     - 175.6
+     - 216.9
    * - into the macro clock gates' enables
      - ``u_coef_store.commit_valid`` to ``u_coef_store.gen_copy[0].u_sram.u_macro_gate.u_icg/ENA``
      - 16
-     - 121.3
+     - 144.0
    * - out of the macros
-     - ``u_ref_tile.gen_bank[1].u_sram.u_macro/rd_out[31]`` to ``u_ref_tile.span_data[71]``
+     - ``u_ref_tile.gen_bank[0].u_sram.u_macro/rd_out[2]`` to ``u_ref_tile.span_data[114]``
      - 440
-     - 74.3
+     - 82.1
 
-The project check ``macro_margin`` measured all three with the sign-off extraction of the final layout of run r09
-and the clock arrivals of its built trees.
+The project check ``macro_margin`` measured all three with the sign-off extraction of the final layout and the
+clock arrivals of its built trees.
 
-Hold at FF is thin. In run r09 sign-off found +13.8 ps at FF in ``func``, ``bist`` and ``shift`` alike, on one path
-between two registers of the sample selector, with the minimum input delay of every port at 0. Keep your own hold margin on the
+Hold at FF is thin. Sign-off found +13.7 ps at FF in ``func``, ``bist`` and ``shift`` alike, on one path between two
+registers of the sample selector, with the minimum input delay of every port at 0. Keep your own hold margin on the
 paths into the block.
 
 Updating the figures
 --------------------
 
-The tables marked with a run are measured on the routed layout. ``python3 scripts/integration_figures.py --def
-build/flow/final.def`` prints the pin spans, the supply straps, the macro row and the traced chains, and ``make
-insertion`` writes the insertion delays to ``build/flow/reports/clock_insertion.txt``. ``make check-macro_margin``
-gives the macro path slacks once sign-off has extracted the layout, and ``make handoff_timing`` the stand-alone
-timing of the hand-off views. The power, IR drop and hold figures come from
-the whole sign-off run, and the BIST cycle count from its testbench run. ``make check-port_paths`` checks the
-paths between the ports and the macros.
+Every measured figure comes from the routed layout and its sign-off run, and these commands measure it again.
+``python3 scripts/integration_figures.py --def build/flow/final.def`` prints the pin spans, the supply straps, the
+macro row and the traced chains with their clock trees, lockup latches and polarity, and ``make check-scan_shift``
+shifts a pattern through each chain of the routed netlist. ``make insertion`` writes the insertion delays to
+``build/flow/reports/clock_insertion.txt``. ``make check-macro_margin`` gives the macro path slacks once sign-off has
+extracted the layout, and ``make handoff_timing`` the stand-alone timing of the hand-off views. The power, IR drop
+and hold figures come from the whole sign-off run, the BIST cycle count from its testbench run, and ``make
+macro_power`` turns that run into the planning figure. ``make check-spare_cells`` gives the spare figures and ``make
+spare_map`` the spare table. ``make check-port_paths`` checks the paths between the ports and the macros.
