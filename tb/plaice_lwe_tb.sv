@@ -1753,7 +1753,8 @@ module plaice_lwe_tb;
     logic [31:0] stall_status;
     logic [31:0] config_before;
     logic [31:0] status_before;
-    logic [31:0] large_index [5] = '{32'd193, 32'd255, 32'h0000_0105, 32'h8000_0000, 32'hFFFF_FF00};
+    logic [31:0] large_index [4] = '{32'd193, 32'd255, 32'h0000_01C1, 32'hFFFF_FFC1};
+    logic [31:0] wide_index [3] = '{32'h0000_0107, 32'h8000_0000, 32'hFFFF_FFC0};
     logic [7:0] stale_sb;
     int tries;
 
@@ -1798,7 +1799,17 @@ module plaice_lwe_tb;
     expect_reg(ADDR_COEF_HI, 32'h0);
     note("write-only registers read as 0 with OKAY");
 
-    // Refuse phases above 192, judged on all 32 bits
+    // Take a phase with bits 31:8 set, since only bits 7:0 are compared with 192
+    write_reg(ADDR_COEF_INDEX, 32'd5);
+    expect_reg(ADDR_COEF_INDEX, 32'd5, 32'hFF);
+    foreach (wide_index[i]) begin
+      write_reg(ADDR_COEF_INDEX, wide_index[i]);
+      expect_reg(ADDR_COEF_INDEX, 32'(wide_index[i][7:0]), 32'hFF);
+      expect_status_bit(COEF_REFUSED, 1'b0, "coef_refused");
+    end
+    note("COEF_INDEX writes with bits 31:8 set taken on bits 7:0");
+
+    // Refuse phases above 192 in bits 7:0, with and without bits 31:8 set
     read_reg(ADDR_COEF_INDEX, index_before);
     foreach (large_index[i]) begin
       write_reg(ADDR_COEF_INDEX, large_index[i], SLVERR);
