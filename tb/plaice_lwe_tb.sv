@@ -2435,11 +2435,14 @@ module plaice_lwe_tb;
   endtask
 
   // AXI reset alone in mid-traffic, during a read: the core keeps its state and goes on estimating,
-  // THRESH returns to 16 and sample intake waits for the AXI domain
+  // THRESH returns to 16 and sample intake waits for the AXI domain. Then three AXI resets that fall between
+  // the readies and the handshake of an access, which must then not be served.
   task automatic test_reset_axi();
     int results_before;
     int smp_stop;
     logic [31:0] data;
+    logic [31:0] status_before;
+    logic [31:0] cycles_before;
 
     load_scenario("workload");
     begin_run(16, 8);
@@ -2484,6 +2487,96 @@ module plaice_lwe_tb;
     expect_clean_end();
     read_reg(ADDR_RESULTS, data);
     note($sformatf("RESULTS %0d after the AXI reset", data[15:0]));
+
+    // Write nothing from the bus of a master in reset: COEF_INDEX on the bus of a COEF_LO write
+    write_reg(ADDR_COEF_INDEX, 32'd87);
+    expect_reg(ADDR_COEF_INDEX, 32'd87, 32'hFF);
+    reset_before_handshake(1'b1, ADDR_COEF_LO, ADDR_COEF_INDEX, 32'd133);
+    expect_reg(ADDR_THRESH, 32'd16, 32'hFF);
+    expect_reg(ADDR_COEF_INDEX, 32'd87, 32'hFF);
+
+    // Start no BIST run from a CTRL word on the bus of a THRESH write
+    read_status(status_before);
+    read_reg(ADDR_BIST_CYCLES, cycles_before);
+    reset_before_handshake(1'b1, ADDR_THRESH, ADDR_CTRL, 32'h1);
+    expect_reg(ADDR_THRESH, 32'd16, 32'hFF);
+    read_status(data);
+    if (data[BIST_RUNNING] !== status_before[BIST_RUNNING] || data[BIST_DONE] !== status_before[BIST_DONE] ||
+        !data[COEF_READY])
+      fail($sformatf("STATUS 0x%03h after a CTRL word with bist_start on the bus in an AXI reset, 0x%03h before",
+                     data, status_before));
+    expect_reg(ADDR_BIST_CYCLES, cycles_before, 32'hFFFF);
+    if (bist_done !== 1'b0)
+      fail("bist_done high after a CTRL word with bist_start on the bus in an AXI reset");
+
+    // Answer no read whose ARVALID fell in the reset, and take the next read
+    reset_before_handshake(1'b0, ADDR_STATUS, ADDR_THRESH, 32'h0);
+    expect_reg(ADDR_THRESH, 32'd16, 32'hFF);
+    expect_reg(ADDR_COEF_INDEX, 32'd87, 32'hFF);
+    expect_clean_end();
+    note("no access served from the bus of a master in reset");
+  endtask
+
+  // Offer an access and assert the AXI reset just after the edge on which the slave raises its readies (edge
+  // 0). Like a master in the same reset, the bench drops its valids and drives another register with data and a
+  // full strobe before edge 1, so no transfer takes place and no response may follow up to edge R+8.
+  task automatic reset_before_handshake(bit write, logic [11:0] offered_addr, logic [11:0] bus_addr,
+                                        logic [31:0] bus_data);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit completed;
+    bit answered;
+    int hold;
+    string kind;
+
+    kind = "read of";
+    if (write)
+      kind = "write to";
+    hold = $urandom_range(4, 6);
+    answered = 1'b0;
+    fork
+      if (write)
+        axi_write(offered_addr, 32'h0000_5A5A, 4'hF, resp, completed);
+      else
+        axi_read(offered_addr, data, resp, completed);
+      begin
+        // Find edge 0
+        do begin
+          @(axi_sampled);
+          #(period_ns / 4.0);
+        end while (!(write ? s_axi_awready && s_axi_wready : s_axi_arready));
+        if (!(write ? s_axi_awvalid && s_axi_wvalid : s_axi_arvalid))
+          fail($sformatf("readies raised for 0x%03h with the valids low", offered_addr));
+
+        // Reset the master with the slave, and change the bus behind the lowered valids
+        assert_axi_reset();
+        s_axi_awaddr <= #(drive_ns) bus_addr;
+        s_axi_araddr <= #(drive_ns) bus_addr;
+        s_axi_wdata <= #(drive_ns) bus_data;
+        s_axi_wstrb <= #(drive_ns) 4'hF;
+        note($sformatf("AXI reset for %0d AXI cycles after the readies rose for the %s 0x%03h, bus at 0x%03h 0x%08h",
+                       hold, kind, offered_addr, bus_addr, bus_data));
+
+        for (int axi_edge = 1; axi_edge <= hold + 8; axi_edge++) begin
+          @(axi_sampled);
+          if (axi_edge == 1 && !(write ? awready_seen && wready_seen && !s_axi_awvalid && !s_axi_wvalid :
+                                 arready_seen && !s_axi_arvalid))
+            fail($sformatf("AXI edge 1 of the reset: expected readies high and valids low, seen aw %b%b w %b%b ar %b%b",
+                           s_axi_awvalid, awready_seen, s_axi_wvalid, wready_seen, s_axi_arvalid, arready_seen));
+          if ((bvalid_seen || rvalid_seen) && !answered) begin
+            answered = 1'b1;
+            fail($sformatf("s_axi_bvalid %b, s_axi_rvalid %b on AXI edge %0d of a reset that took no access",
+                           bvalid_seen, rvalid_seen, axi_edge));
+          end
+          if (axi_edge == hold) begin
+            #(period_ns / 4.0);
+            release_axi_reset();
+          end
+        end
+      end
+    join
+    if (completed)
+      fail($sformatf("access to 0x%03h completed although its valids fell before the handshake", offered_addr));
   endtask
 
   // Assert the chosen resets at minimum length, offset core cycles after the first write to start once
