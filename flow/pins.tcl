@@ -29,6 +29,7 @@ set fixed_ports {}
 foreach entry $fixed_pins {
   set_pin_shape {*}$entry
   lappend fixed_ports [lindex $entry 0]
+  dict set fixed_shapes [lindex $entry 0] [lrange $entry 1 end]
 }
 puts "[llength $fixed_ports] ports placed by the floorplan: $fixed_ports"
 
@@ -41,7 +42,16 @@ if {[file exists $position_file]} {
   foreach line [split [read $channel] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     lassign [split $line "\t"] port layer x_low y_low x_high y_high
-    if {$port in $fixed_ports} continue
+    # Refuse a frozen position that the floorplan contradicts
+    if {$port in $fixed_ports} {
+      set frozen [list $layer {*}[lmap value [list $x_low $y_low $x_high $y_high] {expr {round($value * $units)}}]]
+      set shape [dict get $fixed_shapes $port]
+      set fixed [list [lindex $shape 0] {*}[lmap value [lrange $shape 1 end] {expr {round($value * $units)}}]]
+      if {$frozen ne $fixed} {
+        error "$position_file gives $port as $frozen, the floorplan as $fixed"
+      }
+      continue
+    }
     if {[$block findBTerm $port] eq "NULL"} {
       error "$position_file names $port, which the design does not have"
     }
