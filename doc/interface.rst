@@ -556,6 +556,7 @@ and overlap in any way.
    * - AXI alone
      - the AXI readies and valids fall on the third AXI edge after the assertion, ``THRESH`` returns to 16 with ``MAX_CANDIDATES`` at 9, and
        ``smp_ready`` falls and stays low until the AXI domain is out of reset. The core domain keeps its coefficients, tile, source blocks and blocks in progress.
+       An access taken before the reset is served once or dropped, and one whose valids fall in the reset is not taken.
    * - both
      - as both rows above.
 

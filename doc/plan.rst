@@ -2828,14 +2828,19 @@ can't fire it.
        reads back every value of ``MAX_CANDIDATES`` with ones written to the reserved bits, keeps the field
        through a refused partial write and a core reset, and sees an AXI reset alone set ``THRESH`` to ``0x910``
        again. It runs the whole workload at 9 and at 0, which must take the same candidates and cycles, and prints
-       ``reset_limit_candidate_cycles``, held to 80 + 480 / ``LANES``.
+       ``reset_limit_candidate_cycles``, held to 80 + 480 / ``LANES``. Three more AXI resets then fall between the
+       edge that raises the readies and the edge that would take the access, with the valids lowered and another
+       register on the bus (``COEF_INDEX`` with 133 in place of a ``COEF_LO`` write, ``CTRL`` with
+       ``bist_start`` in place of a ``THRESH`` write, ``THRESH`` in place of a ``STATUS`` read). ``COEF_INDEX``
+       must keep 87, no BIST run may start, no response may come, and the next access must be served.
    * - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+5``
      - From a random start state, both resets at their minimum length (8 core cycles, 4 AXI cycles), each alone,
        and both overlapping in either order. A core reset, an AXI reset and both are each swept over every core
        cycle of one ``COEF_HI`` write. A superblock is then estimated and checked.
    * - ``+test=collide +limit=write +reset=min +verilator+rand+reset+2 +verilator+seed+7``
      - Unmapped accesses and partial strobes get SLVERR, writes to read-only registers are ignored, write-only
-       registers read 0, and ``COEF_INDEX`` above 192 and ``COEF_HI`` past phase 192 are refused. A write and a
+       registers read 0, and ``COEF_INDEX`` above 192 and ``COEF_HI`` past phase 192 are refused. A ``COEF_INDEX``
+       write is judged on bits 7:0 alone (``0x0000_0107`` is taken as 7, ``0x0000_01C1`` refused as 193). A write and a
        read offered together, and a second write offered before the first response, are ordered as specified.
        A short tile, a long source packet and a stale block lead the streams, and a late block of the first
        superblock follows its last block. Its first candidate is offered while the released tile and source
