@@ -186,7 +186,20 @@ not judged and shows as a dash. Figures that rest on the typical-only macro view
      - 54,544 synthesized, 68,015 placed
      - 10,309 in cells, 58.2% with the macros
      - ``r12_benches.rst``
+   * - r13
+     - d1a8551
+     - release 3.0: AXI slave takes an access only on a real handshake and judges ``COEF_INDEX`` on bits 7:0,
+       ``clk_core`` and ``rst_core_n`` on the east edge; new layout, whole sign-off from a clean clone:
+       ``SIGNOFF PASS``, 14 of 14 project checks
+     - +51.3 (sign-off), +44.4 (flow)
+     - 0
+     - +13.7 at FF
+     - 0
+     - 0
+     - 54,187 synthesized, 68,301 placed
+     - 10,352 in cells, 58.3% with the macros
+     - ``r13_release30.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded run of each
-configuration (r12 for ``plaice_lwe``, the same as r11's, r10 for ``plaice_lwe_eco``, whose configuration lives at release 1.3's commit), which every later sign-off run is held to within
+configuration (r13 for ``plaice_lwe``, r10 for ``plaice_lwe_eco``, whose configuration lives at release 1.3's commit), which every later sign-off run is held to within
 2%.
