@@ -89,41 +89,48 @@ macro view, and ``power_less_fixed_macro_mw`` leaves out the fixed 2.5 mW that s
      - 1.2, run r09 (a2cab32)
      - 1.3, run r10 (936da73)
      - 2.0, run r11 (0a78197)
+     - 3.0, run r13 (d1a8551)
    * - setup slack
      - +33.6 ps
      - +28.7 ps
      - +34.9 ps
      - +4.8 ps
      - +31.5 ps
+     - +51.3 ps
    * - hold slack
      - +13.5 ps
      - +13.7 ps
      - +13.8 ps
      - +13.8 ps
      - +14.2 ps
+     - +13.7 ps
    * - ``power_mw``
      - 99.40 mW
      - 59.42 mW
      - 60.10 mW
      - 60.01 mW
      - 59.90 mW
+     - 59.97 mW
    * - ``power_less_fixed_macro_mw`` (goal 29.7 mW from release 1.1)
      - 59.40 mW
      - 19.42 mW
      - 20.10 mW
      - 20.01 mW
      - 19.90 mW
+     - 19.97 mW
    * - cells, synthesized and in the layout
      - 55,444 and 66,671
      - 54,380 and 66,072
      - 55,211 and 68,483
      - 54,660 (patched RTL) and 68,483
      - 54,544 and 68,015
+     - 54,187 and 68,301
    * - spare cells
      - none
      - none
      - 874 in 46 clusters
      - 874, 79 of them in use
+     - 1,062 in 54 clusters
      - 1,062 in 54 clusters
    * - ``ID``
      - ``0x4C57_0100``
@@ -131,9 +138,33 @@ macro view, and ``power_less_fixed_macro_mw`` leaves out the fixed 2.5 mW that s
      - ``0x4C57_0100``
      - ``0x4C57_0101``
      - ``0x4C57_0200``
+     - ``0x4C57_0300``
 
-The README's targets table gives every target of releases 1.3 and 2.0, and each run's record in ``runs/`` gives
-the rest.
+The README's targets table gives every target of release 3.0, and each run's record in ``runs/`` gives the rest.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of the block (run r13). It mends two faults of the AXI4-Lite slave and moves the core
+clock and reset pins to the east edge. The outline, the floorplan, the modes and the port budgets are those of
+release 2.0. What changes for you:
+
+- ``ID`` reads ``0x4C57_0300``.
+- A ``COEF_INDEX`` write ignores bits 31:8, and only bits 7:0 are compared with 192. Release 2.x refused a write
+  with any of bits 31:8 set with SLVERR and set ``STATUS.coef_refused``.
+- The slave takes an access only on an edge where its valids and readies are both high. Release 2.x took the access
+  on the edge after it raised its readies even where the valids had fallen, so a master that entered an AXI reset
+  between those edges could write whatever register the bus then carried.
+- ``clk_core`` and ``rst_core_n`` stand on the east edge, ``clk_core`` on M4 two tracks above ``clk_axi`` and
+  ``rst_core_n`` on M6 two tracks above ``rst_axi_n``, in the shapes of the other east pins. Every other pin keeps
+  its position, layer and shape, so a top floorplanned around release 2.x moves only these two connections. The
+  core clock tree runs from the east edge, which adds about 70 ps of insertion delay at SS, and the hand-off
+  constraints carry the new arrivals.
+- The design bench checks both mends in ``+test=collide`` and ``+test=reset_axi``, and both checks fail on the RTL
+  of release 2.1.
+
+The integration notes are measured again on this layout. The `record of run r13 <../runs/r13_release30.rst>`_
+sets its figures beside those of release 2.0.
 
 Release 2.1
 -----------
