@@ -710,8 +710,9 @@ of the runs ``+test=worst +limit=values``, ``+test=reset_axi +limit=reset``, ``+
        core reset (seed 2, mutant 27), ``first_word > 13`` read as ``> 12`` (seed 3, mutant 29) and the source
        bank 0 collar clocked when idle (seed 3, mutant 99) survive.
      - low
-     - None in the design. ``rows_done`` is read only with ``tile_present``, which only a tile header sets, and
-       the header clears ``rows_done``. ``gamma`` and ``delta`` are multiples of 64, so bit 1 of the phase never
+     - None in the design. Mutant 2 is no survivor since release 3.0: synthesis gives the clears of
+       ``tile_present`` and ``rows_done`` one condition, so the drawn mutant keeps a released tile present, and
+       ``+test=collide +limit=write`` catches it. ``gamma`` and ``delta`` are multiples of 64, so bit 1 of the phase never
        carries into bits 17:10. The extra loads of the source word are never read. ``job_index`` of a first job
        reaches only ``cand_index``, which is read when ``cand_first`` is 0. After a core reset the tile is empty,
        and the write of row 0 clears ``held_valid`` before any read. In a reset during traffic the macro is
@@ -720,7 +721,8 @@ of the runs ``+test=worst +limit=values``, ``+test=reset_axi +limit=reset``, ``+
        compares give 13. The collar's ``compare_pending`` is high in the cycle after the last March C- access, so
        the idle clocking loads only zeros, unless a core reset shorter than the specified 8 cycles follows a
        BIST start (found by the proof of release 2.1).
-     - proofs ``seed2_2``, ``seed2_22``, ``seed2_25``, ``seed2_26``, ``seed3_29`` and ``seed3_99`` (section "Answers
+     - ``+test=collide +limit=write`` for mutant 2, which proof ``seed2_2_netlist`` refutes at the reference
+       tile's ports; proofs ``seed2_22``, ``seed2_25``, ``seed2_26``, ``seed3_29`` and ``seed3_99`` (section "Answers
        of release 2.1"); ``held_valid`` of reference bank 1 (seed 2, mutant 27) has no proof and stays an argument
 
 Answers of release 2.1
@@ -757,8 +759,9 @@ each shared register takes the same next value in both copies. A proof that time
    * - seed 2, 2
      - ``lwe_ref_tile``, pdr
      - ``rows_done`` compared only while ``tile_present`` is set
-     - proof ``seed2_2``; that the loop controller reads ``rows_done`` only in ``rows_ready``, together with
-       ``tile_present``, is read from the code and not proved
+     - proof ``seed2_2`` holds only for the clear of ``rows_done``. The drawn mutant also loses the clear of
+       ``tile_present``, which shares its condition in synthesis, so proof ``seed2_2_netlist`` refutes it, and
+       ``+test=collide +limit=write`` catches it since release 3.0
    * - seed 2, 22
      - one lane with its coefficient copies, merge
      - ``test_mode`` low, ``gamma`` and ``delta`` of each job multiples of 4

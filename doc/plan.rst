@@ -3112,10 +3112,6 @@ These survivors of the two draws cannot change an output:
   apart.
 * ``pop_tag`` stuck at 0 as the condition of ``first <= second`` in the job start branch of lane 1 (seed 3). That
   branch is taken only when a job starts with two jobs queued, a third job on one lane, which cannot occur.
-* ``tile_release || flush`` stuck at 0 where it clears ``rows_done`` in ``lwe_ref_tile`` (seed 2). The count then
-  keeps its value after a release or flush, but ``tile_present`` falls on the same edge. ``lwe_loop_ctrl`` reads
-  ``rows_done`` only together with ``tile_present``, no pixel beat is written until the next header, and that
-  header clears ``rows_done`` on the edge that raises ``tile_present`` again.
 * ``output_load`` stuck at 1 in ``lwe_src_buffer`` (seed 2). ``read_data`` then also loads on cycles without a
   read, but a word that was read is still loaded on the same edge, and ``lwe_cost`` takes it on the next one.
   Every difference and row sum formed on other cycles is dropped, because ``accumulator`` adds a row sum only with
@@ -3127,6 +3123,10 @@ These survivors of the two draws cannot change an output:
   reset of the stated minimum length holds ``core_rst`` for at least 8 cycles, so nothing differs after it. A
   reset pulse shorter than two core cycles could leave one ``span_valid`` pulse after the release. That pulse is
   outside the interface specification and was not simulated.
+
+``tile_release || flush`` stuck at 0 in ``lwe_ref_tile`` (seed 2) is no survivor. Synthesis gives the clears of
+``tile_present`` and ``rows_done`` one condition, so the drawn mutant keeps a released tile present, and
+``+test=collide +limit=write`` catches it with the bench seeds 1, 3 and 7 of sign-off's simulator.
 
 The draw of ``--seed 4`` caught 27 of 30 and 17 of 20 before the ``rounding`` superblock and the monitor of the
 north readies after a BIST request were added, and catches 28 of 30 and 18 of 20 with them. ``wait_count == 2'd1``

@@ -162,6 +162,9 @@ release 2.0. What changes for you:
   constraints carry the new arrivals.
 - The design bench checks both mends in ``+test=collide`` and ``+test=reset_axi``, and both checks fail on the RTL
   of release 2.1.
+- Release 2.1 counted seed 2's mutant 2 among the proved survivors, but its proof holds only for a narrower change.
+  The drawn mutant also keeps a released tile present, ``+test=collide +limit=write`` now catches it, and the
+  proof ``seed2_2_netlist`` refutes it.
 
 The integration notes are measured again on this layout. The `record of run r13 <../runs/r13_release30.rst>`_
 sets its figures beside those of release 2.0.

@@ -155,14 +155,39 @@ drew, because the macro access bench still expected ``0x4C57_0200``.
      - 16 of 20
      - 15, 29, 91, 93, 98, 99
 
-The survivors are release 2.1's, less seed 2's mutant 2 (``rows_done`` kept over a tile release), which
-``+test=collide +limit=write`` now catches: the results stop at 48 of 64 after the stale tile. With the draw's own
-simulation build, the mutant fails that run with the bench seeds 1, 3 and 7 and passes it with 2 and 8, and the
-unmutated design passes all five. The proof ``seed2_2`` proves a patch of the same change equivalent at the reference
-tile's ports, comparing ``rows_done`` only while ``tile_present`` is set, and that patch passed the seed-7 run when
-it was simulated on its own (Verilator, ``+verilator+rand+reset+2 +verilator+seed+7``). The draw's netlist was read
-at the mutated multiplexer and matches the patch there. The cause of the difference was not found in this run, so
-the link from that proof to the block is in doubt, and the README lists it.
+The survivors are release 2.1's, less seed 2's mutant 2 (``'tile_release || flush' stuck at 0, in the logic of
+u_ref_tile.rows_done``), which ``+test=collide +limit=write`` now catches: the results stop at 48 of 64 after the
+stale tile. With the draw's own simulation build the mutant fails that run with the bench seeds 1, 3 and 7 and
+passes it with 2 and 8, and the unmutated design passes all five.
+
+Release 2.1 had counted this mutant as proved by ``seed2_2``, whose patch keeps the clear of ``tile_present`` and
+drops only that of ``rows_done``. That patch passed the seed-7 run when it was simulated on its own. In the draw's
+netlist the mutated net has two loads: synthesis gave the clears of ``rows_done`` and ``tile_present`` one
+condition, so the drawn mutant also keeps a released tile present. A probe of the seed-7 run showed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core cycle
+     - unmutated
+     - drawn mutant
+   * - 76688, release of the stale tile
+     - ``tile_present`` 0, ``rows_done`` 0
+     - ``tile_present`` stays 1, ``rows_done`` 37, with the stale superblock number
+   * - 76692 to 77472
+     - no release
+     - a release every 4 cycles, since the tile still looks older than the block
+   * - 77476, header of the next tile
+     - the tile opens and its rows count up
+     - a release lands on the header cycle, the intake skips the packet, and ``rows_done`` stays 0 with
+       ``tile_present`` 1, so no row is ever ready
+
+With seeds 2 and 8 the last repeated release falls just before the next header, and that tile loads normally. The
+new proof ``seed2_2_netlist`` drops both clears and is refuted by pdr at the reference tile's ports, while
+``seed2_2`` keeps its narrower patch and still proves it. The mutant cell of each of the nine other proved
+survivors has one load in its draw's netlist, which leads to the logic that its description names. Mutant cells
+that feed a later mutant's cell occur in the draws too (default 56 into 90, seed 2 134 into 9 and 149 into 63,
+seed 3 112 into 131, 121 into 52 and 60 into 23), and none of them has a proof.
 
 What was not checked
 --------------------
