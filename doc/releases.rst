@@ -10,7 +10,7 @@ Release runs
 
 Each release run was a clean clone of the release commit running the command of its release. Every one ended in
 ``SIGNOFF PASS`` with the release bars and nothing open, with its recorded figures equal to ``runs/signoff.csv`` of
-that commit, and every project check passed. For releases 1.0 to 1.2 and 2.0 the routed netlist was proved equal to
+that commit, and every project check passed. For releases 1.0 to 1.2, 2.0 and 3.0 the routed netlist was proved equal to
 the RTL. For release 1.3 the revision was proved equal to the patched RTL, and the change script's self-test passed.
 
 .. list-table::
@@ -72,6 +72,14 @@ the RTL. For release 1.3 the revision was proved equal to the patched RTL, and t
      - 14
      - run r11's (and r12's)
      - ``runs/r12_release.txt``
+   * - 3.0
+     - d92276c
+     - 45
+     - 31
+     - 22
+     - 14
+     - run r13's (sha256 6f4d5912...)
+     - ``runs/r13_release.txt``
 
 Figures by release
 ------------------
