@@ -90,7 +90,9 @@ module lwe_loop_ctrl #(
   logic        take_invalid;
   logic        take_drop;
   logic        first_ok;
-  logic        normal_release;
+  logic        superblock_done;
+  logic        tile_done;
+  logic        source_done;
 
   // Position pipeline
   logic               params_gclk;
@@ -179,8 +181,12 @@ module lwe_loop_ctrl #(
       order_kind = KIND_INVALID;
   end
 
-  // Release the tile and source after the superblock's last block
-  assign normal_release = block_done & block_done_last & tile_present & (block_done_sb == tile_sb);
+  // End the superblock at its last block's result. A framing error may have taken
+  // the tile away meanwhile, and a retransmission may hold another number, so
+  // release each of the tile and the source only where it still matches.
+  assign superblock_done = block_done & block_done_last;
+  assign tile_done = superblock_done & tile_present & (tile_sb == block_done_sb);
+  assign source_done = superblock_done & source_held & (source_sb == block_done_sb);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -192,13 +198,12 @@ module lwe_loop_ctrl #(
       block_position <= 4'd0;
       block_buffer <= 1'b0;
     end else begin
-      tile_release <= (decide & tile_older) | normal_release;
-      release_oldest <= (decide & source_older) |
-                        (normal_release & source_held & (source_sb == block_done_sb));
+      tile_release <= (decide & tile_older) | tile_done;
+      release_oldest <= (decide & source_older) | source_done;
       sb_drop <= decide & (block_older | tile_older | source_older);
 
       // Let released state settle before the next comparison
-      if (decide || normal_release)
+      if (decide || superblock_done)
         cooldown <= 2'd3;
       else if (cooldown != 2'd0)
         cooldown <= cooldown - 2'd1;
@@ -208,7 +213,7 @@ module lwe_loop_ctrl #(
         block_buffer <= oldest;
         last_block_pending <= cand_last_block;
       end
-      if (normal_release || (decide && tile_older) || flush)
+      if (superblock_done || (decide && tile_older) || flush)
         last_block_pending <= 1'b0;
     end
   end
