@@ -64,7 +64,7 @@ module lwe_axi_regs #(
   localparam int NMACROS = 12 + 2 * LANES;
 
   // ID: block code and release in bits 31:8, metal revision in bits 7:0
-  localparam logic [23:0] ID_RELEASE = 24'h4C57_03;
+  localparam logic [23:0] ID_RELEASE = 24'h4C57_04;
   localparam logic [7:0]  METAL_REVISION = 8'h00;
   localparam logic [7:0]  LAST_PHASE = 8'd192;
 
