@@ -225,9 +225,11 @@ Packets of the wrong length
 A tile or source packet whose ``*_last`` comes before or after its last pixel beat is discarded. The beats up to and
 including the next ``*_last`` are taken and dropped, the sticky flag ``STATUS.framing_error`` is set, and the next
 beat is read as a header. A tile that is released while it loads drops the rest of its packet unchecked and sets no
-flag. A tile that is found bad after warps have read its first rows has already given those blocks their costs.
-Whether the superblock's last result then releases its retransmission, and so ``sb_drop`` and ``tile_valid``
-afterwards, depends on timing, and the estimator may then wait until a core reset.
+flag. A tile that is found bad after warps have read its first rows has already given those blocks their costs,
+and the warps of its superblock that start later read the rows of the next tile to arrive, so the costs of that
+superblock are undefined. The superblock still ends with its last block's result. That result releases the
+superblock's source block, and the tile held at that moment if it carries the same number. A retransmission of the
+tile that arrives later is released as older than the next superblock, and ``sb_drop`` is set.
 
 Order between the streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,8 +340,8 @@ read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 31:16 block code ``0x4C57``, 15:8 release ``0x03``, 7:0 metal revision (0 in release 3.0), so the
-       register reads ``0x4C57_0300``
+     - 31:16 block code ``0x4C57``, 15:8 release ``0x04``, 7:0 metal revision (0 in release 4.0), so the
+       register reads ``0x4C57_0400``
    * - 0x004
      - ``CONFIG``
      - RO
@@ -420,6 +422,9 @@ apart by ``ID``, except releases 1.0 to 1.2, which read the same value.
      - ``MAX_CANDIDATES``, as described below
    * - 3.0
      - ``0x4C57_0300``
+     - ``MAX_CANDIDATES``, as described below
+   * - 4.0
+     - ``0x4C57_0400``
      - ``MAX_CANDIDATES``, as described below
 
 Candidate limit

@@ -752,10 +752,13 @@ its result. Every item that is older than the newest of the three is then discar
 ``sb_drop`` pulses once for the step, and the next comparison follows three cycles later, after the released state
 has settled. Older means that ``(b - a) mod 256`` lies in 1 to 127, as in the interface specification.
 
-In normal operation the tile and the oldest source are released when the result of the superblock's last block
-(``last_block`` set and ``sb`` equal to the tile's) enters the result register. A block of the next superblock that
-is offered before then waits, so no ``sb_drop`` is raised. If the last block never arrives, the first block of the
-next superblock discards the tile and source once the engine is empty, and ``sb_drop`` is set.
+A superblock ends when the result of its last block (``last_block`` set) enters the result register. Its source
+block is released then, and so is the tile if it carries the same number. In normal operation both match, and a
+block of the next superblock that is offered before then waits, so no ``sb_drop`` is raised. A framing error can
+clear the tile while the last block is being warped, and a retransmission may hold another number by the time the
+result comes. The superblock ends all the same, and a stale tile is discarded at the next comparison. If the last
+block never arrives, the first block of the next superblock discards the tile and source once the engine is empty,
+and ``sb_drop`` is set.
 
 Candidate loop
 ~~~~~~~~~~~~~~
