@@ -21,8 +21,8 @@ BENCH = os.path.join(ROOT, "tests", "revision_tb.sv")
 MODELS = ["fakeram_256x64.sv", "ICGx1_ASAP7_75t_R.sv"]
 BITS = 8
 
-# Release 3.0 with metal revision 00
-RELEASE_ID = 0x4C57_0300
+# Release byte 04 with metal revision 00
+RELEASE_ID = 0x4C57_0400
 
 # Tie cell and output pin of each level
 TIES = {"high": ("TIEHIx1", "H"), "low": ("TIELOx1", "L")}

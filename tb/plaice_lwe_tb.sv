@@ -15,7 +15,7 @@ module plaice_lwe_tb;
   localparam logic [11:0] ADDR_BIST_CYCLES = 12'h034;
   localparam logic [11:0] ADDR_RESULTS     = 12'h040;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C57_0300;
+  localparam logic [31:0] ID_VALUE = 32'h4C57_0400;
   localparam logic [1:0]  OKAY     = 2'b00;
   localparam logic [1:0]  SLVERR   = 2'b10;
 

@@ -81,7 +81,7 @@ module plaice_lwe_macro_access_tb;
   localparam logic [11:0] ADDR_COEF_LO    = 12'h024;
   localparam logic [11:0] ADDR_COEF_HI    = 12'h028;
   localparam logic [11:0] ADDR_RESULTS    = 12'h040;
-  localparam logic [31:0] ID_VALUE        = 32'h4C57_0300;
+  localparam logic [31:0] ID_VALUE        = 32'h4C57_0400;
   localparam logic [31:0] STATUS_CHECKED  = 32'h0000_07F3;
 
   // Sizes and limits
