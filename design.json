@@ -64,7 +64,7 @@
       "+test=reset_core +reset=min +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_axi +limit=reset",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=collide +limit=write +reset=min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=collide +limit=write +framing=late +reset=min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=edges +next=corner",
       "+test=degenerate +next=rounding +capture=test_mode",
       "+test=shear +next=taps +reset=min +verilator+rand+reset+2 +verilator+seed+9"

@@ -253,6 +253,10 @@ module plaice_lwe_tb;
   int           test_mode_results = 0;
   bit           test_mode_checked = 1'b0;
   bit           scramble_idle = 1'b0;
+  bit           queued_check = 1'b0;
+  logic [255:0] queued_results [$];
+  logic [255:0] queued_masks [$];
+  int           result_tile_position = 0;
 
   // Candidate limit checker
   int           result_limit = 0;
@@ -711,6 +715,11 @@ module plaice_lwe_tb;
     logic [255:0] expected;
     int found;
 
+    if (queued_check) begin
+      take_queued_result(seen);
+      return;
+    end
+
     // After a core reset, find the first block that survived the realignment
     if (result_resync) begin
       found = -1;
@@ -749,6 +758,28 @@ module plaice_lwe_tb;
     expect_next++;
     results_since_reset++;
     results_after_resync++;
+    candidate_sum += int'(seen[219:216]);
+    last_result_cycle = cycle;
+    progress_cycle = cycle;
+  endtask
+
+  // Check a result against the next one that a test queued, on the bits of its mask. Note the tile beat that
+  // was being loaded, so that a test can place a framing error against the result.
+  task automatic take_queued_result(logic [255:0] seen);
+    logic [255:0] expected;
+    logic [255:0] mask;
+    result_tile_position = ref_packet_pos;
+    if (queued_results.size() == 0) begin
+      fail($sformatf("unexpected result: res_data sb %0d tag %0h blk %0d", seen[243:236], seen[235:224], seen[223:220]));
+      return;
+    end
+    expected = queued_results.pop_front();
+    mask = queued_masks.pop_front();
+    if ((seen & mask) !== (expected & mask))
+      fail($sformatf("result %0d (sb %0d blk %0d) differs, expected/seen:%s", expect_next, expected[243:236],
+                     expected[223:220], result_fields(seen & mask, expected & mask)));
+    expect_next++;
+    results_since_reset++;
     candidate_sum += int'(seen[219:216]);
     last_result_cycle = cycle;
     progress_cycle = cycle;
@@ -3208,6 +3239,267 @@ module plaice_lwe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Tile found bad late in a superblock
+
+  // Each pass sends superblock s with block 1 of the worst case's first superblock alone, a top-row block of one
+  // sample and one candidate marked as the last block, then superblock s + 1 with the first two to four blocks of
+  // its second superblock. The vectors' tiles and sources go with them under the pass's own numbers.
+  localparam int FRAMING_BLOCK    = 1;
+  localparam int FRAMING_SPAN     = 200;
+  localparam int FRAMING_STEP     = 8;
+  localparam int FRAMING_FIRST    = 320;
+  localparam int FRAMING_WATCHDOG = 6000;
+  localparam int WHOLE_TILE       = 1023;
+  localparam logic [255:0] ALL_FIELDS = '1;
+  localparam logic [255:0] ALL_BUT_COST = ~(256'hFFFF << 192);
+
+  string        framing_test = "";
+  logic [7:0]   framing_sb = '0;
+  int           framing_hangs = 0;
+
+  // Index of the header beat of block packet n of vector superblock s
+  function automatic int block_header(int s, int n);
+    int index;
+    index = smp_sb_start[s];
+    for (int k = 0; k < n; k++) begin
+      while (!smp_mem[index][64])
+        index++;
+      index++;
+    end
+    return index;
+  endfunction
+
+  // Queue block packet n of vector superblock s as a block of superblock number, and queue its result
+  task automatic queue_block(int s, int n, logic [7:0] number, bit last_block, logic [255:0] mask);
+    int index;
+    logic [64:0] beat;
+    logic [255:0] expected;
+    index = block_header(s, n);
+    beat = smp_mem[index];
+    beat[51:44] = number;
+    beat[56] = last_block;
+    smp_inject.push_back(beat);
+    while (!smp_mem[index][64]) begin
+      index++;
+      smp_inject.push_back(smp_mem[index]);
+    end
+    smp_inject_at = smp_next;
+    expected = res_mem[res_sb_start[s] + n];
+    expected[243:236] = number;
+    expected[245] = last_block;
+    queued_results.push_back(expected);
+    queued_masks.push_back(mask);
+  endtask
+
+  // Queue the tile of vector superblock s as the tile of superblock number, with ref_last on pixel beat last_beat
+  task automatic queue_tile(int s, logic [7:0] number, int last_beat);
+    int start;
+    start = ref_sb_start[s];
+    ref_inject.push_back({1'b0, ref_mem[start][127:8], number});
+    for (int k = 0; k <= last_beat; k++)
+      ref_inject.push_back({k == last_beat, ref_mem[start + 1 + k][127:0]});
+    ref_inject_at = ref_next;
+  endtask
+
+  task automatic queue_source(int s, logic [7:0] number);
+    int start;
+    start = src_sb_start[s];
+    src_inject.push_back({1'b0, src_mem[start][127:8], number});
+    for (int k = 1; k <= 256; k++)
+      src_inject.push_back(src_mem[start + k]);
+    src_inject_at = src_next;
+  endtask
+
+  // Clear a stopped estimator with a core reset and load it again, so that the sweep goes on. The drivers' valids
+  // are lowered while the readies are low, so that no beat of the dropped queues is taken after the reset.
+  task automatic framing_recover();
+    quarter_after_core_edge();
+    assert_core_reset();
+    repeat (6)
+      @(posedge clk_core);
+    smp_inject.delete();
+    ref_inject.delete();
+    src_inject.delete();
+    queued_results.delete();
+    queued_masks.delete();
+    smp_valid <= #(drive_ns) 1'b0;
+    ref_valid <= #(drive_ns) 1'b0;
+    src_valid <= #(drive_ns) 1'b0;
+    repeat (10)
+      @(posedge clk_core);
+    #(period_ns / 4.0);
+    release_core_reset();
+    result_resync = 1'b0;
+    queue_flush_beats();
+    load_coefficients();
+    note("estimator cleared with a core reset, sweep goes on");
+  endtask
+
+  // Send superblock s with its tile ended on pixel beat last_beat, then superblock s + 1 whole with the given number
+  // of blocks. With a pause the bad tile is sent again whole after that many idle cycles, else the tile of s + 1
+  // follows at once. Every block of s + 1 must be answered within the watchdog, and the block then go idle.
+  task automatic framing_pass(int last_beat, int pause, int blocks, output int first_position);
+    logic [7:0] bad_sb;
+    logic [7:0] next_sb;
+    logic [31:0] status;
+    int results_before;
+    int answered;
+    int started;
+    string what;
+
+    bad_sb = framing_sb;
+    next_sb = framing_sb + 8'd1;
+    framing_sb = framing_sb + 8'd2;
+    if (last_beat == WHOLE_TILE)
+      what = "whole tile";
+    else if (pause > 0)
+      what = $sformatf("E %0d, tile sent again after %0d idle cycles", last_beat, pause);
+    else
+      what = $sformatf("E %0d, next tile at once", last_beat);
+
+    // Queue both superblocks' sources and blocks, and the tile of s
+    results_before = expect_next;
+    started = cycle;
+    queue_source(0, bad_sb);
+    queue_source(1, next_sb);
+    queue_block(0, FRAMING_BLOCK, bad_sb, 1'b1, last_beat == WHOLE_TILE ? ALL_FIELDS : ALL_BUT_COST);
+    for (int n = 0; n < blocks; n++)
+      queue_block(1, n, next_sb, n == blocks - 1, ALL_FIELDS);
+    queue_tile(0, bad_sb, last_beat);
+
+    // Pause after beat E and send the tile of s again, or go straight on with s + 1
+    if (pause > 0) begin
+      while (ref_inject.size() != 0 && cycle - started < FRAMING_WATCHDOG)
+        @(posedge clk_core);
+      repeat (pause)
+        @(posedge clk_core);
+      queue_tile(0, bad_sb, WHOLE_TILE);
+    end
+    queue_tile(1, next_sb, WHOLE_TILE);
+
+    // Wait for every block of s + 1, noting the tile position at the result of s
+    first_position = -1;
+    while (expect_next < results_before + 1 + blocks && cycle - started < FRAMING_WATCHDOG) begin
+      @(posedge clk_core);
+      if (first_position < 0 && expect_next > results_before)
+        first_position = result_tile_position;
+    end
+    if (expect_next < results_before + 1 + blocks) begin
+      answered = expect_next - results_before;
+      framing_hangs++;
+      fail($sformatf("%s: %0d of %0d blocks of superblock %0d answered within %0d core cycles, %s (%s)", what,
+                     answered > 0 ? answered - 1 : 0, blocks, next_sb, FRAMING_WATCHDOG,
+                     answered > 0 ? $sformatf("the last block of superblock %0d answered", bad_sb) :
+                     $sformatf("no result for superblock %0d either", bad_sb),
+                     $sformatf("res_valid %b, smp/ref/src ready %b%b%b", res_valid, smp_ready, ref_ready, src_ready)));
+      read_status(status);
+      note($sformatf("STATUS 0x%03h with the estimator stopped", status));
+      framing_recover();
+      return;
+    end
+
+    // Let the streams finish, then check that nothing is held and that the framing error was flagged
+    while ((smp_inject.size() != 0 || ref_inject.size() != 0 || src_inject.size() != 0) &&
+           cycle - started < FRAMING_WATCHDOG)
+      @(posedge clk_core);
+    if (ref_inject.size() != 0 || src_inject.size() != 0)
+      fail($sformatf("%s: %0d tile and %0d source beats not taken after the last result", what, ref_inject.size(),
+                     src_inject.size()));
+    note($sformatf("%s: %0d results in %0d core cycles", what, 1 + blocks, last_result_cycle - started));
+    wait_idle();
+    read_status(status);
+    if (status[TILE_VALID] || status[SOURCE_VALID] || status[FRAMING_ERROR] !== (last_beat != WHOLE_TILE))
+      fail($sformatf("%s: STATUS 0x%03h after the last result, expected no tile or source held and %s", what,
+                     status, last_beat != WHOLE_TILE ? "framing_error" : "no framing_error"));
+    write_reg(ADDR_CTRL, 32'h2);
+  endtask
+
+  // A tile that ends early on pixel beat E, after the last warp launch of its superblock's last block and before
+  // that block's result. A good pass places the window, and E is swept over the FRAMING_SPAN beats before the one
+  // that was loading at the result, each time with the tile sent again and with the next tile at once.
+  task automatic test_framing_late();
+    logic [31:0] config_word;
+    int pauses [3] = '{400, 100, 250};
+    int position;
+    int result_beat;
+    int first;
+    int last;
+    int passes;
+
+    load_scenario("worst");
+    begin_run(16, 8);
+    check_after_reset();
+    configure();
+    read_reg(ADDR_CONFIG, config_word);
+    queued_check = 1'b1;
+    result_resync = 1'b0;
+    expect_next = 0;
+    framing_sb = first_sb;
+    framing_hangs = 0;
+
+    // Time the good superblock. The tile position counts the header, and a beat taken on the edge of the result may
+    // count or not, so the sweep stops short of the measured beat.
+    framing_pass(WHOLE_TILE, 0, 2, position);
+    result_beat = position - 2;
+    note($sformatf("%0d lanes: the last block's result came with tile pixel beat %0d loading", config_word[3:0],
+                   result_beat));
+
+    // Keep E past the source packet, so that the block has been taken before its tile turns bad
+    last = result_beat - 4;
+    first = last - FRAMING_SPAN;
+    while (first < FRAMING_FIRST)
+      first += FRAMING_STEP;
+    if (first > last)
+      fail($sformatf("the good tile's result came with pixel beat %0d loading, which leaves no beat E to sweep",
+                     result_beat));
+
+    // Sweep E
+    passes = 0;
+    for (int last_beat = first; last_beat <= last; last_beat += FRAMING_STEP) begin
+      framing_pass(last_beat, pauses[passes % 3], 2 + passes % 3, position);
+      framing_pass(last_beat, 0, 2 + (passes + 1) % 3, position);
+      passes++;
+    end
+    note($sformatf("E swept from %0d to %0d in steps of %0d, %0d passes stopped the estimator", first, last,
+                   FRAMING_STEP, framing_hangs));
+    queued_check = 1'b0;
+    expect_clean_end();
+  endtask
+
+  // Follow the run's own test with the late framing test, from a reset of both domains once the streams have stopped
+  task automatic run_framing_test();
+    if (framing_test != "late") begin
+      fail({"unknown framing test '", framing_test, "'"});
+      return;
+    end
+    wait_drivers_paused(1'b1, "end of the run's own test");
+    if (smp_inject.size() != 0 || ref_inject.size() != 0 || src_inject.size() != 0)
+      stop_run("flush beats still wait at the end of the run's own test");
+    stop_background();
+    repeat (20)
+      @(posedge clk_core);
+
+    // Stop the drivers, then rewind them and the result checker
+    test_name = {test_name, "+framing=", framing_test};
+    smp_limit = 0;
+    ref_limit = 0;
+    src_limit = 0;
+    expect_limit = 0;
+    sb_shift = '0;
+    smp_next = 0;
+    ref_next = 0;
+    src_next = 0;
+    expect_next = 0;
+    result_limit = 0;
+    limit_moving = 1'b0;
+    result_resync = 1'b0;
+    axi_skew = 1'b1;
+    axi_slow_ready = 1'b1;
+    note("late framing error test follows");
+    test_framing_late();
+  endtask
+
+  // ------------------------------------------------------------------
   // Macro access rules
 
   // Describe each coming core edge to the macro models, between edges
@@ -3247,12 +3539,15 @@ module plaice_lwe_tb;
       "shear":          test_scenario("shear");
       "bypass":         test_bypass();
       "bist_test_mode": test_bist_test_mode();
+      "framing_late":   test_framing_late();
       default:          fail({"unknown test '", test_name, "'"});
     endcase
     if ($value$plusargs("limit=%s", limit_test))
       run_limit_test(limit_test);
     if ($value$plusargs("reads=%s", reads_test))
       test_late_reads();
+    if ($value$plusargs("framing=%s", framing_test))
+      run_framing_test();
     repeat (10)
       @(posedge clk_core);
     report_macro_reads();
