@@ -2776,6 +2776,9 @@ the workload scenario, so the run's own checks stand as they were. The model wri
 every limit from 1 to 9 (``tests/cases/workload.limits.res.hex``). In every run, an assertion holds every result to
 1 to 9 candidates.
 
+The ``collide`` run then ends with the late framing test (``+framing=late``), which starts from a reset of both
+domains in the same way. ``+test=framing_late`` runs it alone.
+
 Five runs start from a random state, each with its own seed of the simulator (5 to 9). They take the first
 reset at its minimum length in both domains (``+reset=min``, 8 core and 4 AXI cycles), and the other runs take
 16 and 8. The RTL assertion on the candidate number waits for the first core reset, so the random start itself
@@ -2840,7 +2843,7 @@ can't fire it.
      - From a random start state, both resets at their minimum length (8 core cycles, 4 AXI cycles), each alone,
        and both overlapping in either order. A core reset, an AXI reset and both are each swept over every core
        cycle of one ``COEF_HI`` write. A superblock is then estimated and checked.
-   * - ``+test=collide +limit=write +reset=min +verilator+rand+reset+2 +verilator+seed+7``
+   * - ``+test=collide +limit=write +framing=late +reset=min +verilator+rand+reset+2 +verilator+seed+7``
      - Unmapped accesses and partial strobes get SLVERR, writes to read-only registers are ignored, write-only
        registers read 0, and ``COEF_INDEX`` above 192 and ``COEF_HI`` past phase 192 are refused. A ``COEF_INDEX``
        write is judged on bits 7:0 alone (``0x0000_0107`` is taken as 7, ``0x0000_01C1`` refused as 193). A write and a
@@ -2856,6 +2859,18 @@ can't fire it.
        write's ``s_axi_bvalid``, as the interface specification states. Each result must report a candidate count
        within the limits in force from its header beat to its result, and equal the model's result at that
        count. At least one block must see the limit change and one must be cut short.
+   * - ``+framing=late`` (end of the ``collide`` run)
+     - Superblocks in pairs from the worst-case vectors. The first carries block 1 of the first superblock
+       alone, a top-row block of one sample and one candidate, marked as the last block. The second is whole
+       and carries two to four blocks. A first pair with good tiles places the window at the pixel beat that is
+       loading when the first superblock's result comes (beat 626 at two lanes). The first tile then ends early
+       on pixel beat E, swept in steps of 8 over the 200 beats before that one (422 to 622), so that E falls
+       after the block's last warp launch and before its result. Each E is sent twice, once with the tile sent
+       again whole after 400, 100 or 250 idle cycles and once with the next superblock's tile at once. Every
+       block of the second superblock must be answered within 6,000 core cycles and match the vectors, the bad
+       block is checked on every field but its cost, ``framing_error`` must be set, and no tile or source may be
+       held after the last result. A pass that stops the estimator fails with its E, and a core reset clears the
+       block for the next pass.
    * - ``+test=edges +next=corner``
      - The largest motions at every tile edge, and warped spans that start at every position from 15 pixels
        outside each edge of the tile up to the edge. Then eight superblocks of four blocks that end on
