@@ -829,6 +829,14 @@ def main():
                            os.path.join(ROOT, "flow", "settings.tcl")], "no register u_sample_select.limit_reached"))
         if case("metal_revision"):
             folder = os.path.join(build, "metal_revision")
+
+            # Take the release byte from the register file, and damage copies towards release 01
+            registers = read(os.path.join(ROOT, "rtl", "lwe_axi_regs.sv"))
+            found = re.search(r"ID_RELEASE = 24'h4C57_([0-9A-Fa-f]{2});", registers)
+            if not found or int(found.group(1), 16) == 1:
+                raise CheckError("no ID_RELEASE of a release other than 01 in rtl/lwe_axi_regs.sv")
+            release = int(found.group(1), 16)
+            release_id = f"0x4c57{release:02x}00"
             common = ["--sim", args.sim, "--build", folder, "--threads", str(args.threads)]
             netlist = fold_revision_bit(args.netlist, os.path.join(folder, "folded.v"), 3)
             print(f"selftest metal_revision: readers of revision bit 3 tied to a constant in {netlist}", flush=True)
@@ -842,23 +850,22 @@ def main():
                           r"bit 2 changed: ID 0x\w+, expected"))
             cases.append(("metal_revision", "wrong expected ID",
                           [*python, script("metal_revision"), "--netlist", args.netlist, "--expect", "0", *common],
-                          r"sets ID 0x4c570200, expected 0x00000000"))
+                          rf"sets ID {release_id}, expected 0x00000000"))
             cases.append(("metal_revision", "missing netlist",
                           [*python, script("metal_revision"), "--netlist", absent + ".v", *common], "is missing"))
 
             # Give copies of the checkout another ID, in the register file and in the read path
-            copy = checkout_copy(os.path.join(folder, "release_01"), "ID_RELEASE = 24'h4C57_02;",
-                                 "ID_RELEASE = 24'h4C57_01;")
+            copy = checkout_copy(os.path.join(folder, "release_01"), found.group(0), "ID_RELEASE = 24'h4C57_01;")
             print(f"selftest metal_revision: ID_RELEASE 0x4C5701 in the checkout copy of {copy}", flush=True)
             cases.append(("metal_revision", "register file of release 01",
                           [*python, copy, "--netlist", args.netlist, *common],
-                          r"sets ID 0x4c570100, expected 0x4c570200"))
+                          rf"sets ID 0x4c570100, expected {release_id}"))
             copy = checkout_copy(os.path.join(folder, "read_01"), "ADDR_ID: read_value = {ID_RELEASE, metal_revision};",
-                                 "ADDR_ID: read_value = {ID_RELEASE ^ 24'h000003, metal_revision};")
+                                 f"ADDR_ID: read_value = {{ID_RELEASE ^ 24'h0000{release ^ 1:02x}, metal_revision}};")
             print(f"selftest metal_revision: ID read as release 01 in the checkout copy of {copy}", flush=True)
             cases.append(("metal_revision", "ID read path giving release 01",
                           [*python, copy, "--netlist", args.netlist, *common],
-                          r"RTL: ID 0x4c570100, expected 0x4c570200"))
+                          rf"RTL: ID 0x4c570100, expected {release_id}"))
     except CheckError as error:
         print(f"selftest: can't make a bad input: {error}", flush=True)
         return 1
