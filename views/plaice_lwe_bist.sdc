@@ -76,7 +76,7 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 # Count the budgets from the mean clock arrival at the registers
 # Mean arrival of core_clk at the registers in ps, late for -max and early for
 # -min, added to the input delays and taken off the output delays
-set core_clk_arrival [dict get {SS {378.5 325.2} TT {282.3 243.7} FF {228.1 197.8}} $::plaice_lwe_corner]
+set core_clk_arrival [dict get {SS {384.0 330.2} TT {288.3 248.9} FF {234.2 203.1}} $::plaice_lwe_corner]
 
 set_input_delay -clock core_clk -max [expr {380 + [lindex $core_clk_arrival 0]}] [get_ports {smp_valid smp_last smp_data* ref_valid ref_last ref_data* src_valid src_last src_data* res_ready}]
 set_input_delay -clock core_clk -min [expr {0 + [lindex $core_clk_arrival 1]}] [get_ports {smp_valid smp_last smp_data* ref_valid ref_last ref_data* src_valid src_last src_data* res_ready}]
@@ -88,7 +88,7 @@ set_output_delay -clock core_clk -min [expr {0 - [lindex $core_clk_arrival 1]}] 
 
 # Mean arrival of axi_clk at the registers in ps, late for -max and early for
 # -min, added to the input delays and taken off the output delays
-set axi_clk_arrival [dict get {SS {386.6 340.9} TT {285.3 252.2} FF {225.2 199.5}} $::plaice_lwe_corner]
+set axi_clk_arrival [dict get {SS {403.1 355.4} TT {297.8 263.1} FF {235.2 208.4}} $::plaice_lwe_corner]
 
 set_input_delay -clock axi_clk -max [expr {940 + [lindex $axi_clk_arrival 0]}] [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready}]
 set_input_delay -clock axi_clk -min [expr {0 + [lindex $axi_clk_arrival 1]}] [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready}]

@@ -66,7 +66,7 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 # Count the budgets from the mean clock arrival at the registers
 # Mean arrival of scan_clk at the registers in ps, late for -max and early for
 # -min, added to the input delays and taken off the output delays
-set scan_clk_arrival [dict get {SS {378.5 325.4} TT {282.4 243.8} FF {228.1 197.9}} $::plaice_lwe_corner]
+set scan_clk_arrival [dict get {SS {384.2 330.4} TT {288.4 249.1} FF {234.2 203.2}} $::plaice_lwe_corner]
 
 set_input_delay -clock scan_clk -max [expr {380 + [lindex $scan_clk_arrival 0]}] [get_ports {smp_valid smp_last smp_data* ref_valid ref_last ref_data* src_valid src_last src_data* res_ready}]
 set_input_delay -clock scan_clk -min [expr {0 + [lindex $scan_clk_arrival 1]}] [get_ports {smp_valid smp_last smp_data* ref_valid ref_last ref_data* src_valid src_last src_data* res_ready}]
