@@ -686,8 +686,8 @@ of the runs ``+test=worst +limit=values``, ``+test=reset_axi +limit=reset``, ``+
      - proofs ``seed2_98`` and ``seed3_15`` (section "Answers of release 2.1"); ``horizontal_count`` (seed 3,
        mutant 91) has no proof and stays an argument
    * - DR-50
-     - The cost unit's two-entry tag queue: ``count == 2`` stuck at 1 (default draw, mutant 105, or 106 on release
-       2.0), ``job_start`` inverted for lane 1's ``second`` (seed 3, mutant 93) and the pop lost for lane 1's
+     - The cost unit's two-entry tag queue: ``count == 2`` stuck at 1 (default draw, mutant 105, or 106 on releases
+       2.0 to 3.0), ``job_start`` inverted for lane 1's ``second`` (seed 3, mutant 93) and the pop lost for lane 1's
        ``first`` (seed 3, mutant 98) survive.
      - low
      - None in the design. At one and two lanes a lane's queue holds two jobs for exactly 9 cycles after a job
