@@ -164,18 +164,17 @@ with the block's, so that the grid stays regular across the block.
 The static IR drop inside the block is limited to 3% of the supply on each rail. It is measured from the M9 pins,
 with ideal supplies there and every macro at 2.5 mW, as in BIST, where all of them are accessed every cycle. That
 3% is the block's share of the IR budget. The drop in the chip's grid down to the M9 pins adds to it, so your grid
-must keep its own drop within the chip's budget less 3%. The block's drop is 0.96% on ``VDD`` (6.7 mV) and 0.94% on
-``VSS`` (6.5 mV), both at the north end of a macro pin channel. The worst ``VDD`` point is the buffer that drives
-the clock pin of coefficient copy 1, at x 160.7 um between macro positions 5 and 6, and the worst ``VSS`` point the
-clock gate of reference bank 5 and an input buffer of ``ref_data`` beside it, at x 279.0 um between positions 11 and
-12.
+must keep its own drop within the chip's budget less 3%. The block's drop is 0.94% on ``VDD`` (6.6 mV) and 0.92% on
+``VSS`` (6.4 mV), both at the north end of the pin channel between macro positions 5 and 6. The worst ``VDD`` point
+is the buffer that drives the clock pin of coefficient copy 1, at x 160.4 um, and the worst ``VSS`` point the buffer
+that drives the clock pin of coefficient copy 0, at x 158.1 um.
 
-The block draws 59.97 mW at TT on the sustained workload of the testbench, in ``func`` at 943 ps and 1886 ps. The
+The block draws 60.19 mW at TT on the sustained workload of the testbench, in ``func`` at 943 ps and 1886 ps. The
 figure is an estimate, because most of it rests on the macro figures. The macro has a typical Liberty view only, and
 the sign-off power analysis adds to that view's own power the 2.5 mW that the specification gives for a macro
 accessed every cycle. It adds it for each of the 16 macros whatever its accesses, so that part is always 40 mW and
 falls neither with the gated clocks nor with the skipped reads. The block's power goal therefore bounds the sign-off
-figure less those 40 mW, which is 19.97 mW against a goal of 29.7 mW.
+figure less those 40 mW, which is 20.19 mW against a goal of 29.7 mW.
 
 .. list-table:: Power at TT, workload, from the sign-off run
    :header-rows: 1
@@ -183,14 +182,14 @@ figure less those 40 mW, which is 19.97 mW against a goal of 29.7 mW.
 
    * - part
      - mW
-   * - standard cells (clock network 3.48, registers 4.37, logic 2.49)
-     - 10.34
+   * - standard cells (clock network 3.56, registers 4.37, logic 2.62)
+     - 10.56
    * - macros, from the typical Liberty view (estimate)
      - 9.63
    * - macros, 2.5 mW for each of 16 (estimate)
      - 40.00
    * - total (estimate)
-     - 59.97
+     - 60.19
 
 Power for planning
 ~~~~~~~~~~~~~~~~~~
@@ -257,13 +256,13 @@ reads another.
    * - part
      - mW
    * - rest of the block, from the sign-off power report
-     - 10.34
+     - 10.56
    * - macros, estimate from their accesses
      - 7.93
    * - planning figure
-     - 18.27
+     - 18.49
    * - sign-off figure, with the Liberty view and 2.5 mW for each macro
-     - 59.97
+     - 60.19
 
 Clocks
 ------
