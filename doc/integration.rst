@@ -274,20 +274,21 @@ and resets"). The block times the two as one synchronous pair, with no synchroni
 must keep the rising edges at ``clk_core`` and ``clk_axi`` within 20 ps of each other at every corner. The two pins
 lie side by side halfway up the east edge.
 
-The core tree starts at its pin. Two buffers carry ``clk_core`` about 165 um west to the point where the tree first
-branches, at x 267 um at the foot of the macro row, so every core insertion delay below includes that wire. The AXI
+The core tree starts at its pin. Three buffers carry ``clk_core`` about 210 um west to the point where the tree first
+branches, at x 221 um at the foot of the macro row, so every core insertion delay below includes that wire. The AXI
 tree serves the AXI slave beside its pin. When the trees are built, the AXI root is delayed until its mean arrival
 at SS matches the core tree's, so the two trees are balanced against each other. On the routed layout, equal
-arrival at the two pins gives mean arrivals at the registers 7.8 ps apart at SS, 360.4 ps for ``clk_core`` and
-368.2 ps for ``clk_axi``. At TT they are 2.8 ps apart, and at FF 2.7 ps with ``clk_axi`` the earlier. That is within
-the 20 ps that the constraints allow between the two clocks, and sign-off timed every crossing path with it.
+arrival at the two pins gives mean arrivals at the registers 18.2 ps apart at SS, 365.7 ps for ``clk_core`` and
+383.9 ps for ``clk_axi``. At TT they are 9.1 ps apart and at FF 0.9 ps, with ``clk_axi`` the later at every corner.
+Sign-off timed every crossing path with the trees as routed and, on top of them, the 20 ps that the constraints allow
+between the two pins.
 
 The table gives the rising-edge arrival at the register clock pins of each clock and, apart, at the 16 macro clock
 pins, measured from each pin driven by a ``BUFx4_ASAP7_75t_R`` as in the constraints, with the extracted parasitics
 and without the 5% OCV derate of the constraints. The ``clk_core`` register rows include the lockup latch. Balance
 your tree to the mean of each clock's registers, because the block's port budgets count from the mean clock arrival
 at its registers. The hand-off SDC files hold that mean with the 5% OCV derate, the late arrival in each ``-max``
-and the early one in each ``-min`` (378.5 and 325.2 ps for ``clk_core`` at SS).
+and the early one in each ``-min`` (384.0 and 330.2 ps for ``clk_core`` at SS).
 
 .. list-table:: Clock insertion delay, ps (make insertion)
    :header-rows: 1
@@ -304,73 +305,73 @@ and the early one in each ``-min`` (378.5 and 325.2 ps for ``clk_core`` at SS).
      - ``clk_core``
      - registers
      - 12,469
-     - 345.4
-     - 360.4
-     - 377.9
+     - 354.8
+     - 365.7
+     - 382.7
    * - SS
      - ``clk_core``
      - macros
      - 16
-     - 368.1
-     - 373.3
-     - 378.5
+     - 369.9
+     - 374.0
+     - 379.5
    * - SS
      - ``clk_axi``
      - registers
      - 119
-     - 365.4
-     - 368.2
-     - 369.5
+     - 381.8
+     - 383.9
+     - 385.5
    * - TT
      - ``clk_core``
      - registers
      - 12,469
-     - 259.4
-     - 268.9
-     - 281.2
+     - 265.2
+     - 274.5
+     - 284.8
    * - TT
      - ``clk_core``
      - macros
      - 16
-     - 272.1
-     - 274.2
-     - 277.2
+     - 274.4
+     - 277.4
+     - 281.3
    * - TT
      - ``clk_axi``
      - registers
      - 119
-     - 269.5
-     - 271.7
-     - 272.9
+     - 281.8
+     - 283.6
+     - 285.0
    * - FF
      - ``clk_core``
      - registers
      - 12,469
-     - 205.7
-     - 217.2
-     - 227.2
+     - 213.7
+     - 223.1
+     - 231.8
    * - FF
      - ``clk_core``
      - macros
      - 16
-     - 215.6
-     - 218.5
-     - 222.5
+     - 220.8
+     - 223.0
+     - 225.8
    * - FF
      - ``clk_axi``
      - registers
      - 119
-     - 212.5
-     - 214.5
-     - 215.5
+     - 222.4
+     - 224.0
+     - 225.3
 
 The kit has one set of extraction rules, so the three corners differ only in their cell delays.
 
-The 16 macro clocks leave the core tree at two of its leaves, in the pin channels at x 121 and 279 um, and run
+The 16 macro clocks leave the core tree at two of its buffers, in the pin channels at x 121 and 239 um, and run
 through a trunk of buffers at the north end of the channels. Every path from the ``clk_core`` pin to a macro's
 clock gate passes the same number of buffers. Behind the trunk each macro has a clock gate of its own and one
-buffer that drives its clock pin. At SS the macro clock pins see the edge between 368.1 and 378.5 ps, a spread of
-10.4 ps, and their mean is 12.9 ps later than the registers'. The macro paths are timed and closed inside the block
+buffer that drives its clock pin. At SS the macro clock pins see the edge between 369.9 and 379.5 ps, a spread of
+9.6 ps, and their mean is 8.3 ps later than the registers'. The macro paths are timed and closed inside the block
 with these arrivals and need nothing from you.
 
 Every macro clock is gated. Outside test mode a macro sees a rising edge only in the core cycles in which it is
