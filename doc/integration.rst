@@ -901,36 +901,36 @@ both edges through an open gate, you can add ``set_case_analysis 1`` on both por
      - clocked registers
    * - ``func``
      - SS
-     - +44.4
-     - +39.1
+     - +41.2
+     - +39.3
      - 12,603 of 12,603
    * - ``func``
      - FF
-     - +288.6
-     - +15.0
+     - +289.9
+     - +14.6
      - 12,603 of 12,603
    * - ``bist``
      - SS
-     - +44.4
-     - +39.1
+     - +41.2
+     - +39.3
      - 12,603 of 12,603
    * - ``bist``
      - FF
-     - +288.6
-     - +15.0
+     - +289.9
+     - +14.6
      - 12,603 of 12,603
    * - ``shift``
      - SS
-     - +663.4
-     - +39.1
+     - +614.5
+     - +33.1
      - 12,603 of 12,603
    * - ``shift``
      - FF
-     - +814.8
-     - +15.0
+     - +794.8
+     - +14.5
      - 12,603 of 12,603
 
-Every output is driven by a register through inverters and buffers alone (two to five cells on each of the 311
+Every output is driven by a register through inverters and buffers alone (two to eight cells on each of the 311
 outputs), and no path, timed or untimed, runs from an input to a macro or to a macro clock gate, from a macro to an
 output or from an input to an output. The project check ``port_paths`` checks this at SS in ``func`` and ``bist`` on
 the routed layout, with the sign-off extraction, propagated clocks and each mode's constraints in a session of its
@@ -949,17 +949,17 @@ which must keep 47 ps of setup slack, and the power and IR figures above. These 
      - end points
      - slack (ps)
    * - into the macros
-     - ``u_coef_store.commit_valid`` to ``u_coef_store.gen_copy[0].u_sram.u_macro/ce_in``
+     - ``u_coef_store.commit_index[1]`` to ``u_coef_store.gen_copy[0].u_sram.u_macro/ce_in``
      - 1,184
-     - 216.9
+     - 206.2
    * - into the macro clock gates' enables
-     - ``u_coef_store.commit_valid`` to ``u_coef_store.gen_copy[0].u_sram.u_macro_gate.u_icg/ENA``
+     - ``u_coef_store.commit_index[1]`` to ``u_coef_store.gen_copy[0].u_sram.u_macro_gate.u_icg/ENA``
      - 16
-     - 144.0
+     - 134.6
    * - out of the macros
-     - ``u_ref_tile.gen_bank[0].u_sram.u_macro/rd_out[2]`` to ``u_ref_tile.span_data[114]``
+     - ``u_ref_tile.gen_bank[0].u_sram.u_macro/rd_out[23]`` to ``u_ref_tile.span_data[79]``
      - 440
-     - 82.1
+     - 88.3
 
 The project check ``macro_margin`` measured all three with the sign-off extraction of the final layout and the
 clock arrivals of its built trees.
