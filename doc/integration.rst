@@ -787,13 +787,13 @@ fixed in place, and the gates and ties are don't-touch in the database.
      - 1,062 and 100, in 46 band and 8 channel clusters
      - 1,062 and 100 planned
    * - spare cell area, share of the standard cell area
-     - 1.19%
+     - 1.20%
      - 1.5%
    * - farthest standard cell of the band and the ends from a cluster centre
-     - 28.5 um
+     - 28.4 um
      - 30 um
    * - farthest standard cell of a macro channel from a cluster centre
-     - 22.6 um
+     - 22.7 um
      - 25 um
    * - clusters whose flip-flops are on ``clk_axi``
      - 6 (39, 40 and 42 to 45)
