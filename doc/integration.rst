@@ -979,4 +979,6 @@ shifts a pattern through each chain of the routed netlist. ``make insertion`` wr
 extracted the layout, and ``make handoff_timing`` the stand-alone timing of the hand-off views. The power, IR drop
 and hold figures come from the whole sign-off run, the BIST cycle count from its testbench run, and ``make
 macro_power`` turns that run into the planning figure. ``make check-spare_cells`` gives the spare figures and ``make
-spare_map`` the spare table. ``make check-port_paths`` checks the paths between the ports and the macros.
+spare_map`` the spare table. ``make check-port_paths`` checks the paths between the ports and the macros. No command
+prints the first branch of the core tree or the two buffers that feed the macro clocks, which are read from the clock
+nets in ``build/flow/final.def``.
