@@ -8,9 +8,9 @@ on its south edge. The ports, registers and their behavior are given in the PLAI
 the floorplan, clocking and port budgets in the PLAICE-LWE plan. These notes give what you need to place, power,
 clock, time and test the block.
 
-They describe release 3.0, whose ``ID`` reads ``0x4C57_0300``. The interface specification, section
-"AXI4-Lite slave", gives the ``ID`` of every release. The measured figures come from the routed layout of run r13
-(commit cad8cc9) and its sign-off, and the last section gives the commands that measure them again.
+They describe release 4.0, whose ``ID`` reads ``0x4C57_0400``. The interface specification, section
+"AXI4-Lite slave", gives the ``ID`` of every release. The measured figures come from the routed layout of run r14
+(commit cda6d77) and its sign-off, and the last section gives the commands that measure them again.
 
 Placement
 ---------
@@ -43,10 +43,6 @@ Every signal pin is a stub that ends on the outline, 0.024 x 0.084 um on M4 and 
 M7. North and south pins are on M5 and M7, and east pins on M4 and M6. The top reaches each pin from outside the
 outline on the pin's own layer. The table gives the span of each group along its edge, measured from the origin at
 the southwest corner of the die. Take the exact positions from the LEF abstract.
-
-Release 3.0's abstract differs from that of releases 2.0 and 2.1 only in ``clk_core`` and ``rst_core_n``, which
-moved from the center of the south edge to the east edge beside ``clk_axi`` and ``rst_axi_n``. A top that was
-floorplanned around release 2.x must move those two connections.
 
 .. list-table:: Pin spans
    :header-rows: 1
