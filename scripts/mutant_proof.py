@@ -41,6 +41,12 @@ endmodule
 """
 
 
+# SymbiYosys already gives pdr the anytime schedule (-l), which moves between outputs on time limits, so a
+# proof's course then depends on the machine's load. A second -l turns the schedule off, and the same model
+# takes the same steps in every run.
+PDR_ENGINE = "abc pdr -l"
+
+
 def tool(command, cwd, log_name, timeout):
     # Run one tool step and keep its log
     log_path = os.path.join(cwd, log_name)
@@ -589,7 +595,7 @@ def reach(work, name, proof):
     timeout = proof.get("timeout_s", 600)
     models = [os.path.join(PROOF_DIR, model) for model in proof.get("models", [])]
     with open(os.path.join(work, "proof.sby"), "w") as handle:
-        handle.write("\n".join(["[options]", "mode prove", "", "[engines]", "abc pdr", "",
+        handle.write("\n".join(["[options]", "mode prove", "", "[engines]", PDR_ENGINE, "",
                                 "[script]", "read_rtlil miter.il"] +
                                [f"read_verilog -formal -sv {os.path.basename(model)}" for model in models] +
                                ["read_verilog -formal -sv proof_env.sv", "prep -top proof_env", "", "[files]",
@@ -797,7 +803,7 @@ def merge(work, name, proof):
         options = ["mode prove", f"depth {proof.get('depth', 4)}"]
     else:
         raise CheckError(f"{name}: engine is 'abc pdr', 'smtbmc yices' or 'smtbmc z3'")
-    engines = [engine]
+    engines = [PDR_ENGINE if engine == "abc pdr" else engine]
     # The AIG takes no don't-care bits, and the cell maps leave some, which read as 0 in both copies
     mapping = ["techmap", "opt -fast", "setundef -zero"] if engine == "abc pdr" else []
     with open(os.path.join(work, "merge.sby"), "w") as handle:
