@@ -12,6 +12,7 @@ DEF_LINE = re.compile(r"^wrote (\S+/final\.def) sha256=([0-9a-f]{64})")
 CHECK_LINE = re.compile(r"^(PASS|FAIL) \w+: ")
 OWN_SUMMARY = re.compile(r"^(equiv: (PASS|FAIL)|checks: \d+ passed)")
 MACHINE_PATH = re.compile(r"(?<![\w.])/(work|var|home|tmp|root|mnt|srv)/")
+OUTSIDE_PATH = re.compile(r"(?<![\w.])\.\./[\w./-]+")
 WIDTH = 200
 
 
@@ -33,7 +34,8 @@ def main():
     def relative(text):
         for prefix, replacement in prefixes:
             text = text.replace(prefix, replacement)
-        return re.sub(re.escape(root) + r"(?![\w/.-])", "the checkout", text)
+        text = re.sub(re.escape(root) + r"(?![\w/.-])", "the checkout", text)
+        return OUTSIDE_PATH.sub("(a path outside the checkout)", text)
 
     # Keep the verdicts, the first lines of what failed, and the project checks
     try:
