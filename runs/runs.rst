@@ -199,7 +199,20 @@ not judged and shows as a dash. Figures that rest on the typical-only macro view
      - 54,187 synthesized, 68,301 placed
      - 10,352 in cells, 58.3% with the macros
      - ``r13_release30.rst``
+   * - r14
+     - cda6d77
+     - release 4.0: a superblock ends at its last block's result even where a framing error took its tile; new
+       layout, whole sign-off from a clean clone: every check but ``rebuilt`` (views of release 3.0) passed,
+       13 of 14 project checks (a mutant proof timed out)
+     - +48.0 (sign-off), +41.0 (flow)
+     - 0
+     - +13.7 at FF
+     - 0
+     - 0
+     - 54,374 synthesized, 67,963 placed
+     - 10,319 in cells, 58.2% with the macros
+     - ``r14_release40.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded run of each
-configuration (r13 for ``plaice_lwe``, r10 for ``plaice_lwe_eco``, whose configuration lives at release 1.3's commit), which every later sign-off run is held to within
+configuration (r14 for ``plaice_lwe``, r10 for ``plaice_lwe_eco``, whose configuration lives at release 1.3's commit), which every later sign-off run is held to within
 2%.
