@@ -98,6 +98,7 @@ macro view, and ``power_less_fixed_macro_mw`` leaves out the fixed 2.5 mW that s
      - 1.3, run r10 (936da73)
      - 2.0, run r11 (0a78197)
      - 3.0, run r13 (d1a8551)
+     - 4.0, run r14 (cda6d77)
    * - setup slack
      - +33.6 ps
      - +28.7 ps
@@ -105,12 +106,14 @@ macro view, and ``power_less_fixed_macro_mw`` leaves out the fixed 2.5 mW that s
      - +4.8 ps
      - +31.5 ps
      - +51.3 ps
+     - +48.0 ps
    * - hold slack
      - +13.5 ps
      - +13.7 ps
      - +13.8 ps
      - +13.8 ps
      - +14.2 ps
+     - +13.7 ps
      - +13.7 ps
    * - ``power_mw``
      - 99.40 mW
@@ -119,6 +122,7 @@ macro view, and ``power_less_fixed_macro_mw`` leaves out the fixed 2.5 mW that s
      - 60.01 mW
      - 59.90 mW
      - 59.97 mW
+     - 60.19 mW
    * - ``power_less_fixed_macro_mw`` (goal 29.7 mW from release 1.1)
      - 59.40 mW
      - 19.42 mW
@@ -126,6 +130,7 @@ macro view, and ``power_less_fixed_macro_mw`` leaves out the fixed 2.5 mW that s
      - 20.01 mW
      - 19.90 mW
      - 19.97 mW
+     - 20.19 mW
    * - cells, synthesized and in the layout
      - 55,444 and 66,671
      - 54,380 and 66,072
@@ -133,11 +138,13 @@ macro view, and ``power_less_fixed_macro_mw`` leaves out the fixed 2.5 mW that s
      - 54,660 (patched RTL) and 68,483
      - 54,544 and 68,015
      - 54,187 and 68,301
+     - 54,374 and 67,963
    * - spare cells
      - none
      - none
      - 874 in 46 clusters
      - 874, 79 of them in use
+     - 1,062 in 54 clusters
      - 1,062 in 54 clusters
      - 1,062 in 54 clusters
    * - ``ID``
@@ -147,8 +154,32 @@ macro view, and ``power_less_fixed_macro_mw`` leaves out the fixed 2.5 mW that s
      - ``0x4C57_0101``
      - ``0x4C57_0200``
      - ``0x4C57_0300``
+     - ``0x4C57_0400``
 
-The README's targets table gives every target of release 3.0, and each run's record in ``runs/`` gives the rest.
+The README's targets table gives every target of release 4.0, and each run's record in ``runs/`` gives the rest.
+
+Release 4.0
+-----------
+
+Release 4.0 is a new layout of the block (run r14). It mends the loop control, which a tile found bad late in its
+superblock could stop until a core reset. The outline, the floorplan, the pins, the modes and the port budgets are
+those of release 3.0, and the abstract and the spare map are unchanged. What changes for you:
+
+- ``ID`` reads ``0x4C57_0400``.
+- A superblock ends when its last block's result enters the result register, whether or not its tile is still
+  held. That result releases the superblock's source block, and the tile held at that moment if it carries the same
+  number. Release 3.0 released both only where a tile of that number was held, so a tile packet that ended early
+  between the last warp launch of the last block and its result stopped the estimator, with ``busy``,
+  ``tile_valid`` and ``source_valid`` set, until a core reset.
+- A retransmission of the bad tile that arrives after that result is released as older than the next superblock,
+  and ``sb_drop`` is set.
+- The design bench checks the mend at the end of ``+test=collide`` (``+framing=late``), which sweeps the beat on
+  which the tile ends and sends the next superblock with and without a retransmission. It fails on the loop control
+  of release 3.0.
+- The hand-off constraints carry the new clock arrivals (core clock 384.0 ps late at SS, 378.5 ps in release 3.0).
+
+The integration notes are measured again on this layout. The `record of run r14 <../runs/r14_release40.rst>`_
+sets its figures beside those of release 3.0.
 
 Release 3.0
 -----------
