@@ -10,7 +10,7 @@ Release runs
 
 Each release run was a clean clone of the release commit running the command of its release. Every one ended in
 ``SIGNOFF PASS`` with the release bars and nothing open, with its recorded figures equal to ``runs/signoff.csv`` of
-that commit, and every project check passed. For releases 1.0 to 1.2, 2.0 and 3.0 the routed netlist was proved equal to
+that commit, and every project check passed. For releases 1.0 to 1.2, 2.0, 3.0 and 4.0 the routed netlist was proved equal to
 the RTL. For release 1.3 the revision was proved equal to the patched RTL, and the change script's self-test passed.
 
 .. list-table::
@@ -80,6 +80,14 @@ the RTL. For release 1.3 the revision was proved equal to the patched RTL, and t
      - 14
      - run r13's (sha256 6f4d5912...)
      - ``runs/r13_release.txt``
+   * - 4.0
+     - bcc97df
+     - 46
+     - 31
+     - 22
+     - 14
+     - run r14's (sha256 6a78956f...)
+     - ``runs/r14_release.txt``
 
 Figures by release
 ------------------
@@ -161,7 +169,7 @@ The README's targets table gives every target of release 4.0, and each run's rec
 Release 4.0
 -----------
 
-Release 4.0 is a new layout of the block (run r14). It mends the loop control, which a tile found bad late in its
+Release 4.0 (commit bcc97df) is a new layout of the block (run r14). It mends the loop control, which a tile found bad late in its
 superblock could stop until a core reset. The outline, the floorplan, the pins, the modes and the port budgets are
 those of release 3.0, and the abstract and the spare map are unchanged. What changes for you:
 

@@ -11,6 +11,11 @@ run's figures. The final DEF has sha256
 6a78956f46bdb55d8d5c136954017ac5aa79cd3f9b5a09047a6b3bb0e9fe4714, the same as the development build of the same
 commit.
 
+Release 4.0 is commit bcc97df. Its release run, ``make signoff SIGNOFF_FLAGS="-j 8 --release"`` on a clean clone
+of that commit (46 minutes, ``r14_release.txt``), ended in ``SIGNOFF PASS`` with 31 checks passed, the recorded
+figures 22 of 22 and the planted faults 4 of 4. The routed netlist was proved equal to the RTL, all 14 project
+checks passed with every mutant proof decided, and the final DEF is this run's.
+
 Fault mended
 ------------
 
